@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+This table keeps the faults that review found in the block's plan. Each was
+shown with a concrete failing case before the plan was changed, and no
+requirement was eased. Rows R1 to R7 come from the first review of the
+architecture plan. Rows S1 to S5 come from a second review of the revised
+plan, which worked cases through the new slot, deskew and reset rules. The
+last column names the bench run (by its plusargs) or the Murphi model check
+that covers the case. Nothing has run yet, so the column says what covers a
+row, not that it passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - ``vec_valid`` was gated by the ready flop along with the other output
+       bits. With ready low in cycle *t*, the vector loaded at the end of *t*
+       stayed on the port with valid high from *t* + 2 until ready returned,
+       and the engine took it again every cycle. Under half-duty ready every
+       vector arrived twice.
+     - ``vec_valid`` is an ungated flop loaded every cycle with (ready flop
+       and a vector available). Only the 568 data, probe and tag bits are
+       gated.
+     - ``read_pipeline.m`` (variant ``valid_gated``); ``+test=stalls``
+       (each vector once, in order, none from *t* + 2); ``+test=workload``
+       (half-duty ready)
+   * - R2
+     - high
+     - A bank read issued while ready was still high returned its word in
+       the first stalled cycle of the staging. The SRAM drives a word for one
+       cycle only, so the next group's lines 0 to 7 or 8 to 15 were lost. Two
+       of the four stall phases hit this, and every group did under half-duty
+       ready.
+     - Reads are issued only while the ready flop is high, one cycle ahead
+       of the staging's stall flag. A staging half, and the carry register
+       with it, always captures in the cycle after its read. A stall stops
+       only new reads and the tone counter.
+     - ``read_pipeline.m`` (variant ``read_on_stall``), any ready pattern;
+       ``+test=stalls`` (ready dropped at each of the four phases of the read
+       schedule)
+   * - R3
+     - high
+     - With no slot reserved, any passing report reset the window. A
+       duplicate for an already released count N reserved a new slot N that
+       could only time out, and the reports for N + 2 were then dropped. A
+       bit error in the sync count of a slot's first report moved the window
+       to a wrong count before its CRC failed.
+     - Once set (after reset or resync), the base only moves forward. Counts
+       up to 2\ :sup:`15` behind it are stale even with no slot reserved. A
+       reservation, and a base, set by a report that then fails CRC or length
+       are undone.
+     - ``slot_tracker.m`` (variants ``window_reset`` and ``no_undo``);
+       ``+test=window`` (duplicate after release); ``+test=errors``
+       (corrupted count in a slot's first report)
+   * - R4
+     - medium
+     - The timeout counted from the time a slot became the oldest. With one
+       dead line and timeout 2, slots N and N + 1 timed out at strobes 2 and
+       4, and the reports for N + 3 to N + 5 fell outside the window. Three
+       symbols were delivered and three lost.
+     - A reserved slot times out ``TIMEOUT`` strobes after its reservation.
+       A position with no report is skipped ``TIMEOUT`` strobes after it
+       became the base.
+     - ``slot_tracker.m`` (variant ``age_from_oldest``); ``+test=timeout``
+       (a masked-in line that never reports, ``TIMEOUT`` = 2, every symbol
+       delivered with the line flagged missing)
+   * - R5
+     - medium
+     - A reset was released in mid-report. Each lane restarted on its own
+       ``lclk`` edge, the lanes aligned on different bytes of one report, and
+       every later report kept the offset. ``rst_lane_n`` alone left the
+       deskew and parser inside the interrupted report.
+     - A report ends on all lanes at the first idle byte on any lane, and
+       frame-high bytes left on other lanes count as an alignment error.
+       ``rst_lane_n`` clears the deskew and closes the parser's open report as
+       a length error. The rule for taking bytes after a reset was first
+       "after one idle byte", and S2 replaced it.
+     - ``+test=resets`` (each reset alone, released in mid-report at each
+       byte phase, then good reports)
+   * - R6
+     - medium
+     - One probe and sync-count register served both slots. When slot *n* +
+       1 was complete while slot *n* drained, its probe word was fetched at
+       relative cycle 256, and slot *n*'s last two vectors left with slot *n*
+       + 1's probe elements and missing-line zeroing.
+     - Per-slot probe and sync-count registers. Every vector carries its slot
+       bit through staging, skid and output register.
+     - ``read_pipeline.m`` (variant ``shared_tag``); ``+test=slots``
+       (back-to-back slots with different probe elements and missing lines)
+   * - R7
+     - medium
+     - The kit's 256x128 model ORs each write into the old word, and the
+       128x64 has no model. Slot reuse and a rewrite after a CRC error read
+       back old OR new.
+     - Each SRAM wrapper comes with the project's own model (plain write,
+       read data for one cycle, unknown otherwise), which the sign-off
+       configuration names.
+     - ``+test=slots`` (slot reuse); ``+test=errors`` (rewrite after a CRC
+       error); the bench on the netlists in sign-off
+   * - S1
+     - high
+     - After one line falls silent the base never catches up. With timeout 3
+       and base 100, counts 102 and 103 are dropped as early while 100 and
+       101 wait. The base then advances one count per three superframes.
+     - An early report skips empty oldest window positions at once. The skip
+       is tentative and is committed only when that report passes its CRC
+       and length checks.
+     - ``slot_tracker.m`` (variants ``no_early_skip`` and
+       ``skip_at_once``); ``+test=window``; ``+test=timeout``
+   * - S2
+     - high
+     - After a reset in mid-traffic the lanes can align on different
+       reports. Lane 1 lags by 4 ns, both lanes leave reset at 3 ns, and
+       lane 0 misses the gap. A false idle bit also puts a lane out of step.
+     - Every lane discards bytes until all four have seen eight idle bytes
+       together. The sender inserts 16 idle bytes once per sync symbol.
+     - ``+test=lanes`` (the case above, a false idle bit);
+       ``+test=resets``
+   * - S3
+     - high
+     - A late report enters a timed-out slot while it drains, and old samples
+       leave under a new count.
+     - A timed-out slot is closed and later reports for it are dropped as
+       late. A report open in it is aborted, with its writes and its
+       completion, before the reader starts.
+     - ``slot_tracker.m`` (variants ``late_accepted`` and ``no_abort``);
+       ``+test=timeout``
+   * - S4
+     - medium
+     - ``rst_lane_n`` was asserted asynchronously into running core logic.
+     - A two-flop synchronizer on both edges brings it into ``clk_core``.
+       Its delay is counted in the minimum reset length.
+     - ``+test=resets``; ``+test=reset_min +seed=1``
+   * - S5
+     - medium
+     - Changing band start, decimation or tone count while slots are in
+       flight mis-tags vectors.
+     - The three values are copied into the slot at reservation. Later
+       reports are checked against the copy, and tags are formed from it.
+     - ``+test=registers``; ``+test=slots``
+
+The first review also recomputed these budgets and found them sound: the
+latency (16.2 to 17.2 cycles against 20), the lane FIFO depth against 4 ns of
+skew, the bank bandwidth (at most one write in six cycles per bank against
+two free cycles in four), the slot capacity at a half-duty drain, the
+transpose order and port widths, the outline (154 x 230 um at 52%), the
+channel fill (43% at two write-buffer entries, 65% at four), the path from the
+SRAM into the staging, and the lane capture window (about 40 ps left at SS
+and FF). The east edge needed a denser pin plan than first written: 570 pins
+at 0.4 um took 228 of the 230 um, and they now alternate M4 and M6 at 0.288
+um, about 165 um.
