@@ -1,0 +1,27 @@
+// Two-flop synchronizer
+module cell_sync #(
+    parameter WIDTH       = 1,
+    parameter RESET_VALUE = {WIDTH{1'b0}}
+) (
+    input  wire             clk,
+    input  wire             rst,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    (* async_reg = "true" *) reg [WIDTH-1:0] stage1_q;
+    (* async_reg = "true" *) reg [WIDTH-1:0] stage2_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage1_q <= RESET_VALUE;
+            stage2_q <= RESET_VALUE;
+        end else begin
+            stage1_q <= d;
+            stage2_q <= stage1_q;
+        end
+    end
+
+    assign q = stage2_q;
+
+endmodule
