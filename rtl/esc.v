@@ -292,7 +292,7 @@ module esc #(
         .clk                (core_clk),
         .rst                (core_rst),
         .scan_en            (scan_en),
-        .abort              (report_abort),
+        .report_abort       (report_abort),
         .payload_valid      (payload_valid),
         .payload_data       (payload_data),
         .payload_last       (payload_last),
