@@ -1,0 +1,469 @@
+// Transpose reader: drains a complete slot from the eight banks as one 16-line
+// tone vector per cycle. Each tone group is read in two cycles (lines 0 to 7, then
+// 8 to 15) into staging beside the banks, and its four tones leave one per cycle
+// through the tone select, the un-rotation by g mod 8 and the vector register to
+// the output register, with a skid register for the vectors in flight at a stall.
+// Reads are issued only while the registered vec_ready is high and the staging
+// stalls one cycle later, so every read word is captured in the cycle after its read.
+module transpose_reader (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          scan_en,
+
+    input  wire          drain_valid,
+    input  wire          drain_slot,
+    input  wire [15:0]   drain_count,
+    input  wire [15:0]   drain_missing,
+    input  wire [11:0]   drain_band,
+    input  wire [2:0]    drain_decimation,
+    input  wire [8:0]    drain_tone_count,
+    input  wire [6:0]    drain_probe_addr,
+    input  wire          drain_probe_half,
+    output wire          drain_start,
+    output reg           drain_done,
+
+    output wire [7:0]    bank_rd_en,
+    output wire [63:0]   bank_rd_addr,
+    input  wire [1023:0] bank_rd_data,
+
+    output wire          probe_rd,
+    output wire [6:0]    probe_rd_addr,
+    input  wire [63:0]   probe_rd_data,
+
+    output wire [511:0]  vec_data,
+    output wire [31:0]   vec_probe,
+    output wire [23:0]   vec_tag,
+    output reg           vec_valid,
+    input  wire          vec_ready
+);
+
+    localparam VECTOR_BITS = 568;
+    localparam SLICES = 9;
+
+    genvar bank;
+    genvar slice;
+    genvar line;
+
+    // Ready and stall flags
+    reg ready_q;
+    reg stall_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ready_q <= 1'b0;
+            stall_q <= 1'b1;
+        end else begin
+            ready_q <= vec_ready;
+            stall_q <= ~ready_q;
+        end
+    end
+
+    // Read schedule
+    reg        read_active;
+    reg        read_slot;
+    reg [5:0]  read_group;
+    reg        read_high;
+    reg [5:0]  read_last_group;
+    reg [1:0]  read_last_tone;
+    reg [6:0]  read_probe_addr;
+    reg        read_probe_half;
+
+    // Fields of the slot being read
+    reg  [9:0]  read_count;
+    reg  [15:0] read_missing;
+    reg  [11:0] read_band;
+    reg  [2:0]  read_decimation;
+    reg  [31:0] read_probe;
+
+    wire        take;
+    wire [7:0]  drain_last_tone;
+
+    // Tone counts of 0 or above 256 are read as 256.
+    assign drain_last_tone = (drain_tone_count == 9'd0 || drain_tone_count[8]) ? 8'd255 : drain_tone_count[7:0] - 8'd1;
+
+    assign take = drain_valid & ~rst & ~read_active;
+    assign drain_start = take;
+
+    reg        low_arriving;
+    reg        high_arriving;
+    reg        probe_arriving;
+    reg [2:0]  next_rotation;
+    reg [1:0]  next_tone_last;
+    reg        next_first;
+    reg        next_last;
+
+    wire       read_wanted;
+    wire       read_issue;
+    wire       read_final_group;
+    wire       room_low;
+    wire       room_high;
+
+    // Emission state, declared here for the room checks
+    reg        emit_active;
+    reg [1:0]  emit_index;
+    reg [9:0]  emit_count;
+    reg [15:0] emit_missing;
+    reg [31:0] emit_probe;
+    reg [11:0] emit_band;
+    reg [7:0]  emit_step;
+    reg [2:0]  emit_rotation;
+    reg [1:0]  emit_tone_last;
+    reg        emit_first;
+    reg        emit_last;
+    reg        low_ahead;
+    wire       advance;
+    wire [2:0] emitted;
+
+    assign advance = ~stall_q & emit_active;
+    assign emitted = {1'b0, emit_index} + {2'b00, advance};
+
+    // A low read overwrites the low staging one cycle after it, and the cycle
+    // after that is never stalled, so every tone but tone 3 (which the carry
+    // register keeps) must be out by then. A high read needs every tone out.
+    assign room_low = ~emit_active | (emitted >= ((emit_tone_last > 2'd2) ? 3'd2 : {1'b0, emit_tone_last}));
+    assign room_high = ~emit_active | (emitted >= {1'b0, emit_tone_last});
+
+    assign read_wanted = read_active & (read_high ? room_high : (room_low & ~high_arriving));
+    assign read_issue = read_wanted & ready_q;
+    assign read_final_group = (read_group == read_last_group);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_active <= 1'b0;
+            read_high <= 1'b0;
+            low_arriving <= 1'b0;
+            high_arriving <= 1'b0;
+            probe_arriving <= 1'b0;
+            drain_done <= 1'b0;
+        end else begin
+            low_arriving <= read_issue & ~read_high;
+            high_arriving <= read_issue & read_high;
+            probe_arriving <= read_issue & ~read_high & (read_group == 6'd0);
+            drain_done <= read_issue & read_high & read_final_group;
+            if (take) begin
+                read_active <= 1'b1;
+                read_high <= 1'b0;
+            end else if (read_issue) begin
+                read_high <= ~read_high;
+                if (read_high && read_final_group) begin
+                    read_active <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            read_slot <= drain_slot;
+            read_group <= 6'd0;
+            read_last_group <= drain_last_tone[7:2];
+            read_last_tone <= drain_last_tone[1:0];
+            read_probe_addr <= drain_probe_addr;
+            read_probe_half <= drain_probe_half;
+            read_count <= drain_count[9:0];
+            read_missing <= drain_missing;
+            read_band <= drain_band;
+            read_decimation <= drain_decimation;
+        end else if (read_issue && read_high) begin
+            read_group <= read_group + 6'd1;
+        end
+    end
+
+    // Group description, handed to the emission side with the high capture
+    always @(posedge clk) begin
+        if (read_issue && read_high) begin
+            next_rotation <= read_group[2:0];
+            next_tone_last <= read_final_group ? read_last_tone : 2'd3;
+            next_first <= (read_group == 6'd0);
+            next_last <= read_final_group;
+        end
+    end
+
+    // Bank and probe read ports
+    assign bank_rd_en = {8{read_issue}};
+
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_address
+            localparam [2:0] BANK_INDEX = bank;
+            wire [2:0] bank_line;
+
+            assign bank_line = BANK_INDEX - read_group[2:0];
+            assign bank_rd_addr[8*bank +: 8] = {read_slot, read_high, bank_line, read_group[5:3]};
+        end
+    endgenerate
+
+    assign probe_rd = read_issue & ~read_high & (read_group == 6'd0);
+    assign probe_rd_addr = read_probe_addr;
+
+    always @(posedge clk) begin
+        if (probe_arriving) begin
+            read_probe <= read_probe_half ? probe_rd_data[63:32] : probe_rd_data[31:0];
+        end
+    end
+
+    // Emission
+    wire emit_final;
+    wire vector_first;
+    wire vector_last;
+
+    assign emit_final = (emit_index == emit_tone_last);
+    assign vector_first = emit_first & (emit_index == 2'd0);
+    assign vector_last = emit_last & emit_final;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            emit_active <= 1'b0;
+            emit_index <= 2'd0;
+            low_ahead <= 1'b0;
+        end else begin
+            if (high_arriving) begin
+                emit_active <= 1'b1;
+                emit_index <= 2'd0;
+            end else if (advance) begin
+                emit_index <= emit_index + 2'd1;
+                if (emit_final) begin
+                    emit_active <= 1'b0;
+                end
+            end
+            if (low_arriving) begin
+                low_ahead <= 1'b1;
+            end else if (high_arriving) begin
+                low_ahead <= 1'b0;
+            end
+        end
+    end
+
+    // Each group takes its own copy of the slot's fields, so the last vectors of
+    // one slot and the first of the next never share a tag or probe word. A new
+    // slot can be taken in this same cycle at the earliest.
+    always @(posedge clk) begin
+        if (high_arriving) begin
+            emit_count <= read_count;
+            emit_missing <= read_missing;
+            emit_probe <= read_probe;
+            emit_band <= read_band;
+            emit_step <= 8'd1 << read_decimation;
+            emit_rotation <= next_rotation;
+            emit_tone_last <= next_tone_last;
+            emit_first <= next_first;
+            emit_last <= next_last;
+        end
+    end
+
+    // Staging beside each bank: both words of the group and the carried tone 3
+    // of lines 0 to 7. Each half captures in the cycle after its read, whatever
+    // the output does.
+    wire [255:0] lower_bank_order;
+    wire [255:0] upper_bank_order;
+
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_staging
+            wire [3:0]   word_clk;
+            wire         carry_clk;
+            wire [127:0] low_word;
+            wire [127:0] high_word;
+            reg  [31:0]  carry_word;
+            reg  [31:0]  lower_sample;
+            reg  [31:0]  upper_sample;
+
+            for (slice = 0; slice < 2; slice = slice + 1) begin : g_half
+                reg [63:0] low_part;
+                reg [63:0] high_part;
+
+                cell_clock_gate u_low_gate (
+                    .clk     (clk),
+                    .enable  (low_arriving),
+                    .test_en (scan_en),
+                    .clk_out (word_clk[slice])
+                );
+
+                cell_clock_gate u_high_gate (
+                    .clk     (clk),
+                    .enable  (high_arriving),
+                    .test_en (scan_en),
+                    .clk_out (word_clk[2 + slice])
+                );
+
+                always @(posedge word_clk[slice]) begin
+                    low_part <= bank_rd_data[128*bank + 64*slice +: 64];
+                end
+
+                always @(posedge word_clk[2 + slice]) begin
+                    high_part <= bank_rd_data[128*bank + 64*slice +: 64];
+                end
+
+                assign low_word[64*slice +: 64] = low_part;
+                assign high_word[64*slice +: 64] = high_part;
+            end
+
+            cell_clock_gate u_carry_gate (
+                .clk     (clk),
+                .enable  (low_arriving),
+                .test_en (scan_en),
+                .clk_out (carry_clk)
+            );
+
+            always @(posedge carry_clk) begin
+                carry_word <= low_word[127:96];
+            end
+
+            // Tone select
+            always @(*) begin
+                case (emit_index)
+                    2'd0: lower_sample = low_word[31:0];
+                    2'd1: lower_sample = low_word[63:32];
+                    2'd2: lower_sample = low_word[95:64];
+                    default: lower_sample = low_ahead ? carry_word : low_word[127:96];
+                endcase
+                case (emit_index)
+                    2'd0: upper_sample = high_word[31:0];
+                    2'd1: upper_sample = high_word[63:32];
+                    2'd2: upper_sample = high_word[95:64];
+                    default: upper_sample = high_word[127:96];
+                endcase
+            end
+
+            assign lower_bank_order[32*bank +: 32] = lower_sample;
+            assign upper_bank_order[32*bank +: 32] = upper_sample;
+        end
+    endgenerate
+
+    // Un-rotation: bank b holds line (b - g) mod 8, so line L is taken from
+    // position (L + g) mod 8, one 2:1 level per bit of g.
+    wire [255:0] lower_rotate_1;
+    wire [255:0] lower_rotate_2;
+    wire [255:0] lower_line_order;
+    wire [255:0] upper_rotate_1;
+    wire [255:0] upper_rotate_2;
+    wire [255:0] upper_line_order;
+
+    assign lower_rotate_1 = emit_rotation[0] ? {lower_bank_order[31:0], lower_bank_order[255:32]} : lower_bank_order;
+    assign lower_rotate_2 = emit_rotation[1] ? {lower_rotate_1[63:0], lower_rotate_1[255:64]} : lower_rotate_1;
+    assign lower_line_order = emit_rotation[2] ? {lower_rotate_2[127:0], lower_rotate_2[255:128]} : lower_rotate_2;
+    assign upper_rotate_1 = emit_rotation[0] ? {upper_bank_order[31:0], upper_bank_order[255:32]} : upper_bank_order;
+    assign upper_rotate_2 = emit_rotation[1] ? {upper_rotate_1[63:0], upper_rotate_1[255:64]} : upper_rotate_1;
+    assign upper_line_order = emit_rotation[2] ? {upper_rotate_2[127:0], upper_rotate_2[255:128]} : upper_rotate_2;
+
+    // Missing lines, probe elements and tag
+    wire [511:0] vector_data;
+    wire [31:0]  vector_probe;
+    wire [11:0]  vector_tone;
+    wire [23:0]  vector_tag;
+    reg  [11:0]  tone_next;
+
+    generate
+        for (line = 0; line < 16; line = line + 1) begin : g_line
+            if (line < 8) begin : g_lower
+                assign vector_data[32*line +: 32] = lower_line_order[32*line +: 32] & {32{~emit_missing[line]}};
+            end else begin : g_upper
+                assign vector_data[32*line +: 32] = upper_line_order[32*(line - 8) +: 32] & {32{~emit_missing[line]}};
+            end
+            assign vector_probe[2*line +: 2] = emit_missing[line] ? 2'b10 : emit_probe[2*line +: 2];
+        end
+    endgenerate
+
+    assign vector_tone = vector_first ? emit_band : tone_next;
+    assign vector_tag = {vector_first, vector_last, emit_count, vector_tone};
+
+    always @(posedge clk) begin
+        if (advance) begin
+            tone_next <= vector_tone + {4'd0, emit_step};
+        end
+    end
+
+    // Vector register, skid and output register
+    wire [VECTOR_BITS-1:0] vector_in;
+    reg                    vector_valid;
+    reg                    skid_valid;
+    wire                   skid_load;
+    wire [VECTOR_BITS-1:0] vector_q;
+    wire [VECTOR_BITS-1:0] skid_q;
+    wire [VECTOR_BITS-1:0] output_q;
+    wire [VECTOR_BITS-1:0] output_in;
+
+    assign vector_in = {vector_tag, vector_probe, vector_data};
+
+    // The skid register and the vector register hold the two vectors that can
+    // be in flight when ready falls, the older one in the skid. While both are
+    // full the staging is stalled, so the vector register is never overwritten.
+    assign skid_load = vector_valid & (skid_valid ? ready_q : ~ready_q);
+    assign output_in = skid_valid ? skid_q : vector_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            vector_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            vec_valid <= 1'b0;
+        end else begin
+            vector_valid <= advance | (vector_valid & skid_valid & ~ready_q);
+            skid_valid <= skid_valid ? (~ready_q | vector_valid) : (vector_valid & ~ready_q);
+            vec_valid <= ready_q & (skid_valid | vector_valid);
+        end
+    end
+
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_vector_slice
+            localparam LOW = 64 * slice;
+            localparam WIDTH = (VECTOR_BITS - LOW > 64) ? 64 : VECTOR_BITS - LOW;
+            wire            vector_clk;
+            wire            skid_clk;
+            wire            output_clk;
+            reg [WIDTH-1:0] vector_slice;
+            reg [WIDTH-1:0] skid_slice;
+            reg [WIDTH-1:0] output_slice;
+
+            cell_clock_gate u_vector_gate (
+                .clk     (clk),
+                .enable  (advance),
+                .test_en (scan_en),
+                .clk_out (vector_clk)
+            );
+
+            cell_clock_gate u_skid_gate (
+                .clk     (clk),
+                .enable  (skid_load),
+                .test_en (scan_en),
+                .clk_out (skid_clk)
+            );
+
+            // The ready flop enables the output register directly, a whole cycle
+            // ahead of the edge that loads it.
+            cell_clock_gate u_output_gate (
+                .clk     (clk),
+                .enable  (ready_q),
+                .test_en (scan_en),
+                .clk_out (output_clk)
+            );
+
+            always @(posedge vector_clk) begin
+                vector_slice <= vector_in[LOW +: WIDTH];
+            end
+
+            always @(posedge skid_clk) begin
+                skid_slice <= vector_q[LOW +: WIDTH];
+            end
+
+            always @(posedge output_clk) begin
+                output_slice <= output_in[LOW +: WIDTH];
+            end
+
+            assign vector_q[LOW +: WIDTH] = vector_slice;
+            assign skid_q[LOW +: WIDTH] = skid_slice;
+            assign output_q[LOW +: WIDTH] = output_slice;
+        end
+    endgenerate
+
+    assign vec_data = output_q[511:0];
+    assign vec_probe = output_q[543:512];
+    assign vec_tag = output_q[567:544];
+
+    // Pipeline invariants
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(high_arriving && emit_active && !(advance && emit_final)));
+            assert (!(advance && low_ahead && emit_index != 2'd3));
+            assert (!(advance && vector_valid && skid_valid && !ready_q));
+        end
+    end
+
+endmodule
