@@ -1,0 +1,35 @@
+# Netlist of a checkpoint for the equivalence check, without the scan outputs
+
+foreach lib [concat $::env(LIB_FILES_SS) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+}
+
+# A layout checkpoint, or the synthesized netlist
+if {[string match *.odb $::env(EQUIV_IN)]} {
+    read_db $::env(EQUIV_IN)
+} else {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_verilog $::env(EQUIV_IN)
+    link_design esc
+}
+
+# Scan outputs
+# In functional mode they carry nothing, and the reference is written without them.
+set block [ord::get_db_block]
+set removed 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+        $bterm disconnect
+        odb::dbBTerm_destroy $bterm
+        incr removed
+    }
+}
+if {$removed != 16} {
+    error "expected 16 scan outputs, found $removed"
+}
+
+# Tap cells have no logic.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $::env(EQUIV_OUT)
