@@ -1,0 +1,59 @@
+# Scan shift mode of esc (times in ps, loads in fF)
+
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# Mode
+# Case analysis puts scan_clk on every clock multiplexer, so every flop shifts on it.
+set_case_analysis 1 [get_ports test_mode]
+# Case analysis selects the SI leg of every scan flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are idle in this mode; the clock multiplexers shut them out anyway.
+set_case_analysis 0 [get_ports {clk_core cfg_clk lclk0 lclk1 lclk2 lclk3}]
+
+# Clock
+set scan_period 10000.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so their delays get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# Ports
+# The tester drives and samples every data port on scan_clk, at 45% of its period like the register port.
+source /opt/signoff/sdc.tcl
+set scan_edge [at_mean_arrival scan_clk]
+set port_delay [expr {0.45 * $scan_period}]
+set resets [get_ports {rst_core_n rst_cfg_n rst_lane_n}]
+set inputs [get_ports {lane*_data* lane*_frame vec_ready cfg_req cfg_write cfg_addr* cfg_wdata* sf_strobe scan_in*}]
+
+set_input_delay {*}$scan_edge -max $port_delay $inputs
+set_input_delay {*}$scan_edge -min 0 $inputs
+set_output_delay {*}$scan_edge -max $port_delay [all_outputs]
+set_output_delay {*}$scan_edge -min 0 [all_outputs]
+
+# Resets
+# They have no clock of their own: a zero delay on the scan clock starts their paths, and the
+# bound below takes the place of the clock relation.
+set_input_delay -clock scan_clk 0 $resets
+# The resets are asserted asynchronously and released through reset synchronizers, so one core period bounds their wires.
+set_max_delay 941.176 -ignore_clock_latency -from $resets
+# Asynchronous reset inputs: no hold relation
+set_false_path -hold -from $resets

@@ -1,0 +1,164 @@
+# Floorplan
+
+source flow/settings.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_libraries
+read_verilog $::env(STAGE_IN)
+link_design esc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Area of the netlist
+# Flops count at their scan twin's area, since the swap follows the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Outline at 52% utilization, 1.5 times as tall as wide, on the site and row grid
+set utilization 0.52
+set aspect 1.5
+set site_width 0.054
+set row_height 0.270
+set margin 1.08
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "floorplan: cells %.1f um2 (flops at scan area), macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um = %.1f um2 at %.1f%% utilization, aspect %.3f" \
+    $core_width $core_height [expr {$core_width * $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_height / $core_width}]]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+load_views
+
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# Banks
+# Each pair faces its pins across a shared channel: the western bank is mirrored (MY), so that its
+# pins, on the left edge of the macro, come to its eastern side. Pair p sits in row p / 2 (0 south)
+# and column p % 2 (0 west). Positions snap to 2.16 um in y, where the row grid meets the M4 tracks
+# of the macro pins, and to the site grid in x.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {![regexp {g_bank\[(\d+)\]} [plain_name $inst] -> index]} {
+        error "bank instance [$inst getName] has no bank index in its name"
+    }
+    lappend banks [list $index $inst]
+}
+if {[llength $banks] != 8} {
+    error "expected 8 bank SRAMs, found [llength $banks]"
+}
+
+set bank_master [$db findMaster fakeram_256x128]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+set block_height [expr {2 * $bank_height + $bank_row_gap}]
+# The two columns of pairs stand a channel apart, which holds the reader's control at the middle
+# of the banks. The west and east strips share the rest of the width in the ratio of the plan.
+set column_gap $bank_channel
+set strips [expr {$core_x1 - $core_x0 - 2 * $pair_width - $column_gap}]
+set west_strip [expr {$strips * $west_strip / ($west_strip + $east_strip)}]
+set east_strip [expr {$strips - $west_strip}]
+if {$west_strip < 16.0 || $east_strip < 10.0 || $core_y1 - $core_y0 < $south_band + $block_height} {
+    error "the bank block ($pair_width um pairs, $block_height um high) leaves no room for the strips"
+}
+set block_x0 [expr {$core_x0 + $west_strip}]
+puts [format "floorplan: west strip %.2f um, bank block %.2f um, east strip %.2f um" \
+    $west_strip [expr {2 * $pair_width + $column_gap}] $east_strip]
+set block_y0 [expr {$core_y0 + $south_band}]
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+foreach entry $banks {
+    lassign $entry index inst
+    set pair [expr {$index / 2}]
+    set column [expr {$pair % 2}]
+    set row [expr {$pair / 2}]
+    set x [expr {$block_x0 + $column * ($pair_width + $column_gap)}]
+    set orient MY
+    if {$index % 2} {
+        set x [expr {$x + $bank_width + $bank_channel}]
+        set orient R0
+    }
+    set y [expr {$block_y0 + $row * ($bank_height + $bank_row_gap)}]
+    set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
+    set y [snap $y 2.16]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    puts [format "floorplan: bank %d at (%.3f, %.3f) %s" $index $x $y $orient]
+}
+
+# Probe SRAM at the east end of the south band, flush with the core edges, pins facing west
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+    set probe_width [microns [[$inst getMaster] getWidth]]
+    set x [expr {$core_x0 + [snap [expr {$core_x1 - $probe_width - $core_x0}] $site_width]}]
+    set y [expr {ceil($core_y0 / 2.16) * 2.16}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    puts [format "floorplan: probe SRAM at (%.3f, %.3f) R0" $x $y]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Lane receivers
+# Each lane_rx is fenced beside its pin group, so that its capture flops sit within a few um of
+# the pins. The fence is a guide for the placer: other cells may use its free room.
+set fence_width 16.0
+set fence_height 26.0
+foreach lane {0 1 2 3} {
+    set center [lane_center_y $lane]
+    set region [odb::dbRegion_create $block lane_rx_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $core_x0] [dbu [expr {$center - $fence_height / 2}]] \
+        [dbu [expr {$core_x0 + $fence_width}]] [dbu [expr {$center + $fence_height / 2}]]
+    set group [odb::dbGroup_create $region lane_rx_$lane]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string first "g_lane\[$lane\].u_lane_rx." [plain_name $inst]] == 0} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "floorplan: lane $lane fence at y [format %.2f $center] with $members cells"
+}
+
+# Rows and taps
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+save_stage
