@@ -1,6 +1,6 @@
 // Error-sample collection and transpose unit, top level
 module esc #(
-    parameter WBUF_DEPTH = 2
+    parameter WBUF_DEPTH = 4
 ) (
     // core clock and reset
     input  wire         clk_core,
