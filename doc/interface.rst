@@ -185,7 +185,8 @@ Ports
      - out
      - ``scan_clk``
      - south
-     - chain outputs
+     - chain outputs, defined in shift mode only; in functional mode each
+       shows the last flop of its chain, which may be unknown after reset
 
 In functional mode ``test_mode`` and ``scan_en`` are 0.
 
