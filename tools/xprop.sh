@@ -1,38 +1,74 @@
 #!/bin/sh
-# Four-state reset check in poppy, on the RTL and on a copy with a seeded fault
-# Usage: tools/xprop.sh OUT_DIR [SEED ...]
+# Four-state reset check in poppy, on the RTL with a seeded fault, or on a netlist
+# Usage: tools/xprop.sh rtl OUT_DIR
+#        tools/xprop.sh netlist OUT_DIR NETLIST|LAYOUT_ODB  (LIB_FILES_SS from the Makefile)
 set -u
 
-out=${1:?usage: tools/xprop.sh OUT_DIR [SEED ...]}
-shift
-seeds=${*:-1 2 3 4}
+usage="usage: tools/xprop.sh rtl OUT_DIR | tools/xprop.sh netlist OUT_DIR NETLIST|LAYOUT_ODB"
+mode=${1:?$usage}
+out=${2:?$usage}
+seeds="1 2 3 4"
 root=$(pwd)
 status=0
 
-command -v poppy > /dev/null || { echo "xprop: FAIL, poppy not found"; exit 1; }
-rm -rf "$out" && mkdir -p "$out/case"
+fail() {
+    echo "xprop: FAIL, $*"
+    exit 1
+}
+
+command -v poppy > /dev/null || fail "poppy not found"
+rm -rf "$out" && mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-# File lists: RTL from design.json, then the project's SRAM and cell models and the bench
-list_files() {
-    python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))' \
-        | sed "s#^#$1/#"
-    for file in sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v tests/xprop_tb.sv; do
-        echo "$root/$file"
+models="$root/sim/fakeram_256x128.v $root/sim/fakeram7_128x64.v"
+
+# RTL from design.json under a root folder, then the project's models and the bench
+list_rtl() {
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s#^#$1/#"
+    for file in $root/sim/cells.v $models $root/tests/xprop_tb.sv; do
+        echo "$file"
     done
 }
-list_files "$root" > "$out/files.f" || { echo "xprop: FAIL, cannot read design.json"; exit 1; }
 
-# RTL, one run per seed
+case $mode in
+    rtl)
+        list_rtl "$root" > "$out/files.f" || fail "cannot read design.json"
+        ;;
+    netlist)
+        netlist=${3:?$usage}
+        [ -f "$netlist" ] || fail "no netlist $netlist"
+        netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+        case $netlist in
+            *.odb)
+                printf 'read_db %s\nwrite_verilog %s\n' "$netlist" "$out/esc.v" > "$out/write_netlist.tcl"
+                laypnr -no_init -no_splash -exit -threads 4 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
+                    || fail "cannot write the netlist of $netlist"
+                netlist=$out/esc.v
+                ;;
+        esac
+        [ -n "${LIB_FILES_SS:-}" ] || fail "LIB_FILES_SS is not set"
+        # shellcheck disable=SC2086
+        python3 tests/cell_models.py --liberty $LIB_FILES_SS --netlist "$netlist" --out "$out/cells" \
+            > "$out/files.f" || fail "cell models: $(tail -1 "$out/files.f")"
+        for file in $models "$netlist" $root/tests/xprop_tb.sv; do
+            echo "$file"
+        done >> "$out/files.f"
+        ;;
+    *)
+        fail "$usage"
+        ;;
+esac
+
+# One run per seed
 for seed in $seeds; do
     log=$out/seed_$seed.log
-    poppy sim -f "$out/files.f" --top xprop_tb --seed "$seed" > "$log" 2>&1
+    poppy sim -f "$out/files.f" --top xprop_tb --seed "$seed" --threads 4 > "$log" 2>&1
     code=$?
     if [ $code -eq 0 ] && grep -q '^xprop: PASS' "$log"; then
         echo "seed $seed: $(grep '^xprop: PASS' "$log")"
     else
         echo "seed $seed: exit $code, $(grep -m1 '^xprop: FAIL' "$log" || echo 'no PASS line')"
-        grep -m5 -e '^xprop: ' -e 'ERROR' "$log"
+        grep -m5 -e '^xprop: ' -e 'ERROR' -e 'error' "$log"
         status=1
     fi
 done
@@ -40,20 +76,21 @@ done
 # Seeded fault
 # The reader's emit state loses its reset in a copy of the RTL. The check must fail on it,
 # with vec_valid unknown.
-cp -r "$root/rtl" "$out/case/rtl"
-if ! patch -s -p1 -d "$out/case" < "$root/tests/cases/reader_emit_no_reset.patch"; then
-    echo "xprop: FAIL, the seeded fault no longer applies to the RTL"
-    exit 1
-fi
-list_files "$out/case" > "$out/case/files.f"
-poppy sim -f "$out/case/files.f" --top xprop_tb --seed 1 > "$out/case/run.log" 2>&1
-code=$?
-if [ $code -ne 0 ] && grep -q '^xprop: FAIL' "$out/case/run.log" \
-        && grep -q '^xprop: vec_valid is x' "$out/case/run.log"; then
-    echo "seeded fault: failed as expected, $(grep '^xprop: FAIL' "$out/case/run.log")"
-else
-    echo "seeded fault: exit $code, not caught"
-    status=1
+if [ "$mode" = rtl ]; then
+    mkdir -p "$out/case"
+    cp -r "$root/rtl" "$out/case/rtl"
+    patch -s -p1 -d "$out/case" < "$root/tests/cases/reader_emit_no_reset.patch" \
+        || fail "the seeded fault no longer applies to the RTL"
+    list_rtl "$out/case" > "$out/case/files.f"
+    poppy sim -f "$out/case/files.f" --top xprop_tb --seed 1 --threads 4 > "$out/case/run.log" 2>&1
+    code=$?
+    if [ $code -ne 0 ] && grep -q '^xprop: FAIL' "$out/case/run.log" \
+            && grep -q '^xprop: vec_valid is x' "$out/case/run.log"; then
+        echo "seeded fault: failed as expected, $(grep '^xprop: FAIL' "$out/case/run.log")"
+    else
+        echo "seeded fault: exit $code, not caught"
+        status=1
+    fi
 fi
 
 if [ $status -eq 0 ]; then
