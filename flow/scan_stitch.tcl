@@ -110,6 +110,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set members [dict get $trees [dict get $leads $chain]]
         set falling [lsort -real -index 3 [lsearch -all -inline -index 1 $members 1]]
         set rising [lsort -real -index 3 [lsearch -all -inline -index 1 $members 0]]
+        # The lockup latch after the lead must not load a synchronizer's first stage, which
+        # may feed only its second stage.
+        set last [expr {[llength $rising] - 1}]
+        while {$last >= 0 && [regexp {stage1_q} [plain_name [lindex $rising $last 0]]]} {
+            incr last -1
+        }
+        if {$last >= 0} {
+            set rising [concat [lreplace $rising $last $last] [list [lindex $rising $last]]]
+        }
         set lead [concat $falling $rising]
     }
     set count [expr {$chain == $chain_count - 1 ? [llength $core_flops] - $taken : max(0, $length - [llength $lead])}]
@@ -185,7 +194,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
             [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
             [$latch findITerm D] connect $previous
-            set previous [odb::dbNet_create $block "scan_lockup_$chain"]
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
             [$latch findITerm Q] connect $previous
             lassign [$previous_inst getLocation] x y
             $latch setLocation $x $y

@@ -42,3 +42,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Crossings between the clock domains, and the asynchronous resets
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.read_gray_q", "g_lane[*].u_lane_rx.write_gray_q", "u_reg_file.irq_core", "u_reg_port.core_busy_q", "u_reg_port.core_done_q", "u_reg_port.request_q"]
+reason = "Gray-coded lane FIFO pointers, and the levels of the register handshake and the interrupt, each through a two-flop cell_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.g_entry[*].data_q"]
+to = ["g_lane[*].u_lane_rx.head_byte_q"]
+reason = "a FIFO entry is read only after the synchronized write pointer shows it written, and stays unchanged until the synchronized read pointer frees it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.write_q"]
+reason = "the held request is loaded before the request level rises and is used by the core only after that level has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata_q"]
+to = ["u_reg_port.cfg_rdata_q"]
+reason = "the read data is loaded before the done level rises and is taken on the cfg side only after that level has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane_n", "rst_cfg_n"]
+reason = "asynchronous resets, released through cell_reset_sync in each domain; rst_lane_n enters the running core through a two-flop cell_sync on both edges"
+
+# Structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register port is word addressed; the byte offset is ignored, as the interface specification states"
