@@ -35,7 +35,7 @@ $(EQUIV_RUN)/in/ref.v: $(RTL_FILES) design.json tools/equiv.mk
 	    --threads $(EQUIV_THREADS) --findings $(@D)/ref.findings -o $@ $(RTL_FILES) \
 	    > $(EQUIV_RUN)/ref.log 2>&1 || (tail -20 $(EQUIV_RUN)/ref.log; exit 1)
 
-# Netlist of the checkpoint, without the scan outputs and the tap cells
+# Netlist of the checkpoint, without the scan outputs and the physical-only cells
 $(EQUIV_RUN)/in/net.v: $(EQUIV_SOURCE) tools/equiv_netlist.tcl tools/equiv.mk
 	mkdir -p $(@D)
 	EQUIV_IN=$(EQUIV_SOURCE) EQUIV_OUT=$@ \
@@ -73,7 +73,8 @@ equiv-proof: $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/in/net.v $(EQUIV_RUN)/job.yaml
 	cd $(EQUIV_RUN) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h 'Verdict' $(EQUIV_RUN)/eqcheck.out; test $$status -eq 0
 
-# Bad input: the same netlist with one AND gate turned into an OR gate must be found unequal.
+# Bad input: the same netlist with the gate that drives bank 0's write enable changed to another
+# function (OA21 to AO21, say) must be found unequal.
 equiv-case: $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/in/net.v $(EQUIV_RUN)/job.yaml tests/cases/changed_gate.py | equiv-proof
 	rm -rf $(EQUIV_CASE) && mkdir -p $(EQUIV_CASE)/in
 	cp $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/in/ref.v.boxes $(EQUIV_CASE)/in/

@@ -31,5 +31,5 @@ if {$removed != 16} {
     error "expected 16 scan outputs, found $removed"
 }
 
-# Tap cells have no logic.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $::env(EQUIV_OUT)
+# Physical-only cells
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQUIV_OUT)
