@@ -1,0 +1,306 @@
+# Clock tree synthesis, timing repair and legalization
+
+source flow/settings.tcl
+
+# Corners
+# The slow corner builds the trees and repairs setup; the fast one is loaded for hold repair.
+define_corners slow fast
+set fast_libraries [string map {_SS_ _FF_} $::env(LIB_FILES_SS)]
+foreach lib [concat $::env(LIB_FILES_SS) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libraries $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_IN)
+load_views
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+source flow/clock_wires.tcl
+
+# Lane trees
+source flow/lane_clocks.tcl
+
+# Scan clock tree
+# scan_clk reaches the six clock multiplexers: the core and register port ones beside its pin,
+# and the four lane ones along the west edge. A chain of buffers about 45 um apart runs west
+# along the south band and north along the west edge, and each multiplexer hangs on the chain
+# buffer just before it. In the functional mode the net is held by case analysis, so the tree
+# builder does not see it.
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_step 45.0
+set scan_x 6.0
+set scan_y 3.0
+set scan_net [[$block findBTerm scan_clk] getNet]
+lassign [pin_center [$block findBTerm scan_clk]] scan_pin_x scan_pin_y
+proc scan_path_position {x y} {
+    if {$y < 2 * $::scan_y && $x > $::scan_x} {
+        return [expr {$::scan_pin_x - $x}]
+    }
+    return [expr {$::scan_pin_x - $::scan_x + $y}]
+}
+set muxes {}
+foreach load [input_iterms $scan_net] {
+    lassign [[$load getInst] getLocation] x y
+    lappend muxes [list $load [scan_path_position [microns $x] [microns $y]]]
+}
+set muxes [lsort -real -index 1 $muxes]
+set path_end [lindex $muxes end 1]
+set driver_net $scan_net
+set scan_clock_cells {}
+set position 0.0
+set index 0
+while {$position <= $path_end} {
+    if {$position < $scan_pin_x - $scan_x} {
+        set x [expr {$scan_pin_x - $position}]
+        set y $scan_y
+    } else {
+        set x $scan_x
+        set y [expr {$position - ($scan_pin_x - $scan_x)}]
+    }
+    set loads {}
+    foreach mux $muxes {
+        lassign $mux load mux_position
+        if {$mux_position >= $position && $mux_position < $position + $scan_step} {
+            lappend loads $load
+        }
+    }
+    set buffer [add_driver $scan_buffer scan_clock_$index $driver_net $loads $x $y CLOCK]
+    set driver_net [[$buffer findITerm Y] getNet]
+    lappend scan_clock_cells $buffer
+    set position [expr {$position + $scan_step}]
+    incr index
+}
+puts "scan clock: $index buffers to [llength $muxes] clock multiplexers"
+
+# The tree builder and the repairs keep their hands off the lane and scan trees: the lane
+# delays are matched by the data delay cells, and the scan tree is held by case analysis here.
+foreach inst [concat $lane_clock_cells $scan_clock_cells] {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+foreach net $lane_clock_nets {
+    $net setDoNotTouch 1
+}
+
+# SRAM clock pins
+# The macros come off the core clock net while the tree is built, so that they do not get a
+# macro tree of their own, and are hung on the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Core and register port trees
+# The leaves drive up to 24 flop clock pins within 18 um, a little more than the 14 um bank
+# channel, so that one leaf serves the write buffer and staging flops of both banks of a pair.
+# LVT buffers gave 300 to 320 ps of insertion (depth 7 to 9 from the south edge), too near the
+# 350 ps target before routing; the SLVT buffers of the same sizes give about 260.
+set_cts_config -skip_nets [lmap net $lane_clock_nets {$net getName}]
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 18 \
+    -max_slew 60 \
+    -max_skew 30 \
+    -no_gate_clones
+estimate_parasitics -placement
+
+# SRAM clocks
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree net whose arrival
+# puts the SRAM about 50 ps ahead of the median register at the slow corner. Their inputs need
+# 50 ps of hold at every corner, which a clock in step with the write buffers would pay with
+# several hold cells on each of the 266 inputs of a bank. An early SRAM clock costs nothing on
+# the read side, whose data then leaves earlier.
+set sram_lead 50.0
+set sram_buffer BUFx6f_ASAP7_75t_SL
+set sram_buffer_delay 25.0
+set latencies [lsort -real [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]]
+set register_median [lindex $latencies [expr {[llength $latencies] / 2}]]
+set sram_target [expr {$register_median - $sram_lead}]
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [get_pins "[$inst getName]/Y"]
+    if {[lsearch [lmap clock [get_property $output clocks] {get_name $clock}] clk_core] < 0} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list [[$inst findITerm Y] getNet] [get_property $output arrival_max_rise] [microns $x] [microns $y]]
+}
+
+# Candidates within 80 um are ranked by their arrival plus the buffer's delay, and the best
+# four are tried in turn with the buffer in place.
+proc sram_arrival {pin} {
+    estimate_parasitics -placement
+    return [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+}
+set index 0
+foreach pin $sram_pins {
+    set macro [$pin getInst]
+    set box [$pin getBBox]
+    set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set outline [$macro getBBox]
+    if {abs($pin_x - [microns [$outline xMin]]) < abs($pin_x - [microns [$outline xMax]])} {
+        set x [expr {$pin_x - 2.0}]
+    } else {
+        set x [expr {$pin_x + 2.0}]
+    }
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $pin_y)}]
+        if {$distance > 80.0} continue
+        lappend ranked [list $net [expr {abs($arrival + $sram_buffer_delay + 0.2 * $distance - $sram_target)}]]
+    }
+    if {![llength $ranked]} {
+        error "SRAM clocks: no tree net within 80 um of [plain_name $macro]"
+    }
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 3] {
+        set buffer [add_driver $sram_buffer sram_clock_$index [lindex $candidate 0] {} $x $pin_y CLOCK]
+        set net [[$buffer findITerm Y] getNet]
+        $pin connect $net
+        set error [expr {abs([sram_arrival $pin] - $sram_target)}]
+        $pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        if {$error < $best_error} {
+            set best [lindex $candidate 0]
+            set best_error $error
+        }
+    }
+    set buffer [add_driver $sram_buffer sram_clock_$index $best {} $x $pin_y CLOCK]
+    $pin connect [[$buffer findITerm Y] getNet]
+    set arrival [sram_arrival $pin]
+    puts [format "SRAM clocks: %s at %.1f ps, %.1f ps ahead of the median register" \
+        [plain_name $macro] $arrival [expr {$register_median - $arrival}]]
+    incr index
+}
+
+# Every register behind a buffer
+# The tree builder may leave a small clock without a tree, which sign-off fails. Each register
+# clock pin is traced back to its port; where no buffer stands on the way, the net at the pin
+# gets one.
+proc has_buffer {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return 1
+        }
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match AO22* $master]} {
+            set net [[$driver findITerm A1] getNet]
+        } else {
+            break
+        }
+    }
+    return 0
+}
+set bare_nets {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![has_buffer $iterm]} {
+        dict set bare_nets [[$iterm getNet] getName] 1
+    }
+}
+set index 0
+foreach name [dict keys $bare_nets] {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets $name] \
+        -buffer_name clock_fill_$index -net_name clock_fill_$index
+    incr index
+}
+puts "tree check: [dict size $bare_nets] clock nets reached registers without a buffer"
+
+detailed_placement
+estimate_parasitics -placement
+
+# Lane data delay cells
+source flow/lane_delays.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair
+# The constraints are read again with the trees built, so that clocks are propagated and the
+# port budgets count from the registers' mean clock arrival. Setup is met here with room, so
+# its repair changes only cells of failing paths and keeps the logic as synthesized.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set out $::env(STAGE_DIR)
+report_worst_slack -max -digits 1 > $out/repair_before.rpt
+report_worst_slack -min -digits 1 >> $out/repair_before.rpt
+
+repair_timing -setup -setup_margin 10 -few_cells -skip_pin_swap
+
+# Hold is repaired at both corners with 5 ps in hand for extraction. Most ends that need it are
+# scan inputs, next to the flop before them but on another leaf of the tree: 834 missed hold at
+# the fast corner, and 7,100 more were within 15 ps. The delay cells, barred elsewhere for
+# their weak drive, are allowed here so that one cell mends most ends.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_dont_use $hold_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement -spef_file $out/esc.spef
+report_cts -out_file $out/cts.rpt
+report_clock_latency -digits 1 > $out/latency.rpt
+report_clock_skew -digits 1 > $out/skew.rpt
+report_clock_skew -hold -digits 1 >> $out/skew.rpt
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $out/setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $out/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set summary [open $out/summary.rpt w]
+puts $summary [format "cells             %d (%d added in this stage)" $cells [expr {[llength [$block getInsts]] - $cells_before}]]
+puts $summary [format "SLVT              %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
+foreach corner {slow fast} {
+    foreach side {max min} {
+        set worst 1e9
+        foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $end slack])}]
+        }
+        puts $summary [format "%-5s %-4s WNS     %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+    }
+}
+close $summary
+
+save_stage
