@@ -220,6 +220,7 @@ module esc #(
     wire        end_ok;
     wire        end_crc_error;
     wire        end_length_error;
+    wire        end_short;
     wire        report_abort;
     wire        payload_valid;
     wire [31:0] payload_data;
@@ -234,8 +235,10 @@ module esc #(
     wire [7:0]   wr_addr;
     wire [127:0] wr_data;
     wire [1:0]   unpack_busy;
+    wire [1:0]   unpack_writing;
 
     wire [15:0] drop_event;
+    wire [15:0] skip_positions;
     wire        drain_valid;
     wire        drain_slot;
     wire [15:0] drain_count;
@@ -285,7 +288,8 @@ module esc #(
         .end_valid          (end_valid),
         .end_ok             (end_ok),
         .end_crc_error      (end_crc_error),
-        .end_length_error   (end_length_error)
+        .end_length_error   (end_length_error),
+        .end_short          (end_short)
     );
 
     sample_unpacker u_sample_unpacker (
@@ -304,7 +308,8 @@ module esc #(
         .wr_bank            (wr_bank),
         .wr_addr            (wr_addr),
         .wr_data            (wr_data),
-        .busy               (unpack_busy)
+        .busy               (unpack_busy),
+        .writing            (unpack_writing)
     );
 
     slot_tracker u_slot_tracker (
@@ -338,10 +343,13 @@ module esc #(
         .end_ok           (end_ok),
         .end_crc_error    (end_crc_error),
         .end_length_error (end_length_error),
+        .end_short        (end_short),
         .align_error      (align_error),
         .unpack_busy      (unpack_busy),
+        .unpack_writing   (unpack_writing),
         .wbuf_pending     (wbuf_pending_any),
         .drop_event       (drop_event),
+        .skip_positions   (skip_positions),
         .drain_valid      (drain_valid),
         .drain_slot       (drain_slot),
         .drain_count      (drain_count),
@@ -517,6 +525,7 @@ module esc #(
         .cfg_swap_count   (cfg_swap_count),
         .swap_done        (swap_done),
         .drop_event       (drop_event),
+        .skip_positions   (skip_positions),
         .tracker_status   (tracker_status),
         .tracker_base     (tracker_base),
         .probe_cfg_req    (probe_cfg_req),

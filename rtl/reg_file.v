@@ -30,6 +30,7 @@ module reg_file (
     input  wire        swap_done,
 
     input  wire [15:0] drop_event,
+    input  wire [15:0] skip_positions,
     input  wire [15:0] tracker_status,
     input  wire [15:0] tracker_base,
 
@@ -43,6 +44,7 @@ module reg_file (
 
     localparam [31:0] IDENTIFICATION = 32'h4553_4301;
     localparam integer COUNTERS = 14;
+    localparam integer SKIPPED = 12;
 
     // drop_event bits 14 and 15 carry no counter, and the byte offset in the address is ignored
     /* verilator lint_off UNUSEDSIGNAL */
@@ -263,7 +265,8 @@ module reg_file (
         end
     end
 
-    // Drop and error counters, 16-bit saturating, where a clearing write wins over an increment
+    // Drop and error counters, 16-bit saturating, where a clearing write wins over an increment.
+    // The skip counter adds every position of one skip in a single event.
 
     wire [16*COUNTERS-1:0] counter_value;
     wire [COUNTERS-1:0]    counter_saturating;
@@ -272,8 +275,13 @@ module reg_file (
     generate
         for (k = 0; k < COUNTERS; k = k + 1) begin : g_counter
             reg  [15:0] value;
+            wire [15:0] step;
+            wire [16:0] sum;
             wire        clear;
             wire        counter_clock;
+
+            assign step = (k == SKIPPED) ? skip_positions : 16'd1;
+            assign sum = {1'b0, value} + {1'b0, step};
 
             assign clear = write & select_counter & (counter_index == k);
 
@@ -287,13 +295,15 @@ module reg_file (
             always @(posedge counter_clock) begin
                 if (rst | clear) begin
                     value <= 16'd0;
-                end else if (value != 16'hffff) begin
-                    value <= value + 16'd1;
+                end else begin
+                    value <= sum[16] ? 16'hffff : sum[15:0];
                 end
             end
 
             assign counter_value[16*k +: 16] = value;
-            assign counter_saturating[k] = drop_event[k] & ~clear & (value[15:1] == 15'h7fff);
+            // value + step reaches 0xFFFF exactly when step >= 0xFFFF - value, a compare that is
+            // shallower than the sum
+            assign counter_saturating[k] = drop_event[k] & ~clear & (step >= ~value);
         end
     endgenerate
 

@@ -1,8 +1,9 @@
 // The parser checks each report from the deskew: it captures the two header words, runs
 // the CRC-32 over header and payload at 32 bits per cycle and counts the payload words.
-// Payload words wait three cycles in a short pipeline, so that the slot tracker's answer
-// (two cycles after hdr_valid) decides whether they go to the unpacker. The end of an
-// accepted report is judged against the expected length once that answer is registered.
+// Header word 1 goes to the slot tracker as it arrives, and payload words wait one stage,
+// so that the tracker's answer (two cycles after hdr_valid) decides whether they go to the
+// unpacker. The end of an accepted report is judged against the expected length once that
+// answer is registered.
 module report_parser (
     input  wire        clk,
     input  wire        rst,
@@ -17,13 +18,13 @@ module report_parser (
     input  wire        word_last,
 
     // header to the slot tracker and its answer
-    output reg         hdr_valid,
+    output wire        hdr_valid,
     output reg  [3:0]  hdr_line,
     output reg  [15:0] hdr_count,
     output reg  [11:0] hdr_band,
-    output reg  [2:0]  hdr_decimation,
-    output reg  [4:0]  hdr_width,
-    output reg         hdr_reserved_ok,
+    output wire [2:0]  hdr_decimation,
+    output wire [4:0]  hdr_width,
+    output wire        hdr_reserved_ok,
     input  wire        hdr_accept,
     input  wire        hdr_slot,
     input  wire [8:0]  hdr_tone_count,
@@ -42,7 +43,10 @@ module report_parser (
     output reg         end_valid,
     output reg         end_ok,
     output reg         end_crc_error,
-    output reg         end_length_error
+    output reg         end_length_error,
+
+    // report that ended within its header, never in the cycle of end_valid
+    output reg         end_short
 );
 
     localparam [1:0] IN_IDLE   = 2'd0;
@@ -107,7 +111,8 @@ module report_parser (
     reg  [1:0]  in_state;
     reg  [31:0] crc;
     reg  [9:0]  rx_count;
-    reg  [2:0]  since_header;
+    reg  [1:0]  since_header;
+    reg  [4:0]  header_width;
     reg  [5:0]  one_word_tones;
     reg  [5:0]  two_word_tones;
 
@@ -134,6 +139,13 @@ module report_parser (
     // closed as if its CRC word had come, with a length error.
     assign report_cut = body_open & (lane_rst | (word_take & word_first));
     assign report_end = crc_word | report_cut;
+
+    // A report that ends at word 0 or 1, or loses word 1 to a lane reset, never reaches the
+    // tracker. It counts as a length error on its own pulse.
+    wire fragment;
+
+    assign fragment = (word_take & word_first & word_last & enable)
+                    | ((in_state == IN_HEADER) & (lane_rst | (word_take & (word_first | word_last))));
 
     always @(posedge clk) begin
         if (rst || lane_rst) begin
@@ -171,32 +183,28 @@ module report_parser (
         hdr_band <= word_data[11:0];
     end
 
+    // The tracker registers word 1 itself, one cycle earlier than a copy here would allow.
+    assign hdr_valid = header_second;
+    assign hdr_width = word_data[4:0];
+    assign hdr_decimation = word_data[10:8];
+    assign hdr_reserved_ok = (word_data[7:5] == 3'd0) && (word_data[31:11] == 21'd0);
+
     always @(posedge clk) begin
         if (header_second) begin
-            hdr_width <= word_data[4:0];
-            hdr_decimation <= word_data[10:8];
-            hdr_reserved_ok <= (word_data[7:5] == 3'd0) && (word_data[31:11] == 21'd0);
+            header_width <= word_data[4:0];
             one_word_tones <= tones_in_words(word_data[4:0], 1);
             two_word_tones <= tones_in_words(word_data[4:0], 2);
         end
     end
 
+    // Age of the newest header in cycles, saturating at 3
     always @(posedge clk) begin
         if (rst) begin
-            hdr_valid <= 1'b0;
-        end else begin
-            hdr_valid <= header_second;
-        end
-    end
-
-    // Age of the newest header in cycles, saturating at 4
-    always @(posedge clk) begin
-        if (rst) begin
-            since_header <= 3'd4;
+            since_header <= 2'd3;
         end else if (header_second) begin
-            since_header <= 3'd1;
-        end else if (since_header != 3'd4) begin
-            since_header <= since_header + 3'd1;
+            since_header <= 2'd1;
+        end else if (since_header != 2'd3) begin
+            since_header <= since_header + 2'd1;
         end
     end
 
@@ -234,60 +242,36 @@ module report_parser (
         end
     end
 
-    // Payload pipeline
+    // Payload stage
     //
-    // Two stages hold payload words and end marks in arrival order. The word in the
-    // second stage is decided in the cycle in which the tracker answers at the latest.
+    // One stage holds a payload word or an end mark. The first payload word reaches it in
+    // the cycle in which the tracker answers at the latest.
 
-    reg        stage1_valid;
-    reg        stage1_end;
-    reg [31:0] stage1_data;
-    reg        stage2_valid;
-    reg        stage2_end;
-    reg [31:0] stage2_data;
+    reg        stage_valid;
+    reg        stage_end;
+    reg [31:0] stage_data;
 
-    wire stage1_load;
-    wire stage2_load;
-    wire stage1_clk;
-    wire stage2_clk;
-
-    assign stage1_load = payload_word;
-    assign stage2_load = stage1_valid & ~stage1_end;
+    wire stage_clk;
 
     always @(posedge clk) begin
         if (rst) begin
-            stage1_valid <= 1'b0;
-            stage1_end <= 1'b0;
-            stage2_valid <= 1'b0;
-            stage2_end <= 1'b0;
+            stage_valid <= 1'b0;
+            stage_end <= 1'b0;
         end else begin
-            stage1_valid <= payload_word | report_end;
-            stage1_end <= report_end;
-            stage2_valid <= stage1_valid;
-            stage2_end <= stage1_end;
+            stage_valid <= payload_word | report_end;
+            stage_end <= report_end;
         end
     end
 
-    cell_clock_gate u_stage1_gate (
+    cell_clock_gate u_stage_gate (
         .clk     (clk),
-        .enable  (stage1_load),
+        .enable  (payload_word),
         .test_en (scan_en),
-        .clk_out (stage1_clk)
+        .clk_out (stage_clk)
     );
 
-    always @(posedge stage1_clk) begin
-        stage1_data <= word_data;
-    end
-
-    cell_clock_gate u_stage2_gate (
-        .clk     (clk),
-        .enable  (stage2_load),
-        .test_en (scan_en),
-        .clk_out (stage2_clk)
-    );
-
-    always @(posedge stage2_clk) begin
-        stage2_data <= stage1_data;
+    always @(posedge stage_clk) begin
+        stage_data <= word_data;
     end
 
     // Tracker answer
@@ -312,11 +296,19 @@ module report_parser (
 
     assign accept = answer_due & hdr_accept & ~report_abort;
 
-    // Payload words = ceil(tone_count * 2 * width / 32). The product is taken from the
-    // registered answer and registered itself, because the multiplier takes most of a cycle.
+    // Payload words = ceil(tone_count * 2 * width / 32). The product is built in two
+    // registered steps from the tracker's answer, because a whole multiplier in one cycle
+    // leaves little slack.
+    reg [10:0] bits_low;
+    reg [11:0] bits_high;
+
     always @(posedge clk) begin
+        if (answer_due) begin
+            bits_low <= hdr_tone_count * header_width[1:0];
+            bits_high <= hdr_tone_count * header_width[4:2];
+        end
         if (answer_late) begin
-            tone_bits <= payload_tone_count * payload_width;
+            tone_bits <= {3'd0, bits_low} + {bits_high, 2'b00};
         end
     end
 
@@ -328,8 +320,8 @@ module report_parser (
     reg        forward_done;
     reg [9:0]  forward_number;
 
-    wire       stage2_payload;
-    wire       stage2_mark;
+    wire       stage_payload;
+    wire       stage_mark;
     wire       first_word_last;
     wire       early_word_last;
     wire       payload_possible;
@@ -338,23 +330,23 @@ module report_parser (
     wire       forward;
     wire       close;
 
-    assign stage2_payload = stage2_valid & ~stage2_end;
-    assign stage2_mark = stage2_valid & stage2_end;
+    assign stage_payload = stage_valid & ~stage_end;
+    assign stage_mark = stage_valid & stage_end;
 
     // Until the expected length is registered, the last flag of the first two words
     // comes from the tone limits of one and two words at the header's width.
     assign first_word_last = (hdr_tone_count != 9'd0) && (hdr_tone_count <= {3'd0, one_word_tones});
     assign early_word_last = (forward_number == 10'd1) ? (payload_tone_count <= {3'd0, one_word_tones})
                                                        : (payload_tone_count <= {3'd0, two_word_tones});
-    assign payload_possible = (hdr_tone_count != 9'd0) && (hdr_width != 5'd0);
+    assign payload_possible = (hdr_tone_count != 9'd0) && (header_width != 5'd0);
 
     assign forward_allowed = answer_due ? (accept & payload_possible)
                                         : (forward_open & ~forward_done & ~report_abort);
     assign forward_last = answer_due ? first_word_last
                         : answer_late ? early_word_last
                         : (forward_number == expected);
-    assign forward = stage2_payload & forward_allowed;
-    assign close = stage2_mark & ~answer_due & forward_open & forward_started & ~forward_done & ~report_abort;
+    assign forward = stage_payload & forward_allowed;
+    assign close = stage_mark & ~answer_due & forward_open & forward_started & ~forward_done & ~report_abort;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -363,12 +355,12 @@ module report_parser (
             forward_done <= 1'b0;
             forward_number <= 10'd1;
         end else if (answer_due) begin
-            forward_open <= accept & ~stage2_mark;
+            forward_open <= accept & ~stage_mark;
             forward_started <= forward;
             forward_done <= forward & forward_last;
             forward_number <= forward ? 10'd2 : 10'd1;
         end else begin
-            if (report_abort || stage2_mark) begin
+            if (report_abort || stage_mark) begin
                 forward_open <= 1'b0;
             end
             if (forward) begin
@@ -399,14 +391,14 @@ module report_parser (
     );
 
     always @(posedge payload_clk) begin
-        payload_data <= stage2_data;
+        payload_data <= stage_data;
     end
 
     always @(posedge clk) begin
         if (answer_due) begin
             payload_slot <= hdr_slot;
             payload_line <= hdr_line;
-            payload_width <= hdr_width;
+            payload_width <= header_width;
             payload_tone_count <= hdr_tone_count;
         end
     end
@@ -414,10 +406,10 @@ module report_parser (
     // End of report
     //
     // The end is judged once the report's answer and expected length are registered,
-    // five cycles after header word 1; an earlier end waits in end_wait.
+    // four cycles after header word 1; an earlier end waits in end_wait.
 
     reg       end_pending;
-    reg [2:0] end_wait;
+    reg [1:0] end_wait;
     reg       end_crc_good;
     reg       end_cut;
     reg [9:0] end_count;
@@ -427,21 +419,21 @@ module report_parser (
     wire      end_fire;
     wire      length_good;
 
-    assign end_judge = end_pending & (end_wait == 3'd0);
+    assign end_judge = end_pending & (end_wait == 2'd0);
     assign end_fire = end_judge & end_armed & ~report_abort;
     assign length_good = ~end_cut & (end_count == expected);
 
     always @(posedge clk) begin
         if (rst) begin
             end_pending <= 1'b0;
-            end_wait <= 3'd0;
+            end_wait <= 2'd0;
         end else if (report_end) begin
             end_pending <= 1'b1;
-            end_wait <= 3'd4 - since_header;
+            end_wait <= 2'd3 - since_header;
         end else if (end_judge) begin
             end_pending <= 1'b0;
         end else if (end_pending) begin
-            end_wait <= end_wait - 3'd1;
+            end_wait <= end_wait - 2'd1;
         end
     end
 
@@ -474,6 +466,20 @@ module report_parser (
             end_ok <= end_fire & end_crc_good & length_good;
             end_crc_error <= end_fire & ~end_cut & ~end_crc_good;
             end_length_error <= end_fire & ~length_good;
+        end
+    end
+
+    // A fragment that meets the judged end of the report before it waits one cycle, so that
+    // both are counted.
+    reg fragment_wait;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fragment_wait <= 1'b0;
+            end_short <= 1'b0;
+        end else begin
+            fragment_wait <= (fragment | fragment_wait) & end_fire;
+            end_short <= (fragment | fragment_wait) & ~end_fire;
         end
     end
 

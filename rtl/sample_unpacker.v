@@ -23,9 +23,11 @@ module sample_unpacker (
     output reg          wr_valid,
     output reg  [2:0]   wr_bank,
     output reg  [7:0]   wr_addr,
-    output reg  [127:0] wr_data,
+    output wire [127:0] wr_data,
 
-    output wire [1:0]   busy
+    // busy covers the stages before the bank write, writing the write itself
+    output wire [1:0]   busy,
+    output wire [1:0]   writing
 );
 
     // Tones kept in the last group, from tone_count mod 4
@@ -140,7 +142,7 @@ module sample_unpacker (
 
     // Window of the last five words, newest at the top. The oldest word's low byte
     // is never selected, so it is not kept.
-    reg [159:8] window;
+    wire [159:8] window;
     wire [31:0] word_data;
     wire [159:8] window_next;
 
@@ -151,7 +153,8 @@ module sample_unpacker (
     generate
         for (slice = 0; slice < 5; slice = slice + 1) begin : g_window
             localparam integer LOW = (slice == 0) ? 8 : 32 * slice;
-            wire slice_clk;
+            wire                slice_clk;
+            reg [32*slice+31:LOW] slice_word;
 
             cell_clock_gate u_window_gate (
                 .clk     (clk),
@@ -161,8 +164,10 @@ module sample_unpacker (
             );
 
             always @(posedge slice_clk) begin
-                window[32*slice+31:LOW] <= window_next[32*slice+31:LOW];
+                slice_word <= window_next[32*slice+31:LOW];
             end
+
+            assign window[32*slice+31:LOW] = slice_word;
         end
     endgenerate
 
@@ -257,7 +262,8 @@ module sample_unpacker (
     genvar half;
     generate
         for (half = 0; half < 2; half = half + 1) begin : g_data
-            wire data_clk;
+            wire        data_clk;
+            reg  [63:0] half_word;
 
             cell_clock_gate u_data_gate (
                 .clk     (clk),
@@ -267,8 +273,10 @@ module sample_unpacker (
             );
 
             always @(posedge data_clk) begin
-                wr_data[64*half +: 64] <= masked[64*half +: 64];
+                half_word <= masked[64*half +: 64];
             end
+
+            assign wr_data[64*half +: 64] = half_word;
         end
     endgenerate
 
@@ -280,8 +288,9 @@ module sample_unpacker (
 
             assign busy[slot] = (payload_valid & (payload_slot == SLOT))
                               | ((receiving | flushing) & (report_slot == SLOT))
-                              | (select_valid & (select_slot == SLOT))
-                              | (wr_valid & (wr_addr[7] == SLOT));
+                              | (select_valid & (select_slot == SLOT));
+
+            assign writing[slot] = wr_valid & (wr_addr[7] == SLOT);
         end
     endgenerate
 

@@ -39,12 +39,15 @@ module slot_tracker (
     input  wire        end_ok,
     input  wire        end_crc_error,
     input  wire        end_length_error,
+    input  wire        end_short,
     input  wire        align_error,
 
     input  wire [1:0]  unpack_busy,
+    input  wire [1:0]  unpack_writing,
     input  wire [1:0]  wbuf_pending,
 
     output reg  [15:0] drop_event,
+    output reg  [15:0] skip_positions,
 
     output reg         drain_valid,
     output reg         drain_slot,
@@ -76,7 +79,6 @@ module slot_tracker (
     reg         tentative_base;
     reg         tentative_skip;
     reg  [15:0] skip_amount;
-    reg  [15:0] skip_backlog;
     reg         resync_pending;
     reg         release_pending;
     reg         draining;
@@ -401,22 +403,12 @@ module slot_tracker (
         end
     end
 
-    // Skipped positions, one counter pulse per cycle
-    wire        backlog_add_valid;
-    wire [15:0] backlog_add;
-    wire [16:0] backlog_sum;
-
-    assign backlog_add_valid = commit_skip | advance;
-    assign backlog_add = commit_skip ? skip_amount : 16'd1;
-    assign backlog_sum = {1'b0, skip_backlog} + {1'b0, backlog_add};
-
+    // Skipped positions, counted in one step with the pulse of counter 12
     always @(posedge clk) begin
-        if (rst) begin
-            skip_backlog <= 16'd0;
-        end else if (backlog_add_valid) begin
-            skip_backlog <= backlog_sum[16] ? 16'hffff : backlog_sum[15:0];
-        end else if (skip_backlog != 16'd0) begin
-            skip_backlog <= skip_backlog - 16'd1;
+        if (commit_skip) begin
+            skip_positions <= skip_amount;
+        end else if (advance) begin
+            skip_positions <= 16'd1;
         end
     end
 
@@ -448,6 +440,7 @@ module slot_tracker (
     wire        any_orphan;
     wire        candidate;
     wire        candidate_ready;
+    wire        settled;
     wire        handover;
     wire        swap_now;
     wire        table_select;
@@ -462,9 +455,14 @@ module slot_tracker (
     assign any_orphan = |(slot_orphan & slot_occupied);
     assign candidate = any_orphan ? (&slot_orphan ? orphan_first : slot_orphan[1]) : at_base[1];
     assign candidate_ready = any_orphan | (base_set & at_base[candidate]);
+
+    // The reader is idle at a hand-over, so a bank write that leaves the unpacker in that cycle
+    // reaches its SRAM at once unless it queues behind an entry of the other slot.
+    assign settled = ~unpack_busy[candidate] & ~wbuf_pending[candidate]
+                   & ~(unpack_writing[candidate] & wbuf_pending[~candidate]);
     assign handover = ~drain_valid & ~draining & ~release_pending & candidate_ready
                     & slot_occupied[candidate] & slot_complete[candidate] & ~open_here[candidate]
-                    & ~report_abort & ~abort_guard & ~unpack_busy[candidate] & ~wbuf_pending[candidate];
+                    & ~report_abort & ~abort_guard & settled;
 
     assign candidate_count = candidate ? slot_count[31:16] : slot_count[15:0];
     assign swap_distance = candidate_count - cfg_swap_count;
@@ -532,11 +530,11 @@ module slot_tracker (
             drop_event[5] <= decide & pass_late & duplicate;
             drop_event[6] <= (decide & pass_early & late) | abort_close;
             drop_event[7] <= end_valid & end_crc_error & ~end_length_error;
-            drop_event[8] <= end_valid & end_length_error;
+            drop_event[8] <= (end_valid & end_length_error) | end_short;
             drop_event[9] <= align_error;
             drop_event[10] <= decide & compare_reserved_bad;
             drop_event[11] <= |slot_close;
-            drop_event[12] <= ~backlog_add_valid & (skip_backlog != 16'd0);
+            drop_event[12] <= commit_skip | advance;
             drop_event[13] <= apply_release;
             drop_event[14] <= 1'b0;
             drop_event[15] <= 1'b0;
