@@ -59,7 +59,7 @@
   "model": "model/esc_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["6.004 Lab 5 (Sequential Circuits), section 3.1"]}
 }

@@ -2,9 +2,10 @@
 // tone vector per cycle. Each tone group is read in two cycles (lines 0 to 7, then
 // 8 to 15) into staging beside the banks, and its four tones leave one per cycle
 // through the tone select, the un-rotation by g mod 8 and the vector register to
-// the output register, with a skid register for the vectors in flight at a stall.
-// Reads are issued only while the registered vec_ready is high and the staging
-// stalls one cycle later, so every read word is captured in the cycle after its read.
+// the output register, with a skid register behind the vector register. A tone
+// leaves the staging whenever the skid and vector register are not both full, and
+// reads are issued only while the registered vec_ready is high, so every read word
+// is captured in the cycle after its read.
 module transpose_reader (
     input  wire          clk,
     input  wire          rst,
@@ -44,17 +45,14 @@ module transpose_reader (
     genvar slice;
     genvar line;
 
-    // Ready and stall flags
+    // Ready flop
     reg ready_q;
-    reg stall_q;
 
     always @(posedge clk) begin
         if (rst) begin
             ready_q <= 1'b0;
-            stall_q <= 1'b1;
         end else begin
             ready_q <= vec_ready;
-            stall_q <= ~ready_q;
         end
     end
 
@@ -92,6 +90,7 @@ module transpose_reader (
     reg        next_first;
     reg        next_last;
 
+    wire       read_pending;
     wire       read_wanted;
     wire       read_issue;
     wire       read_final_group;
@@ -104,26 +103,33 @@ module transpose_reader (
     reg [9:0]  emit_count;
     reg [15:0] emit_missing;
     reg [31:0] emit_probe;
-    reg [11:0] emit_band;
     reg [7:0]  emit_step;
     reg [2:0]  emit_rotation;
     reg [1:0]  emit_tone_last;
     reg        emit_first;
     reg        emit_last;
     reg        low_ahead;
+    reg        vector_valid;
+    reg        skid_valid;
     wire       advance;
     wire [2:0] emitted;
 
-    assign advance = ~stall_q & emit_active;
+    // A tone leaves whenever the skid and vector register have room, stall or
+    // not. Both fill during a stall, so a stream that resumes never has a gap.
+    assign advance = emit_active & ~(vector_valid & skid_valid);
     assign emitted = {1'b0, emit_index} + {2'b00, advance};
 
-    // A low read overwrites the low staging one cycle after it, and the cycle
-    // after that is never stalled, so every tone but tone 3 (which the carry
-    // register keeps) must be out by then. A high read needs every tone out.
+    // A low read overwrites the low staging one cycle after it. A read needs the
+    // ready flop high, which leaves room in the skid and vector register for the
+    // next cycle's tone, so every tone but tone 3 (which the carry register
+    // keeps) must be out by then. A high read needs every tone out.
     assign room_low = ~emit_active | (emitted >= ((emit_tone_last > 2'd2) ? 3'd2 : {1'b0, emit_tone_last}));
     assign room_high = ~emit_active | (emitted >= {1'b0, emit_tone_last});
 
-    assign read_wanted = read_active & (read_high ? room_high : (room_low & ~high_arriving));
+    // The first A read is issued in the take cycle itself, from the offered
+    // fields, to save a cycle of slot latency.
+    assign read_pending = read_active | take;
+    assign read_wanted = read_pending & (read_high ? room_high : (room_low & ~high_arriving));
     assign read_issue = read_wanted & ready_q;
     assign read_final_group = (read_group == read_last_group);
 
@@ -131,6 +137,7 @@ module transpose_reader (
         if (rst) begin
             read_active <= 1'b0;
             read_high <= 1'b0;
+            read_group <= 6'd0;
             low_arriving <= 1'b0;
             high_arriving <= 1'b0;
             probe_arriving <= 1'b0;
@@ -142,12 +149,16 @@ module transpose_reader (
             drain_done <= read_issue & read_high & read_final_group;
             if (take) begin
                 read_active <= 1'b1;
-                read_high <= 1'b0;
-            end else if (read_issue) begin
+            end else if (read_issue && read_high && read_final_group) begin
+                read_active <= 1'b0;
+            end
+            if (read_issue) begin
                 read_high <= ~read_high;
-                if (read_high && read_final_group) begin
-                    read_active <= 1'b0;
-                end
+            end
+            // The group returns to 0 after a slot's last read, ready for the
+            // next slot's first read in its take cycle.
+            if (read_issue && read_high) begin
+                read_group <= read_final_group ? 6'd0 : read_group + 6'd1;
             end
         end
     end
@@ -155,7 +166,6 @@ module transpose_reader (
     always @(posedge clk) begin
         if (take) begin
             read_slot <= drain_slot;
-            read_group <= 6'd0;
             read_last_group <= drain_last_tone[7:2];
             read_last_tone <= drain_last_tone[1:0];
             read_probe_addr <= drain_probe_addr;
@@ -164,8 +174,6 @@ module transpose_reader (
             read_missing <= drain_missing;
             read_band <= drain_band;
             read_decimation <= drain_decimation;
-        end else if (read_issue && read_high) begin
-            read_group <= read_group + 6'd1;
         end
     end
 
@@ -180,7 +188,10 @@ module transpose_reader (
     end
 
     // Bank and probe read ports
+    wire address_slot;
+
     assign bank_rd_en = {8{read_issue}};
+    assign address_slot = read_active ? read_slot : drain_slot;
 
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_address
@@ -188,12 +199,12 @@ module transpose_reader (
             wire [2:0] bank_line;
 
             assign bank_line = BANK_INDEX - read_group[2:0];
-            assign bank_rd_addr[8*bank +: 8] = {read_slot, read_high, bank_line, read_group[5:3]};
+            assign bank_rd_addr[8*bank +: 8] = {address_slot, read_high, bank_line, read_group[5:3]};
         end
     endgenerate
 
     assign probe_rd = read_issue & ~read_high & (read_group == 6'd0);
-    assign probe_rd_addr = read_probe_addr;
+    assign probe_rd_addr = read_active ? read_probe_addr : drain_probe_addr;
 
     always @(posedge clk) begin
         if (probe_arriving) begin
@@ -241,7 +252,6 @@ module transpose_reader (
             emit_count <= read_count;
             emit_missing <= read_missing;
             emit_probe <= read_probe;
-            emit_band <= read_band;
             emit_step <= 8'd1 << read_decimation;
             emit_rotation <= next_rotation;
             emit_tone_last <= next_tone_last;
@@ -347,9 +357,8 @@ module transpose_reader (
     // Missing lines, probe elements and tag
     wire [511:0] vector_data;
     wire [31:0]  vector_probe;
-    wire [11:0]  vector_tone;
     wire [23:0]  vector_tag;
-    reg  [11:0]  tone_next;
+    reg  [11:0]  vector_tone;
 
     generate
         for (line = 0; line < 16; line = line + 1) begin : g_line
@@ -362,19 +371,20 @@ module transpose_reader (
         end
     endgenerate
 
-    assign vector_tone = vector_first ? emit_band : tone_next;
     assign vector_tag = {vector_first, vector_last, emit_count, vector_tone};
 
+    // Tone number of the next vector, loaded with the band start when a slot's
+    // first group arrives, so no select sits in front of the adder
     always @(posedge clk) begin
-        if (advance) begin
-            tone_next <= vector_tone + {4'd0, emit_step};
+        if (high_arriving && next_first) begin
+            vector_tone <= read_band;
+        end else if (advance) begin
+            vector_tone <= vector_tone + {4'd0, emit_step};
         end
     end
 
     // Vector register, skid and output register
     wire [VECTOR_BITS-1:0] vector_in;
-    reg                    vector_valid;
-    reg                    skid_valid;
     wire                   skid_load;
     wire [VECTOR_BITS-1:0] vector_q;
     wire [VECTOR_BITS-1:0] skid_q;
@@ -383,9 +393,9 @@ module transpose_reader (
 
     assign vector_in = {vector_tag, vector_probe, vector_data};
 
-    // The skid register and the vector register hold the two vectors that can
-    // be in flight when ready falls, the older one in the skid. While both are
-    // full the staging is stalled, so the vector register is never overwritten.
+    // The skid register and the vector register hold up to two vectors, the
+    // older one in the skid. While both are full no tone leaves the staging, so
+    // the vector register is never overwritten.
     assign skid_load = vector_valid & (skid_valid ? ready_q : ~ready_q);
     assign output_in = skid_valid ? skid_q : vector_q;
 
@@ -462,7 +472,8 @@ module transpose_reader (
         if (!rst) begin
             assert (!(high_arriving && emit_active && !(advance && emit_final)));
             assert (!(advance && low_ahead && emit_index != 2'd3));
-            assert (!(advance && vector_valid && skid_valid && !ready_q));
+            assert (!(advance && vector_valid && skid_valid));
+            assert (!((low_arriving || high_arriving) && vector_valid && skid_valid));
         end
     end
 
