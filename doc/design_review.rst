@@ -6,10 +6,12 @@ This table keeps the faults that review found in the block's plan. Each was
 shown with a concrete failing case before the plan was changed, and no
 requirement was eased. Rows R1 to R7 come from the first review of the
 architecture plan. Rows S1 to S5 come from a second review of the revised
-plan, which worked cases through the new slot, deskew and reset rules. The
-last column names the bench run (by its plusargs) or the Murphi model check
-that covers the case. Nothing has run yet, so the column says what covers a
-row, not that it passed.
+plan, which worked cases through the new slot, deskew and reset rules. Row
+R8 was found later, by the bench's stalls run on the RTL, and changed the
+plan's read schedule and output stage. The last column names the bench run
+(by its plusargs) or the Murphi model check that covers the case. The model
+checks pass in the last run of the model script (see Protocol models). For
+the bench runs the column says what covers a row, not that it passed.
 
 .. list-table::
    :header-rows: 1
@@ -40,11 +42,14 @@ row, not that it passed.
        cycle only, so the next group's lines 0 to 7 or 8 to 15 were lost. Two
        of the four stall phases hit this, and every group did under half-duty
        ready.
-     - Reads are issued only while the ready flop is high, one cycle ahead
-       of the staging's stall flag. A staging half, and the carry register
-       with it, always captures in the cycle after its read. A stall stops
-       only new reads and the tone counter.
-     - ``read_pipeline.m`` (variant ``read_on_stall``), any ready pattern;
+     - Reads are issued only while the ready flop is high. A staging half,
+       and the carry register with it, always captures in the cycle after
+       its read. Tones leave the staging whenever the vector and skid
+       registers have room, so after a read with the ready flop high the
+       tone that its data replaces always leaves in time. A stall stops only
+       new reads.
+     - ``read_pipeline.m`` (variant ``read_without_ready``; no read data
+       captured while the output stage is full, under any ready pattern);
        ``+test=stalls`` (ready dropped at each of the four phases of the read
        schedule)
    * - R3
@@ -92,10 +97,15 @@ row, not that it passed.
        1 was complete while slot *n* drained, its probe word was fetched at
        relative cycle 256, and slot *n*'s last two vectors left with slot *n*
        + 1's probe elements and missing-line zeroing.
-     - Per-slot probe and sync-count registers. Every vector carries its slot
-       bit through staging, skid and output register.
-     - ``read_pipeline.m`` (variant ``shared_tag``); ``+test=slots``
-       (back-to-back slots with different probe elements and missing lines)
+     - The reader copies a slot's fields (sync count, missing lines, band
+       start, decimation) when it takes the slot, and its probe word when
+       that arrives. Each tone group takes its own copy and carries it with
+       its vectors, which leave the staging with their full tag and probe
+       elements.
+     - ``read_pipeline.m`` (variants ``shared_tag`` and ``shared_probe``;
+       every vector's tag, probe elements and flags against its own slot);
+       ``+test=slots`` (back-to-back slots with different probe elements and
+       missing lines)
    * - R7
      - medium
      - The kit's 256x128 model ORs each write into the old word, and the
@@ -106,6 +116,22 @@ row, not that it passed.
        configuration names.
      - ``+test=slots`` (slot reuse); ``+test=errors`` (rewrite after a CRC
        error); the bench on the netlists in sign-off
+   * - R8
+     - medium
+     - Tones left the staging only while a stall flag, the ready flop one
+       cycle late, was low. With ready low for one cycle just after a slot's
+       first B read, tone 0 left while the ready flop was low, the stall
+       flag then held the staging while the output register took tone 0,
+       and tone 1 followed a cycle late. The stream had a gap in a cycle
+       whose ready two cycles earlier was high, against the port's rate
+       rule. The bench's stalls run stopped on it.
+     - The stall flag is gone. A tone leaves whenever the vector and skid
+       registers are not both full, judged from their own valid flags,
+       whatever ready does. Both fill during a stall, so when ready returns
+       a vector is waiting for each of the next two cycles.
+     - ``read_pipeline.m`` (rate invariant, variant ``stall_flag``);
+       ``+test=stalls`` (no gap inside a slot while ready was high two
+       cycles before)
    * - S1
      - high
      - After one line falls silent the base never catches up. With timeout 3

@@ -1,10 +1,11 @@
 Protocol models
 ===============
 
-The slot tracker's ordering is the block's main protocol, so we check it in Murphi before the tracker and
-reader RTL exist. There are two models in ``model/``. ``slot_tracker.m`` exchanges messages between the
-report parser, the tracker, the write buffers and the reader. ``read_pipeline.m`` steps the write buffers,
-bank ports, read schedule, staging, skid and output register one core cycle at a time. Both run with rumur
+The slot tracker's ordering is the block's main protocol, so we checked it in Murphi before the tracker
+and reader RTL existed. There are two models in ``model/``. ``slot_tracker.m`` exchanges messages between
+the report parser, the tracker, the write buffers and the reader. ``read_pipeline.m`` steps the write
+buffers, bank ports, read schedule, staging and output stage one core cycle at a time, and now follows
+the transpose reader as built. Both run with rumur
 (Debian package ``rumur``) through ``model/run_models.sh``, outside CI. The script
 compiles the generated C with ``gcc -O2 -mcx16``, uses four threads, stops any run after five minutes and
 exits non-zero on any failure. It also builds a copy of each model with one rule put back to its first
@@ -94,74 +95,100 @@ counters and interrupts, and the probe table swap.
 Read pipeline model
 -------------------
 
+The model follows the transpose reader as built, one core cycle per rule, with its read schedule, staging,
+carry register, tone select, vector register, skid register and output register, the probe read and the
+write buffers in front of the banks. It has only the stalls and bypasses that the RTL has.
+
 Size and scaling
 ~~~~~~~~~~~~~~~~
 
-Two banks, two slots of two tone groups, four tones per group, write buffer depth 2 (``WBUF_DEPTH``). Both
-banks are read in cycle A (lines 0 to 7 in the real block) and in cycle B (lines 8 to 15), so every bank
-is busy in two of every four cycles as at full size, and one staging tag stands for the staging of every
-bank. Each tag names the slot and group of the words that a staging half holds.
+Two banks, two slots, write buffer depth 4 (``WBUF_DEPTH`` as set by the trial synthesis). A slot holds
+4 to 8 tones, so it has one or two tone groups and its last group holds one to four tones. Both banks
+are read in cycle A (lines 0 to 7 in the real block) and in cycle B (lines 8 to 15), as all eight banks
+are at full size, so every bank is busy in two of every four cycles. One tag per staging half stands for
+the staging of every bank. A tag names the slot and group of the words that the half holds. The probe
+word is tagged with the slot it was read for.
 
 The write rate is that of the real block per bank. A report takes at least four words plus the two idle
 bytes, which is 6 ns or 6.4 core cycles, and a long report spreads a line's groups over consecutive banks,
-so a bank sees at most one write in six cycles. With fewer banks the same per-bank rate keeps the ratio of
-writes to free cycles (one in six against two in four), so the model allows one write per bank every
+so a bank sees at most one write in six cycles. The model allows one write per bank every
 ``WRITE_GAP`` = 6 cycles, at any phase.
 
 Pipeline
 ~~~~~~~~
 
-Every cycle the model takes a new ``vec_ready`` pin value, a write arrival for each bank and a slot
-hand-over from the tracker, all nondeterministic.
+Every cycle the model takes a new ``vec_ready`` pin value, a write arrival for each bank and an offer of
+the next slot from the tracker, all nondeterministic.
 
-* ``ready_q`` is the pin flop. The stall flag is ``!ready_q`` one cycle later.
-* The tone counter steps when the stall flag is low. Reads for the next group go out at tone 1 (cycle A)
-  and tone 2 (cycle B), only when ``ready_q`` is high. At a read tone with ``ready_q`` low the counter
-  holds, so no read is ever skipped.
-* A read's data is captured the cycle after the read, whether or not the staging is stalled. Capturing
-  the A half copies the old A half into the carry register, and tones 2 and 3 of the group take their
-  A half from the carry.
-* The next group is chosen at the start of each group: the next group of the slot, or group 0 of the next
-  slot if the tracker has handed it over, else the reader goes idle after the group. Back-to-back slots
-  therefore share no idle cycle.
-* The staging feeds a vector register. The output register loads from the skid (oldest first) or the
-  vector register when ``ready_q`` is high. Otherwise the vector goes into the two-entry skid, and an
-  overflow is an error. ``vec_valid`` is an ungated flop loaded with ``ready_q`` and a vector available.
-* A write waits in its bank's buffer and goes to the SRAM in a later cycle without a read, with no
-  same-cycle bypass. An arrival at a full buffer is an error.
+* ``ready_q`` is the pin flop. There is no other ready or stall flag.
+* The reader takes an offered slot when it has no slot to read. The slot's first A read and its probe
+  read go out in the take cycle, addressed from the offered fields. The B read of a group follows its
+  A read, and the slot's reads end with the B read of its last group.
+* A read is wanted when the staging has room for its data and is issued only while ``ready_q`` is high.
+  An A read needs every tone of the group on the way out except tone 3 to have left by the next cycle,
+  and no upper-half capture in its own cycle. A B read needs every tone to have left by the next cycle.
+* Each staging half captures in the cycle after its read, always. Capturing the lower half moves the old
+  lower half's tone 3 into the carry register, and tone 3 of the group on the way out then takes its
+  lines 0 to 7 from the carry.
+* When its upper half is captured, a group takes its own copy of the slot fields (sync count, probe
+  word, last tone, first and last group) and its rotation. A tone number register is loaded at a
+  slot's first group and steps with every tone.
+* A tone leaves the staging into the vector register in every cycle in which the vector register and
+  the skid register are not both full, judged from their own valid flags, whatever ``ready_q`` does.
+* While ``ready_q`` is high the output register takes the skid's vector, or else the vector register's.
+  The skid takes the vector register's vector when the output register cannot. ``vec_valid`` is an
+  ungated flop loaded with ``ready_q`` and a vector available.
+* A write goes straight to its bank's SRAM in a cycle without a read if the buffer is empty, and
+  otherwise waits in the buffer, which drains one entry in every cycle without a read.
 
 Checks
 ~~~~~~
 
-* The engine takes every vector with ``vec_valid`` high. The vectors must come in order (slot, group,
-  tone), each exactly once, with the slot tag carried from the staging, and with both staging halves from
-  that slot and group.
-* No vector while ``vec_ready`` was low two cycles earlier.
-* No bank read data lost: a read's data must be captured in the cycle after the read.
+* The engine takes every vector with ``vec_valid`` high. Vectors must come in slot order and tone order,
+  each exactly once. Each must carry its own slot's tag and tone number, the first and last flags of its
+  index, the probe elements of its own slot, both data halves from its own slot and group, the right tone
+  of the group and the rotation of that group.
+* Ready rule: no vector in a cycle whose ``vec_ready`` two cycles earlier was low.
+* Rate rule, an invariant: within a slot, from its first vector until its last, a vector is presented in
+  every cycle whose ``vec_ready`` two cycles earlier was high.
+* The four assertions of the RTL: no upper-half capture while a group is leaving (unless its last tone
+  leaves in that cycle), no tone other than tone 3 leaving after the next lower half was captured, no
+  tone into a full vector register while the output register cannot take, and no read data captured
+  while the vector and skid registers are both full.
 * No write buffer overflow at the full write rate.
+* Idle fields (staging halves, carry, group copies, tone number, read-side copies) are undefined once no
+  later vector can use them. A read of an undefined field stops the model with an error, so no vector
+  is ever built from stale data.
 * Liveness: from every reachable state a vector can still be delivered and every write buffer can still
-  become empty. The cycle rule is always enabled, so there is no deadlock.
+  become empty. The cycle rule is always enabled, so there is no deadlock. No copy of the model has been
+  seen to fail these two checks.
 
 Decisions
 ~~~~~~~~~
 
-* The skid needs two entries because the stall flag lags ``ready_q`` by one cycle and the vector register
-  adds one more. The model shows that two are enough for every ready pattern.
-* The counter holds at a read tone while ``ready_q`` is low (one cycle ahead of the stall flag). This is
-  how "reads only when the ready flop is high" and "a stall stops only new reads and the tone counter"
-  fit together.
-* The carry register is selected for the A half once the next group's A half has been captured, and the
-  selection clears at the start of each group.
-* Depth 1 would also meet the stated write rate: the model passes with one entry down to one write per bank
-  every three cycles. Depth 2 passes down to one write every two cycles and overflows only at one write
-  per cycle.
+* The tracker may offer the next slot in any cycle after the previous take. The tracker as built waits
+  for the previous slot's release, several cycles later, so the model covers it and also the reader's
+  own limit: a new slot can be taken in the cycle in which the previous slot's last upper half is
+  captured.
+* Each slot keeps its tone count for a whole run, and the model has a start state for each of the 25
+  pairs of tone counts. Every pair of consecutive slots is covered, and the engine side knows each slot's last index.
+* The vector and skid registers are enough without a stall flag. A read is issued only with
+  ``ready_q`` high, and in the next cycle the two registers cannot both be full, so the tone that the
+  read's data would overwrite always leaves in time.
+* The B read's room check never holds a read back. The A read's check and the tone that is sure to leave
+  in the cycle after the A read already give the B read its room. A copy of the model with the B check
+  removed passed every check, so the check is margin in the RTL and could go.
+* At the full write rate at most one write buffer entry is ever in use. We checked this once in a copy of
+  the model with an added invariant (occupancy below 2), which passed. Depth 4 is margin.
 
 Left out
 ~~~~~~~~
 
-Widths and line count beyond one tag per staging half, the un-rotation multiplexers (they move bits but
-do not change timing), the probe fetch, SRAM write data (the slot being read receives no writes, which the
-tracker model checks), and reset.
+Widths and the line count beyond one tag per staging half, the missing-line forcing (a copy of the slot
+fields like the sync count), the un-rotation multiplexers (only the rotation that selects them is
+checked), SRAM write data (the slot being read receives no writes, which the tracker model checks), the
+probe table's collision with the register port (the register port waits, never the reader),
+``drain_done`` and reset.
 
 Results
 -------
@@ -171,11 +198,11 @@ Last run of ``model/run_models.sh`` (four threads). The fixed models:
 ===================  ===========  ==========  ==========  ========
 model                state bits   states      rules       time
 ===================  ===========  ==========  ==========  ========
-``slot_tracker.m``   107          2,800,614   21,242,731  34.5 s
-``read_pipeline.m``  107          21,400      85,768      0.2 s
+``slot_tracker.m``   107          2,800,614   21,242,731  34.1 s
+``read_pipeline.m``  147          380,240     1,564,392   7.7 s
 ===================  ===========  ==========  ==========  ========
 
-The whole script, with the 16 variants, takes about two minutes.
+The whole script, with its 22 copies, takes about two and a half minutes.
 
 Every variant below failed with its expected message in the same run. The counterexamples, each a
 testbench case:
@@ -240,19 +267,55 @@ testbench case:
      - Ready falls, the held vector is presented again with valid high two cycles after ready fell (design
        review R1).
    * - ``read_returns_in_stall``
-     - reads issued by the unstalled counter whatever ``ready_q``, staging captures only when not stalled
-       (``read_on_stall``)
-     - Ready falls while the first group of a slot is fetched. The A read goes out in the last unstalled
-       cycle, and its data returns in the first stalled cycle and is lost (design review R2).
+     - reads issued whatever ``ready_q`` (``read_without_ready``)
+     - Ready stays low from reset. Slot 0 (four tones) is read, and tones 0 and 1 fill the vector and skid
+       registers. Slot 1 is taken and its A read goes out, and its data is captured while both registers
+       are full. Tones 2 and 3 of slot 0 have not left, and the lower half that they need is overwritten
+       (design review R2).
    * - ``back_to_back_slot_tag``
-     - one slot tag register for all slots (``shared_tag``)
-     - Slot 1 starts while slot 0's last vector waits in the output register, so that vector leaves with
-       slot 1's tag (design review R6).
+     - vectors tagged from the fields copied at take instead of each group's copy (``shared_tag``)
+     - Slot 0 has four tones. Slot 1 is taken in the cycle in which slot 0's upper half is captured, and
+       slot 0's first vector leaves with slot 1's sync count (design review R6).
    * - ``carry_for_late_tones``
      - no carry register (``no_carry``)
-     - The next group's A half is captured during tone 2, and tone 3 leaves with the next group's lines
-       0 to 7.
+     - The next group's lower half is captured while tone 2 leaves, and tone 3 leaves with the next
+       group's lines 0 to 7.
+   * - ``gap_after_first_tone_stalled``
+     - a tone leaves the staging only while a stall flag, ``!ready_q`` one cycle late, is low
+       (``stall_flag``)
+     - Slot 0 has four tones and is taken in cycle 0 with its A read, and its B read follows in cycle 1.
+       ``vec_ready`` is low in cycle 2 only. In cycle 3 the ready flop is low but the stall flag is not,
+       so tone 0 leaves. In cycle 4 the stall flag holds the staging while the output register takes
+       tone 0. Tone 0 is presented in cycle 5, and tone 1 leaves only then, so no vector is presented in
+       cycle 6 although ``vec_ready`` was high in cycle 4 (design review R8). With the built rule tone 1
+       leaves in cycle 4 and the vectors follow in cycles 5, 6 and 7.
    * - ``write_every_cycle``
      - one write per bank every cycle (``write_every_cycle``)
-     - Writes arrive in three consecutive cycles that include cycles A and B, and the buffer overflows. This case only
-       shows that the overflow check works; the block never writes at that rate.
+     - Writes arrive in every cycle. The buffer gains an entry in every cycle with a read and overflows
+       at the fifth read. This case only shows that the overflow check works; the block never writes at that rate.
+
+Five more copies of the read pipeline model seed a fault that no earlier form of the design had. They
+only show that the remaining checks can fail, and each failed with its own message in the same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - copy
+     - seeded fault
+     - check that fails
+   * - ``b_without_ready``
+     - B reads issued whatever ``ready_q``
+     - upper half captured while its group is leaving
+   * - ``no_room_low``
+     - A reads issued without their room check
+     - lower half captured before tone 2 left
+   * - ``advance_when_full``
+     - a tone leaves whatever the vector and skid registers hold
+     - vector register overwritten
+   * - ``shared_probe``
+     - probe elements taken from the word read at take, not from the group's copy
+     - probe elements from another slot
+   * - ``last_from_size``
+     - last flag set on group 1, whatever the slot's tone count
+     - first or last flag wrong

@@ -1,71 +1,105 @@
--- Read pipeline, cycle by cycle: write buffers, bank ports, read schedule, staging, skid, output
+-- Read pipeline, cycle by cycle: write buffers, bank ports, read schedule, staging, output stage
 
 const
   SLOTS: 2;
   GROUPS: 2;
   TONES: 4;
   BANKS: 2;
-  WBUF_DEPTH: 2;
+  WBUF_DEPTH: 4;
   WRITE_GAP: 6;
 
   -- Rule variants, all 0 in the checked model (see run_models.sh)
   NAIVE_VALID_GATED: 0;
-  NAIVE_READ_ON_STALL: 0;
+  NAIVE_READ_WITHOUT_READY: 0;
   NAIVE_SHARED_TAG: 0;
   NAIVE_NO_CARRY: 0;
+  NAIVE_STALL_FLAG: 0;
+
+  -- Seeded faults that show the remaining checks can fail
+  FAULT_B_WITHOUT_READY: 0;
+  FAULT_NO_ROOM_LOW: 0;
+  FAULT_ADVANCE_WHEN_FULL: 0;
+  FAULT_SHARED_PROBE: 0;
+  FAULT_LAST_FROM_SIZE: 0;
 
 type
   SlotId: 0..SLOTS-1;
   Group: 0..GROUPS-1;
   Tone: 0..TONES-1;
+  Index: 0..GROUPS*TONES-1;
+  LastIndex: TONES-1..GROUPS*TONES-1;
   Bank: 0..BANKS-1;
   Tag: 0..SLOTS*GROUPS-1;
-  ReadKind: enum { NoRead, ReadA, ReadB };
 
   Vector: record
-    valid: boolean;
     slot: SlotId;
-    group: Group;
-    tone: Tone;
-    ok: boolean;
+    index: Index;
+    first: boolean;
+    last: boolean;
+    data_ok: boolean;
+    probe_ok: boolean;
   end;
 
 var
-  -- ready pin flop and stall flag
+  -- slot fields held by the tracker, fixed per slot for the run
+  slot_last: array [SlotId] of LastIndex;
+
+  -- tracker offer
+  offer_valid: boolean;
+  offer_slot: SlotId;
+
+  -- ready flop, its value one cycle back, stall flag of the old rule
   ready_q: boolean;
-  stall_q: boolean;
   ready_prev: boolean;
+  stall_q: boolean;
 
-  -- sequencer
-  active: boolean;
-  fill: boolean;
-  slot: SlotId;
-  group: Group;
-  tone: Tone;
-  next_set: boolean;
-  next_tag: Tag;
-  last_slot: SlotId;
-  next_ready: boolean;
+  -- read side
+  read_active: boolean;
+  read_slot: SlotId;
+  read_group: Group;
+  read_high: boolean;
+  read_probe: SlotId;
+  low_arriving: boolean;
+  high_arriving: boolean;
+  probe_arriving: boolean;
+  data_tag: Tag;
+  probe_tag: SlotId;
 
-  -- bank read in flight, staging and carry
-  read: ReadKind;
-  read_tag: Tag;
-  stage_a: Tag;
-  stage_b: Tag;
-  carry: Tag;
-  carry_sel: boolean;
+  -- group description, from the B read to the high capture
+  next_rotation: Group;
+  next_tone_last: Tone;
+  next_first: boolean;
+  next_last: boolean;
 
-  -- vector stage, skid, output register
-  vstage: Vector;
-  skid: array [0..1] of Vector;
-  skid_count: 0..2;
-  out: Vector;
+  -- staging
+  low_tag: Tag;
+  high_tag: Tag;
+  carry_tag: Tag;
+  low_ahead: boolean;
+
+  -- emission, with each group's copy of the slot fields
+  emit_active: boolean;
+  emit_index: Tone;
+  emit_slot: SlotId;
+  emit_probe: SlotId;
+  emit_rotation: Group;
+  emit_tone_last: Tone;
+  emit_first: boolean;
+  emit_last: boolean;
+  vector_tone: Index;
+
+  -- vector register, skid register, output register
+  vector_valid: boolean;
+  vector: Vector;
+  skid_valid: boolean;
+  skid: Vector;
   out_valid: boolean;
+  out: Vector;
 
   -- engine side
   expect_slot: SlotId;
-  expect_group: Group;
-  expect_tone: Tone;
+  expect_index: Index;
+  in_slot: boolean;
 
   -- write buffers
   occupancy: array [Bank] of 0..WBUF_DEPTH;
@@ -76,62 +110,45 @@ begin
   return s * GROUPS + g;
 end;
 
+function same_tag(t: Tag; s: SlotId; g: Group): boolean;
+begin
+  return !isundefined(t) & t = tag_of(s, g);
+end;
+
 procedure clear_vector(var v: Vector);
 begin
-  v.valid := false;
-  undefine v.slot;
-  undefine v.group;
-  undefine v.tone;
-  undefine v.ok;
+  undefine v;
 end;
 
--- next group to read, taken at group start
-procedure pick_next(s: SlotId; g: Group);
-begin
-  if g < GROUPS - 1 then
-    next_set := true;
-    next_tag := tag_of(s, g + 1);
-  elsif next_ready then
-    next_set := true;
-    next_tag := tag_of((s + 1) % SLOTS, 0);
-    next_ready := false;
-  else
-    next_set := false;
-    undefine next_tag;
-  endif;
-end;
-
-procedure go_idle();
-begin
-  active := false;
-  undefine fill;
-  undefine group;
-  undefine tone;
-  undefine next_set;
-  undefine next_tag;
-  undefine stage_a;
-  undefine stage_b;
-  undefine carry;
-  undefine carry_sel;
-  last_slot := slot;
-  undefine slot;
-end;
-
-ruleset ready_in: boolean; write0: boolean; write1: boolean; handed: boolean do
+ruleset ready_in: boolean; offer: boolean; write0: boolean; write1: boolean do
   rule "cycle"
-    (!write0 | gap[0] = WRITE_GAP) & (!write1 | gap[1] = WRITE_GAP)
-      & (!handed | (!next_ready & (!active | !next_set | next_tag / GROUPS = slot)))
+    (!offer | !offer_valid)
+      & (!write0 | gap[0] = WRITE_GAP) & (!write1 | gap[1] = WRITE_GAP)
   ==>
   var
-    read_due: boolean;
-    enable: boolean;
-    issue: ReadKind;
+    take: boolean;
+    read_pending: boolean;
+    advance: boolean;
+    emitted: 0..TONES;
+    low_limit: Tone;
+    room_low: boolean;
+    room_high: boolean;
+    read_wanted: boolean;
+    read_issue: boolean;
+    read_final: boolean;
+    address_slot: SlotId;
+    probe_read: boolean;
+    emit_final: boolean;
+    skid_load: boolean;
     produced: Vector;
-    head: Vector;
-    a_source: Tag;
-    capture_ok: boolean;
-    new_read_tag: Tag;
+    lower_tag: Tag;
+    group_of_tone: Group;
+    new_vector_valid: boolean;
+    new_skid_valid: boolean;
     writes: array [Bank] of boolean;
+    direct: boolean;
+    push: boolean;
+    drain: boolean;
   begin
     writes[0] := write0;
     writes[1] := write1;
@@ -141,210 +158,351 @@ ruleset ready_in: boolean; write0: boolean; write1: boolean; handed: boolean do
       if !ready_prev then
         error "vector presented two cycles after ready fell";
       endif;
-      if NAIVE_SHARED_TAG = 1 & active then
-        out.slot := slot;
-      endif;
-      if out.slot != expect_slot | out.group != expect_group | out.tone != expect_tone then
+      if out.slot != expect_slot | out.index != expect_index then
         error "vector out of order, repeated or with the wrong slot tag";
       endif;
-      if !out.ok then
+      if !out.data_ok then
         error "vector data from the wrong group";
       endif;
-      if expect_tone = TONES - 1 then
-        expect_tone := 0;
-        if expect_group = GROUPS - 1 then
-          expect_group := 0;
-          expect_slot := (expect_slot + 1) % SLOTS;
-        else
-          expect_group := expect_group + 1;
-        endif;
+      if !out.probe_ok then
+        error "probe elements from another slot";
+      endif;
+      if out.first != (out.index = 0) | out.last != (out.index = slot_last[out.slot]) then
+        error "first or last flag wrong";
+      endif;
+      if out.last then
+        expect_slot := (expect_slot + 1) % SLOTS;
+        expect_index := 0;
+        in_slot := false;
       else
-        expect_tone := expect_tone + 1;
+        expect_index := expect_index + 1;
+        in_slot := true;
       endif;
     endif;
 
-    -- read schedule: cycle A at tone 1, cycle B at tone 2
-    read_due := active & next_set & (tone = 1 | tone = 2);
-    if NAIVE_READ_ON_STALL = 1 then
-      enable := active & !stall_q;
+    -- take and read schedule
+    take := offer_valid & !read_active;
+    read_pending := read_active | take;
+    if NAIVE_STALL_FLAG = 1 then
+      advance := emit_active & !stall_q;
+    elsif FAULT_ADVANCE_WHEN_FULL = 1 then
+      advance := emit_active;
     else
-      enable := active & !stall_q & !(read_due & !ready_q);
+      advance := emit_active & !(vector_valid & skid_valid);
     endif;
-    issue := NoRead;
-    if read_due & enable then
-      issue := (tone = 1) ? ReadA : ReadB;
-      new_read_tag := next_tag;
-    endif;
-
-    -- staging to vector stage
-    clear_vector(produced);
-    if enable & !fill then
-      if carry_sel & NAIVE_NO_CARRY = 0 then
-        a_source := carry;
-      else
-        a_source := stage_a;
+    if emit_active then
+      emitted := emit_index + (advance ? 1 : 0);
+      low_limit := (emit_tone_last > 2) ? 2 : emit_tone_last;
+      room_low := emitted >= low_limit;
+      room_high := emitted >= emit_tone_last;
+      if FAULT_NO_ROOM_LOW = 1 then
+        room_low := true;
       endif;
-      produced.valid := true;
-      produced.slot := slot;
-      produced.group := group;
-      produced.tone := tone;
-      produced.ok := a_source = tag_of(slot, group) & stage_b = tag_of(slot, group);
+      emit_final := emit_index = emit_tone_last;
+    else
+      room_low := true;
+      room_high := true;
+      emit_final := false;
+    endif;
+    if read_high then
+      read_wanted := read_pending & room_high;
+    else
+      read_wanted := read_pending & room_low & !high_arriving;
+    endif;
+    if NAIVE_READ_WITHOUT_READY = 1 then
+      read_issue := read_wanted;
+    elsif FAULT_B_WITHOUT_READY = 1 then
+      read_issue := read_wanted & (ready_q | read_high);
+    else
+      read_issue := read_wanted & ready_q;
+    endif;
+    read_final := read_high & read_group = slot_last[read_slot] / TONES;
+    address_slot := read_active ? read_slot : offer_slot;
+    probe_read := read_issue & !read_high & read_group = 0;
+
+    -- RTL assertions
+    if high_arriving & emit_active & !(advance & emit_final) then
+      error "upper staging captured while its group is leaving";
+    endif;
+    if advance & low_ahead & emit_index != TONES - 1 then
+      error "lower staging captured before tone 2 left";
+    endif;
+    if advance & vector_valid & skid_valid & !ready_q then
+      error "vector register overwritten";
+    endif;
+    if (low_arriving | high_arriving) & vector_valid & skid_valid then
+      error "read data captured while the output stage is full";
     endif;
 
-    -- output register, skid and valid
+    -- tone leaving the staging
+    undefine produced;
+    if advance then
+      if emit_index = TONES - 1 & low_ahead & NAIVE_NO_CARRY = 0 then
+        lower_tag := carry_tag;
+      else
+        lower_tag := low_tag;
+      endif;
+      group_of_tone := vector_tone / TONES;
+      if NAIVE_SHARED_TAG = 1 then
+        produced.slot := read_slot;
+        produced.probe_ok := read_probe = read_slot;
+      elsif FAULT_SHARED_PROBE = 1 then
+        produced.slot := emit_slot;
+        produced.probe_ok := read_probe = emit_slot;
+      else
+        produced.slot := emit_slot;
+        produced.probe_ok := emit_probe = emit_slot;
+      endif;
+      produced.index := vector_tone;
+      produced.first := emit_first & emit_index = 0;
+      produced.last := emit_last & emit_final;
+      produced.data_ok := same_tag(lower_tag, produced.slot, group_of_tone)
+                          & same_tag(high_tag, produced.slot, group_of_tone)
+                          & emit_rotation = group_of_tone
+                          & emit_index = vector_tone % TONES;
+    endif;
+
+    -- output register, skid, vector register
+    skid_load := vector_valid & (skid_valid ? ready_q : !ready_q);
+    if NAIVE_VALID_GATED = 0 then
+      out_valid := ready_q & (skid_valid | vector_valid);
+    elsif ready_q then
+      out_valid := skid_valid | vector_valid;
+    endif;
     if ready_q then
-      if skid_count > 0 then
-        head := skid[0];
-        skid[0] := skid[1];
-        clear_vector(skid[1]);
-        skid_count := skid_count - 1;
-        if vstage.valid then
-          skid[skid_count] := vstage;
-          skid_count := skid_count + 1;
-        endif;
-        out := head;
-        out_valid := true;
-      elsif vstage.valid then
-        out := vstage;
-        out_valid := true;
-      else
-        out_valid := false;
-      endif;
-    else
-      if vstage.valid then
-        if skid_count = 2 then
-          error "skid overflow";
-        endif;
-        skid[skid_count] := vstage;
-        skid_count := skid_count + 1;
-      endif;
-      if NAIVE_VALID_GATED = 0 then
-        out_valid := false;
+      if skid_valid then
+        out := skid;
+      elsif vector_valid then
+        out := vector;
       endif;
     endif;
-    if !out_valid & NAIVE_VALID_GATED = 0 then
+    if !out_valid then
       clear_vector(out);
     endif;
-    vstage := produced;
-
-    -- capture the read of the last cycle
-    capture_ok := NAIVE_READ_ON_STALL = 0 | !stall_q;
-    if read != NoRead & !capture_ok then
-      error "bank read data lost";
+    new_vector_valid := advance | (vector_valid & skid_valid & !ready_q);
+    new_skid_valid := skid_valid ? (!ready_q | vector_valid) : (vector_valid & !ready_q);
+    if skid_load then
+      skid := vector;
+    endif;
+    if advance then
+      vector := produced;
+    endif;
+    vector_valid := new_vector_valid;
+    skid_valid := new_skid_valid;
+    if !vector_valid then
+      clear_vector(vector);
+    endif;
+    if !skid_valid then
+      clear_vector(skid);
     endif;
 
-    -- tone counter
-    if enable then
-      if tone = TONES - 1 then
-        tone := 0;
-        carry_sel := false;
-        if fill then
-          fill := false;
-          group := 0;
-          pick_next(slot, 0);
-        elsif next_set then
-          slot := next_tag / GROUPS;
-          group := next_tag % GROUPS;
-          pick_next(slot, group);
-        else
-          go_idle();
-        endif;
+    -- tone number of the next vector
+    if high_arriving & next_first then
+      vector_tone := 0;
+    elsif advance then
+      if emit_final & emit_last then
+        undefine vector_tone;
       else
-        tone := tone + 1;
+        vector_tone := vector_tone + 1;
       endif;
     endif;
 
-    if read = ReadA & capture_ok then
-      if isundefined(stage_a) then
-        undefine carry;
-      else
-        carry := stage_a;
+    -- emission state and the group copies
+    if high_arriving then
+      emit_active := true;
+      emit_index := 0;
+      emit_slot := read_slot;
+      emit_probe := read_probe;
+      emit_rotation := next_rotation;
+      emit_tone_last := next_tone_last;
+      emit_first := next_first;
+      emit_last := next_last;
+      if next_last & NAIVE_SHARED_TAG = 0 & FAULT_SHARED_PROBE = 0 then
+        undefine read_probe;
       endif;
-      stage_a := read_tag;
-      carry_sel := true;
-    elsif read = ReadB & capture_ok then
-      stage_b := read_tag;
+    elsif advance then
+      if emit_final then
+        emit_active := false;
+      else
+        emit_index := emit_index + 1;
+      endif;
     endif;
-    read := issue;
-    if issue = NoRead then
-      undefine read_tag;
+
+    -- staging captures the read of the last cycle
+    if low_arriving then
+      if isundefined(low_tag) then
+        undefine carry_tag;
+      else
+        carry_tag := low_tag;
+      endif;
+      low_tag := data_tag;
+      low_ahead := true;
+    elsif high_arriving then
+      low_ahead := false;
+    endif;
+    if high_arriving then
+      high_tag := data_tag;
+    endif;
+    if probe_arriving then
+      read_probe := probe_tag;
+    endif;
+
+    -- group description at the B read
+    if read_issue & read_high then
+      next_rotation := read_group;
+      next_tone_last := read_final ? slot_last[read_slot] % TONES : TONES - 1;
+      next_first := read_group = 0;
+      if FAULT_LAST_FROM_SIZE = 1 then
+        next_last := read_group = GROUPS - 1;
+      else
+        next_last := read_final;
+      endif;
     else
-      read_tag := new_read_tag;
+      undefine next_rotation;
+      undefine next_tone_last;
+      undefine next_first;
+      undefine next_last;
     endif;
 
-    -- slot hand-over and sequencer start
-    if handed then
-      next_ready := true;
+    -- bank and probe reads
+    if read_issue then
+      data_tag := tag_of(address_slot, read_group);
+    else
+      undefine data_tag;
     endif;
-    if !active & next_ready then
-      active := true;
-      fill := true;
-      slot := (last_slot + 1) % SLOTS;
-      undefine last_slot;
-      group := 0;
-      tone := 0;
-      next_set := true;
-      next_tag := tag_of(slot, 0);
-      next_ready := false;
-      carry_sel := false;
+    if probe_read then
+      probe_tag := address_slot;
+    else
+      undefine probe_tag;
+    endif;
+    low_arriving := read_issue & !read_high;
+    high_arriving := read_issue & read_high;
+    probe_arriving := probe_read;
+
+    if take then
+      read_slot := offer_slot;
+      offer_valid := false;
+      offer_slot := (offer_slot + 1) % SLOTS;
+    endif;
+    if take then
+      read_active := true;
+    elsif read_issue & read_final then
+      read_active := false;
+    endif;
+    if read_issue & read_high then
+      read_group := read_final ? 0 : read_group + 1;
+    endif;
+    if read_issue then
+      read_high := !read_high;
+    endif;
+    if offer then
+      offer_valid := true;
     endif;
 
-    -- write buffers: reads have priority
+    -- idle fields
+    if !read_active & !high_arriving & NAIVE_SHARED_TAG = 0 then
+      undefine read_slot;
+    endif;
+    if !emit_active then
+      undefine emit_index;
+      undefine emit_slot;
+      undefine emit_probe;
+      undefine emit_rotation;
+      undefine emit_tone_last;
+      undefine emit_first;
+      undefine emit_last;
+      undefine high_tag;
+    endif;
+    if !emit_active & !low_ahead then
+      undefine low_tag;
+    endif;
+    if !(emit_active & low_ahead) then
+      undefine carry_tag;
+    endif;
+
+    -- write buffers: reads have priority, a write into an empty buffer in a free cycle goes straight through
     for b: Bank do
-      if occupancy[b] > 0 & issue = NoRead then
-        occupancy[b] := occupancy[b] - 1;
+      direct := !read_issue & occupancy[b] = 0 & writes[b];
+      push := writes[b] & !direct;
+      drain := !read_issue & occupancy[b] > 0;
+      if push & occupancy[b] = WBUF_DEPTH & !drain then
+        error "write buffer overflow";
       endif;
+      occupancy[b] := occupancy[b] + (push ? 1 : 0) - (drain ? 1 : 0);
       if writes[b] then
-        if occupancy[b] = WBUF_DEPTH then
-          error "write buffer overflow";
-        endif;
-        occupancy[b] := occupancy[b] + 1;
         gap[b] := 1;
       elsif gap[b] < WRITE_GAP then
         gap[b] := gap[b] + 1;
       endif;
     endfor;
 
-    -- ready pin to flop, stall flag one cycle later
+    -- ready pin to flop
     ready_prev := ready_q;
-    stall_q := !ready_q;
+    if NAIVE_STALL_FLAG = 1 then
+      stall_q := !ready_q;
+    endif;
     ready_q := ready_in;
   endrule;
 endruleset;
 
-startstate
-  ready_q := false;
-  stall_q := true;
-  ready_prev := false;
-  active := false;
-  undefine fill;
-  undefine slot;
-  undefine group;
-  undefine tone;
-  undefine next_set;
-  undefine next_tag;
-  last_slot := SLOTS - 1;
-  next_ready := false;
-  read := NoRead;
-  undefine read_tag;
-  undefine stage_a;
-  undefine stage_b;
-  undefine carry;
-  undefine carry_sel;
-  clear_vector(vstage);
-  clear_vector(skid[0]);
-  clear_vector(skid[1]);
-  skid_count := 0;
-  clear_vector(out);
-  out_valid := false;
-  expect_slot := 0;
-  expect_group := 0;
-  expect_tone := 0;
-  for b: Bank do
-    occupancy[b] := 0;
-    gap[b] := WRITE_GAP;
-  endfor;
-endstartstate;
+ruleset last0: LastIndex; last1: LastIndex do
+  startstate
+    slot_last[0] := last0;
+    slot_last[1] := last1;
+    offer_valid := false;
+    offer_slot := 0;
+    ready_q := false;
+    ready_prev := false;
+    if NAIVE_STALL_FLAG = 1 then
+      stall_q := true;
+    else
+      undefine stall_q;
+    endif;
+    read_active := false;
+    undefine read_slot;
+    read_group := 0;
+    read_high := false;
+    undefine read_probe;
+    low_arriving := false;
+    high_arriving := false;
+    probe_arriving := false;
+    undefine data_tag;
+    undefine probe_tag;
+    undefine next_rotation;
+    undefine next_tone_last;
+    undefine next_first;
+    undefine next_last;
+    undefine low_tag;
+    undefine high_tag;
+    undefine carry_tag;
+    low_ahead := false;
+    emit_active := false;
+    undefine emit_index;
+    undefine emit_slot;
+    undefine emit_probe;
+    undefine emit_rotation;
+    undefine emit_tone_last;
+    undefine emit_first;
+    undefine emit_last;
+    undefine vector_tone;
+    vector_valid := false;
+    clear_vector(vector);
+    skid_valid := false;
+    clear_vector(skid);
+    out_valid := false;
+    clear_vector(out);
+    expect_slot := 0;
+    expect_index := 0;
+    in_slot := false;
+    for b: Bank do
+      occupancy[b] := 0;
+      gap[b] := WRITE_GAP;
+    endfor;
+  endstartstate;
+endruleset;
+
+invariant "rate: a vector in every cycle of a slot whose ready two cycles earlier was high"
+  !(in_slot & ready_prev & !out_valid);
 
 liveness "a vector can always be delivered"
   out_valid;

@@ -85,10 +85,18 @@ variant "$slot" timeout_3 "TIMEOUT: 2" "TIMEOUT: 3" "genuine report dropped: ear
 
 # read pipeline rule variants
 variant "$pipe" valid_gated "NAIVE_VALID_GATED: 0" "NAIVE_VALID_GATED: 1" "vector presented two cycles after ready fell"
-variant "$pipe" read_on_stall "NAIVE_READ_ON_STALL: 0" "NAIVE_READ_ON_STALL: 1" "bank read data lost"
+variant "$pipe" read_without_ready "NAIVE_READ_WITHOUT_READY: 0" "NAIVE_READ_WITHOUT_READY: 1" "read data captured while the output stage is full"
 variant "$pipe" shared_tag "NAIVE_SHARED_TAG: 0" "NAIVE_SHARED_TAG: 1" "wrong slot tag"
 variant "$pipe" no_carry "NAIVE_NO_CARRY: 0" "NAIVE_NO_CARRY: 1" "vector data from the wrong group"
+variant "$pipe" stall_flag "NAIVE_STALL_FLAG: 0" "NAIVE_STALL_FLAG: 1" "invariant \"rate: a vector in every cycle of a slot"
 variant "$pipe" write_every_cycle "WRITE_GAP: 6" "WRITE_GAP: 1" "write buffer overflow"
+
+# read pipeline seeded faults, one for each check that no earlier rule reaches
+variant "$pipe" b_without_ready "FAULT_B_WITHOUT_READY: 0" "FAULT_B_WITHOUT_READY: 1" "upper staging captured while its group is leaving"
+variant "$pipe" no_room_low "FAULT_NO_ROOM_LOW: 0" "FAULT_NO_ROOM_LOW: 1" "lower staging captured before tone 2 left"
+variant "$pipe" advance_when_full "FAULT_ADVANCE_WHEN_FULL: 0" "FAULT_ADVANCE_WHEN_FULL: 1" "vector register overwritten"
+variant "$pipe" shared_probe "FAULT_SHARED_PROBE: 0" "FAULT_SHARED_PROBE: 1" "probe elements from another slot"
+variant "$pipe" last_from_size "FAULT_LAST_FROM_SIZE: 0" "FAULT_LAST_FROM_SIZE: 1" "first or last flag wrong"
 
 echo "model: $passed passed, $failed failed"
 [ $failed -eq 0 ]
