@@ -1,6 +1,7 @@
 # Build of esc: synthesis and layout stages
 
 FLOW_DIR ?= build/flow
+FINAL_DIR = $(FLOW_DIR)/final
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
@@ -18,6 +19,7 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export SDC_FILE := constraints/func.sdc
+export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Cells that neither synthesis nor repair may use. The smallest drives (*xp*, *x1p*) crowd the
 # routes, and flops without a scan twin would stay off the chains. Scan flops, clock gates and
@@ -37,28 +39,44 @@ $(SETTINGS): FORCE
 
 .PHONY: FORCE
 
+# Content stamps
+# A rule depends on the stamp of a source file, which is rewritten only when the file's content
+# changes. A fresh checkout gives every file a new date, and the build folder is kept, so the
+# dates of the sources alone would start the whole flow again. A new stamp takes its source's
+# date, so that stamps added to a build folder start nothing that dates would not.
+STAMP_DIR := $(FLOW_DIR)/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+.PRECIOUS: $(STAMP_DIR)/%.sha256
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@if [ ! -e $@ ]; then sha256sum $< > $@ && touch -r $< $@; \
+	elif ! sha256sum $< | cmp -s - $@; then sha256sum $< > $@; fi
+
 # Synthesis
 SYNTH_DIR := $(FLOW_DIR)/synth
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/esc.v
 
-$(SYNTH_DIR)/esc.v: $(RTL_FILES) design.json $(SDC_FILE) tools/synth.tcl tools/tools.mk $(SETTINGS)
+$(SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) design.json $(SDC_FILE) tools/synth.tcl tools/tools.mk) $(SETTINGS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 
 # Layout stages
 # Each stage runs flow/<stage>.tcl on the checkpoint of the stage before it and writes esc.odb
-# and esc.def into $(FLOW_DIR)/<stage>/.
-LAYOUT_COMMON := flow/settings.tcl $(SDC_FILE) tools/tools.mk $(SETTINGS)
+# and esc.def into $(FLOW_DIR)/<folder>/. Arguments: stage, input checkpoint, folder (default:
+# the stage's name), further scripts that the stage sources.
+LAYOUT_COMMON := $(call stamp,flow/settings.tcl $(SDC_FILE) tools/tools.mk) $(SETTINGS)
 
 define layout_stage
-$(FLOW_DIR)/$(1)/esc.odb: flow/$(1).tcl $(2) $(LAYOUT_COMMON)
-	rm -rf $(FLOW_DIR)/$(1) && mkdir -p $(FLOW_DIR)/$(1)
-	STAGE_IN=$(2) STAGE_DIR=$(FLOW_DIR)/$(1) \
-	    $$(PNR_RUN) -log $(FLOW_DIR)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
-	    || (tail -40 $(FLOW_DIR)/$(1)/$(1).log; exit 1)
+$(FLOW_DIR)/$(or $(3),$(1))/esc.odb: $(call stamp,flow/$(1).tcl $(4)) $(2) $(LAYOUT_COMMON)
+	rm -rf $(FLOW_DIR)/$(or $(3),$(1)) && mkdir -p $(FLOW_DIR)/$(or $(3),$(1))
+	STAGE_IN=$(2) STAGE_DIR=$(FLOW_DIR)/$(or $(3),$(1)) \
+	    $$(PNR_RUN) -log $(FLOW_DIR)/$(or $(3),$(1))/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	    || (tail -40 $(FLOW_DIR)/$(or $(3),$(1))/$(1).log; exit 1)
 endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/esc.v))
@@ -68,13 +86,44 @@ $(eval $(call layout_stage,power_grid,$(FLOW_DIR)/scan_swap/esc.odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/power_grid/esc.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place/esc.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/scan_stitch/esc.odb))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place/esc.odb,,$(wildcard flow/clock_wires.tcl flow/lane_clocks.tcl flow/lane_delays.tcl)))
+$(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts/esc.odb))
+$(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/esc.odb))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE)))
+$(eval $(call layout_stage,finish,$(FLOW_DIR)/eco/esc.odb,final))
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts route eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
+cts: $(FLOW_DIR)/cts/esc.odb
+route: $(FLOW_DIR)/detail_route/esc.odb
+eco: $(FLOW_DIR)/eco/esc.odb
+final: $(FINAL_DIR)/esc.odb
+gds: $(FINAL_DIR)/esc.gds
+
+# GDS
+# KLayout streams the final DEF with the kit's layer map and merges the cell layouts. The SRAM
+# abstracts have no layout in the kit and stay empty cells.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeram_256x128 fakeram7_128x64
+
+GDS_SETTINGS := $(FLOW_DIR)/gds_settings.txt
+GDS_SETTINGS_TEXT := $(KLAYOUT_TECH) | $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) | $(CELL_GDS) | $(GDS_ALLOW_EMPTY)
+
+$(GDS_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(GDS_SETTINGS_TEXT)' | cmp -s - $@ || echo '$(GDS_SETTINGS_TEXT)' > $@
+
+$(FINAL_DIR)/esc.gds: $(FINAL_DIR)/esc.odb $(call stamp,flow/merge_gds.py) $(GDS_SETTINGS)
+	klayout -zz -r flow/merge_gds.py -rd def=$(FINAL_DIR)/esc.def -rd out=$@.part -rd top=esc \
+	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd empty="$(GDS_ALLOW_EMPTY)" > $(FINAL_DIR)/merge_gds.log 2>&1 \
+	    || (tail -20 $(FINAL_DIR)/merge_gds.log; exit 1)
+	mv $@.part $@
 
 # Timing (functional mode, slow corner, ideal clocks) and area of the placed layout
-$(FLOW_DIR)/place_report/summary.rpt: flow/report_place.tcl $(FLOW_DIR)/detail_place/esc.odb $(LAYOUT_COMMON)
+$(FLOW_DIR)/place_report/summary.rpt: $(call stamp,flow/report_place.tcl) $(FLOW_DIR)/detail_place/esc.odb $(LAYOUT_COMMON)
 	mkdir -p $(@D)
 	STAGE_IN=$(FLOW_DIR)/detail_place/esc.odb STAGE_DIR=$(@D) \
 	    $(PNR_RUN) -log $(@D)/report.log flow/report_place.tcl > /dev/null 2>&1 \
@@ -82,7 +131,7 @@ $(FLOW_DIR)/place_report/summary.rpt: flow/report_place.tcl $(FLOW_DIR)/detail_p
 	cat $@
 
 # The picture is drawn by OpenROAD from the DEF, since the router draws none.
-$(FLOW_DIR)/place_report/esc.png: flow/picture.tcl $(FLOW_DIR)/detail_place/esc.odb
+$(FLOW_DIR)/place_report/esc.png: $(call stamp,flow/picture.tcl) $(FLOW_DIR)/detail_place/esc.odb
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FLOW_DIR)/detail_place/esc.def PICTURE=$@ \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
@@ -94,7 +143,7 @@ $(FLOW_DIR)/place_report/esc.png: flow/picture.tcl $(FLOW_DIR)/detail_place/esc.
 .PHONY: ci-flow
 ci-flow: $(FLOW_DIR)/ci_checks/func.rpt $(FLOW_DIR)/ci_checks/shift.rpt
 
-$(FLOW_DIR)/ci_checks/%.rpt: flow/ci_checks.tcl constraints/%.sdc $(FLOW_DIR)/scan_stitch/esc.odb $(LAYOUT_COMMON)
+$(FLOW_DIR)/ci_checks/%.rpt: $(call stamp,flow/ci_checks.tcl constraints/%.sdc) $(FLOW_DIR)/scan_stitch/esc.odb $(LAYOUT_COMMON)
 	mkdir -p $(@D)/$*
 	SDC_FILE=constraints/$*.sdc STAGE_IN=$(FLOW_DIR)/scan_stitch/esc.odb STAGE_DIR=$(@D)/$* \
 	    $(PNR_RUN) -log $(@D)/$*.log flow/ci_checks.tcl > /dev/null 2>&1 \
@@ -122,3 +171,83 @@ check-layout: $(FLOW_DIR)/detail_place/esc.odb $(FLOW_DIR)/scan_stitch/esc.odb
 .PHONY: signoff-early
 signoff-early: $(FLOW_DIR)/detail_place/esc.odb
 	signoff run signoff/esc.toml --early $(FLOW_DIR)/detail_place/esc.def --out build/signoff_early
+
+# Hand-off views
+# Liberty and SPEF come one corner a session. The timing models are written from the functional
+# constraints without set_driving_cell, because the driver of the clock port would otherwise be
+# counted into every arc of the model.
+VIEW_DIR := build/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEW_DIR)/esc.gds $(VIEW_DIR)/esc.v $(VIEW_DIR)/esc.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/esc_$(corner).lib $(VIEW_DIR)/esc_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/esc_$(mode).sdc)
+VIEW_RUN = STAGE_IN=$(FINAL_DIR)/esc.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/esc.gds: $(FINAL_DIR)/esc.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(VIEW_DIR)/esc.v: $(FINAL_DIR)/esc.odb
+	mkdir -p $(@D) && cp $(FINAL_DIR)/esc.v $@
+
+$(VIEW_DIR)/esc.lef: $(FINAL_DIR)/esc.odb $(call stamp,flow/view_abstract.tcl) $(LAYOUT_COMMON)
+	mkdir -p $(VIEW_DIR)/logs
+	$(VIEW_RUN) -log $(VIEW_DIR)/logs/abstract.log flow/view_abstract.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/logs/abstract.log; exit 1)
+
+$(VIEW_DIR)/esc_%.sdc: $(FINAL_DIR)/esc.odb $(call stamp,flow/view_constraints.tcl constraints/%.sdc) $(LAYOUT_COMMON)
+	mkdir -p $(VIEW_DIR)/logs
+	SDC_FILE=constraints/$*.sdc VIEW_MODE=$* \
+	    $(VIEW_RUN) -log $(VIEW_DIR)/logs/sdc_$*.log flow/view_constraints.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/logs/sdc_$*.log; exit 1)
+
+$(VIEW_DIR)/work/func_model.sdc: $(call stamp,constraints/func.sdc)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' constraints/func.sdc > $@
+
+# The SPEF comes from the same session as the Liberty model.
+$(VIEW_DIR)/esc_%.spef: $(VIEW_DIR)/esc_%.lib
+	test -s $@
+
+$(VIEW_DIR)/esc_%.lib: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/work/func_model.sdc $(call stamp,flow/view_timing.tcl) $(LAYOUT_COMMON)
+	mkdir -p $(VIEW_DIR)/logs
+	SDC_FILE=$(VIEW_DIR)/work/func_model.sdc VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
+	    $(VIEW_RUN) -log $(VIEW_DIR)/logs/timing_$*.log flow/view_timing.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/logs/timing_$*.log; exit 1)
+
+# Project checks
+ifneq ($(wildcard tools/equiv.mk),)
+include tools/equiv.mk
+else
+.PHONY: equiv
+equiv:
+	@echo "equiv: tools/equiv.mk does not exist, so the equivalence check cannot run"; exit 1
+endif
+
+ifneq ($(wildcard tools/checks.mk),)
+include tools/checks.mk
+else
+.PHONY: xprop scan-shift clock-targets
+xprop scan-shift clock-targets:
+	@echo "$@: tools/checks.mk does not exist, so this check cannot run"; exit 1
+endif
+
+# Sign-off
+# Everything from the checkout to GDS and the views, then the sign-off command on the whole
+# block, then the project's own checks on the routed netlist before filler. Every step runs even
+# when one before it fails, and the target fails if any did.
+SIGNOFF_STAGE := eco
+PROJECT_CHECKS := xprop scan-shift equiv clock-targets
+
+.PHONY: signoff
+signoff: $(FINAL_DIR)/esc.gds views
+	status=0; \
+	signoff run signoff/esc.toml || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(SIGNOFF_STAGE) \
+	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
+	done; \
+	exit $$status

@@ -19,8 +19,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 carry no signal, so their straps stand as close as the wide-metal spacing allows
+# (1.1 um between VDD and VSS). At a 21.6 um pitch the drop from bumps 80 um apart on each
+# rail reached 3.5%, at 5.4 um it is 1.4%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,177 @@
+# Timing and port ECO on the routed layout, in both modes at the slow and fast corners
+
+source flow/settings.tcl
+
+# Libraries
+set slow_libraries [concat $::env(LIB_FILES_SS) $::env(MACRO_LIB_FILES)]
+set fast_libraries [concat [string map {_SS_ _FF_} $::env(LIB_FILES_SS)] $::env(MACRO_LIB_FILES)]
+foreach lib [lsort -unique [concat $slow_libraries $fast_libraries]] {
+    read_liberty $lib
+}
+
+set ::clock_tree_built 1
+read_db $::env(STAGE_IN)
+
+# Modes
+# The earlier stages time the functional mode alone. Here shift mode is loaded beside it, because
+# in shift mode the register port's flops and the SRAMs share scan_clk, so paths that cross
+# clocks in the functional mode become hold paths.
+set_mode func
+load_views
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Extracted wires in every scene
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $spef
+    read_spef -name routed $spef
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libraries -spef routed
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libraries -spef routed
+    }
+}
+
+proc report_slack {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    puts [format "eco %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup $tns $hold]
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        report_checks -path_delay min -scenes $scene -format end -group_path_count 5 > $::out/hold_${label}_$scene.rpt
+        report_checks -path_delay max -scenes $scene -format end -group_path_count 5 > $::out/setup_${label}_$scene.rpt
+    }
+    return [list $setup $hold]
+}
+
+extract $out/routed.spef
+lassign [report_slack before] setup_before hold_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_before.rpt
+set report [open $out/limits_before.rpt]
+set limit_misses [regexp -all {VIOLATED} [read $report]]
+close $report
+
+# Ports without a buffer
+# Every signal port must meet a buffer or an inverter alone, so that the cells behind it see a
+# known drive or load. Clock ports have their tree, and nets under dont_touch (the lane data with
+# their delay cells) keep their own cells.
+proc buffer_only {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[lsearch -exact $clock_ports [$bterm getName]] >= 0 || [buffer_only $net]} continue
+    lappend bare_ports $bterm
+}
+puts "eco: [llength $bare_ports] ports meet logic with no buffer"
+
+# Cells before the changes, to find what moves
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair
+# Only a miss on extracted wires or a bare port starts a round, which then reroutes just the nets
+# that it touched.
+set changed_nets {}
+if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare_ports] > 0} {
+    global_route -start_incremental
+
+    # A buffer at each bare port, on the port's side of the net, placed at the pin
+    set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    foreach bterm $bare_ports {
+        set name [string map {[ _ ] _} [$bterm getName]]
+        set inner [$bterm getNet]
+        set outer [odb::dbNet_create $block port_net_$name]
+        set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+        $bterm connect $outer
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $outer
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$pin xMin] [$pin yMin]
+        $buffer setPlacementStatus PLACED
+    }
+
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin 2
+
+    # New and resized cells are legalized around the others, which stay where they are.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # The wires of every net on a new, resized or moved cell go, so that routing lays them again.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    puts "eco: [dict size $changed_nets] nets rerouted"
+
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    set report [open $out/route_drc.rpt]
+    puts "violations left by the router: [regexp -all {violation type} [read $report]]"
+    close $report
+    set antennas [check_antennas -report_file $out/antenna.rpt]
+    puts "antenna violations after the ECO: $antennas"
+} else {
+    puts "eco: no miss on extracted wires, nothing changed"
+}
+global_connect
+check_placement
+
+save_stage
+
+# Extracted timing after the ECO
+if {[dict size $changed_nets]} {
+    extract $out/eco.spef
+    report_slack after
+}
