@@ -6,6 +6,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
+# Everything that the flow builds, up to the GDS and the hand-off views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: gds views
+
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -230,10 +235,31 @@ endif
 ifneq ($(wildcard tools/checks.mk),)
 include tools/checks.mk
 else
-.PHONY: xprop scan-shift clock-targets
-xprop scan-shift clock-targets:
+.PHONY: xprop scan-shift
+xprop scan-shift:
 	@echo "$@: tools/checks.mk does not exist, so this check cannot run"; exit 1
 endif
+
+# Clock tree targets on the final layout with its extracted parasitics, at SS and FF: core skew
+# and insertion, and for each lane its insertion, spread and data-to-clock mismatch. The same
+# script must also fail on the fast corner with the mismatch limit cut to 5 ps.
+CLOCK_DIR := build/clock_targets
+CLOCK_RUN = STAGE_IN=$(FINAL_DIR)/esc.odb $(PNR_RUN)
+
+.PHONY: clock-targets
+clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.spef tests/clock_targets.tcl
+	mkdir -p $(CLOCK_DIR)
+	CORNER=slow SPEF=$(VIEW_DIR)/esc_ss.spef REPORT=$(CLOCK_DIR)/slow.rpt \
+	    $(CLOCK_RUN) -log $(CLOCK_DIR)/slow.log tests/clock_targets.tcl > /dev/null 2>&1; \
+	    slow=$$?; cat $(CLOCK_DIR)/slow.rpt; \
+	CORNER=fast SPEF=$(VIEW_DIR)/esc_ff.spef REPORT=$(CLOCK_DIR)/fast.rpt \
+	    $(CLOCK_RUN) -log $(CLOCK_DIR)/fast.log tests/clock_targets.tcl > /dev/null 2>&1; \
+	    fast=$$?; cat $(CLOCK_DIR)/fast.rpt; \
+	CORNER=fast SPEF=$(VIEW_DIR)/esc_ff.spef REPORT=$(CLOCK_DIR)/case.rpt LANE_MISMATCH_PS=5 \
+	    $(CLOCK_RUN) -log $(CLOCK_DIR)/case.log tests/clock_targets.tcl > /dev/null 2>&1; \
+	    case=$$?; \
+	echo "clock targets: slow exit $$slow, fast exit $$fast, tightened case exit $$case (must be 1)"; \
+	test $$slow -eq 0 -a $$fast -eq 0 -a $$case -eq 1
 
 # Sign-off
 # Everything from the checkout to GDS and the views, then the sign-off command on the whole
@@ -251,3 +277,23 @@ signoff: $(FINAL_DIR)/esc.gds views
 	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
 	done; \
 	exit $$status
+
+# Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
+# a pixel. doc/layout.png is a committed copy of it.
+.PHONY: picture
+picture: $(FINAL_DIR)/esc.png
+
+$(FINAL_DIR)/esc.png: $(call stamp,flow/picture.tcl) $(FINAL_DIR)/esc.odb
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+
+# Protocol models, outside CI: they need the Murphi compiler (Debian package rumur).
+.PHONY: model
+model:
+	bash model/run_models.sh
+
+# Checks of every landing, as .ci/run calls them
+.PHONY: ci
+ci:
+	bash tests/run_ci.sh

@@ -96,14 +96,18 @@ set changed_nets {}
 if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare_ports] > 0} {
     global_route -start_incremental
 
-    # A buffer at each bare port, on the port's side of the net, placed at the pin
+    # A buffer at each bare port, placed at the pin. The port keeps its own net, whose name the
+    # netlist gives to the port, and the cells behind it move to a new inner net.
     set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     foreach bterm $bare_ports {
         set name [string map {[ _ ] _} [$bterm getName]]
-        set inner [$bterm getNet]
-        set outer [odb::dbNet_create $block port_net_$name]
+        set outer [$bterm getNet]
+        set inner [odb::dbNet_create $block port_net_$name]
         set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-        $bterm connect $outer
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
         if {[$bterm getIoType] eq "INPUT"} {
             [$buffer findITerm A] connect $outer
             [$buffer findITerm Y] connect $inner

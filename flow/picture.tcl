@@ -21,4 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.1 $::env(PICTURE)
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
