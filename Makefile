@@ -266,7 +266,7 @@ clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.s
 # block, then the project's own checks on the routed netlist before filler. Every step runs even
 # when one before it fails, and the target fails if any did.
 SIGNOFF_STAGE := eco
-PROJECT_CHECKS := xprop scan-shift equiv clock-targets
+PROJECT_CHECKS := xprop xprop-layout scan-shift equiv clock-targets vt-share check-layout
 
 .PHONY: signoff
 signoff: $(FINAL_DIR)/esc.gds views
@@ -277,6 +277,13 @@ signoff: $(FINAL_DIR)/esc.gds views
 	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
 	done; \
 	exit $$status
+
+# SLVT share of the final layout's logic cells, at most 28%. The same script must fail on the
+# same layout with the limit cut to 4%.
+.PHONY: vt-share
+vt-share: $(FINAL_DIR)/esc.odb
+	python3 tests/check_vt.py $(FINAL_DIR)/esc.def
+	python3 tests/check_vt.py $(FINAL_DIR)/esc.def --limit 4 > /dev/null; test $$? -eq 1
 
 # Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
 # a pixel. doc/layout.png is a committed copy of it.

@@ -701,6 +701,10 @@ or resource, with the outcome in each.
    * - open report when its slot times out
      - It is aborted as above. The slot goes to the reader after the abort,
        once no word of it is in the unpacker or a write buffer.
+   * - end of a report judged in the cycle its slot times out
+     - The end is taken first. A good report completes its line, the
+       timeout is still counted, and the slot goes to the reader with that
+       line present. The report is not counted as late.
    * - resync while slots are reserved
      - Incomplete slots are freed and their samples never delivered.
        Complete slots drain oldest first, and their release leaves the base

@@ -47,4 +47,57 @@ taps. A dash means the stage was not reached.
      - -
      - 6,082
 
-Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst.
+   * - c01
+     - clock trees, post-tree repair (estimated parasitics)
+     - clock tree
+     - +69.4
+     - 0
+     - +5.8 (FF)
+     - -
+     - -
+     - 7,300
+   * - r01
+     - routing, ECO in func mode only
+     - GDS
+     - +83.5
+     - 0
+     - shift -88
+     - 0
+     - 0
+     - 6,836
+   * - r02
+     - M8 and M9 straps at 5.4 um pitch
+     - GDS
+     - +83.3
+     - 0
+     - shift -88
+     - 0
+     - 0
+     - 6,836
+   * - s01
+     - shift-mode input budget, first whole sign-off
+     - sign-off, FAIL
+     - +70.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,735
+   * - s02
+     - ECO port buffers keep the port's net
+     - sign-off, PASS
+     - +70.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,735
+
+From c01 on, WNS and hold are sign-off figures on extracted parasitics where
+the stage is GDS or sign-off, and the worst over SS, TT and FF and both modes.
+Overflow counts gcell edges over capacity at global routing, and DRC the
+router's violations and the sign-off's DRC deck.
+
+Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst,
+c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
+s02_port_buffers.rst.
