@@ -110,7 +110,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set members [dict get $trees [dict get $leads $chain]]
         set falling [lsort -real -index 3 [lsearch -all -inline -index 1 $members 1]]
         set rising [lsort -real -index 3 [lsearch -all -inline -index 1 $members 0]]
-        # The lockup latch after the lead must not load a synchronizer's first stage, which
+        # The lockup latch after the leading tree must not load a synchronizer's first stage, which
         # may feed only its second stage.
         set last [expr {[llength $rising] - 1}]
         while {$last >= 0 && [regexp {stage1_q} [plain_name [lindex $rising $last 0]]]} {

@@ -28,7 +28,7 @@ signoff_step() {
 }
 
 step lock signoff lock
-step function signoff_step --only lock,design,bench,mutants --out build/ci/signoff_function
+step function signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step flow make ci-flow check-layout
 step equivalence make equiv
 step early signoff_step --early build/flow/detail_place/esc.def --out build/ci/signoff_early

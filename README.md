@@ -42,6 +42,25 @@ powers, so they are estimates.
 | DRC, LVS | clean | pass | s02 sign-off, decks |
 | full scan | 16 chains | 16 chains of 705 flops (last 691) | `make scan-shift` |
 
+## Open items
+
+These are known and not closed; none is a sign-off miss.
+
+- The bench sweeps a superframe strobe over a report in steps of 1.5 ns, which does not land on
+  the one cycle where a report's end meets its slot's timeout. The interface specification
+  settles that case (the line is completed and the timeout still counted), and the RTL does so,
+  but no top-level run checks it yet.
+- Five mutants survive (lane 3's clock inverted at its multiplexer, the probe table's busy
+  guard, the unpacker's write-valid reset, and two parser end-of-report conditions). Each was
+  analysed and changes nothing that the specification makes observable; the mutants check
+  passes with 27 of 30 and 18 of 20.
+- Hold repair after the clock tree uses the HB delay cells, which the flow's cell list otherwise
+  bars because the smallest drives crowd the routes; only that repair step allows them.
+- The B-read room check in the transpose reader never holds a read back (the read-pipeline model
+  shows it); it is kept as margin.
+- SRAM timing, power and IR drop rest on the kit's typical-only views and the specification's
+  macro powers.
+
 ## Building
 
 `make` rebuilds every result from the committed files into `build/` (which may be a link to a
@@ -58,7 +77,7 @@ cache folder):
 | `make ci` | the checks of every landing (below) |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). It runs the
-sign-off command on the lock, design, bench and mutants, the flow through placement with its
+sign-off command on the lock, design, bench, coverage and mutants, the flow through placement with its
 own checks of constraints, macros, supplies, floorplan and scan targets, the equivalence proof
 of the placed netlist against the RTL, the early sign-off of the placed layout, and the
 four-state reset check.
