@@ -98,6 +98,16 @@ the stage is GDS or sign-off, and the worst over SS, TT and FF and both modes.
 Overflow counts gcell edges over capacity at global routing, and DRC the
 router's violations and the sign-off's DRC deck.
 
+   * - s03
+     - ``make signoff`` from a fresh clone
+     - sign-off, PASS
+     - +70.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,735
+
 Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst,
 c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
-s02_port_buffers.rst.
+s02_port_buffers.rst, s03_clean_signoff.rst.

@@ -10,8 +10,8 @@ It is laid out flat in ASAP7 at 1.0625 GHz, with nine SRAM macros.
 
 ![Layout](doc/layout.png)
 
-The block is signed off: the whole sign-off run s02 (see `runs/`) ended in `SIGNOFF PASS`, and the
-project's own checks passed on the same layout. The RTL is frozen at commit 6d636e4; a later RTL
+The block is signed off: the whole sign-off runs s02 and s03 (`make signoff` from a fresh clone,
+see `runs/`) ended in `SIGNOFF PASS`, and the project's own checks passed on the same layout. The RTL is frozen at commit 6d636e4; a later RTL
 change needs a reason from a report, a review or a failing test. The figures below come from
 commit c487969 of the flow and run s02, except where the table names another source. The
 placed design has 38,995 logic cells against the planned 50,000, because the complete RTL is
