@@ -10,6 +10,9 @@ It is laid out flat in ASAP7 at 1.0625 GHz, with nine SRAM macros.
 
 ![Layout](doc/layout.png)
 
+The routed layout of run s02 (banks in four mirrored pairs, lanes on the west edge, engine port on
+the east), drawn by `make picture` and copied to `doc/layout.png`.
+
 The block is signed off: the whole sign-off runs s02 and s03 (`make signoff` from a fresh clone,
 see `runs/`) ended in `SIGNOFF PASS`, and the project's own checks passed on the same layout. The RTL is frozen at commit 6d636e4; a later RTL
 change needs a reason from a report, a review or a failing test. The figures below come from
