@@ -704,7 +704,8 @@ or resource, with the outcome in each.
    * - end of a report judged in the cycle its slot times out
      - The end is taken first. A good report completes its line, the
        timeout is still counted, and the slot goes to the reader with that
-       line present. The report is not counted as late.
+       line present. The report is not counted as late, but the slot is
+       closed as by any timeout, so a later report for its count is late.
    * - resync while slots are reserved
      - Incomplete slots are freed and their samples never delivered.
        Complete slots drain oldest first, and their release leaves the base

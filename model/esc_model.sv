@@ -680,6 +680,23 @@ package esc_model_pkg;
       deliver();
     endfunction
 
+    // Strobe whose timeout falls due in the cycle that a report's end is judged. The end goes first, so a good
+    // report completes its line and may complete the slot, and the timeout is counted all the same.
+    function void report_at_timeout(esc_report r);
+      int s;
+      bit due;
+      s = find_slot(r.count[15:0]);
+      due = s >= 0 && !slot_complete[s] && timeout != 0 && slot_age[s] + 1 >= timeout;
+      report(r);
+      if (due && r.completed_slot) begin
+        count_event(CNT_TIMEOUT);
+        // The timeout still closes the slot, so a later report for its count is late
+        if (slot_used[s])
+          slot_closed[s] = 1;
+      end
+      strobe();
+    endfunction
+
     // Software resync
     function void resync();
       base_set = 0;

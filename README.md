@@ -49,10 +49,10 @@ powers, so they are estimates.
 
 These are known and not closed; none is a sign-off miss.
 
-- The bench sweeps a superframe strobe over a report in steps of 1.5 ns, which does not land on
-  the one cycle where a report's end meets its slot's timeout. The interface specification
-  settles that case (the line is completed and the timeout still counted), and the RTL does so,
-  but no top-level run checks it yet.
+- The timeout run's sweep reaches the cycle where a report's end meets its slot's timeout by
+  stepping the strobe one core cycle at a time from a reference that assumes the lane
+  receiver's pair timing (written in the bench). If that timing changes, the sweep can miss the
+  cycle and fails, and the bench must be adjusted.
 - Five mutants survive (lane 3's clock inverted at its multiplexer, the probe table's busy
   guard, the unpacker's write-valid reset, and two parser end-of-report conditions). Each was
   analysed and changes nothing that the specification makes observable; the mutants check
