@@ -14,9 +14,9 @@ The routed layout of run s02 (banks in four mirrored pairs, lanes on the west ed
 the east), drawn by `make picture` and copied to `doc/layout.png`.
 
 The block is signed off: the whole sign-off runs s02 and s03 (`make signoff` from a fresh clone,
-see `runs/`) ended in `SIGNOFF PASS`, and the project's own checks passed on the same layout. The RTL is frozen at commit 6d636e4; a later RTL
+see `runs/`) ended in `SIGNOFF PASS`, and the project's own checks passed on the same layout. The RTL is frozen at commit 36976c5; a later RTL
 change needs a reason from a report, a review or a failing test. The figures below come from
-commit c487969 of the flow and run s02, except where the table names another source. The
+commit b22bb75 of the flow and run s02, except where the table names another source. The
 placed design has 38,995 logic cells against the planned 50,000, because the complete RTL is
 smaller than the plan estimated (`doc/plan.rst`, Trial synthesis); no logic was added to reach a
 size. SRAM timing, power and IR drop rest on typical-only views and the specification's macro
