@@ -319,3 +319,62 @@ only show that the remaining checks can fail, and each failed with its own messa
    * - ``last_from_size``
      - last flag set on group 1, whatever the slot's tone count
      - first or last flag wrong
+
+Mutants that no port shows
+--------------------------
+
+The sign-off's mutants check runs the bench against 50 single-bit mutants of the RTL, and four of them
+survive. For each we looked for a case at the ports. Each of the four either repeats work whose result is
+already in place, or moves an event by about a cycle where the specification fixes no cycle, so the
+block's outputs stay within what the specification allows. The cases below were run in the bench or a
+copy of it, against the mutant and against the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - mutant
+     - case tried
+     - why the ports show nothing
+   * - ``cell_clock_mux.v`` line 24, lane 3's clock inverted at pin A1 of its multiplexer
+     - ``+test=lanes`` at seeds 1 to 4 (each lane leading and trailing by up to 4 ns, reports on both
+       edges, 2-byte gaps), ``+test=workload`` and ``+test=reset_min +seed=2``
+     - The lane clocks run at 50% duty, so the inverted clock is ``lclk3`` one edge (1 ns) later, and
+       every byte is still centred on an edge. Lane 3 then pairs a falling-edge byte with the next
+       rising-edge byte, but the bytes keep their order. The mutant on any stimulus behaves as the design
+       does with ``lclk3`` shifted by half a period, which is also a legal stimulus, because the lane
+       clocks have no fixed phase.
+   * - ``probe_table.v`` line 60, the busy flag is never set
+     - a probe word written (low, then high) or read while a held slot is released, with the release
+       stepped over 20 core cycles from the request, for a pending-table word, an active-table word and a
+       read. Each word was read back and the vectors compared.
+     - The register file holds its probe request until the cycle after the acknowledge. Without the flag
+       the table serves the request again in those cycles when the reader leaves the SRAM free, so the
+       same word is written again with the same data, or read again into the same read register with
+       another acknowledge. The register file has dropped the request by then and ignores that
+       acknowledge, and its next probe request comes more than 20 core cycles later, after the
+       ``cfg_clk`` handshake. The reader's fetch still wins every collision.
+   * - ``sample_unpacker.v`` line 249, ``wr_valid`` loses its reset
+     - ``rst_core_n`` asserted in 0.47 ns steps at 40 points from 2 ns before to 16 ns after a report's
+       last byte at the pins, which covers the cycle in which its last group leaves the unpacker. After
+       each reset a full slot was sent and its vectors compared.
+     - A group that completes in the cycle before the reset is written in the first reset cycle, to its
+       own address and with its own data. After a core reset every slot is free, and a line is read only
+       after a later report completed it. That report rewrites every group that the reader fetches, so the
+       extra word is never read.
+   * - ``report_parser.v`` line 165, the parser stays in its payload state after a report's last word
+     - ``rst_lane_n`` asserted in 0.235 ns steps at 72 points from 3 ns before to 14 ns after a report's
+       last byte, for reports of 4, 5 and 7 words, with the length error counter and the slot read after
+       each step
+     - In the payload state the parser closes the finished report a second time at the next start flag
+       or ``lane_rst_core``. The next start flag comes at least three cycles after the last word, no
+       earlier than the cycle in which the end is judged. A lane reset one cycle after the last word
+       overwrites the end before it is judged only in a 4-word report (one payload word, width 4 at 4
+       tones), whose end waits a cycle for the header's answer. The sweep then gave a length error at five more steps (about 1.2 ns) before
+       the report was kept, and the 5- and 7-word sweeps were unchanged. The specification gives no cycle
+       at which a lane reset stops cutting a report that has just ended, so both outcomes are allowed.
+
+A fifth survivor, ``report_parser.v`` line 333 (the stage's end mark taken as a payload word), is caught
+by the boundary lengths of ``+test=errors``. An accepted report without payload passes its end mark to the
+unpacker as a payload word without the last flag, and the unpacker then writes the line's next good report
+one word out of place.

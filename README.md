@@ -53,10 +53,10 @@ These are known and not closed; none is a sign-off miss.
   stepping the strobe one core cycle at a time from a reference that assumes the lane
   receiver's pair timing (written in the bench). If that timing changes, the sweep can miss the
   cycle and fails, and the bench must be adjusted.
-- Five mutants survive (lane 3's clock inverted at its multiplexer, the probe table's busy
-  guard, the unpacker's write-valid reset, and two parser end-of-report conditions). Each was
-  analysed and changes nothing that the specification makes observable; the mutants check
-  passes with 27 of 30 and 18 of 20.
+- Four mutants survive: lane 3's clock inverted at its multiplexer, the probe table's busy
+  guard, the unpacker's write-valid reset and the parser's return to idle after a report's
+  last word. Protocol models (section Mutants that no port shows) gives the case tried for
+  each and why no port shows it. The mutants check passes with 27 of 30 and 19 of 20.
 - Hold repair after the clock tree uses the HB delay cells, which the flow's cell list otherwise
   bars because the smallest drives crowd the routes; only that repair step allows them.
 - The B-read room check in the transpose reader never holds a read back (the read-pipeline model
