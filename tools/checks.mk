@@ -17,8 +17,12 @@ xprop-netlist: $(FLOW_DIR)/synth/esc.v
 xprop-layout: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb
 	tools/xprop.sh netlist $(VERIF_DIR)/xprop_layout $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb
 
+# Chain lengths as stitched: by location up to detailed placement, in the clock tree's order from
+# the clock tree stage on
+SCAN_CHAIN_REPORT = $(if $(filter scan_stitch detail_place,$(SCAN_SHIFT_STAGE)),$(FLOW_DIR)/scan_stitch/chains.rpt,$(FLOW_DIR)/cts/scan_order.rpt)
+
 # Scan shift simulation through every chain of the stitched layout, with two seeded faults
 .PHONY: scan-shift
 scan-shift: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.odb
-	tools/scan_shift.sh $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/chains.rpt \
+	tools/scan_shift.sh $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(SCAN_CHAIN_REPORT) \
 	    $(VERIF_DIR)/scan_shift
