@@ -53,8 +53,14 @@ set_input_delay {*}$scan_edge -min 0 $scan_inputs
 # lane capture flops, whose data carry delay cells matched to the short lane trees of func mode.
 set_input_delay {*}$scan_edge -max $port_delay $held_inputs
 set_input_delay {*}$scan_edge -min $port_delay $held_inputs
-set_output_delay {*}$scan_edge -max $port_delay [all_outputs]
-set_output_delay {*}$scan_edge -min 0 [all_outputs]
+set_output_delay {*}$scan_edge -max $port_delay [get_ports scan_out*]
+set_output_delay {*}$scan_edge -min 0 [get_ports scan_out*]
+
+# The tester samples the functional outputs, if at all, at the same point, 45% of the period
+# ahead of the next edge, so an output need only hold its value until then.
+set held_outputs [get_ports {vec_data* vec_probe* vec_tag* vec_valid cfg_rdata* cfg_ack irq}]
+set_output_delay {*}$scan_edge -max $port_delay $held_outputs
+set_output_delay {*}$scan_edge -min $port_delay $held_outputs
 
 # Resets
 # They have no clock of their own: a zero delay on the scan clock starts their paths, and the

@@ -126,7 +126,8 @@ model = ["sim/fakeram7_128x64.v"]
 
 # Port budgets that the limits leave to the implementation: the scan ports, and every other
 # port in shift mode, get 45% of the scan clock, as the register port has of its own clock.
-# In shift mode the functional inputs change only at that point, so it is their minimum too.
+# In shift mode the tester changes the functional inputs and samples the functional outputs, if
+# at all, only at that point, so it is their minimum too.
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -138,7 +139,7 @@ output_pct = [0.0, 45.0]
 name = ["lane*", "vec_*", "cfg_*", "irq", "sf_strobe"]
 modes = ["shift"]
 input_pct = [45.0, 45.0]
-output_pct = [0.0, 45.0]
+output_pct = [45.0, 45.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
