@@ -91,16 +91,18 @@ $(eval $(call layout_stage,power_grid,$(FLOW_DIR)/scan_swap/esc.odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/power_grid/esc.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place/esc.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/scan_stitch/esc.odb))
-$(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place/esc.odb,,$(wildcard flow/clock_wires.tcl flow/lane_clocks.tcl flow/lane_delays.tcl)))
-$(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts/esc.odb))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place/esc.odb,,$(wildcard flow/clock_wires.tcl flow/lane_clocks.tcl flow/lane_delays.tcl flow/scan_order.tcl)))
+$(eval $(call layout_stage,repair,$(FLOW_DIR)/cts/esc.odb,,$(SHIFT_SDC_FILE)))
+$(eval $(call layout_stage,global_route,$(FLOW_DIR)/repair/esc.odb))
 $(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/esc.odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE)))
 $(eval $(call layout_stage,finish,$(FLOW_DIR)/eco/esc.odb,final))
 
-.PHONY: floorplan place cts route eco final gds
+.PHONY: floorplan place cts repair route eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
 cts: $(FLOW_DIR)/cts/esc.odb
+repair: $(FLOW_DIR)/repair/esc.odb
 route: $(FLOW_DIR)/detail_route/esc.odb
 eco: $(FLOW_DIR)/eco/esc.odb
 final: $(FINAL_DIR)/esc.odb

@@ -1,9 +1,9 @@
-# Clock tree synthesis, timing repair and legalization
+# Clock trees and the scan order on them
 
 source flow/settings.tcl
 
 # Corners
-# The slow corner builds the trees and repairs setup; the fast one is loaded for hold repair.
+# The slow corner builds the trees; the fast one counts the hold ends around the scan order.
 define_corners slow fast
 set fast_libraries [string map {_SS_ _FF_} $::env(LIB_FILES_SS)]
 foreach lib [concat $::env(LIB_FILES_SS) $::env(MACRO_LIB_FILES)] {
@@ -16,7 +16,6 @@ read_db $::env(STAGE_IN)
 load_views
 
 set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
 
 source flow/clock_wires.tcl
 
@@ -188,6 +187,36 @@ foreach pin $sram_pins {
     incr index
 }
 
+# Register port tree
+# In shift mode the register port's flops and the core's hang on scan_clk together, and the short
+# register port tree would put every path between the two on hold. Buffers after its multiplexer
+# bring its mean arrival up to the core tree's. In the functional mode cfg_clk is asynchronous
+# to the core, and its port budgets count from its own mean arrival, so the delay costs nothing.
+proc tree_mean_arrival {mux} {
+    set sum 0.0
+    set count 0
+    foreach flop [lindex [tree_order [[[[ord::get_db_block] findInst $mux] findITerm Y] getNet]] 0] {
+        set sum [expr {$sum + [lindex $flop 1]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+estimate_parasitics -placement
+set core_mean [tree_mean_arrival u_core_clock_mux.u_mux]
+set cfg_before [tree_mean_arrival u_cfg_clock_mux.u_mux]
+set cfg_mean $cfg_before
+set cfg_delays 0
+while {$cfg_mean < $core_mean - 15.0 && $cfg_delays < 12} {
+    set mux_net [[[$block findInst u_cfg_clock_mux.u_mux] findITerm Y] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$mux_net getName]] \
+        -buffer_name cfg_clock_delay_$cfg_delays -net_name cfg_clock_delay_$cfg_delays
+    incr cfg_delays
+    estimate_parasitics -placement
+    set cfg_mean [tree_mean_arrival u_cfg_clock_mux.u_mux]
+}
+puts [format "register port tree: mean arrival %.1f ps, %d buffers, now %.1f ps against the core's %.1f ps" \
+    $cfg_before $cfg_delays $cfg_mean $core_mean]
+
 # Every register behind a buffer
 # The tree builder may leave a small clock without a tree, which sign-off fails. Each register
 # clock pin is traced back to its port; where no buffer stands on the way, the net at the pin
@@ -239,68 +268,41 @@ source flow/lane_delays.tcl
 detailed_placement
 estimate_parasitics -placement
 
-# Timing repair
-# The constraints are read again with the trees built, so that clocks are propagated and the
-# port budgets count from the registers' mean clock arrival. Setup is met here with room, so
-# its repair changes only cells of failing paths and keeps the logic as synthesized.
+# Scan order
+# The constraints are read again with the trees built, so that the scan order sees propagated
+# clock arrivals. Hold at the fast corner is counted before and after it.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 set out $::env(STAGE_DIR)
-report_worst_slack -max -digits 1 > $out/repair_before.rpt
-report_worst_slack -min -digits 1 >> $out/repair_before.rpt
 
-repair_timing -setup -setup_margin 10 -few_cells -skip_pin_swap
+proc count_hold_ends {label} {
+    estimate_parasitics -placement
+    set misses 0
+    set near 0
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max 10 -group_path_count 100000 -endpoint_path_count 1] {
+        if {[get_property $path slack] < 0} {
+            incr misses
+        } else {
+            incr near
+        }
+    }
+    puts $::hold_report [format "%-22s %5d ends miss hold at the fast corner, %5d more are within 10 ps" $label $misses $near]
+}
+set hold_report [open $out/hold_ends.rpt w]
+count_hold_ends "chains by location:"
+source flow/scan_order.tcl
+count_hold_ends "chains by leaf:"
+close $hold_report
 
-# Hold is repaired at both corners with 5 ps in hand for extraction. Most ends that need it are
-# scan inputs, next to the flop before them but on another leaf of the tree: 834 missed hold at
-# the fast corner, and 7,100 more were within 15 ps. The delay cells, barred elsewhere for
-# their weak drive, are allowed here so that one cell mends most ends.
-set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-set_dont_use $hold_cells
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
 # Reports
-estimate_parasitics -placement -spef_file $out/esc.spef
+estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt
 report_clock_latency -digits 1 > $out/latency.rpt
 report_clock_skew -digits 1 > $out/skew.rpt
 report_clock_skew -hold -digits 1 >> $out/skew.rpt
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded \
-        -fields {slew cap fanout} -digits 1 > $out/setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded \
-        -fields {slew cap fanout} -digits 1 > $out/hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
-
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-    }
-}
-set summary [open $out/summary.rpt w]
-puts $summary [format "cells             %d (%d added in this stage)" $cells [expr {[llength [$block getInsts]] - $cells_before}]]
-puts $summary [format "SLVT              %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
-foreach corner {slow fast} {
-    foreach side {max min} {
-        set worst 1e9
-        foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
-            set worst [expr {min($worst, [get_property $end slack])}]
-        }
-        puts $summary [format "%-5s %-4s WNS     %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
-    }
-}
-close $summary
 
 save_stage

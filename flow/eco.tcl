@@ -120,9 +120,10 @@ if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare
         $buffer setPlacementStatus PLACED
     }
 
+    # Hold keeps 10 ps in hand in both modes, and only the ends under it get cells.
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 2
+    repair_timing -hold -hold_margin 10 -hold_missed_only
 
     # New and resized cells are legalized around the others, which stay where they are.
     set held {}

@@ -10,42 +10,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 16
 
-# Root of the clock tree that reaches a pin, through clock gates, buffers and inverters;
-# returns {root inversions}
-proc clock_root {iterm} {
-    set inversions 0
-    while 1 {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return [list "" $inversions]
-        }
-        foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] $inversions]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return [list [$net getName] $inversions]
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^(BUF|HB\d|INV)} $master -> kind]} {
-            if {$kind eq "INV"} {
-                incr inversions
-            }
-            set iterm [$inst findITerm A]
-        } else {
-            return [list [plain_name $inst] $inversions]
-        }
-    }
-}
-
 proc location {inst} {
     lassign [$inst getLocation] x y
     return [list [microns $x] [microns $y]]

@@ -65,3 +65,110 @@ proc lane_center_y {lane} {
     set bottom [expr {$y0 + $::south_band}]
     return [expr {$y1 - ($lane + 0.5) * ($y1 - $bottom) / 4.0}]
 }
+
+# Root of the clock tree that reaches a pin, through clock gates, buffers and inverters;
+# returns {root inversions}
+proc clock_root {iterm} {
+    set inversions 0
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return [list "" $inversions]
+        }
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $inversions]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return [list [$net getName] $inversions]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|HB\d|INV)} $master -> kind]} {
+            if {$kind eq "INV"} {
+                incr inversions
+            }
+            set iterm [$inst findITerm A]
+        } else {
+            return [list [plain_name $inst] $inversions]
+        }
+    }
+}
+
+# Location of an instance in microns
+proc scan_location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [microns $x] [microns $y]]
+}
+
+# Clock arrival at a pin, late, at the slow corner
+proc clock_arrival {pin} {
+    return [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+}
+
+# Net at the top of the tree that clocks a pin: the first one not driven by a buffer or a gate
+proc tree_root_net {iterm} {
+    set net [$iterm getNet]
+    while 1 {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+
+# Flops below a clock net, depth first: {flops sum_of_arrivals count}, each flop {inst arrival x y}.
+# At each net the branches go in order of their mean clock arrival, latest first, and the flops
+# on the net itself come last, since they are the earliest below it.
+proc tree_order {net} {
+    set branches {}
+    set flops {}
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF[HL]x} $master]} {
+            set arrival [clock_arrival $iterm]
+            lassign [scan_location $inst] x y
+            lappend flops [list $inst $arrival $x $y]
+            set sum [expr {$sum + $arrival}]
+            incr count
+        } elseif {[regexp {^(BUF|ICG)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lassign [tree_order [$output getNet]] members branch_sum branch_count
+                    if {$branch_count} {
+                        lappend branches [list $members [expr {$branch_sum / $branch_count}]]
+                        set sum [expr {$sum + $branch_sum}]
+                        incr count $branch_count
+                    }
+                }
+            }
+        }
+    }
+    set order {}
+    foreach branch [lsort -real -decreasing -index 1 $branches] {
+        lappend order {*}[lindex $branch 0]
+    }
+    lappend order {*}[lsort -real -decreasing -index 1 $flops]
+    return [list $order $sum $count]
+}
