@@ -160,11 +160,14 @@ $(FLOW_DIR)/ci_checks/%.rpt: $(call stamp,flow/ci_checks.tcl constraints/%.sdc) 
 # Floorplan and scan targets of the placed layout. Each check is also run on a small bad input
 # and must fail there: a layout with one bank not mirrored, and constraints that name a pin
 # that does not exist.
+# CI reads the placed layout; the sign-off reads the final one, whose chains are in the clock
+# tree's order.
 LAYOUT_CHECK = python3 tests/check_layout.py --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl
+LAYOUT_STAGE ?= detail_place
 
 .PHONY: check-layout
-check-layout: $(FLOW_DIR)/detail_place/esc.odb $(FLOW_DIR)/scan_stitch/esc.odb
-	$(LAYOUT_CHECK) --def $(FLOW_DIR)/detail_place/esc.def --floorplan $(FLOW_DIR)/floorplan/esc.def \
+check-layout: $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.odb
+	$(LAYOUT_CHECK) --def $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.def --floorplan $(FLOW_DIR)/floorplan/esc.def \
 	    > $(FLOW_DIR)/check_layout.rpt; status=$$?; cat $(FLOW_DIR)/check_layout.rpt; test $$status -eq 0
 	$(LAYOUT_CHECK) --def tests/cases/bank_not_mirrored.def --floorplan tests/cases/bank_not_mirrored.def \
 	    > $(FLOW_DIR)/check_layout_case.rpt; test $$? -eq 1
@@ -317,17 +320,19 @@ clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.s
 
 # Sign-off
 # Everything from the checkout to GDS and the views, then the sign-off command on the whole
-# block, then the project's own checks on the routed netlist before filler. Every step runs even
-# when one before it fails, and the target fails if any did.
+# block with the release bars, then the project's own checks on the routed netlist before filler
+# and on the final layout. Every step runs even when one before it fails, and the target fails if
+# any did.
 SIGNOFF_STAGE := eco
-PROJECT_CHECKS := xprop xprop-layout scan-shift equiv clock-targets vt-share check-layout
+SIGNOFF_ARGS ?= --release
+PROJECT_CHECKS := xprop xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check
 
 .PHONY: signoff
 signoff: $(FINAL_DIR)/esc.gds views
 	status=0; \
-	signoff run signoff/esc.toml || status=1; \
+	signoff run signoff/esc.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(SIGNOFF_STAGE) \
+	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(SIGNOFF_STAGE) LAYOUT_STAGE=final \
 	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
 	done; \
 	exit $$status

@@ -262,7 +262,7 @@ needs = ["build/flow/final/esc.def"]
 
 [[fault]]
 name = "check_layout_bank_not_mirrored"
-build = "sed -i -f tests/cases/bank_2_not_mirrored.sed build/flow/detail_place/esc.def"
-command = "make -s -o build/flow/detail_place/esc.odb -o build/flow/scan_stitch/esc.odb check-layout SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+build = "sed -i -f tests/cases/bank_2_not_mirrored.sed build/flow/final/esc.def"
+command = "make -s -o build/flow/final/esc.odb -o build/flow/scan_stitch/esc.odb check-layout SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco LAYOUT_STAGE=final PNR_THREADS=4"
 says = "FAIL  macros: pair 1 orientations R0 and R0"
-needs = ["build/flow/detail_place/esc.def", "build/flow/floorplan/esc.def", "build/flow/scan_stitch/esc.odb"]
+needs = ["build/flow/final/esc.def", "build/flow/floorplan/esc.def", "build/flow/scan_stitch/esc.odb"]
