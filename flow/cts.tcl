@@ -291,7 +291,7 @@ proc count_hold_ends {label} {
 set hold_report [open $out/hold_ends.rpt w]
 count_hold_ends "chains by location:"
 source flow/scan_order.tcl
-count_hold_ends "chains by leaf:"
+count_hold_ends "chains in tree order:"
 close $hold_report
 
 detailed_placement

@@ -14,11 +14,12 @@ committed files, then ran the sign-off command and the project's own checks.
    SIGNOFF PASS esc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
    scan shift: PASS, 16 chains
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 9
+   equivalence check: EQUIVALENT, exit 0, nine SRAMs compared at their pins
    clock targets: slow exit 0, fast exit 0, tightened case exit 1 (must be 1)
    vt share: 1859 SLVT of 38995 logic cells, 4.8% (limit 28.0%)
 
 The record check found every main figure within 2% of the figures recorded
 for s02, so the flow repeats from the committed files at its pinned thread
 count. The seeded bad inputs of the scan shift run, the equivalence check and
-the clock targets failed as they must.
+the clock targets failed as they must. The equivalence checker's own lines are
+quoted in the tools folder (Log excerpts).
