@@ -359,6 +359,32 @@ $(FINAL_DIR)/esc.png: $(call stamp,flow/picture.tcl) $(FINAL_DIR)/esc.odb
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 
+# Known RTL misses
+# These are failing tests of known RTL misses, listed in the README's open items. The target
+# fails for as long as they do.
+KNOWN_DIR ?= build/known_misses
+KNOWN_TESTS := lane_reset_header
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CORE_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"][0])')
+
+.PHONY: known-misses
+known-misses:
+	rm -rf $(KNOWN_DIR) && mkdir -p $(KNOWN_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(KNOWN_DIR)/obj --cc --main --exe \
+	    --prefix Vbench --top-module esc_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	    --output-split-cfuncs 1000 -Imodel -Itb -Irtl -I. sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v \
+	    $(RTL_FILES) $(BENCH_FILES) > $(KNOWN_DIR)/build.log 2>&1 || (tail -20 $(KNOWN_DIR)/build.log; exit 1)
+	make -s -C $(KNOWN_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(KNOWN_DIR)/build.log 2>&1 \
+	    || (tail -20 $(KNOWN_DIR)/build.log; exit 1)
+	status=0; \
+	for test in $(KNOWN_TESTS); do \
+	    $(KNOWN_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=$(CORE_PERIOD) > $(KNOWN_DIR)/$$test.log 2>&1; \
+	    grep -E '^(ERROR|SUMMARY|BENCH)' $(KNOWN_DIR)/$$test.log; \
+	    grep -q '^BENCH PASS' $(KNOWN_DIR)/$$test.log || status=1; \
+	done; \
+	exit $$status
+
 # Protocol models, outside CI: they need the Murphi compiler (Debian package rumur).
 .PHONY: model
 model:
