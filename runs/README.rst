@@ -93,11 +93,6 @@ taps. A dash means the stage was not reached.
      - 0
      - 6,735
 
-From c01 on, WNS and hold are sign-off figures on extracted parasitics where
-the stage is GDS or sign-off, and the worst over SS, TT and FF and both modes.
-Overflow counts gcell edges over capacity at global routing, and DRC the
-router's violations and the sign-off's DRC deck.
-
    * - s03
      - ``make signoff`` from a fresh clone
      - sign-off, PASS
@@ -107,7 +102,50 @@ router's violations and the sign-off's DRC deck.
      - 0
      - 0
      - 6,735
+   * - c02
+     - chains in the clock tree's order, repair in both modes with 10 ps of hold
+     - GDS
+     - +58.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,270
+   * - s04
+     - sign-off of c02's layout, figures recorded
+     - sign-off, PASS
+     - +58.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,270
+   * - s05
+     - release candidate: ``make signoff`` from a fresh clone, with the release bars
+     - sign-off, PASS
+     - +58.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,270
+   * - s06
+     - release 1.0: ``make signoff`` from a fresh clone of the release commit
+     - sign-off, RUN
+     - RUN
+     - RUN
+     - RUN
+     - RUN
+     - RUN
+     - RUN
+
+From c01 on, WNS and hold are sign-off figures on extracted parasitics where
+the stage is sign-off, and the worst over SS, TT and FF and both modes; c02's
+are the flow's own extracted timing after the ECO stage. Overflow counts gcell
+edges over capacity at global routing, and DRC the router's violations and the
+sign-off's DRC deck.
 
 Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst,
 c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
-s02_port_buffers.rst, s03_clean_signoff.rst.
+s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
+s05_s06_release.rst.
