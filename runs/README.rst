@@ -131,13 +131,13 @@ taps. A dash means the stage was not reached.
      - 6,270
    * - s06
      - release 1.0: ``make signoff`` from a fresh clone of the release commit
-     - sign-off, RUN
-     - RUN
-     - RUN
-     - RUN
-     - RUN
-     - RUN
-     - RUN
+     - sign-off, PASS
+     - +58.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,270
 
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off, and the worst over SS, TT and FF and both modes; c02's

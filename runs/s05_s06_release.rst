@@ -40,7 +40,33 @@ Open items). s06 is the same run on the release commit.
 s06
 ---
 
-RUN_S06
+``make signoff`` in a fresh clone of commit da8029e, the release commit, with
+an empty build folder: 23 minutes, exit 0. The final DEF was again identical to
+s04's.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 6 s
+   PASS  slack        42 of 42 items passed, 216 s
+   PASS  ir           2 of 2 items passed, 873 s
+   PASS  drc          3 of 3 items passed, 910 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 112 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS esc: 31 passed; not applicable: frozen, antenna, levels
+
+   xprop: PASS                     (RTL, and the routed netlist)
+   scan shift: PASS, 16 chains
+   equivalence check: EQUIVALENT, exit 0, nine SRAMs compared at their pins
+   clock targets: slow exit 0, fast exit 0
+   clock targets: lane_bit_undelayed case exit 1 (must be 1)
+   clock targets: core_leaf_weak case exit 1 (must be 1)
+   vt share: 1851 SLVT of 32180 logic cells, 5.8% (limit 28.0%)
+   check layout: 0 failed
+   view check: exit 0, FF model against SS timing exit 1 (must be 1)
+
+Release 1.0 is this layout. The commits after da8029e change only this record,
+the runs table and the README's naming of the release commit.
 
 The record check found every main figure equal to those of s04 (within the
 2% it allows), so ``runs/signoff.csv`` stands as recorded from s04 and holds

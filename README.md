@@ -13,7 +13,7 @@ It is laid out flat in ASAP7 at 1.0625 GHz, with nine SRAM macros.
 The routed layout of release 1.0 (run s06: banks in four mirrored pairs, lanes on the west edge,
 engine port on the east), drawn by `make picture` and copied to `doc/layout.png`.
 
-This is release 1.0. `make signoff` in a fresh clone of commit RELEASE_COMMIT rebuilt everything
+This is release 1.0. `make signoff` in a fresh clone of commit da8029e rebuilt everything
 and gave `SIGNOFF PASS` with the release bars (`signoff run signoff/esc.toml --release`, every
 fault of `signoff/esc.toml` planted and caught), and the project's own checks passed on the same
 layout (run s06, see `runs/`). The RTL is frozen at commit 36976c5; a later RTL change needs a
