@@ -51,6 +51,7 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_min +seed=1",
+      "+test=lane_reset_header",
       "+test=lanes",
       "+test=random +seed=1"
     ]

@@ -140,13 +140,6 @@ module report_parser (
     assign report_cut = body_open & (lane_rst | (word_take & word_first));
     assign report_end = crc_word | report_cut;
 
-    // A report that ends at word 0 or 1, or loses word 1 to a lane reset, never reaches the
-    // tracker. It counts as a length error on its own pulse.
-    wire fragment;
-
-    assign fragment = (word_take & word_first & word_last & enable)
-                    | ((in_state == IN_HEADER) & (lane_rst | (word_take & (word_first | word_last))));
-
     always @(posedge clk) begin
         if (rst || lane_rst) begin
             in_state <= IN_IDLE;
@@ -468,6 +461,16 @@ module report_parser (
             end_length_error <= end_fire & ~length_good;
         end
     end
+
+    // A report that ends at word 0 or 1, or loses word 1 to a lane reset, never reaches the
+    // tracker. Nor does one cut by a lane reset in the cycle after word 1, since the tracker
+    // discards the header that it is comparing then; its answer comes as a refusal, and the
+    // end is never armed. Each counts as a length error on its own pulse.
+    wire fragment;
+
+    assign fragment = (word_take & word_first & word_last & enable)
+                    | ((in_state == IN_HEADER) & (lane_rst | (word_take & (word_first | word_last))))
+                    | (answer_soon & lane_rst);
 
     // A fragment that meets the judged end of the report before it waits one cycle, so that
     // both are counted.
