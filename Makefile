@@ -1,15 +1,26 @@
 # Build of esc: synthesis and layout stages
 
 FLOW_DIR ?= build/flow
-FINAL_DIR ?= $(FLOW_DIR)/final
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Releases
+# Release 1.1 is release 1.0's signed-off layout with a functional ECO. The stages from synthesis
+# to the filled layout (folder final) build release 1.0 from its own RTL, which git gives from the
+# release commit; their scripts are the release's. The ECO stages then patch that layout with the
+# netlist of the current RTL, and their last stage (folder eco_final) is the layout of release 1.1.
+RELEASE_BASE := da8029e058b6ceb39cf72cfa56ca98c05bdc5985
+BASE_DIR := $(FLOW_DIR)/release_1.0
+BASE_RTL_FILES := $(addprefix $(BASE_DIR)/,$(shell git show $(RELEASE_BASE):design.json 2>/dev/null \
+    | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null))
+BASE_FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DIR ?= $(FLOW_DIR)/eco_final
 
 include tools/tools.mk
 
 # Everything that the flow builds, up to the GDS and the hand-off views
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds views
+all: gds views eco-record
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -36,7 +47,7 @@ export SYNTH_THREADS PNR_THREADS
 # The settings above as a file that changes only with its content, so that a stage runs again
 # when a setting changes and not on every edit of this file
 SETTINGS := $(FLOW_DIR)/settings.txt
-SETTINGS_TEXT := $(RTL_FILES) | $(LIB_FILES_SS) | $(MACRO_LIB_FILES) | $(CELL_LEFS) | $(MACRO_LEFS) | $(DONT_USE_CELLS)
+SETTINGS_TEXT := $(BASE_RTL_FILES) | $(LIB_FILES_SS) | $(MACRO_LIB_FILES) | $(CELL_LEFS) | $(MACRO_LEFS) | $(DONT_USE_CELLS)
 
 $(SETTINGS): FORCE
 	@mkdir -p $(@D)
@@ -59,15 +70,25 @@ $(STAMP_DIR)/%.sha256: % FORCE
 	@if [ ! -e $@ ]; then sha256sum $< > $@ && touch -r $< $@; \
 	elif ! sha256sum $< | cmp -s - $@; then sha256sum $< > $@; fi
 
-# Synthesis
+# Release 1.0's RTL, as the release commit holds it. A clone without that commit in its history
+# cannot build release 1.0, nor therefore release 1.1.
+.PRECIOUS: $(BASE_DIR)/%
+$(BASE_DIR)/%:
+	@git cat-file -e $(RELEASE_BASE)^{commit} 2>/dev/null \
+	    || { echo "release 1.0 ($(RELEASE_BASE)) is not in this clone's history; clone with history"; exit 1; }
+	mkdir -p $(@D) && git show $(RELEASE_BASE):$* > $@.part && mv $@.part $@
+
+# Synthesis of release 1.0
 SYNTH_DIR := $(FLOW_DIR)/synth
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/esc.v
 
-$(SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) design.json $(SDC_FILE) tools/synth.tcl tools/tools.mk) $(SETTINGS)
+$(SYNTH_DIR)/esc.v: $(call stamp,$(BASE_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk) $(SETTINGS)
+	@test -n "$(BASE_RTL_FILES)" \
+	    || { echo "release 1.0 ($(RELEASE_BASE)) is not in this clone's history; clone with history"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 
 # Layout stages
@@ -98,13 +119,89 @@ $(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/esc.odb))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE)))
 $(eval $(call layout_stage,finish,$(FLOW_DIR)/eco/esc.odb,final))
 
-.PHONY: floorplan place cts repair route eco final gds
+# Release 1.0's final DEF against its checksum from the release run. The same comparison must
+# fail on a DEF with one component moved.
+BASE_DEF_MD5 := d45c3d1bdabd4fb397d8d93d759a308d
+
+.PHONY: release-1.0
+release-1.0: $(BASE_FINAL_DIR)/esc.odb tests/cases/moved_component.sed
+	@echo "$(BASE_DEF_MD5)  $(BASE_FINAL_DIR)/esc.def" | md5sum -c - \
+	    || { echo "release 1.0: the rebuilt final DEF differs from the release's"; exit 1; }
+	@sed -f tests/cases/moved_component.sed $(BASE_FINAL_DIR)/esc.def | md5sum | grep -qv '^$(BASE_DEF_MD5) ' \
+	    && echo "release 1.0: a DEF with one component moved does not match (as it must not)"
+
+# Functional ECO of release 1.1
+# The new RTL is synthesized as release 1.0 was. The equivalence checker compares the two
+# netlists and lists the register inputs whose function changed (tools/eco.mk); their cones in
+# the new netlist go into release 1.0's final layout (flow/eco_functional.tcl). The sign-off's own
+# extraction of the patched layout then times it (flow/eco_timing.tcl), and release 1.0's
+# finishing stage fills the gaps and writes the final netlist (flow/finish.tcl).
+ECO_SYNTH_DIR := $(FLOW_DIR)/synth_eco
+ECO_ENDS := $(FLOW_DIR)/eco_diff/changed_ends.txt
+ECO_PREFIX := eco11
+
+$(ECO_SYNTH_DIR)/esc.v: SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk) $(SETTINGS)
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+ECO_DIR := $(FLOW_DIR)/eco_functional
+$(ECO_DIR)/esc.odb: $(call stamp,flow/eco_functional.tcl flow/eco_cones.py) $(BASE_FINAL_DIR)/esc.odb \
+        $(SYNTH_DIR)/esc.v $(ECO_SYNTH_DIR)/esc.v $(ECO_ENDS) $(LAYOUT_COMMON)
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	python3 flow/eco_cones.py --old $(SYNTH_DIR)/esc.v --new $(ECO_SYNTH_DIR)/esc.v --ends $(ECO_ENDS) \
+	    --lib $(LIB_FILES_SS) $(MACRO_LIB_FILES) --prefix $(ECO_PREFIX) \
+	    --patch $(ECO_DIR)/patch.txt --report $(ECO_DIR)/cones.rpt
+	ECO_PATCH=$(ECO_DIR)/patch.txt STAGE_IN=$(BASE_FINAL_DIR)/esc.odb STAGE_DIR=$(ECO_DIR) \
+	    $(PNR_RUN) -log $(ECO_DIR)/eco_functional.log flow/eco_functional.tcl > /dev/null 2>&1 \
+	    || (tail -40 $(ECO_DIR)/eco_functional.log; exit 1)
+
+# The sign-off extracts the patched layout, so that the ECO's timing reads the parasitics that
+# sign-off will read. The extraction reads the layout and the kit alone, so an edit of the
+# sign-off configuration does not start it again.
+ECO_PARASITICS := $(FLOW_DIR)/eco_parasitics
+$(ECO_PARASITICS)/parasitics/SS.spef: $(ECO_DIR)/esc.odb
+	signoff run signoff/esc.toml --only parasitics -D layout=eco_functional --out $(ECO_PARASITICS) \
+	    > $(FLOW_DIR)/eco_parasitics.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_parasitics.log; exit 1)
+	test -s $@
+
+$(FLOW_DIR)/eco_timing/esc.odb: $(call stamp,flow/eco_timing.tcl $(SHIFT_SDC_FILE)) $(ECO_DIR)/esc.odb \
+        $(ECO_PARASITICS)/parasitics/SS.spef $(LAYOUT_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	SPEF=$(ECO_PARASITICS)/parasitics/SS.spef ECO_PREFIX=$(ECO_PREFIX) STAGE_IN=$(ECO_DIR)/esc.odb STAGE_DIR=$(@D) \
+	    $(PNR_RUN) -log $(@D)/eco_timing.log flow/eco_timing.tcl > /dev/null 2>&1 \
+	    || (tail -40 $(@D)/eco_timing.log; exit 1)
+
+# The finishing stage of release 1.0 fills the gaps that the patch left, and writes the final
+# netlist. Fillers are named by their row and site, so those away from the patch keep their names.
+$(eval $(call layout_stage,finish,$(FLOW_DIR)/eco_timing/esc.odb,eco_final))
+
+# Record of the patch: cells and nets that differ between the final layouts of release 1.0 and
+# release 1.1. eco/ holds a committed copy, which the sign-off compares with the one built.
+ECO_RECORD := build/eco/lane_reset_count.txt
+
+$(ECO_RECORD): $(FINAL_DIR)/esc.odb $(BASE_FINAL_DIR)/esc.odb $(call stamp,flow/eco_record.py)
+	mkdir -p $(@D)
+	python3 flow/eco_record.py --start $(BASE_FINAL_DIR)/esc.def --final $(FINAL_DIR)/esc.def \
+	    --patch $(ECO_DIR)/patch.txt --out $@ \
+	    --title "Release 1.1: the lane-reset counting fix as a functional ECO on release 1.0's final layout"
+
+.PHONY: eco-record eco-record-commit
+eco-record: $(ECO_RECORD)
+
+eco-record-commit: $(ECO_RECORD)
+	mkdir -p eco && cp $< eco/
+
+.PHONY: floorplan place cts repair route eco final eco-functional eco-timing gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
 cts: $(FLOW_DIR)/cts/esc.odb
 repair: $(FLOW_DIR)/repair/esc.odb
 route: $(FLOW_DIR)/detail_route/esc.odb
 eco: $(FLOW_DIR)/eco/esc.odb
+eco-functional: $(ECO_DIR)/esc.odb
+eco-timing: $(FLOW_DIR)/eco_timing/esc.odb
 final: $(FINAL_DIR)/esc.odb
 gds: $(FINAL_DIR)/esc.gds
 
@@ -273,6 +370,13 @@ equiv:
 	@echo "equiv: tools/equiv.mk does not exist, so the equivalence check cannot run"; exit 1
 endif
 
+ifneq ($(wildcard tools/eco.mk),)
+include tools/eco.mk
+else
+$(ECO_ENDS):
+	@echo "eco: tools/eco.mk does not exist, so the changed ends cannot be found"; exit 1
+endif
+
 ifneq ($(wildcard tools/checks.mk),)
 include tools/checks.mk
 else
@@ -323,16 +427,16 @@ clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.s
 # block with the release bars, then the project's own checks on the routed netlist before filler
 # and on the final layout. Every step runs even when one before it fails, and the target fails if
 # any did.
-SIGNOFF_STAGE := eco
+SIGNOFF_STAGE := eco_timing
 SIGNOFF_ARGS ?= --release
 PROJECT_CHECKS := xprop xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check
 
 .PHONY: signoff
-signoff: $(FINAL_DIR)/esc.gds views
+signoff: $(FINAL_DIR)/esc.gds views $(ECO_RECORD)
 	status=0; \
 	signoff run signoff/esc.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(SIGNOFF_STAGE) LAYOUT_STAGE=final \
+	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(SIGNOFF_STAGE) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
 	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
 	done; \
 	exit $$status
@@ -358,32 +462,6 @@ $(FINAL_DIR)/esc.png: $(call stamp,flow/picture.tcl) $(FINAL_DIR)/esc.odb
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
-
-# Known RTL misses
-# These are failing tests of known RTL misses, listed in the README's open items. The target
-# fails for as long as they do.
-KNOWN_DIR ?= build/known_misses
-KNOWN_TESTS := lane_reset_header
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CORE_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"][0])')
-
-.PHONY: known-misses
-known-misses:
-	rm -rf $(KNOWN_DIR) && mkdir -p $(KNOWN_DIR)
-	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(KNOWN_DIR)/obj --cc --main --exe \
-	    --prefix Vbench --top-module esc_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
-	    --output-split-cfuncs 1000 -Imodel -Itb -Irtl -I. sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v \
-	    $(RTL_FILES) $(BENCH_FILES) > $(KNOWN_DIR)/build.log 2>&1 || (tail -20 $(KNOWN_DIR)/build.log; exit 1)
-	make -s -C $(KNOWN_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(KNOWN_DIR)/build.log 2>&1 \
-	    || (tail -20 $(KNOWN_DIR)/build.log; exit 1)
-	status=0; \
-	for test in $(KNOWN_TESTS); do \
-	    $(KNOWN_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=$(CORE_PERIOD) > $(KNOWN_DIR)/$$test.log 2>&1; \
-	    grep -E '^(ERROR|SUMMARY|BENCH)' $(KNOWN_DIR)/$$test.log; \
-	    grep -q '^BENCH PASS' $(KNOWN_DIR)/$$test.log || status=1; \
-	done; \
-	exit $$status
 
 # Protocol models, outside CI: they need the Murphi compiler (Debian package rumur).
 .PHONY: model

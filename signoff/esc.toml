@@ -1,10 +1,16 @@
 include = "signoff/esc.limits.toml"
 design = "design.json"
 
+# Release 1.1: release 1.0's final layout with the functional ECO. The layout variable names the
+# flow folder that the sign-off reads; the ECO's timing stage sets it to its unfilled layout to
+# have the sign-off extract that alone.
+[vars]
+layout = "eco_final"
+
 [files]
-synth = "build/flow/synth/esc.v"
-def = "build/flow/final/esc.def"
-gds = "build/flow/final/esc.gds"
+synth = "build/flow/synth_eco/esc.v"
+def = "build/flow/$layout/esc.def"
+gds = "build/flow/$layout/esc.gds"
 
 # Supply bumps
 # The block sits in a package beside the modem die, so the chip is taken as bumped with the
@@ -108,6 +114,15 @@ sources.VSS = [
     ["M9", 107.68, 212.0], ["M9", 107.68, 220.0], ["M9", 107.68, 225.0],
 ]
 
+# Release 1.1 is a functional ECO on release 1.0's final layout, which the flow rebuilds from
+# the release commit (folder final). Only the patch's cells and the fillers that made room for
+# them may differ in placement.
+[frozen]
+start = "build/flow/final/esc.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_30009_", "_30010_", "_44622_", "_44700_"]
+reason = "the gates of the old cones of u_report_parser.end_short and fragment_wait that drove nothing once the ECO's new cones took those ends over; eco/lane_reset_count.txt lists them"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -206,6 +221,12 @@ built = "build/views/esc_tt.lib"
 committed = "views/esc_ff.lib"
 built = "build/views/esc_ff.lib"
 
+# Record of the functional ECO of release 1.1 (make eco-record-commit)
+
+[[rebuilt]]
+committed = "eco/lane_reset_count.txt"
+built = "build/eco/lane_reset_count.txt"
+
 # Faults for the project's own checks
 # Each command runs one check as make signoff does. The databases that the check reads are given
 # to make with -o, because a source whose stamp is newer than the built layout would otherwise
@@ -215,54 +236,62 @@ built = "build/views/esc_ff.lib"
 [[fault]]
 name = "xprop_irq_no_reset"
 patch = "tests/cases/irq_no_reset.patch"
-command = "make -s xprop SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco"
+command = "make -s xprop SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing"
 says = "xprop: irq is x"
 
 [[fault]]
 name = "xprop_layout_open_input"
-build = "make --eval 'open-pin: ; CASE_IN=$(FLOW_DIR)/eco/esc.odb CASE_OUT=$(FLOW_DIR)/eco/esc.odb CASE_INST=u_transpose_reader.vec_valid* CASE_PIN=D $(PNR_RUN) tests/cases/open_pin.tcl' open-pin PNR_THREADS=4"
-command = "make -s -o build/flow/eco/esc.odb xprop-layout SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+build = "make --eval 'open-pin: ; CASE_IN=$(FLOW_DIR)/eco_timing/esc.odb CASE_OUT=$(FLOW_DIR)/eco_timing/esc.odb CASE_INST=u_transpose_reader.vec_valid* CASE_PIN=D $(PNR_RUN) tests/cases/open_pin.tcl' open-pin PNR_THREADS=4"
+command = "make -s -o build/flow/eco_timing/esc.odb xprop-layout SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing PNR_THREADS=4"
 says = "xprop: vec_valid is"
-needs = ["build/flow/eco/esc.odb"]
+needs = ["build/flow/eco_timing/esc.odb"]
 
 [[fault]]
 name = "scan_shift_open_enable"
-build = "make --eval 'open-pin: ; CASE_IN=$(FLOW_DIR)/eco/esc.odb CASE_OUT=$(FLOW_DIR)/eco/esc.odb CASE_INST=u_transpose_reader.vec_valid* CASE_PIN=SE $(PNR_RUN) tests/cases/open_pin.tcl' open-pin PNR_THREADS=4"
-command = "make -s -o build/flow/eco/esc.odb -o build/flow/scan_stitch/esc.odb scan-shift SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+build = "make --eval 'open-pin: ; CASE_IN=$(FLOW_DIR)/eco_timing/esc.odb CASE_OUT=$(FLOW_DIR)/eco_timing/esc.odb CASE_INST=u_transpose_reader.vec_valid* CASE_PIN=SE $(PNR_RUN) tests/cases/open_pin.tcl' open-pin PNR_THREADS=4"
+command = "make -s -o build/flow/eco_timing/esc.odb -o build/flow/scan_stitch/esc.odb scan-shift SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing PNR_THREADS=4"
 says = "layout: exit 1"
-needs = ["build/flow/eco/esc.odb", "build/flow/scan_stitch/esc.odb"]
+needs = ["build/flow/eco_timing/esc.odb", "build/flow/scan_stitch/esc.odb"]
 
 [[fault]]
 name = "equiv_request_done_or"
 patch = "tests/cases/request_done_or.patch"
-command = "make -s -o build/flow/eco/esc.odb equiv SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+command = "make -s -o build/flow/eco_timing/esc.odb equiv SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing PNR_THREADS=4"
 says = "equiv-proof] Error 1"
-needs = ["build/flow/eco/esc.odb", "build/flow/synth/stages/*"]
+needs = ["build/flow/eco_timing/esc.odb", "build/flow/synth_eco/stages/*"]
 
 [[fault]]
 name = "clock_lane_bit_undelayed"
 build = "make --eval 'plant: ; CASE_IN=$(FINAL_DIR)/esc.odb CASE_OUT=$(FINAL_DIR)/esc.odb $(PNR_RUN) tests/cases/lane_bit_undelayed.tcl' plant PNR_THREADS=4"
-command = "make -s -o build/flow/final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+command = "make -s -o build/flow/eco_final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing PNR_THREADS=4"
 says = "missed: lane"
-needs = ["build/flow/final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_ff.spef"]
+needs = ["build/flow/eco_final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_ff.spef"]
 
 [[fault]]
 name = "clock_core_leaf_weak"
 build = "make --eval 'plant: ; CASE_IN=$(FINAL_DIR)/esc.odb CASE_OUT=$(FINAL_DIR)/esc.odb $(PNR_RUN) tests/cases/core_leaf_weak.tcl' plant PNR_THREADS=4"
-command = "make -s -o build/flow/final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+command = "make -s -o build/flow/eco_final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing PNR_THREADS=4"
 says = "missed: core skew"
-needs = ["build/flow/final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_ff.spef"]
+needs = ["build/flow/eco_final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_ff.spef"]
 
 [[fault]]
 name = "vt_share_most_cells_slvt"
-build = "sed -i -f tests/cases/most_cells_slvt.sed build/flow/final/esc.def"
-command = "make -s -o build/flow/final/esc.odb vt-share SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco"
+build = "sed -i -f tests/cases/most_cells_slvt.sed build/flow/eco_final/esc.def"
+command = "make -s -o build/flow/eco_final/esc.odb vt-share SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing"
 says = "vt share: FAIL"
-needs = ["build/flow/final/esc.def"]
+needs = ["build/flow/eco_final/esc.def"]
 
 [[fault]]
 name = "check_layout_bank_not_mirrored"
-build = "sed -i -f tests/cases/bank_2_not_mirrored.sed build/flow/final/esc.def"
-command = "make -s -o build/flow/final/esc.odb -o build/flow/scan_stitch/esc.odb check-layout SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco LAYOUT_STAGE=final PNR_THREADS=4"
+build = "sed -i -f tests/cases/bank_2_not_mirrored.sed build/flow/eco_final/esc.def"
+command = "make -s -o build/flow/eco_final/esc.odb -o build/flow/scan_stitch/esc.odb check-layout SCAN_SHIFT_STAGE=eco_timing EQUIV_STAGE=eco_timing LAYOUT_STAGE=eco_final PNR_THREADS=4"
 says = "FAIL  macros: pair 1 orientations R0 and R0"
-needs = ["build/flow/final/esc.def", "build/flow/floorplan/esc.def", "build/flow/scan_stitch/esc.odb"]
+needs = ["build/flow/eco_final/esc.def", "build/flow/floorplan/esc.def", "build/flow/scan_stitch/esc.odb"]
+
+# Release 1.0's routed netlist against the current RTL: the equivalence proof must find the ECO's
+# change missing there.
+[[fault]]
+name = "equiv_release_1_0_netlist"
+command = "make -s -o build/flow/eco/esc.odb equiv-proof EQUIV_STAGE=eco PNR_THREADS=4"
+says = "equiv-proof] Error 1"
+needs = ["build/flow/eco/esc.odb", "build/flow/synth_eco/stages/*"]
