@@ -151,6 +151,7 @@ $(ECO_DIR)/esc.odb: $(call stamp,flow/eco_functional.tcl flow/eco_cones.py) $(BA
         $(SYNTH_DIR)/esc.v $(ECO_SYNTH_DIR)/esc.v $(ECO_ENDS) $(LAYOUT_COMMON)
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	python3 flow/eco_cones.py --old $(SYNTH_DIR)/esc.v --new $(ECO_SYNTH_DIR)/esc.v --ends $(ECO_ENDS) \
+	    --layout $(BASE_FINAL_DIR)/esc.v \
 	    --lib $(LIB_FILES_SS) $(MACRO_LIB_FILES) --prefix $(ECO_PREFIX) \
 	    --patch $(ECO_DIR)/patch.txt --report $(ECO_DIR)/cones.rpt
 	ECO_PATCH=$(ECO_DIR)/patch.txt STAGE_IN=$(BASE_FINAL_DIR)/esc.odb STAGE_DIR=$(ECO_DIR) \

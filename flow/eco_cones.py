@@ -15,7 +15,7 @@ The patch is a text file, a record a line:
     net NET new                a net that the patch creates
     net NET leaf INST PIN      the net on an output pin of a register, latch, clock gate or macro
     net NET port PORT          the net of an input port
-    net NET old NAME           a net of the old netlist with the same function
+    net NET old NAME           a net of the layout with the same function
     net NET const 0|1          a constant
 
 A register that one netlist has and the other lacks stops the script: such a patch also has to
@@ -162,9 +162,11 @@ class Design:
         return None
 
     def signature(self, net):
-        """Digest of the cone that drives a net, computed without recursion. Two nets with the same
-        digest carry the same function: their gates have the same functions (drive strength and
-        threshold aside), wired the same way back to the same leaves."""
+        """Digest of the function that a net carries, computed without recursion. Buffers and
+        delay cells pass their input's digest on, and an inverter flips a polarity bit, so that the
+        buffer trees and inverter pairs of a repaired layout read as the synthesized logic. Other
+        gates digest their function (drive strength and threshold aside), output pin and inputs,
+        back to the leaves. Two nets with the same digest carry the same function."""
         stack = [net]
         while stack:
             current = stack[-1]
@@ -173,7 +175,7 @@ class Design:
                 continue
             leaf = self.leaf(current)
             if leaf is not None:
-                self.memo[current] = hashlib.sha1(repr(leaf).encode()).hexdigest()
+                self.memo[current] = (0, hashlib.sha1(repr(leaf).encode()).hexdigest())
                 stack.pop()
                 continue
             name, out_pin = self.driver[current]
@@ -185,14 +187,25 @@ class Design:
             if missing:
                 stack.extend(missing)
                 continue
-            text = repr((function_of(master), out_pin, [(pin, self.memo[value]) for pin, value in inputs]))
-            self.memo[current] = hashlib.sha1(text.encode()).hexdigest()
+            function = function_of(master)
+            if function in ('BUF', 'INV') or re.match(r'^HB\d$', function):
+                polarity, digest = self.memo[inputs[0][1]]
+                self.memo[current] = (polarity ^ (function == 'INV'), digest)
+            else:
+                text = repr((function, out_pin, [(pin, self.memo[value]) for pin, value in inputs]))
+                self.memo[current] = (0, hashlib.sha1(text.encode()).hexdigest())
             stack.pop()
         return self.memo[net]
 
+    def is_buffer(self, net):
+        """Whether a net is driven by a buffer, a delay cell or an inverter"""
+        name, _ = self.driver[net]
+        function = function_of(self.instances[name][0])
+        return function in ('BUF', 'INV') or bool(re.match(r'^HB\d$', function))
+
     def cone(self, net, gates, reuse):
         """Gates of the cone that drives a net, added to a set. The search stops at a net that the
-        old netlist also has (reuse: digest to the old net's name), other than the end's own."""
+        layout also has (reuse: digest to the layout net's name), other than the end's own."""
         stack = [(net, True)]
         while stack:
             current, own = stack.pop()
@@ -214,6 +227,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
     parser.add_argument('--old', required=True, help='netlist that the layout was built from')
     parser.add_argument('--new', required=True, help='netlist of the changed RTL')
+    parser.add_argument('--layout', required=True, help='netlist of the layout that the patch goes into')
     parser.add_argument('--ends', required=True, help='changed ends, a line INSTANCE PIN each')
     parser.add_argument('--lib', nargs='+', required=True, help='Liberty files of every cell used')
     parser.add_argument('--prefix', default='eco', help='prefix of the new cells and nets')
@@ -255,12 +269,16 @@ def main():
     if any(end[0] == 'port' for end in changed):
         sys.exit('eco cones: an output port changed, which this patch does not handle')
 
-    # Nets of the old netlist by their cones' digests: the new cones reuse those that the layout
-    # already has. A net driven by a register, a macro or a port is a leaf anyway.
+    # Nets of the layout by their digests: the new cones reuse those that the layout already has.
+    # The layout's netlist is read, not the old synthesized one, because repair renames, re-buffers
+    # and re-inverts nets, so that a net's name need not carry the same function in both. Of
+    # nets with the same digest, one that a logic gate drives is taken before a buffered copy.
+    # A net driven by a register, a macro or a port is a leaf anyway.
+    layout = Design(args.layout, library)
     reuse = {}
-    for net in sorted(old.driver):
-        if old.leaf(net) is None:
-            reuse.setdefault(old.signature(net), net)
+    for net in sorted(layout.driver, key=lambda net: (layout.leaf(net) is None and layout.is_buffer(net), net)):
+        if layout.leaf(net) is None:
+            reuse.setdefault(layout.signature(net), net)
     gates = set()
     for end in changed:
         new.cone(new_ends[end], gates, reuse)
