@@ -49,9 +49,8 @@
       "+test=window",
       "+test=probe",
       "+test=registers",
-      "+test=resets",
+      "+test=resets,lane_reset_header",
       "+test=reset_min +seed=1",
-      "+test=lane_reset_header",
       "+test=lanes",
       "+test=random +seed=1"
     ]
