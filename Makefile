@@ -158,19 +158,29 @@ $(ECO_DIR)/esc.odb: $(call stamp,flow/eco_functional.tcl flow/eco_cones.py) $(BA
 	    $(PNR_RUN) -log $(ECO_DIR)/eco_functional.log flow/eco_functional.tcl > /dev/null 2>&1 \
 	    || (tail -40 $(ECO_DIR)/eco_functional.log; exit 1)
 
-# The sign-off extracts the patched layout, so that the ECO's timing reads the parasitics that
-# sign-off will read. The extraction reads the layout and the kit alone, so an edit of the
-# sign-off configuration does not start it again.
+# The sign-off extracts and times the patched layout, so that the ECO's timing reads the
+# parasitics that the sign-off will read, and knows which ends the sign-off puts under the
+# floors. The floors are release 1.0's worst slacks at sign-off (run s06: setup +58.467 ps in
+# func at SS, hold +5.155 ps in shift at FF), cut to 0.1 ps. The sign-off run reads the layout,
+# the constraints and the kit alone, so an edit of the sign-off configuration does not start it
+# again.
 ECO_PARASITICS := $(FLOW_DIR)/eco_parasitics
-$(ECO_PARASITICS)/parasitics/SS.spef: $(ECO_DIR)/esc.odb
-	signoff run signoff/esc.toml --only parasitics -D layout=eco_functional --out $(ECO_PARASITICS) \
+ECO_SETUP_FLOOR := 58.4
+ECO_HOLD_FLOOR := 5.1
+
+$(ECO_PARASITICS)/parasitics/SS.spef: $(ECO_DIR)/esc.odb $(call stamp,constraints/func.sdc constraints/shift.sdc)
+	signoff run signoff/esc.toml --only slack -D layout=eco_functional --out $(ECO_PARASITICS) \
 	    > $(FLOW_DIR)/eco_parasitics.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_parasitics.log; exit 1)
 	test -s $@
 
-$(FLOW_DIR)/eco_timing/esc.odb: $(call stamp,flow/eco_timing.tcl $(SHIFT_SDC_FILE)) $(ECO_DIR)/esc.odb \
-        $(ECO_PARASITICS)/parasitics/SS.spef $(LAYOUT_COMMON)
+$(FLOW_DIR)/eco_timing/esc.odb: $(call stamp,flow/eco_timing.tcl flow/eco_signoff_paths.py $(SHIFT_SDC_FILE)) \
+        $(ECO_DIR)/esc.odb $(ECO_PARASITICS)/parasitics/SS.spef $(LAYOUT_COMMON)
 	rm -rf $(@D) && mkdir -p $(@D)
-	SPEF=$(ECO_PARASITICS)/parasitics/SS.spef ECO_PREFIX=$(ECO_PREFIX) STAGE_IN=$(ECO_DIR)/esc.odb STAGE_DIR=$(@D) \
+	python3 flow/eco_signoff_paths.py --timing $(ECO_PARASITICS)/timing --setup-floor $(ECO_SETUP_FLOOR) \
+	    --hold-floor $(ECO_HOLD_FLOOR) --out $(@D)/under.txt
+	SPEF=$(ECO_PARASITICS)/parasitics/SS.spef ECO_PREFIX=$(ECO_PREFIX) ECO_UNDER=$(@D)/under.txt \
+	    ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
+	    STAGE_IN=$(ECO_DIR)/esc.odb STAGE_DIR=$(@D) \
 	    $(PNR_RUN) -log $(@D)/eco_timing.log flow/eco_timing.tcl > /dev/null 2>&1 \
 	    || (tail -40 $(@D)/eco_timing.log; exit 1)
 

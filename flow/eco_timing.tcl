@@ -2,8 +2,15 @@
 #
 # The patched, routed layout is timed with the parasitics that the sign-off extracted from it
 # (SPEF), which count the vias' resistance as the sign-off does. Only what the change breaks is
-# repaired: a path through a patch cell, or ending at a patched end, that misses setup or keeps
-# less than the hold margin. Every other path is as release 1.0 left it and is only reported.
+# repaired:
+# - a path through a patch cell, or ending at a patched end, that misses setup or keeps less than
+#   the hold margin, on this stage's own timing, stops the stage;
+# - an end that the sign-off's timing of the patched layout puts under the start's worst slack
+#   (ECO_UNDER, from flow/eco_signoff_paths.py) is mended here. For setup, cells of its worst path
+#   go from LVT to their SLVT twin, slowest stage first, until this stage's timing has gained what
+#   the end lacks and 2 ps more, as long as hold at FF keeps the floor and 2 ps more. A twin has the
+#   same outline and pins, so no wire changes. A hold end under its floor stops the stage.
+# Every other path is as release 1.0 left it and is only reported.
 
 source flow/settings.tcl
 
@@ -93,11 +100,107 @@ foreach miss $misses {
 close $summary
 puts [exec cat $out/summary.rpt]
 
-# Repair of what the change broke
-# Nothing of the patch misses in this release, so nothing is changed. A miss stops the stage, so
-# that a later patch cannot pass here untimed.
 if {[llength $misses] > 0 || $limit_misses > 0} {
     error "eco timing: the patch misses its margins on [llength $misses] paths and has $limit_misses limit misses; see $out/summary.rpt"
 }
-puts "eco timing: every path through the patch meets its margin; nothing repaired"
+puts "eco timing: every path through the patch meets its margin"
+
+# Ends under the start's worst slack in the sign-off's timing
+set hold_floor $::env(ECO_HOLD_FLOOR)
+set under {}
+set report [open $::env(ECO_UNDER)]
+while {[gets $report line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend under $line
+}
+close $report
+
+proc end_slack {scene side pin} {
+    set path [find_timing_paths -path_delay $side -scenes $scene -to $pin]
+    if {$path eq ""} {
+        error "eco timing: no path to [get_full_name $pin] in $scene"
+    }
+    return [get_property $path slack]
+}
+
+proc twin {master} {
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        set cell [get_lib_cells -quiet ${base}_ASAP7_75t_SL]
+        if {$cell ne ""} {
+            return ${base}_ASAP7_75t_SL
+        }
+    }
+    return ""
+}
+
+set repair [open $out/repair.rpt w]
+set swapped 0
+foreach line $under {
+    lassign $line check mode corner name slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        error "eco timing: the sign-off's end $name is not in the layout"
+    }
+    if {$check ne "setup"} {
+        error "eco timing: the sign-off puts hold at $name ($mode $corner) at $slack ps, under the floor of $hold_floor ps"
+    }
+    set need [expr {$::env(ECO_SETUP_FLOOR) - $slack + 2.0}]
+    set start [end_slack ${mode}_slow max $pin]
+    puts $repair [format "%s %s %s: sign-off %.1f ps, needs %.1f ps more (this stage reads %.1f ps)" \
+        $mode $corner $name $slack $need $start]
+
+    # Stages of the worst path, slowest first, that have an SLVT twin
+    set path [find_timing_paths -path_delay max -scenes ${mode}_slow -to $pin]
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $point_pin direction] eq "output" && $previous ne ""
+            && ![catch {get_cells -of_objects $point_pin} cell] && $cell ne ""} {
+            set master [get_property $cell ref_name]
+            if {![string match HB* $master] && [twin $master] ne ""} {
+                lappend stages [list [expr {$arrival - $previous}] [get_full_name $cell] $master]
+            }
+        }
+        set previous $arrival
+    }
+    set gained 0.0
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+        if {$gained >= $need} break
+        lassign $stage delay cell master
+        set hold_before [end_slack ${mode}_fast min $pin]
+        replace_cell $cell [twin $master]
+        set now [end_slack ${mode}_slow max $pin]
+        set hold_now [end_slack ${mode}_fast min $pin]
+        if {$hold_now < $hold_floor + 2.0} {
+            replace_cell $cell $master
+            puts $repair [format "  %s %s: kept, hold at FF would fall to %.1f ps" $cell $master $hold_now]
+            continue
+        }
+        set gained [expr {$now - $start}]
+        incr swapped
+        puts $repair [format "  %s %s to %s: setup %.1f ps, hold at FF %.1f to %.1f ps" \
+            $cell $master [twin $master] $now $hold_before $hold_now]
+    }
+    if {$gained < $need} {
+        close $repair
+        error "eco timing: $name gained [format %.1f $gained] ps of the [format %.1f $need] ps it needs; see $out/repair.rpt"
+    }
+}
+puts $repair "cells swapped to their SLVT twin: $swapped"
+close $repair
+puts [exec cat $out/repair.rpt]
+
+# The worst slacks again, after the swaps
+set summary [open $out/summary.rpt a]
+foreach scene $scenes {
+    puts $summary [format "%-10s after the repair: setup WNS %7.1f ps, hold WNS %7.1f ps" $scene \
+        [worst [find_timing_paths -path_delay max -scenes $scene -group_path_count 1]] \
+        [worst [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]]]
+}
+close $summary
 save_stage

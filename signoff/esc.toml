@@ -288,10 +288,10 @@ command = "make -s -o build/flow/eco_final/esc.odb -o build/flow/scan_stitch/esc
 says = "FAIL  macros: pair 1 orientations R0 and R0"
 needs = ["build/flow/eco_final/esc.def", "build/flow/floorplan/esc.def", "build/flow/scan_stitch/esc.odb"]
 
-# Release 1.0's routed netlist against the current RTL: the equivalence proof must find the ECO's
-# change missing there.
+# Release 1.0's final layout in place of release 1.1's: the sign-off's equivalence check, which
+# compares the final netlist with the current RTL's synthesis, must find the ECO's change missing.
 [[fault]]
-name = "equiv_release_1_0_netlist"
-command = "make -s -o build/flow/eco/esc.odb equiv-proof EQUIV_STAGE=eco PNR_THREADS=4"
-says = "equiv-proof] Error 1"
-needs = ["build/flow/eco/esc.odb", "build/flow/synth_eco/stages/*"]
+name = "equiv_release_1_0_layout"
+build = "cp build/flow/final/esc.def build/flow/eco_final/esc.def"
+fails = "equiv"
+needs = ["build/flow/final/esc.def", "build/flow/eco_final/esc.def", "build/flow/synth_eco/esc.v"]
