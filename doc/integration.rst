@@ -6,7 +6,28 @@ The block is one hard macro, ``esc``, of 151.5 x 226.3 um (core 149.4 x
 supply on M9 straps, and routes its signals on M1 to M7. This note gives what
 the chip needs to place it, feed it, time it and test it. The ports and
 registers themselves are in the interface specification. Every figure below
-is from run s06, the sign-off of release 1.0 (see the runs table).
+is from run s06, the sign-off of release 1.0 (see the runs table), unless the
+section Release 1.1 says otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with one functional ECO: the parser now
+counts a report that ``rst_lane_n`` closes in the cycle after its header word 1
+under counter 8, as the specification states (``eco/README.rst``). For the
+chip:
+
+* Outline, pins and their order, the clock trees and every placed cell but the
+  ECO's are those of release 1.0; the sign-off's frozen check compares them with
+  release 1.0's final layout. The register map and the ports are unchanged.
+* The timing views were written again from the patched layout. They differ
+  from release 1.0's only at ``vec_ready``: its setup requirement at
+  ``clk_core`` is up to 4.2 ps smaller and its hold requirement up to 3.6 ps
+  larger at SS (1.4 and 1.2 ps at FF), because one buffer of its path went to
+  SLVT. Every other arc is within 0.4 ps of release 1.0's. The port budgets
+  count from the register nearest the mean clock arrival, and that register
+  changed with the ECO, so a figure counted from it can move by about 1 ps
+  without any path changing.
 
 Placement and pins
 ------------------

@@ -139,6 +139,17 @@ taps. A dash means the stage was not reached.
      - 0
      - 6,270
 
+   * - e01
+     - release 1.1: functional ECO of the lane-reset counting fix on release 1.0's final layout,
+       one buffer to SLVT; figures recorded
+     - sign-off, PASS
+     - +61.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,270
+
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off, and the worst over SS, TT and FF and both modes; c02's
 are the flow's own extracted timing after the ECO stage. Overflow counts gcell
@@ -148,4 +159,4 @@ sign-off's DRC deck.
 Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst,
 c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
 s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
-s05_s06_release.rst.
+s05_s06_release.rst, e01_lane_reset_count.rst.
