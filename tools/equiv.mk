@@ -74,13 +74,13 @@ equiv-proof: $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/in/net.v $(EQUIV_RUN)/job.yaml
 	cd $(EQUIV_RUN) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h 'Verdict' $(EQUIV_RUN)/eqcheck.out; test $$status -eq 0
 
-# Bad input: the same netlist with the gate that drives bank 0's write enable changed to another
-# function (OA21 to AO21, say) must be found unequal.
+# Bad input: the same netlist with the gate that drives bank 0's write enable changed to its
+# complement (OA21 to OAI21, say) must be found unequal.
 equiv-case: $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/in/net.v $(EQUIV_RUN)/job.yaml tests/cases/changed_gate.py | equiv-proof
 	rm -rf $(EQUIV_CASE) && mkdir -p $(EQUIV_CASE)/in
 	cp $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/in/ref.v.boxes $(EQUIV_CASE)/in/
 	cp $(EQUIV_RUN)/job.yaml $(EQUIV_CASE)/
-	python3 tests/cases/changed_gate.py $(EQUIV_RUN)/in/net.v $(EQUIV_CASE)/in/net.v
+	python3 tests/cases/changed_gate.py $(EQUIV_RUN)/in/net.v $(EQUIV_CASE)/in/net.v --lib $(EQUIV_LIBS)
 	cd $(EQUIV_CASE) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h 'Verdict\|Found difference for' $(EQUIV_CASE)/eqcheck.out; test $$status -eq 1
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_CASE)/eqcheck.out
