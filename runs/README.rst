@@ -160,6 +160,17 @@ taps. A dash means the stage was not reached.
      - 0
      - 6,270
 
+   * - e03
+     - release 1.1: ``make signoff`` from a fresh clone of the release commit, beside the lock,
+       after the equivalence bad input was mended
+     - sign-off, PASS
+     - +61.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,270
+
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off, and the worst over SS, TT and FF and both modes; c02's
 are the flow's own extracted timing after the ECO stage. Overflow counts gcell

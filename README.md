@@ -17,12 +17,13 @@ This is release 1.1: release 1.0's signed-off layout with one functional ECO, th
 counting fix (`eco/README.rst`). The flow rebuilds release 1.0 from its own commit (da8029e),
 whose final DEF it gives byte for byte (`make release-1.0`), and patches the new RTL's change into
 it: 7 cells added, 4 removed, 1 swapped to SLVT, no other cell moved, 25 nets routed again.
-`make signoff` in a fresh clone of commit 7422cfd, with an empty build folder, rebuilt both
-releases and gave `SIGNOFF PASS` with the release bars (31 passed, every fault of
-`signoff/esc.toml` planted and caught, the frozen check against release 1.0's final layout
-judged, the figures within the record), and the project's own checks passed on the same layout
-(run e02, see `runs/`). Release 1.1 is that commit. Its layout is byte for byte that of run e01,
-which recorded `runs/signoff.csv`; the figures below come from run e01. The RTL changed after
+`make signoff` in a fresh clone of commit d29b0dc, beside the lock and with an empty build
+folder, rebuilt both releases and gave `SIGNOFF PASS` with the release bars (32 passed, the lock
+compared, every fault of `signoff/esc.toml` planted and caught, the frozen check against release
+1.0's final layout judged, the figures within the record), and the project's own checks passed
+on the same layout (run e03, see `runs/`). Release 1.1 is that commit; CI passed on it with an
+empty HOME. Its layout is byte for byte that of run e01, which recorded `runs/signoff.csv`; the
+figures below come from run e01. The RTL changed after
 release 1.0's freeze in commit 5ef762a alone, for the failing bench test `+test=lane_reset_header`,
 and is frozen there; a later RTL change needs a reason from a report, a review or a failing test.
 The placed design has 32,183 cells against the statement's estimate of about 50,000, because the
