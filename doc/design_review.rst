@@ -8,7 +8,9 @@ requirement was eased. Rows R1 to R7 come from the first review of the
 architecture plan. Rows S1 to S5 come from a second review of the revised
 plan, which worked cases through the new slot, deskew and reset rules. Row
 R8 was found later, by the bench's stalls run on the RTL, and changed the
-plan's read schedule and output stage. The last column names the bench run
+plan's read schedule and output stage. Row E1 was found after release 1.0, by
+the bench's lane_reset_header run on the RTL, and changed the RTL of release
+1.1 (a functional ECO on release 1.0's layout). The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -173,6 +175,16 @@ the bench runs the column says what covers a row, not that it passed.
      - The three values are copied into the slot at reservation. Later
        reports are checked against the copy, and tags are formed from it.
      - ``+test=registers``; ``+test=slots``
+   * - E1
+     - medium
+     - A report that ``rst_lane_n`` closed in the cycle right after its
+       header word 1 reached the parser was counted nowhere: the slot tracker
+       discarded the header that it was comparing, its answer came as a
+       refusal, and the parser's end was never armed. The specification
+       counts such a report under counter 8.
+     - The parser counts it as a fragment on ``end_short``, as it did a reset
+       one cycle earlier (commit 5ef762a). No register was added.
+     - ``+test=resets,lane_reset_header``
 
 The first review also recomputed these budgets and found them sound: the
 latency (16.2 to 17.2 cycles against 20), the lane FIFO depth against 4 ns of
