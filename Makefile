@@ -3,24 +3,26 @@
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Grades
+# The block is signed off at two core clocks on one layout: the statement's 941.176 ps (the
+# configuration esc) and 800 ps (esc_1250). The core period comes from one file per grade,
+# constraints/grade_*.sdc, read ahead of the shared constraints/func.sdc. The layout is closed at
+# 800 ps, which binds every path at least as hard as 941.176 ps does.
+GRADES := 1062 1250
+LAYOUT_GRADE := 1250
+
 # Releases
-# Release 1.1 is release 1.0's signed-off layout with a functional ECO. The stages from synthesis
-# to the filled layout (folder final) build release 1.0 from its own RTL, which git gives from the
-# release commit; their scripts are the release's. The ECO stages then patch that layout with the
-# netlist of the current RTL, and their last stage (folder eco_final) is the layout of release 1.1.
-RELEASE_BASE := da8029e058b6ceb39cf72cfa56ca98c05bdc5985
-BASE_DIR := $(FLOW_DIR)/release_1.0
-BASE_RTL_FILES := $(addprefix $(BASE_DIR)/,$(shell git show $(RELEASE_BASE):design.json 2>/dev/null \
-    | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null))
-BASE_FINAL_DIR := $(FLOW_DIR)/final
-FINAL_DIR ?= $(FLOW_DIR)/eco_final
+# Releases 1.0 and 1.1 are built from their own commit, by its own Makefile, in a tree of their
+# own (make release-1.1). Release 1.2 is the layout built here.
+RELEASE_1_1 := d29b0dc2cddc9f23541c3f59d790cd2e96934a8c
+FINAL_DIR ?= $(FLOW_DIR)/final
 
 include tools/tools.mk
 
 # Everything that the flow builds, up to the GDS and the hand-off views
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds views eco-record
+all: gds views
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -34,7 +36,7 @@ export MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export SDC_FILE := constraints/func.sdc
+export SDC_FILE := $(FLOW_DIR)/constraints/func_$(LAYOUT_GRADE).sdc
 export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Cells that neither synthesis nor repair may use. The smallest drives (*xp*, *x1p*) crowd the
@@ -47,7 +49,7 @@ export SYNTH_THREADS PNR_THREADS
 # The settings above as a file that changes only with its content, so that a stage runs again
 # when a setting changes and not on every edit of this file
 SETTINGS := $(FLOW_DIR)/settings.txt
-SETTINGS_TEXT := $(BASE_RTL_FILES) | $(LIB_FILES_SS) | $(MACRO_LIB_FILES) | $(CELL_LEFS) | $(MACRO_LEFS) | $(DONT_USE_CELLS)
+SETTINGS_TEXT := $(RTL_FILES) | $(LIB_FILES_SS) | $(MACRO_LIB_FILES) | $(CELL_LEFS) | $(MACRO_LEFS) | $(DONT_USE_CELLS)
 
 $(SETTINGS): FORCE
 	@mkdir -p $(@D)
@@ -70,37 +72,52 @@ $(STAMP_DIR)/%.sha256: % FORCE
 	@if [ ! -e $@ ]; then sha256sum $< > $@ && touch -r $< $@; \
 	elif ! sha256sum $< | cmp -s - $@; then sha256sum $< > $@; fi
 
-# Release 1.0's RTL, as the release commit holds it. A clone without that commit in its history
-# cannot build release 1.0, nor therefore release 1.1.
-.PRECIOUS: $(BASE_DIR)/%
-$(BASE_DIR)/%:
-	@git cat-file -e $(RELEASE_BASE)^{commit} 2>/dev/null \
-	    || { echo "release 1.0 ($(RELEASE_BASE)) is not in this clone's history; clone with history"; exit 1; }
-	mkdir -p $(@D) && git show $(RELEASE_BASE):$* > $@.part && mv $@.part $@
+# Constraints of the functional mode for each grade, as one file: the grade's core period, then
+# the shared constraints. The sign-off reads the same two files in that order.
+.PRECIOUS: $(FLOW_DIR)/constraints/func_%.sdc
+$(FLOW_DIR)/constraints/func_%.sdc: constraints/grade_%.sdc constraints/func.sdc FORCE
+	@mkdir -p $(@D)
+	@cat constraints/grade_$*.sdc constraints/func.sdc | cmp -s - $@ \
+	    || cat constraints/grade_$*.sdc constraints/func.sdc > $@
 
-# Synthesis of release 1.0
+# Synthesis
+# The netlist is release 1.1's: the current RTL (frozen since release 1.1) with release 1.1's
+# constraints at the statement's clock, which git gives from the release commit. The constraints
+# of this release add the SRAM check derates and a fixed 612 ps at the engine port, each of which
+# would change the netlist and with it the outline (see the design review's row G4); the layout
+# closes the grades instead. make synth-check compares the netlist with release 1.1's.
 SYNTH_DIR := $(FLOW_DIR)/synth
+SYNTH_SDC := $(FLOW_DIR)/constraints/synth_release_1.1.sdc
+SYNTH_NETLIST_MD5 := a9d1f8cfb59fca2be7f1124f1d127fe7
 
-.PHONY: synth
+.PRECIOUS: $(SYNTH_SDC)
+$(SYNTH_SDC):
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null \
+	    || { echo "release 1.1 ($(RELEASE_1_1)) is not in this clone's history; clone with history"; exit 1; }
+	mkdir -p $(@D) && git show $(RELEASE_1_1):constraints/func.sdc > $@.part && mv $@.part $@
+
+.PHONY: synth synth-check
 synth: $(SYNTH_DIR)/esc.v
 
-$(SYNTH_DIR)/esc.v: $(call stamp,$(BASE_RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk) $(SETTINGS)
-	@test -n "$(BASE_RTL_FILES)" \
-	    || { echo "release 1.0 ($(RELEASE_BASE)) is not in this clone's history; clone with history"; exit 1; }
+$(SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk) $(SYNTH_SDC) $(SETTINGS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(BASE_RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+
+synth-check: $(SYNTH_DIR)/esc.v
+	@echo "$(SYNTH_NETLIST_MD5)  $<" | md5sum -c - \
+	    || { echo "synthesis: the netlist differs from release 1.1's"; exit 1; }
 
 # Layout stages
 # Each stage runs flow/<stage>.tcl on the checkpoint of the stage before it and writes esc.odb
 # and esc.def into $(FLOW_DIR)/<folder>/. Arguments: stage, input checkpoint, folder (default:
 # the stage's name), further scripts that the stage sources.
-LAYOUT_COMMON := $(call stamp,flow/settings.tcl $(SDC_FILE) tools/tools.mk) $(SETTINGS)
+LAYOUT_COMMON := $(call stamp,flow/settings.tcl constraints/grade_$(LAYOUT_GRADE).sdc constraints/func.sdc tools/tools.mk) $(SDC_FILE) $(SETTINGS)
 
 define layout_stage
 $(FLOW_DIR)/$(or $(3),$(1))/esc.odb: $(call stamp,flow/$(1).tcl $(4)) $(2) $(LAYOUT_COMMON)
 	rm -rf $(FLOW_DIR)/$(or $(3),$(1)) && mkdir -p $(FLOW_DIR)/$(or $(3),$(1))
-	STAGE_IN=$(2) STAGE_DIR=$(FLOW_DIR)/$(or $(3),$(1)) \
+	STAGE_IN=$(2) STAGE_DIR=$(FLOW_DIR)/$(or $(3),$(1)) $(5) \
 	    $$(PNR_RUN) -log $(FLOW_DIR)/$(or $(3),$(1))/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	    || (tail -40 $(FLOW_DIR)/$(or $(3),$(1))/$(1).log; exit 1)
 endef
@@ -116,103 +133,58 @@ $(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place/esc.odb,,$(wildcard flow
 $(eval $(call layout_stage,repair,$(FLOW_DIR)/cts/esc.odb,,$(SHIFT_SDC_FILE)))
 $(eval $(call layout_stage,global_route,$(FLOW_DIR)/repair/esc.odb))
 $(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/esc.odb))
-$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE)))
-$(eval $(call layout_stage,finish,$(FLOW_DIR)/eco/esc.odb,final))
 
-# Release 1.0's final DEF against its checksum from the release run. The same comparison must
-# fail on a DEF with one component moved.
-BASE_DEF_MD5 := d45c3d1bdabd4fb397d8d93d759a308d
+# Timing repair on the sign-off's parasitics
+# The layout tool's own extraction leaves out the vias' resistance, and read hold at FF 3 to 5 ps
+# better than the sign-off in release 1.1. So the sign-off extracts and times the routed layout
+# under the 800 ps grade (slack alone), and the ECO stage repairs on that SPEF and those paths.
+# The sign-off run reads the layout, the constraints and the kit alone.
+PARASITICS_DIR := $(FLOW_DIR)/parasitics
 
-.PHONY: release-1.0
-release-1.0: $(BASE_FINAL_DIR)/esc.odb tests/cases/moved_component.sed
-	@echo "$(BASE_DEF_MD5)  $(BASE_FINAL_DIR)/esc.def" | md5sum -c - \
-	    || { echo "release 1.0: the rebuilt final DEF differs from the release's"; exit 1; }
-	@sed -f tests/cases/moved_component.sed $(BASE_FINAL_DIR)/esc.def | md5sum | grep -qv '^$(BASE_DEF_MD5) ' \
-	    && echo "release 1.0: a DEF with one component moved does not match (as it must not)"
-
-# Functional ECO of release 1.1
-# The new RTL is synthesized as release 1.0 was. The equivalence checker compares the two
-# netlists and lists the register inputs whose function changed (tools/eco.mk); their cones in
-# the new netlist go into release 1.0's final layout (flow/eco_functional.tcl). The sign-off's own
-# extraction of the patched layout then times it (flow/eco_timing.tcl), and release 1.0's
-# finishing stage fills the gaps and writes the final netlist (flow/finish.tcl).
-ECO_SYNTH_DIR := $(FLOW_DIR)/synth_eco
-ECO_ENDS := $(FLOW_DIR)/eco_diff/changed_ends.txt
-ECO_PREFIX := eco11
-
-$(ECO_SYNTH_DIR)/esc.v: SYNTH_DIR := $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk) $(SETTINGS)
-	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	    || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-
-ECO_DIR := $(FLOW_DIR)/eco_functional
-$(ECO_DIR)/esc.odb: $(call stamp,flow/eco_functional.tcl flow/eco_cones.py) $(BASE_FINAL_DIR)/esc.odb \
-        $(SYNTH_DIR)/esc.v $(ECO_SYNTH_DIR)/esc.v $(ECO_ENDS) $(LAYOUT_COMMON)
-	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	python3 flow/eco_cones.py --old $(SYNTH_DIR)/esc.v --new $(ECO_SYNTH_DIR)/esc.v --ends $(ECO_ENDS) \
-	    --layout $(BASE_FINAL_DIR)/esc.v \
-	    --lib $(LIB_FILES_SS) $(MACRO_LIB_FILES) --prefix $(ECO_PREFIX) \
-	    --patch $(ECO_DIR)/patch.txt --report $(ECO_DIR)/cones.rpt
-	ECO_PATCH=$(ECO_DIR)/patch.txt STAGE_IN=$(BASE_FINAL_DIR)/esc.odb STAGE_DIR=$(ECO_DIR) \
-	    $(PNR_RUN) -log $(ECO_DIR)/eco_functional.log flow/eco_functional.tcl > /dev/null 2>&1 \
-	    || (tail -40 $(ECO_DIR)/eco_functional.log; exit 1)
-
-# The sign-off extracts and times the patched layout, so that the ECO's timing reads the
-# parasitics that the sign-off will read, and knows which ends the sign-off puts under the
-# floors. The floors are release 1.0's worst slacks at sign-off (run s06: setup +58.467 ps in
-# func at SS, hold +5.155 ps in shift at FF), cut to 0.1 ps. The sign-off run reads the layout,
-# the constraints and the kit alone, so an edit of the sign-off configuration does not start it
-# again.
-ECO_PARASITICS := $(FLOW_DIR)/eco_parasitics
-ECO_SETUP_FLOOR := 58.4
-ECO_HOLD_FLOOR := 5.1
-
-$(ECO_PARASITICS)/parasitics/SS.spef: $(ECO_DIR)/esc.odb $(call stamp,constraints/func.sdc constraints/shift.sdc)
-	signoff run signoff/esc.toml --only slack -D layout=eco_functional --out $(ECO_PARASITICS) \
-	    > $(FLOW_DIR)/eco_parasitics.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_parasitics.log; exit 1)
+$(PARASITICS_DIR)/parasitics/SS.spef: $(FLOW_DIR)/detail_route/esc.odb \
+        $(call stamp,constraints/grade_$(LAYOUT_GRADE).sdc constraints/func.sdc constraints/shift.sdc)
+	signoff run signoff/esc_$(LAYOUT_GRADE).toml --only slack -D layout=detail_route --out $(PARASITICS_DIR) \
+	    > $(FLOW_DIR)/parasitics.log 2>&1 || (tail -20 $(FLOW_DIR)/parasitics.log; exit 1)
 	test -s $@
 
-$(FLOW_DIR)/eco_timing/esc.odb: $(call stamp,flow/eco_timing.tcl flow/eco_signoff_paths.py $(SHIFT_SDC_FILE)) \
-        $(ECO_DIR)/esc.odb $(ECO_PARASITICS)/parasitics/SS.spef $(LAYOUT_COMMON)
-	rm -rf $(@D) && mkdir -p $(@D)
-	python3 flow/eco_signoff_paths.py --timing $(ECO_PARASITICS)/timing --setup-floor $(ECO_SETUP_FLOOR) \
-	    --hold-floor $(ECO_HOLD_FLOOR) --out $(@D)/under.txt
-	SPEF=$(ECO_PARASITICS)/parasitics/SS.spef ECO_PREFIX=$(ECO_PREFIX) ECO_UNDER=$(@D)/under.txt \
-	    ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
-	    STAGE_IN=$(ECO_DIR)/esc.odb STAGE_DIR=$(@D) \
-	    $(PNR_RUN) -log $(@D)/eco_timing.log flow/eco_timing.tcl > /dev/null 2>&1 \
-	    || (tail -40 $(@D)/eco_timing.log; exit 1)
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE) $(PARASITICS_DIR)/parasitics/SS.spef,SPEF=$(PARASITICS_DIR)/parasitics/SS.spef))
+$(eval $(call layout_stage,finish,$(FLOW_DIR)/eco/esc.odb,final))
 
-# The finishing stage of release 1.0 fills the gaps that the patch left, and writes the final
-# netlist. Fillers are named by their row and site, so those away from the patch keep their names.
-$(eval $(call layout_stage,finish,$(FLOW_DIR)/eco_timing/esc.odb,eco_final))
+# Release 1.1
+# Its commit's own Makefile builds release 1.0 and the ECO of release 1.1 in build/releases/1.1,
+# from the commit's files, and both final DEFs must equal the releases' (the checksums of runs s06
+# and e01). The comparison must fail on a DEF with one component moved. Not part of make signoff.
+RELEASE_1_1_DIR := build/releases/1.1
+RELEASE_1_0_DEF_MD5 := d45c3d1bdabd4fb397d8d93d759a308d
+RELEASE_1_1_DEF_MD5 := 04d0389aafbf94b83255f2d839d09143
+RELEASE_1_1_FLOW := $(RELEASE_1_1_DIR)/src/build/flow
 
-# Record of the patch: cells and nets that differ between the final layouts of release 1.0 and
-# release 1.1. eco/ holds a committed copy, which the sign-off compares with the one built.
-ECO_RECORD := build/eco/lane_reset_count.txt
+.PHONY: release-1.1
+release-1.1: tests/cases/moved_component.sed
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null \
+	    || { echo "release 1.1 ($(RELEASE_1_1)) is not in this clone's history; clone with history"; exit 1; }
+	test -e $(RELEASE_1_1_DIR)/src/Makefile || { rm -rf $(RELEASE_1_1_DIR)/src && mkdir -p $(RELEASE_1_1_DIR)/src \
+	    && git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)/src; }
+	cd $(RELEASE_1_1_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+	    $(MAKE) final eco-record > ../build.log 2>&1 || (tail -30 ../build.log; exit 1)
+	@echo "$(RELEASE_1_0_DEF_MD5)  $(RELEASE_1_1_FLOW)/final/esc.def" | md5sum -c - \
+	    || { echo "release 1.0: the rebuilt final DEF differs from the release's"; exit 1; }
+	@echo "$(RELEASE_1_1_DEF_MD5)  $(RELEASE_1_1_FLOW)/eco_final/esc.def" | md5sum -c - \
+	    || { echo "release 1.1: the rebuilt final DEF differs from the release's"; exit 1; }
+	@sed -f tests/cases/moved_component.sed $(RELEASE_1_1_FLOW)/eco_final/esc.def | md5sum | grep -qv '^$(RELEASE_1_1_DEF_MD5) ' \
+	    && echo "release 1.1: a DEF with one component moved does not match (as it must not)"
+	@cmp -s $(RELEASE_1_1_DIR)/src/build/eco/lane_reset_count.txt eco/lane_reset_count.txt \
+	    && echo "release 1.1: the ECO record equals eco/lane_reset_count.txt" \
+	    || { echo "release 1.1: the rebuilt ECO record differs from eco/lane_reset_count.txt"; exit 1; }
 
-$(ECO_RECORD): $(FINAL_DIR)/esc.odb $(BASE_FINAL_DIR)/esc.odb $(call stamp,flow/eco_record.py)
-	mkdir -p $(@D)
-	python3 flow/eco_record.py --start $(BASE_FINAL_DIR)/esc.def --final $(FINAL_DIR)/esc.def \
-	    --patch $(ECO_DIR)/patch.txt --out $@ \
-	    --title "Release 1.1: the lane-reset counting fix as a functional ECO on release 1.0's final layout"
-
-.PHONY: eco-record eco-record-commit
-eco-record: $(ECO_RECORD)
-
-eco-record-commit: $(ECO_RECORD)
-	mkdir -p eco && cp $< eco/
-
-.PHONY: floorplan place cts repair route eco final eco-functional eco-timing gds
+.PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
 cts: $(FLOW_DIR)/cts/esc.odb
 repair: $(FLOW_DIR)/repair/esc.odb
 route: $(FLOW_DIR)/detail_route/esc.odb
+parasitics: $(PARASITICS_DIR)/parasitics/SS.spef
 eco: $(FLOW_DIR)/eco/esc.odb
-eco-functional: $(ECO_DIR)/esc.odb
-eco-timing: $(FLOW_DIR)/eco_timing/esc.odb
 final: $(FINAL_DIR)/esc.odb
 gds: $(FINAL_DIR)/esc.gds
 
@@ -298,10 +270,14 @@ signoff-early: $(FLOW_DIR)/detail_place/esc.odb
 # change only when the layout does.
 VIEW_DIR ?= build/views
 VIEW_CORNERS := ss tt ff
-VIEW_MODES := func shift
+VIEW_MODES := func func_1250 shift
 VIEW_FILES := $(VIEW_DIR)/esc.gds $(VIEW_DIR)/esc.v $(VIEW_DIR)/esc.lef \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/esc_$(corner).lib $(VIEW_DIR)/esc_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/esc_$(mode).sdc)
+# Constraints of each view mode: func at the statement's grade, func_1250 at 800 ps, shift
+VIEW_SDC_func := $(FLOW_DIR)/constraints/func_1062.sdc
+VIEW_SDC_func_1250 := $(FLOW_DIR)/constraints/func_1250.sdc
+VIEW_SDC_shift := constraints/shift.sdc
 VIEW_RUN = STAGE_IN=$(FINAL_DIR)/esc.odb VIEW_DIR=$(VIEW_DIR) $(PNR_RUN)
 upper = $(shell echo $(1) | tr a-z A-Z)
 
@@ -320,15 +296,19 @@ $(VIEW_DIR)/esc.lef: $(FINAL_DIR)/esc.odb $(call stamp,flow/view_abstract.tcl) $
 	    || (tail -20 $(VIEW_DIR)/logs/abstract.log; exit 1)
 	sed -i -e '1i # Generated by make views from the final layout of esc' -e '1{/generated-by/d}' $@
 
-$(VIEW_DIR)/esc_%.sdc: $(FINAL_DIR)/esc.odb $(call stamp,flow/view_constraints.tcl constraints/%.sdc) $(LAYOUT_COMMON)
+define view_sdc
+$(VIEW_DIR)/esc_$(1).sdc: $(FINAL_DIR)/esc.odb $(call stamp,flow/view_constraints.tcl) $(VIEW_SDC_$(1)) $(LAYOUT_COMMON)
 	mkdir -p $(VIEW_DIR)/logs
-	SDC_FILE=constraints/$*.sdc VIEW_MODE=$* \
-	    $(VIEW_RUN) -log $(VIEW_DIR)/logs/sdc_$*.log flow/view_constraints.tcl > /dev/null 2>&1 \
-	    || (tail -20 $(VIEW_DIR)/logs/sdc_$*.log; exit 1)
+	SDC_FILE=$(VIEW_SDC_$(1)) VIEW_MODE=$(1) \
+	    $$(VIEW_RUN) -log $(VIEW_DIR)/logs/sdc_$(1).log flow/view_constraints.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/logs/sdc_$(1).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 
-$(VIEW_DIR)/work/func_model.sdc: $(call stamp,constraints/func.sdc)
+# The timing models come from the statement's grade; the core period enters none of their arcs.
+$(VIEW_DIR)/work/func_model.sdc: $(FLOW_DIR)/constraints/func_1062.sdc
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' constraints/func.sdc > $@
+	grep -v '^ *set_driving_cell' $< > $@
 
 # The SPEF comes from the same session as the Liberty model.
 $(VIEW_DIR)/esc_%.spef: $(VIEW_DIR)/esc_%.lib
@@ -381,13 +361,6 @@ equiv:
 	@echo "equiv: tools/equiv.mk does not exist, so the equivalence check cannot run"; exit 1
 endif
 
-ifneq ($(wildcard tools/eco.mk),)
-include tools/eco.mk
-else
-$(ECO_ENDS):
-	@echo "eco: tools/eco.mk does not exist, so the changed ends cannot be found"; exit 1
-endif
-
 ifneq ($(wildcard tools/checks.mk),)
 include tools/checks.mk
 else
@@ -435,17 +408,20 @@ clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.s
 
 # Sign-off
 # Everything from the checkout to GDS and the views, then the sign-off command on the whole
-# block with the release bars, then the project's own checks on the routed netlist before filler
-# and on the final layout. Every step runs even when one before it fails, and the target fails if
-# any did.
-SIGNOFF_STAGE := eco_timing
+# block with the release bars, under each grade's configuration in turn, then the project's own
+# checks on the routed netlist before filler and on the final layout. Every step runs even when
+# one before it fails, and the target fails if any did.
+SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
+SIGNOFF_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
 PROJECT_CHECKS := xprop xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check
 
 .PHONY: signoff
-signoff: $(FINAL_DIR)/esc.gds views $(ECO_RECORD)
+signoff: $(FINAL_DIR)/esc.gds views
 	status=0; \
-	signoff run signoff/esc.toml $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(SIGNOFF_STAGE) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
 	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \

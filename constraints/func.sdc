@@ -13,7 +13,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # Clocks
-set core_period 941.176
+# The core period is the grade's, from the file read before this one (constraints/grade_1062.sdc
+# or constraints/grade_1250.sdc); everything else here is shared by both grades.
+if {![info exists ::core_period]} {
+    error "func.sdc: no core period; read a grade's constraints (constraints/grade_*.sdc) first"
+}
+set core_period $::core_period
 set lane_period 2000.0
 set cfg_period 10000.0
 
@@ -41,9 +46,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only, so their delays get twice the derate of the cells.
+# The SRAM views are typical only, so their delays get twice the derate of the cells, and their
+# setup (late) and hold (early) checks are 10% longer.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
 # Lanes
 # Center-aligned DDR: each bit is valid from 150 ps before to 150 ps after its lane-clock edge at the pins.
@@ -58,7 +66,9 @@ foreach lane {0 1 2 3} {
 # Adaptation-engine port
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
-set engine_delay [expr {0.65 * $core_period}]
+# The engine's 612 ps are the wire across the vectoring array and its own flops, which do not
+# scale with the core clock: the same absolute delay at both grades (65% of 941.176 ps).
+set engine_delay 612.0
 set engine_outputs [get_ports {vec_data* vec_probe* vec_tag* vec_valid}]
 
 set_input_delay {*}$core_edge -max $engine_delay [get_ports vec_ready]

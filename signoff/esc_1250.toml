@@ -1,0 +1,21 @@
+include = ["signoff/esc_1250.limits.toml", "signoff/block.toml"]
+design = "design_1250.json"
+
+# Release 1.2 at the 1.25 GHz grade, 800 ps, on the layout that signoff/esc.toml signs off at the
+# statement's grade. The hand-off views, their rebuilt copies and the faults of the project's own
+# checks belong to the layout and are judged under esc.
+[vars]
+layout = "final"
+
+[files]
+synth = "build/flow/synth/esc.v"
+def = "build/flow/$layout/esc.def"
+gds = "build/flow/$layout/esc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1250.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
