@@ -1,10 +1,9 @@
 # Equivalence of a netlist of the flow with the RTL, included by the Makefile after the flow
 
-# The reference is always the current RTL. The default netlist is the current RTL's synthesis
-# (stage synth_eco); EQUIV_STAGE=synth takes release 1.0's synthesis, any other stage name its
-# layout checkpoint. The stages up to final are release 1.0's, those named eco_* release 1.1's.
-EQUIV_STAGE ?= synth_eco
-ifneq ($(filter synth synth_eco,$(EQUIV_STAGE)),)
+# The reference is always the current RTL. The default netlist is its synthesis (stage synth);
+# any other stage name takes that stage's layout checkpoint.
+EQUIV_STAGE ?= synth
+ifneq ($(filter synth,$(EQUIV_STAGE)),)
 EQUIV_SOURCE = $(FLOW_DIR)/$(EQUIV_STAGE)/esc.v
 else
 EQUIV_SOURCE = $(FLOW_DIR)/$(EQUIV_STAGE)/esc.odb
@@ -20,7 +19,7 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 1800
 EQUIV_CLOCKS := clk_core lclk0 lclk1 lclk2 lclk3 cfg_clk scan_clk
 EQUIV_LIBS = $(realpath $(LIB_FILES_SS) $(MACRO_LIB_FILES))
-EQUIV_HINTS = $(shell realpath -m $(FLOW_DIR)/$(if $(filter synth,$(EQUIV_STAGE)),synth,synth_eco)/stages)
+EQUIV_HINTS = $(shell realpath -m $(FLOW_DIR)/synth/stages)
 
 equiv_comma := ,
 equiv_space := $(subst ,, )
