@@ -138,13 +138,15 @@ $(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route/esc.odb))
 # The layout tool's own extraction leaves out the vias' resistance, and read hold at FF 3 to 5 ps
 # better than the sign-off in release 1.1. So the sign-off extracts and times the routed layout
 # under the 800 ps grade (slack alone), and the ECO stage repairs on that SPEF and those paths.
-# The sign-off run reads the layout, the constraints and the kit alone.
+# The sign-off run reads the layout, the constraints and the kit alone. Its verdict may be FAIL
+# here, since the misses are what the ECO stage repairs.
 PARASITICS_DIR := $(FLOW_DIR)/parasitics
 
 $(PARASITICS_DIR)/parasitics/SS.spef: $(FLOW_DIR)/detail_route/esc.odb \
         $(call stamp,constraints/grade_$(LAYOUT_GRADE).sdc constraints/func.sdc constraints/shift.sdc)
-	signoff run signoff/esc_$(LAYOUT_GRADE).toml --only slack -D layout=detail_route --out $(PARASITICS_DIR) \
-	    > $(FLOW_DIR)/parasitics.log 2>&1 || (tail -20 $(FLOW_DIR)/parasitics.log; exit 1)
+	signoff run signoff/esc_$(LAYOUT_GRADE).toml --only slack -D flow=$(FLOW_DIR) -D layout=detail_route --out $(PARASITICS_DIR) \
+	    > $(FLOW_DIR)/parasitics.log 2>&1; status=$$?; tail -3 $(FLOW_DIR)/parasitics.log; \
+	    test $$status -le 1 || { echo "parasitics: the sign-off run ended with exit $$status"; exit 1; }
 	test -s $@
 
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE) $(PARASITICS_DIR)/parasitics/SS.spef,SPEF=$(PARASITICS_DIR)/parasitics/SS.spef))

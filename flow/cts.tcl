@@ -114,6 +114,30 @@ clock_tree_synthesis \
     -no_gate_clones
 estimate_parasitics -placement
 
+# A tree net below a clock gate stops with its enable, so only free-running nets may clock an SRAM
+# or the ready flop.
+proc free_running {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 0
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # SRAM clocks
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the tree net whose arrival
 # puts the SRAM about 50 ps ahead of the median register at the slow corner. Their inputs need
@@ -132,6 +156,7 @@ foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set output [get_pins "[$inst getName]/Y"]
     if {[lsearch [lmap clock [get_property $output clocks] {get_name $clock}] clk_core] < 0} continue
+    if {![free_running [[$inst findITerm Y] getNet]]} continue
     lassign [$inst getLocation] x y
     lappend taps [list [[$inst findITerm Y] getNet] [get_property $output arrival_max_rise] [microns $x] [microns $y]]
 }
@@ -274,6 +299,116 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set out $::env(STAGE_DIR)
+
+# Ready flop clock
+# vec_ready arrives 612 ps after the engine's edge, which leaves 160 ps at 800 ps, and its hold is
+# checked against the same edge with no delay at all. With the flop on an ordinary leaf, hold at
+# FF took about 110 ps of delay cells on its D path and setup then failed. The flop gets a clock
+# buffer of its own, fed from the tree net that gives the best of setup at SS and hold at FF on
+# the path from the pin with no delay cell on it, so that hold repair has nothing to do there.
+set ready_flop [$block findInst {u_transpose_reader.ready_q$_SDFF_PP0_}]
+if {$ready_flop eq "NULL"} {
+    error "ready flop: u_transpose_reader.ready_q not found"
+}
+set ready_pin [$ready_flop findITerm CLK]
+
+# The port's own buffer, which the routed layout needs anyway, goes in now so that the choice
+# below counts its delay.
+set port_net [[$block findBTerm vec_ready] getNet]
+lassign [pin_center [$block findBTerm vec_ready]] pin_x pin_y
+set port_buffer [add_driver BUFx2_ASAP7_75t_L port_buffer_vec_ready $port_net [input_iterms $port_net] \
+    [expr {$pin_x - 2.0}] $pin_y]
+
+set ready_d [get_pins [$ready_flop getName]/D]
+lassign [scan_location $ready_flop] ready_x ready_y
+
+proc ready_slacks {} {
+    estimate_parasitics -placement
+    set setup [get_property [find_timing_paths -from [get_ports vec_ready] -to $::ready_d -path_delay max -corner slow] slack]
+    set hold [get_property [find_timing_paths -from [get_ports vec_ready] -to $::ready_d -path_delay min -corner fast] slack]
+    set arrival [get_property [get_pins [$::ready_flop getName]/CLK] arrival_max_rise]
+    return [list $setup $hold $arrival]
+}
+
+# The core skew target (80 ps at SS, late arrivals) counts the ready flop too, so its clock may
+# come at most 72 ps before the latest register's.
+set register_arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set ready_earliest [expr {[tcl::mathfunc::max {*}$register_arrivals] - 72.0}]
+
+lassign [ready_slacks] setup hold
+puts [format "ready flop: on its leaf, setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
+
+# The flop and the reset gate before it go to SLVT, which takes about 10 ps of setup time and gate
+# delay off the slow corner and little off the fast one.
+foreach cell [list [get_cells [$ready_flop getName]] [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $ready_d] -filter "direction == output"]]] {
+    set master [get_property $cell ref_name]
+    if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} {
+        replace_cell $cell $twin
+    }
+}
+set ready_leaf [$ready_pin getNet]
+$ready_pin disconnect
+# Candidates are the free-running tree nets within 100 um whose own arrival lies up to 120 ps
+# before the earliest allowed one, each with a clock buffer of a few sizes beside its driver.
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set tap [[$inst findITerm Y] getNet]
+    if {$tap eq "NULL" || $tap eq $ready_leaf} continue
+    set output [get_pins "[$inst getName]/Y"]
+    if {[lsearch [lmap clock [get_property $output clocks] {get_name $clock}] clk_core] < 0} continue
+    set tap_arrival [get_property $output arrival_max_rise]
+    lassign [scan_location $inst] x y
+    if {abs($x - $ready_x) + abs($y - $ready_y) > 100.0 || ![free_running $tap]} continue
+    if {$tap_arrival > $ready_earliest || $tap_arrival < $ready_earliest - 120.0} continue
+    lappend candidates [list $tap $x $y]
+}
+set ready_log [open $::env(STAGE_DIR)/ready_clock.rpt w]
+puts $ready_log [format "%-28s %-22s %8s %8s %8s" "tap" "buffer" "setup" "hold" "clock"]
+set best ""
+set best_score -1e9
+foreach candidate $candidates {
+    lassign $candidate tap x y
+    foreach master {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+        set buffer [add_driver $master ready_clock $tap {} [expr {$x + 1.0}] $y CLOCK]
+        $ready_pin connect [[$buffer findITerm Y] getNet]
+        lassign [ready_slacks] setup hold arrival
+        puts $ready_log [format "%-28s %-22s %8.1f %8.1f %8.1f" [$tap getName] $master $setup $hold $arrival]
+        set score [expr {min($setup, $hold)}]
+        if {$arrival >= $ready_earliest && $score > $best_score} {
+            set best [list $tap $master $x $y]
+            set best_score $score
+        }
+        $ready_pin disconnect
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+close $ready_log
+if {$best eq ""} {
+    error "ready flop: no free-running tree net within 100 um whose arrival keeps the core skew"
+}
+lassign $best tap master x y
+set buffer [add_driver $master ready_clock $tap {} [expr {$x + 1.0}] $y CLOCK]
+$ready_pin connect [[$buffer findITerm Y] getNet]
+if {![llength [input_iterms $ready_leaf]]} {
+    foreach iterm [$ready_leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            odb::dbInst_destroy [$iterm getInst]
+            break
+        }
+    }
+    odb::dbNet_destroy $ready_leaf
+}
+lassign [ready_slacks] setup hold arrival
+puts [format "ready flop: from %s by %s, setup %.1f ps at SS, hold %.1f ps at FF, clock at %.1f ps (earliest allowed %.1f)" \
+    [$tap getName] $master $setup $hold $arrival $ready_earliest]
 
 proc count_hold_ends {label} {
     estimate_parasitics -placement

@@ -25,14 +25,21 @@ set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Extracted wires in every scene
+# The repair reads the sign-off's SPEF of the routed layout, which counts the vias' resistance;
+# our own extraction leaves it out and read hold at FF 3 to 5 ps better. Our extraction serves
+# only for the report after the changes, whose nets the sign-off has not seen.
+proc use_spef {spef name} {
+    read_spef -name $name $spef
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libraries -spef $name
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libraries -spef $name
+    }
+}
+
 proc extract {spef} {
     extract_parasitics -ext_model_file $::rules
     write_spef $spef
-    read_spef -name routed $spef
-    foreach mode {func shift} {
-        define_scene ${mode}_slow -mode $mode -liberty $::slow_libraries -spef routed
-        define_scene ${mode}_fast -mode $mode -liberty $::fast_libraries -spef routed
-    }
+    use_spef $spef routed
 }
 
 proc report_slack {label} {
@@ -47,7 +54,7 @@ proc report_slack {label} {
     return [list $setup $hold]
 }
 
-extract $out/routed.spef
+use_spef $::env(SPEF) signoff
 lassign [report_slack before] setup_before hold_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_before.rpt
 set report [open $out/limits_before.rpt]

@@ -176,3 +176,9 @@ what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "the register port is word addressed; the byte offset is ignored, as the interface specification states"
 
+
+# Registers clocked apart for pin timing
+
+[[timing.offset]]
+name = ["u_transpose_reader.ready_q*"]
+reason = "the ready flop hangs on a clock buffer of its own, some 40 ps ahead of the core registers at SS, so that vec_ready meets hold at FF with no delay cell on its D path and setup at SS within the 188 ps that the engine leaves (design review, row G1)"

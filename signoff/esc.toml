@@ -2,16 +2,17 @@ include = ["signoff/esc.limits.toml", "signoff/block.toml"]
 design = "design.json"
 
 # Release 1.2 at the statement's grade, 941.176 ps. The layout is the one closed at 800 ps, which
-# signoff/esc_1250.toml signs off at that grade. The layout variable names the flow folder that
+# signoff/esc_1250.toml signs off at that grade. The variables name the flow's build folder and the stage folder that
 # the sign-off reads; the flow's parasitics stage sets it to the routed layout to have the
 # sign-off extract and time that alone.
 [vars]
+flow = "build/flow"
 layout = "final"
 
 [files]
-synth = "build/flow/synth/esc.v"
-def = "build/flow/$layout/esc.def"
-gds = "build/flow/$layout/esc.gds"
+synth = "$flow/synth/esc.v"
+def = "$flow/$layout/esc.def"
+gds = "$flow/$layout/esc.gds"
 
 [[mode]]
 name = "func"

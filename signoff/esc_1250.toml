@@ -5,12 +5,13 @@ design = "design_1250.json"
 # statement's grade. The hand-off views, their rebuilt copies and the faults of the project's own
 # checks belong to the layout and are judged under esc.
 [vars]
+flow = "build/flow"
 layout = "final"
 
 [files]
-synth = "build/flow/synth/esc.v"
-def = "build/flow/$layout/esc.def"
-gds = "build/flow/$layout/esc.gds"
+synth = "$flow/synth/esc.v"
+def = "$flow/$layout/esc.def"
+gds = "$flow/$layout/esc.gds"
 
 [[mode]]
 name = "func"
