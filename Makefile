@@ -230,14 +230,18 @@ $(FLOW_DIR)/place_report/esc.png: $(call stamp,flow/picture.tcl) $(FLOW_DIR)/det
 # that match nothing, unconstrained endpoints, illegal macros, unconnected supplies. They run
 # after the stitch, since every SI pin is an unconstrained endpoint before it.
 .PHONY: ci-flow
-ci-flow: $(FLOW_DIR)/ci_checks/func.rpt $(FLOW_DIR)/ci_checks/shift.rpt
+ci-flow: $(foreach grade,$(GRADES),$(FLOW_DIR)/ci_checks/func_$(grade).rpt) $(FLOW_DIR)/ci_checks/shift.rpt
 
-$(FLOW_DIR)/ci_checks/%.rpt: $(call stamp,flow/ci_checks.tcl constraints/%.sdc) $(FLOW_DIR)/scan_stitch/esc.odb $(LAYOUT_COMMON)
-	mkdir -p $(@D)/$*
-	SDC_FILE=constraints/$*.sdc STAGE_IN=$(FLOW_DIR)/scan_stitch/esc.odb STAGE_DIR=$(@D)/$* \
-	    $(PNR_RUN) -log $(@D)/$*.log flow/ci_checks.tcl > /dev/null 2>&1 \
-	    || (grep '^check' $(@D)/$*.log | head -40; tail -3 $(@D)/$*.log; exit 1)
-	cp $(@D)/$*/checks.rpt $@
+define ci_check
+$(FLOW_DIR)/ci_checks/$(1).rpt: $(call stamp,flow/ci_checks.tcl) $(2) $(FLOW_DIR)/scan_stitch/esc.odb $(LAYOUT_COMMON)
+	mkdir -p $(FLOW_DIR)/ci_checks/$(1)
+	SDC_FILE=$(2) STAGE_IN=$(FLOW_DIR)/scan_stitch/esc.odb STAGE_DIR=$(FLOW_DIR)/ci_checks/$(1) \
+	    $$(PNR_RUN) -log $(FLOW_DIR)/ci_checks/$(1).log flow/ci_checks.tcl > /dev/null 2>&1 \
+	    || (grep '^check' $(FLOW_DIR)/ci_checks/$(1).log | head -40; tail -3 $(FLOW_DIR)/ci_checks/$(1).log; exit 1)
+	cp $(FLOW_DIR)/ci_checks/$(1)/checks.rpt $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call ci_check,func_$(grade),$(FLOW_DIR)/constraints/func_$(grade).sdc)))
+$(eval $(call ci_check,shift,constraints/shift.sdc))
 
 # Floorplan and scan targets of the placed layout. Each check is also run on a small bad input
 # and must fail there: a layout with one bank not mirrored, and constraints that name a pin
@@ -461,3 +465,19 @@ model:
 .PHONY: ci
 ci:
 	bash tests/run_ci.sh
+
+# Flow against sign-off: worst setup and hold of the final layout on our own extraction, one
+# corner a session, beside the sign-off's figures for the same layout (SIGNOFF_REPORT).
+TIMING_DIR := build/timing_compare
+SIGNOFF_REPORT ?= build/signoff/esc_1250/report.json
+
+.PHONY: timing-compare
+timing-compare: $(TIMING_DIR)/SS.csv $(TIMING_DIR)/FF.csv flow/timing_compare.py
+	python3 flow/timing_compare.py --report $(SIGNOFF_REPORT) $(TIMING_DIR)/SS.csv $(TIMING_DIR)/FF.csv \
+	    | tee $(TIMING_DIR)/table.txt
+
+$(TIMING_DIR)/%.csv: $(FINAL_DIR)/esc.odb $(call stamp,flow/report_timing.tcl $(SHIFT_SDC_FILE)) $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	VIEW_CORNER=$* STAGE_IN=$(FINAL_DIR)/esc.odb REPORT=$@.part \
+	    $(PNR_RUN) -log $(@D)/$*.log flow/report_timing.tcl > /dev/null 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	mv $@.part $@

@@ -1,4 +1,5 @@
 # The functional constraints with one exception whose pin is gone from the netlist
+source constraints/grade_1250.sdc
 source constraints/func.sdc
 
 # Bad input for the flow checks: this pin matches nothing
