@@ -10,7 +10,9 @@ plan, which worked cases through the new slot, deskew and reset rules. Row
 R8 was found later, by the bench's stalls run on the RTL, and changed the
 plan's read schedule and output stage. Row E1 was found after release 1.0, by
 the bench's lane_reset_header run on the RTL, and changed the RTL of release
-1.1 (a functional ECO on release 1.0's layout). The last column names the bench run
+1.1 (a functional ECO on release 1.0's layout). Rows G1 to G5 come from the
+review of the plan for the 1.25 GHz grade (release 1.2), whose layout is closed
+at 800 ps and signed off at both clocks; G2 is still open. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -185,6 +187,60 @@ the bench runs the column says what covers a row, not that it passed.
      - The parser counts it as a fragment on ``end_short``, as it did a reset
        one cycle earlier (commit 5ef762a). No register was added.
      - ``+test=resets,lane_reset_header``
+   * - G1
+     - high
+     - The grade's first limits gave the engine port 65% of 800 ps (520 ps).
+       The engine's 612 ps are wire across the vectoring array and the
+       engine's own flops, which do not speed up with the clock. At 612 ps
+       only 160 ps are left from ``vec_ready`` to the ready flop, where
+       release 1.1 needed 239.6 ps (117 ps of it two hold buffers), and
+       ``vec_valid`` needed 162.1 ps from clock to pin.
+     - Both grades keep 612 ps of input and output delay on ``vec_`` as an
+       absolute figure. The ready flop gets its own clock buffer on a
+       free-running tree net chosen for setup at SS and hold at FF, so that
+       its D path carries no hold cell; the flop and its reset gate are
+       SLVT, next to the port buffer. The output flops stay at their pins.
+     - sign-off of ``esc_1250``: setup and hold on ``vec_ready`` and on
+       every ``vec_`` output at SS, TT and FF
+   * - G2
+     - medium
+     - ``lane_reset_header`` derives the lane half period from the core
+       period (17/16 of it). At ``+period_ns=0.8`` it drives the lanes at
+       588 MHz, outside the statement, and never reaches the grade's ratio
+       of 4 lane bytes to 5 core cycles. The run would still pass, so E1
+       would look covered at the grade.
+     - The run that holds ``lane_reset_header`` stays at 941.176 ps in both
+       configurations. Open: the sweep at the grade's ratio needs a bench
+       that takes the lane clock from the lane period, and the bench is
+       locked at release 1.1's for this release.
+     - open; ``+test=resets,lane_reset_header`` at 941.176 ps only
+   * - G3
+     - medium
+     - The constraints derated the SRAMs' delays by 10% but not their setup
+       and hold checks. At 800 ps the SRAM inputs are the critical class,
+       and ``g_bank[0]`` ``addr_in[3]`` goes from +0.6 ps to -4.4 ps once
+       its setup check carries the derate.
+     - The 10% for the typical-only views covers the SRAMs' setup (late)
+       and hold (early) checks as well, in the constraints of both grades
+       and of shift mode.
+     - sign-off of ``esc`` and ``esc_1250``, with the derated checks
+   * - G4
+     - medium
+     - The outline is sized from the synthesized netlist at 52%, with 6.1 um2
+       of cell area to spare under the die goal of 34,300 um2. A synthesis
+       at 800 ps that adds 0.1% of cell area moves the die to 34,337 um2.
+     - Synthesis keeps release 1.1's constraints at the statement's clock,
+       so the netlist (checked by ``make synth-check``), the outline and the
+       52% start stay release 1.1's. The grade is closed in placement, the
+       clock tree and repair.
+     - sign-off goal ``die_area_um2``; ``make check-layout``
+   * - G5
+     - low
+     - The plan gave 16.6 cycles of latency at 800 ps. With the CRC word on
+       a falling edge the lane step takes 3.0 ns, or 3.75 cycles, so the
+       total is 16.5 to 17.8 cycles.
+     - The plan gives 16.5 to 17.8 cycles.
+     - ``+test=workload`` at ``+period_ns=0.8``
 
 The first review also recomputed these budgets and found them sound: the
 latency (16.2 to 17.2 cycles against 20), the lane FIFO depth against 4 ns of
@@ -196,3 +252,11 @@ SRAM into the staging, and the lane capture window (about 40 ps left at SS
 and FF). The east edge needed a denser pin plan than first written: 570 pins
 at 0.4 um took 228 of the 230 um, and they now alternate M4 and M6 at 0.288
 um, about 165 um.
+
+The review for the 1.25 GHz grade also checked these and found them sound: the
+SRAM-to-staging reads (at least 491 ps left with the derate), the SRAMs'
+minimum period and pulse widths, the lane FIFO crossing at an 800 ps bound (at
+least +495 ps either way), the register handshake and the minimum reset
+lengths, ``sf_strobe`` at 45% of 800 ps, the scan ports in functional mode, the
+grade's SRAM powers and drop, ingress against capacity (32 against 40 Gb/s),
+and one layout signed off under both configurations.

@@ -144,7 +144,7 @@ proc free_running {net} {
 # 50 ps of hold at every corner, which a clock in step with the write buffers would pay with
 # several hold cells on each of the 266 inputs of a bank. An early SRAM clock costs nothing on
 # the read side, whose data then leaves earlier.
-set sram_lead 50.0
+set sram_lead [expr {[info exists ::env(SRAM_LEAD_PS)] ? $::env(SRAM_LEAD_PS) : 50.0}]
 set sram_buffer BUFx6f_ASAP7_75t_SL
 set sram_buffer_delay 25.0
 set latencies [lsort -real [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]]
