@@ -243,9 +243,9 @@ endef
 $(foreach grade,$(GRADES),$(eval $(call ci_check,func_$(grade),$(FLOW_DIR)/constraints/func_$(grade).sdc)))
 $(eval $(call ci_check,shift,constraints/shift.sdc))
 
-# Floorplan and scan targets of the placed layout. Each check is also run on a small bad input
-# and must fail there: a layout with one bank not mirrored, and constraints that name a pin
-# that does not exist.
+# Floorplan and scan targets of the placed layout. Each check is also run on a bad input and
+# must fail there: a layout with one bank not mirrored, the layout with chain 0 cut at its scan
+# input, and constraints that name a pin that does not exist.
 # CI reads the placed layout; the sign-off reads the final one, whose chains are in the clock
 # tree's order.
 LAYOUT_CHECK = python3 tests/check_layout.py --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl
@@ -258,6 +258,10 @@ check-layout: $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.od
 	$(LAYOUT_CHECK) --def tests/cases/bank_not_mirrored.def --floorplan tests/cases/bank_not_mirrored.def \
 	    > $(FLOW_DIR)/check_layout_case.rpt; test $$? -eq 1
 	grep -q 'FAIL  macros: pair 0 orientations R0 and R0' $(FLOW_DIR)/check_layout_case.rpt
+	sed -f tests/cases/scan_in_0_open.sed $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.def \
+	    | $(LAYOUT_CHECK) --def /dev/stdin --floorplan $(FLOW_DIR)/floorplan/esc.def > $(FLOW_DIR)/check_layout_chain_case.rpt; \
+	    test $$? -eq 1
+	grep -q 'FAIL  chains: chain 0, 0 flops' $(FLOW_DIR)/check_layout_chain_case.rpt
 	rm -rf $(FLOW_DIR)/ci_checks/case && mkdir -p $(FLOW_DIR)/ci_checks/case
 	SDC_FILE=tests/cases/unmatched_name.sdc STAGE_IN=$(FLOW_DIR)/scan_stitch/esc.odb STAGE_DIR=$(FLOW_DIR)/ci_checks/case \
 	    $(PNR_RUN) -log $(FLOW_DIR)/ci_checks/case.log flow/ci_checks.tcl > /dev/null 2>&1; test $$? -ne 0

@@ -247,7 +247,7 @@ def check_chains(report, layout):
                 pin_net[pin] = net
 
     def next_stage(net):
-        """Scan inputs and scan_out reached from a net, through buffers."""
+        """Scan inputs and scan_out reached from a net, through buffers and inverters."""
         found, seen, todo = [], set(), [net]
         while todo:
             net = todo.pop()
@@ -260,7 +260,7 @@ def check_chains(report, layout):
             for inst, pin, master in sinks.get(net, []):
                 if pin == "SI" or (master.startswith("DLL") and pin == "D"):
                     found.append((inst, pin))
-                elif re.match(r"(BUF|HB\d)", master) and pin == "A" and (inst, "Y") in drivers:
+                elif re.match(r"(BUF|HB\d|INV)", master) and pin == "A" and (inst, "Y") in drivers:
                     todo.append(drivers[(inst, "Y")])
         return found
 
@@ -303,7 +303,7 @@ def check_chains(report, layout):
 
 def check_threshold(report, layout):
     cells = [c[0] for c in layout.components.values()
-             if c[0].endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and not c[0].startswith("TAPCELL")]
+             if c[0].endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and not c[0].startswith(("TAPCELL", "FILLER", "DECAP"))]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     share = slvt / len(cells) if cells else 1.0
     report.check(cells and share <= SLVT_SHARE, f"cells: {slvt} of {len(cells)} SLVT ({100 * share:.1f}%), at most {100 * SLVT_SHARE:.0f}%")
