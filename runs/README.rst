@@ -171,8 +171,50 @@ taps. A dash means the stage was not reached.
      - 0
      - 6,270
 
+   * - g01
+     - release 1.1's layout timed at 800 ps under the grade's constraints (612 ps engine port,
+       derated SRAM checks)
+     - sign-off, slack
+     - -79.6
+     - -178 (flow's timer)
+     - +0.2
+     - -
+     - -
+     - 6,270
+
+   * - g02
+     - release 1.1's flow unchanged at 800 ps, from release 1.1's netlist
+     - routed, sign-off slack
+     - -31.5
+     - -31.5
+     - -43.5 (before ECO)
+     - -
+     - 0
+     - -
+
+   * - g03
+     - release 1.2: ready flop on its own clock buffer, repair at 800 ps, ECO on the sign-off's
+       SPEF; signed off under ``esc`` and ``esc_1250``, figures recorded
+     - sign-off, PASS
+     - +6.4 (800 ps), +83.3 (941 ps)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 6,334
+
+   * - g04
+     - trial: g03 with the SRAM clock lead at 30 ps
+     - routed, sign-off slack
+     - +14.2
+     - 0
+     - -49.6 (before ECO)
+     - 0
+     - 0
+     - -
+
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
-the stage is sign-off, and the worst over SS, TT and FF and both modes; c02's
+the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
 are the flow's own extracted timing after the ECO stage. Overflow counts gcell
 edges over capacity at global routing, and DRC the router's violations and the
 sign-off's DRC deck.
@@ -180,4 +222,4 @@ sign-off's DRC deck.
 Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst,
 c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
 s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
-s05_s06_release.rst, e01_lane_reset_count.rst.
+s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst.

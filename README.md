@@ -6,80 +6,102 @@ from the modem die carry the clipped, decimated error reports of each downstream
 one line at a time. The block checks and unpacks them, collects a sync symbol in eight SRAM
 banks, and drains it transposed to the adaptation engine: one 512-bit vector of all 16 lines
 per core cycle, tagged with the tone number, the sync count and each line's probe element.
-It is laid out flat in ASAP7 at 1.0625 GHz, with nine SRAM macros.
+It is laid out flat in ASAP7 with nine SRAM macros, and one layout is signed off at two core
+clocks: the statement's 1.0625 GHz (941.176 ps, configuration `esc`) and a 1.25 GHz grade
+(800 ps, configuration `esc_1250`) for chips whose PLL runs faster.
 
 ![Layout](doc/layout.png)
 
-The routed layout of release 1.1 (run e01: banks in four mirrored pairs, lanes on the west edge,
+The routed layout of release 1.2 (run g03: banks in four mirrored pairs, lanes on the west edge,
 engine port on the east), drawn by `make picture` and copied to `doc/layout.png`.
 
-This is release 1.1: release 1.0's signed-off layout with one functional ECO, the lane-reset
-counting fix (`eco/README.rst`). The flow rebuilds release 1.0 from its own commit (da8029e),
-whose final DEF it gives byte for byte (`make release-1.0`), and patches the new RTL's change into
-it: 7 cells added, 4 removed, 1 swapped to SLVT, no other cell moved, 25 nets routed again.
-`make signoff` in a fresh clone of commit d29b0dc, beside the lock and with an empty build
-folder, rebuilt both releases and gave `SIGNOFF PASS` with the release bars (32 passed, the lock
-compared, every fault of `signoff/esc.toml` planted and caught, the frozen check against release
-1.0's final layout judged, the figures within the record), and the project's own checks passed
-on the same layout (run e03, see `runs/`). Release 1.1 is that commit; CI passed on it with an
-empty HOME. Its layout is byte for byte that of run e01, which recorded `runs/signoff.csv`; the
-figures below come from run e01. The RTL changed after
-release 1.0's freeze in commit 5ef762a alone, for the failing bench test `+test=lane_reset_header`,
-and is frozen there; a later RTL change needs a reason from a report, a review or a failing test.
-The placed design has 32,183 cells against the statement's estimate of about 50,000, because the
+This is release 1.2: a new layout, closed at 800 ps, from release 1.1's netlist. Synthesis keeps
+release 1.1's constraints at the statement's clock, so the netlist (`make synth-check`), the
+outline, the 52% start and the floorplan, pins, power grid and clock structure are release
+1.1's; the grade is closed in placement, the clock tree and repair. The ready flop now has a
+clock buffer of its own, so that `vec_ready` meets hold at FF with no delay cell on its D path
+and setup within the 160 ps that the engine port leaves at 800 ps. The timing repair after
+routing reads the sign-off's own extraction of the routed layout. The figures
+below come from run g03, which recorded `runs/signoff.csv` for both configurations
+(`runs/g01_speed_grade.rst`). The RTL is release 1.1's, frozen since commit 5ef762a; a later RTL
+change needs a reason from a report, a review or a failing test.
+
+The placed design has 33,256 cells against the statement's estimate of about 50,000, because the
 complete RTL at its largest write buffer depth is smaller than the plan estimated (`doc/plan.rst`,
 Trial synthesis and As built); no logic was added to reach a size. SRAM timing, power and IR drop
 rest on typical-only views and the specification's macro powers, so they are estimates.
 
-To build release 1.0 alone, `git checkout da8029e` and run `make signoff` there (run s06), or run
-`make release-1.0` here, which stops at release 1.0's final layout and compares its DEF with the
-release's checksum.
+Releases 1.0 and 1.1 still build from their own commits: `make release-1.1` extracts commit
+d29b0dc into `build/releases/1.1` and runs its own Makefile there, which builds release 1.0 and
+the functional ECO of release 1.1 on it, and then compares both final DEFs with the releases'
+checksums (release 1.0 d45c3d1b..., release 1.1 04d0389a...). It is not part of `make signoff`.
 
 ## Targets and results
 
-| target (statement of work) | limit | measured (e01) | source |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV (10% on SRAMs), both modes, SS/TT/FF | 941.18 ps | WNS +61.8 ps (release 1.0: +58.5) | sign-off, slack |
-| hold at SS, TT and FF, both modes | 0 ps | WNS +5.2 ps (shift, FF); +8.5 ps (func, FF) | sign-off, slack |
-| uncertainty: setup 28 ps core, 20 ps lanes; hold 8 ps | in the SDC | as limited | sign-off, sdc |
-| core clock skew at SS / FF | 80 ps | 75.1 / 50.2 ps (32.6 / 24.4 ps among registers) | `make clock-targets` |
-| core insertion delay at SS | 350 ps | 283.9 ps | `make clock-targets` |
-| lane clock insertion at SS / FF | 120 ps | 81.0 to 83.4 / 44.6 to 45.0 ps | `make clock-targets` |
-| lane spread over the capture flops at SS / FF | 15 ps | 4.4 / 3.4 ps at most | `make clock-targets` |
-| lane data-to-clock mismatch, every bit, SS / FF | 60 ps | 19.1 / 9.4 ps at most | `make clock-targets` |
-| last report word at the pins to the slot's first vector | 20 cycles | 17 cycles | bench workload |
-| drain rate with ready high | 1 vector per cycle | 1.000 | bench workload |
-| words dropped at full-rate ingress while a slot drains under half-duty ready | 0 | 0 | bench workload |
-| SLVT share of cells | 28% | 5.8% (1,852 of 32,183) | `make vt-share` |
-| starting utilization, aspect | 52%, 1.5:1 taller than wide | 52.0%, 1.500 (149.4 x 224.1 um) | `make check-layout` |
-| die area (outline goal of the limits) | 34,300 um2 | 34,283.8 um2 (151.5 x 226.3 um) | sign-off, goals |
-| signal routing layers | M1 to M7 | M2 to M7 | sign-off, routing |
-| static IR drop per rail | 2% | VDD 1.33%, VSS 0.93% (estimate) | sign-off, ir |
-| placed cells | about 50,000 | 32,183, of which 951 hold cells (release 1.0: 32,180) | sign-off, size; `flow/report_cells.tcl` |
-| DRC, LVS | clean | pass | sign-off, decks |
-| full scan | 16 chains | 16 chains of 704 or 705 flops | `make scan-shift` |
+Both columns are the same layout (run g03); a figure that does not depend on the clock is given
+once.
+
+| target (statement of work; grade limits) | limit | 941.176 ps, `esc` | 800 ps, `esc_1250` | source |
+|---|---|---|---|---|
+| setup at SS, TT and FF, both modes, 5% OCV, 10% on the SRAMs' delays and checks | 0 ps | WNS +83.3 ps (`vec_ready` +159.5 ps) | WNS +6.4 ps (`vec_ready` +18.3 ps) | sign-off, slack |
+| hold at SS, TT and FF, both modes | 0 ps | WNS +9.1 ps (shift, FF); +9.9 ps (func, FF) | WNS +9.1 ps (shift, FF); +9.9 ps (func, FF) | sign-off, slack |
+| engine port delay, each way | 612 ps | 612 ps | 612 ps | sign-off, sdc |
+| core clock skew at SS / FF | 80 ps | 75.5 / 50.2 ps (63.8 / 50.2 ps among registers) | same | `make clock-targets` |
+| core insertion delay at SS | 350 ps | 288.2 ps | same | `make clock-targets` |
+| lane clock insertion at SS / FF | 120 ps | 79.6 to 84.9 / 44.0 to 46.4 ps | same | `make clock-targets` |
+| lane spread over the capture flops at SS / FF | 15 ps | 3.8 / 2.6 ps at most | same | `make clock-targets` |
+| lane data-to-clock mismatch, every bit, SS / FF | 60 ps | 20.7 / 10.8 ps at most | same | `make clock-targets` |
+| last report word at the pins to the slot's first vector | 20 cycles | 17 cycles | 17 cycles | bench workload |
+| drain rate with ready high | 1 vector per cycle | 1.000 | 1.000 | bench workload |
+| words dropped at full-rate ingress under half-duty ready | 0 | 0 | 0 | bench workload |
+| SLVT share of cells | 28% | 10.8% (3,593 of 33,256) | same | `make vt-share` |
+| starting utilization, aspect | 52%, 1.5:1 taller than wide | 52.0%, 1.500 (149.4 x 224.1 um) | same | `make check-layout` |
+| die area (outline goal of both limits) | 34,300 um2 | 34,283.8 um2 (151.5 x 226.3 um) | same | sign-off, goals |
+| signal routing layers | M1 to M7 | M2 to M7 | same | sign-off, routing |
+| power at TT, workload run | (report) | 68.43 mW (60.42 mW in the SRAMs) | 79.74 mW | sign-off, power |
+| static IR drop per rail, with the grade's SRAM powers | 2% | VDD 1.33%, VSS 0.93% | VDD 1.56%, VSS 1.09% | sign-off, ir |
+| placed cells | about 50,000 | 33,256, of which 1,919 hold cells (release 1.1: 32,183 and 951) | same | sign-off, size; `flow/report_cells.tcl` |
+| DRC, LVS | clean | pass | pass | sign-off, decks |
+| full scan | 16 chains | 16 chains of 704 or 705 flops | same | `make scan-shift` |
+| flow against sign-off, final layout: setup at SS / hold at FF (func) | | | 5.5 / 10.2 ps against 6.4 / 9.9 ps | `make timing-compare` |
 
 ## Open items
 
 These are known and not closed; none is a sign-off miss.
 
-- Hold at FF: the flow's own extraction leaves out the vias' resistance, and read +10.0 ps in
-  both modes for release 1.0, where the sign-off reads +8.5 ps (func) and +5.2 ps (shift). On
-  the sign-off's own extraction of the patched layout, the ECO's timing stage reads +8.2 and
-  +5.8 ps (run e01). The earlier flow stages still repair on their own extraction.
+- E1's sweep at the 1.25 GHz grade's clock ratio is open (design review row G2). The bench's
+  `lane_reset_header` test derives its lane clock from the core period, so at 800 ps it would
+  drive the lanes at 588 MHz, outside the statement. Its run (`+test=resets,lane_reset_header`)
+  therefore stays at 941.176 ps under `esc_1250` too, and with it the `resets` test. Both pass
+  at 0.8 ns when run by hand, which covers nothing at 588 MHz lanes. The bench is locked at
+  release 1.1's; the sweep needs a lane half period taken from the lane clock, a report every
+  4 ns and reset steps of a quarter core period.
+- The bench prints a slot latency of 17 cycles at 800 ps, where the plan expected 18 (inside its
+  range of 16.5 to 17.8 cycles).
+- The thinnest setup margin at 800 ps (+6.4 ps) is not a functional path: `scan_in[11]` into the
+  SI pin of `u_reg_port.wdata_q[31]` in `func` mode, a core-clock input at 45% of the period
+  that crosses into `cfg_clk` under one core period, after five delay cells that hold in shift
+  mode needs.
+- The hold cells doubled against release 1.1 (1,919 against 951): 599 sit on the `vec_` outputs,
+  whose clock-to-pin paths repair at 800 ps made fast enough that the zero minimum output delay
+  needs one per pin, and 490 on scan hops, padded to 10 ps on the sign-off's own parasitics.
+  A later clock on the output flops would save most of the first kind for setup margin that the
+  outputs have (+35.8 ps at sign-off); it was not tried.
+- The flow's own timer reads the output ports' setup about 23 ps worse than the sign-off (+12.6
+  against +35.8 ps), because it times both corners in one session and so counts the port budgets
+  from another reference register. The one-corner comparison of `make timing-compare` agrees
+  within 1 ps on setup at SS and 1.1 ps on hold at FF.
 - The port budgets count from the register whose clock arrival is nearest the mean over the
-  corners. A change anywhere in the layout can move that choice, and with it every port path's
-  margin by about 1 ps, with no path changed: the ECO did so (+57.6 ps against +58.5 ps on
-  vec_ready before its timing stage swapped one buffer to SLVT; run e01, Trials).
-- The project's own equivalence proof (mode replace, registers free) had not refuted release
-  1.0's netlist against the new RTL after 37 minutes, so the fault that shows an unequal netlist
-  failing uses the sign-off's equiv check, and the own proof's bad input is the one changed gate.
-- The bench's resets run also runs `lane_reset_header` (`+test=resets,lane_reset_header`), since
-  the sign-off takes at most 12 runs; the second test starts after a core and lane reset.
-- Release 1.0, and with it release 1.1, builds only in a clone that has the release commit in its
-  history (`git show` gives release 1.0's RTL); `.ci/run` fetches the history of a shallow clone.
-- 619 of the 951 hold cells sit on SRAM inputs, which need 50 ps of hold at every corner. The
-  SRAM clocks already lead the registers by what the 80 ps skew limit leaves (75.1 ps at SS).
+  corners, so a change anywhere in the layout can move every port path's margin by about 1 ps
+  with no path changed.
+- The ready flop is clocked about 40 ps ahead of the core registers at SS, listed under
+  `[[timing.offset]]`; its tap is chosen at the tree stage by the flow.
+- The project's own equivalence proof (mode replace, registers free) is slow to refute a wrong
+  netlist (no answer on release 1.0's netlist against the new RTL after 37 minutes in release
+  1.1), so its bad input is one changed gate.
+- Releases 1.0 and 1.1, and the synthesis of release 1.2 (which takes release 1.1's constraints
+  from its commit), build only in a clone that has the release commits in its history;
+  `.ci/run` fetches the history of a shallow clone.
 - The timeout run's sweep reaches the cycle where a report's end meets its slot's timeout by
   stepping the strobe one core cycle at a time from a reference that assumes the lane
   receiver's pair timing (written in the bench). If that timing changes, the sweep can miss the
@@ -87,7 +109,8 @@ These are known and not closed; none is a sign-off miss.
 - Four mutants survive: lane 3's clock inverted at its multiplexer, the probe table's busy
   guard, the unpacker's write-valid reset and the parser's return to idle after a report's
   last word. Protocol models (section Mutants that no port shows) gives the case tried for
-  each and why no port shows it. The mutants check passes with 27 of 30 and 19 of 20.
+  each and why no port shows it. The mutants check passes with 27 of 30 and 19 of 20 at both
+  grades.
 - Hold repair after the clock tree uses the HB delay cells, which the flow's cell list otherwise
   bars because the smallest drives crowd the routes; only that repair step allows them.
 - The B-read room check in the transpose reader never holds a read back (the read-pipeline model
@@ -102,31 +125,36 @@ cache folder):
 
 | target | result |
 |---|---|
-| `make synth` | release 1.0's synthesized netlist `build/flow/synth/esc.v` (its RTL comes from the release commit by `git show`) |
-| `make place` | release 1.0's placed layout, timing summary and picture in `build/flow/place_report/` |
-| `make final` | release 1.0's final layout in `build/flow/final/`, then the ECO of release 1.1 to `build/flow/eco_final/` |
-| `make release-1.0` | release 1.0's final layout, with its DEF compared to the release's checksum |
-| `make all` | release 1.1's routed layout, GDS and final netlist in `build/flow/eco_final/`, the views and the ECO record |
-| `make eco-record` | the ECO's record in `build/eco/`; `make eco-record-commit` copies it to `eco/` |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes; `make views-commit` copies the LEF and Liberty to `views/` |
+| `make synth` | the synthesized netlist `build/flow/synth/esc.v` (release 1.1's constraints from its commit by `git show`) |
+| `make synth-check` | that netlist compared with release 1.1's (md5 a9d1f8cf...) |
+| `make place` | the placed layout, timing summary and picture in `build/flow/place_report/` |
+| `make route` | the routed layout in `build/flow/detail_route/` |
+| `make parasitics` | the sign-off's extraction and timing of the routed layout under `esc_1250` (slack alone), which the ECO stage repairs on |
+| `make final`, `make all` | the final layout, GDS and netlist in `build/flow/final/`, and the views |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC for `func` at both grades (`esc_func.sdc`, `esc_func_1250.sdc`) and `shift`; `make views-commit` copies the LEF and Liberty to `views/` |
 | `make view-check` | the Liberty models against the block's own port timing at SS and FF |
-| `make signoff` | everything from a clean tree, then the whole sign-off with the release bars and the project's own checks |
+| `make timing-compare` | the flow's worst slacks of the final layout on its own extraction beside the sign-off's |
+| `make release-1.1` | releases 1.0 and 1.1 rebuilt from commit d29b0dc, their final DEFs checked against the releases' checksums |
+| `make signoff` | everything from a clean tree, then the whole sign-off with the release bars under `esc` and `esc_1250`, and the project's own checks |
 | `make model` | the Murphi protocol models (outside CI; needs the `rumur` package) |
 | `make ci` | the checks of every landing (below) |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). It runs the
-sign-off command on the lock, design, bench, coverage and mutants, release 1.0's flow through
-placement with its own checks of constraints, macros, supplies, floorplan and scan targets, the
-equivalence proof of the current RTL's synthesized netlist against the RTL, the early sign-off of
-the placed layout, and the four-state reset check. The clone needs its history, since release
-1.0's RTL comes from its commit; `.ci/run` fetches it into a shallow clone.
+sign-off command on the lock, design, bench, coverage and mutants under `esc`, and on the design
+and bench under `esc_1250`, the flow through placement with its own checks of constraints (both
+grades and shift), macros, supplies, floorplan and scan targets, the equivalence proof of the
+synthesized netlist against the RTL, the early sign-off of the placed layout, and the four-state
+reset check. The clone needs its history, since synthesis takes release 1.1's constraints from
+its commit; `.ci/run` fetches it into a shallow clone.
 
 ## Tools
 
-The sign-off is the machine's `signoff` command, configured in `signoff/esc.toml` with the
-specification's limits in `signoff/esc.limits.toml`; only `SIGNOFF PASS` is signed off, and
-open items stand in `signoff/pending`. Synthesis, place and route, simulation and the
-equivalence check run on the tools named in `tools/README.rst`, with their versions and the
+The sign-off is the machine's `signoff` command. `signoff/esc.toml` signs the layout off at
+941.176 ps with the specification's limits in `signoff/esc.limits.toml`, and
+`signoff/esc_1250.toml` at 800 ps with the grade's limits in `signoff/esc_1250.limits.toml`;
+both include `signoff/block.toml`, the part that they share. Only `SIGNOFF PASS` is signed off.
+An item left open would stand in `signoff/pending` or `tb/pending`; this release has none.
+Synthesis, place and route, simulation and the equivalence check run on the tools named in `tools/README.rst`, with their versions and the
 step each runs. Pictures come from OpenROAD, the GDS merge from KLayout, the bench also runs in
 Verilator, and `make model` needs rumur.
 
@@ -138,11 +166,11 @@ Verilator, and `make model` needs rumur.
 | `sim/` | simulation models of the SRAMs and of the kit cells used by the wrappers |
 | `tb/`, `model/` | the self-checking testbench, the reference model and the Murphi models |
 | `tests/` | the project's own checks and their bad inputs (`tests/cases/`) |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | one Tcl script per layout stage, and the ECO's patch, timing and record scripts |
+| `constraints/` | SDC for the `func` and `shift` modes, and the core period of each grade (`grade_1062.sdc`, `grade_1250.sdc`) |
+| `flow/` | one Tcl script per layout stage, and the reports of cells, path classes and flow against sign-off |
 | `tools/` | the tool include, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, limits and open items |
 | `views/` | the committed LEF abstract and Liberty models, generated by `make views` |
-| `eco/` | the functional ECO of release 1.1: what it changed and why, and its generated record |
+| `eco/` | the functional ECO of release 1.1: what it changed and why, and its generated record (rebuilt by `make release-1.1`) |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models, integration notes |
 | `runs/` | the runs table and the records of runs that decided something |
