@@ -14,8 +14,8 @@ and its sign-off runs at both clocks (see the runs table and
 Release 1.2 and the two grades
 ------------------------------
 
-Release 1.2 is one new layout, closed at 800 ps. The sign-off judges it under
-two configurations: ``esc`` at 941.176 ps, the statement's grade, and
+Release 1.2 is one new layout, closed at 800 ps and signed off under two
+configurations (run g05): ``esc`` at 941.176 ps, the statement's grade, and
 ``esc_1250`` at 800 ps. A chip takes the figures of the grade at which it runs
 ``clk_core``. Most figures belong to the layout alone and are the same at both
 grades, so they are given once. Port timing and power differ, and both grades

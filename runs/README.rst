@@ -213,6 +213,17 @@ taps. A dash means the stage was not reached.
      - 0
      - -
 
+   * - g05
+     - release 1.2: ``make signoff`` from a fresh clone of 6e5fd1a, both configurations with the
+       release bars, and the project's own checks
+     - sign-off, PASS
+     - +6.4 (800 ps), +83.3 (941 ps)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 6,334
+
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
 are the flow's own extracted timing after the ECO stage. Overflow counts gcell

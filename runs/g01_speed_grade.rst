@@ -254,6 +254,38 @@ From g03 under ``esc`` and ``esc_1250``:
    core skew (late, slow)      75.5   80.0  pass           (make clock-targets)
    vt share: 3593 SLVT of 33256 logic cells, 10.8% (limit 28.0%)
 
+Release run
+-----------
+
+Run g05 is ``make signoff`` in a fresh clone of commit 6e5fd1a beside the lock, with an empty
+build folder, on the 15 cores: 43 minutes. It rebuilt synthesis (md5 a9d1f8cf..., release 1.1's
+netlist) and every layout stage, and the final DEF was g03's (md5 4457a40e...). The line
+``SIGNOFF FAIL esc_1250 ... failed: slack`` early in its log is the parasitics stage, which has
+the sign-off time the routed layout before the ECO stage repairs it. Then:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  slack        42 of 42 items passed, 225 s
+   PASS  faults       8 of 8 items passed, 132 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS esc: 31 passed; not applicable: frozen, antenna, levels
+   PASS  slack        42 of 42 items passed, 232 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS esc_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   xprop: PASS                     (RTL, and the routed netlist)
+   scan shift: PASS, 16 chains
+   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 9   (routed layout)
+   clock targets: slow exit 0, fast exit 0
+   vt share: 3593 SLVT of 33256 logic cells, 10.8% (limit 28.0%)
+   0 failed                        (check-layout on the final layout)
+   view check: exit 0, FF model against SS timing exit 1 (must be 1)
+
+Every bad input of the project's own checks failed as it must (the seeded reset fault, the two
+scan cases, the changed gate, the two clock cases, the SLVT case, the unmirrored bank, the cut
+chain and the unmatched constraint). ``make release-1.1`` is not part of it; it ran once, at
+commit 049955a, and rebuilt both older releases' final DEFs and the ECO record unchanged.
+
 What failed or went unchecked
 -----------------------------
 

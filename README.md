@@ -21,9 +21,14 @@ outline, the 52% start and the floorplan, pins, power grid and clock structure a
 1.1's; the grade is closed in placement, the clock tree and repair. The ready flop now has a
 clock buffer of its own, so that `vec_ready` meets hold at FF with no delay cell on its D path
 and setup within the 160 ps that the engine port leaves at 800 ps. The timing repair after
-routing reads the sign-off's own extraction of the routed layout. The figures
-below come from run g03, which recorded `runs/signoff.csv` for both configurations
-(`runs/g01_speed_grade.rst`). The RTL is release 1.1's, frozen since commit 5ef762a; a later RTL
+routing reads the sign-off's own extraction of the routed layout. `make signoff` in a fresh
+clone of commit 6e5fd1a, beside the lock and with an empty build folder, gave `SIGNOFF PASS` with
+the release bars under `esc` (31 passed, every fault of `signoff/esc.toml` planted and caught,
+the views rebuilt, the figures within the record) and under `esc_1250` (29 passed), and every
+own check passed on the same layout (run g05, 43 minutes). Release 1.2 is that commit; the
+commits after it change documents and one message of `.ci/run`. Its final DEF is byte for byte
+that of run g03 (md5 4457a40e...), whose figures are given below and which recorded
+`runs/signoff.csv` for both configurations (`runs/g01_speed_grade.rst`). The RTL is release 1.1's, frozen since commit 5ef762a; a later RTL
 change needs a reason from a report, a review or a failing test.
 
 The placed design has 33,256 cells against the statement's estimate of about 50,000, because the
@@ -34,7 +39,8 @@ rest on typical-only views and the specification's macro powers, so they are est
 Releases 1.0 and 1.1 still build from their own commits: `make release-1.1` extracts commit
 d29b0dc into `build/releases/1.1` and runs its own Makefile there, which builds release 1.0 and
 the functional ECO of release 1.1 on it, and then compares both final DEFs with the releases'
-checksums (release 1.0 d45c3d1b..., release 1.1 04d0389a...). It is not part of `make signoff`.
+checksums (release 1.0 d45c3d1b..., release 1.1 04d0389a...). It is not part of `make signoff`;
+it ran once for this release, at commit 049955a, and both DEFs and the ECO record matched.
 
 ## Targets and results
 
@@ -91,6 +97,9 @@ These are known and not closed; none is a sign-off miss.
   against +35.8 ps), because it times both corners in one session and so counts the port budgets
   from another reference register. The one-corner comparison of `make timing-compare` agrees
   within 1 ps on setup at SS and 1.1 ps on hold at FF.
+- In `shift` mode the reset wires keep the statement's 941.176 ps bound at both grades
+  (`constraints/shift.sdc`), since no core clock runs there; the sign-off records the two bounds
+  of `esc_1250` together as `max_delays_ns` 1.74.
 - The port budgets count from the register whose clock arrival is nearest the mean over the
   corners, so a change anywhere in the layout can move every port path's margin by about 1 ps
   with no path changed.
