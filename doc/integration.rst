@@ -284,8 +284,7 @@ vectoring array and the engine's own flops, which do not get faster with the
 clock, so they are the same at both grades (65% of 941.176 ps, 76.5% of 800
 ps). The block keeps the rest for its own flop, wire and setup, which is 941 -
 612 - 28 = 301 ps at the statement's grade and 800 - 612 - 28 = 160 ps at 800
-ps. The
-minimum delays are zero, so ``vec_ready`` must not change before that clock,
+ps. The minimum delays are zero, so ``vec_ready`` must not change before that clock,
 and the outputs may change right after it. ``sf_strobe`` is timed in the same
 way with 45% of the period for the chip, 424 ps at 941.176 ps and 360 ps at
 800 ps.

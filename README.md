@@ -26,7 +26,8 @@ clone of commit 6e5fd1a, beside the lock and with an empty build folder, gave `S
 the release bars under `esc` (31 passed, every fault of `signoff/esc.toml` planted and caught,
 the views rebuilt, the figures within the record) and under `esc_1250` (29 passed), and every
 own check passed on the same layout (run g05, 43 minutes). Release 1.2 is that commit; the
-commits after it change documents and one message of `.ci/run`. Its final DEF is byte for byte
+commits after it change documents and one message of `.ci/run`, and CI (`.ci/run` with an empty
+HOME in a fresh clone of cf0d7fa) passed 7 of 7 steps in 12 minutes. Its final DEF is byte for byte
 that of run g03 (md5 4457a40e...), whose figures are given below and which recorded
 `runs/signoff.csv` for both configurations (`runs/g01_speed_grade.rst`). The RTL is release 1.1's, frozen since commit 5ef762a; a later RTL
 change needs a reason from a report, a review or a failing test.
