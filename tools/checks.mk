@@ -26,3 +26,19 @@ SCAN_CHAIN_REPORT = $(if $(filter scan_stitch detail_place,$(SCAN_SHIFT_STAGE)),
 scan-shift: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.odb
 	tools/scan_shift.sh $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(SCAN_CHAIN_REPORT) \
 	    $(VERIF_DIR)/scan_shift
+
+# Bench sweeps against bad inputs, at both grades' core periods: the lane reset sweep must fail on
+# the parser without the fix of design review row E1, and the timeout sweep on a tracker that
+# aborts a report in the cycle that takes its end
+BENCH_CASE_PERIODS := 0.94118 0.8
+
+.PHONY: bench-cases
+bench-cases:
+	status=0; \
+	for period in $(BENCH_CASE_PERIODS); do \
+	    tools/bench_case.sh tests/cases/e1_fix_reverted.patch +test=resets,lane_reset_header $$period \
+	        'the report was lost' $(VERIF_DIR)/bench_case/e1_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/end_abort_at_timeout.patch +test=timeout $$period \
+	        'did not reach all three outcomes' $(VERIF_DIR)/bench_case/timeout_$$period || status=1; \
+	done; \
+	exit $$status

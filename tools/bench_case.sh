@@ -1,0 +1,55 @@
+#!/bin/sh
+# One bench run in poppy on the RTL and on a copy with a bad-input patch: the first must pass,
+# the second must fail with the given message
+# Usage: tools/bench_case.sh PATCH PLUSARGS PERIOD_NS MESSAGE OUT_DIR
+set -u
+
+usage="usage: tools/bench_case.sh PATCH PLUSARGS PERIOD_NS MESSAGE OUT_DIR"
+patch=${1:?$usage}
+plusargs=${2:?$usage}
+period=${3:?$usage}
+message=${4:?$usage}
+out=${5:?$usage}
+root=$(pwd)
+
+fail() {
+    echo "bench-case: FAIL, $*"
+    exit 1
+}
+
+command -v poppy > /dev/null || fail "poppy not found"
+[ -f "$patch" ] || fail "no patch $patch"
+rm -rf "$out" && mkdir -p "$out"
+out=$(cd "$out" && pwd)
+
+# Sources as design.json lists them, under a root folder
+list_files() {
+    python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"]))' | sed "s#^#$1/#"
+    for file in sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v model/esc_model.sv tb/esc_tb.sv; do
+        echo "$root/$file"
+    done
+}
+
+mkdir -p "$out/case"
+cp -r rtl "$out/case/" || fail "cannot copy rtl"
+(cd "$out/case" && patch -s -p1) < "$patch" > "$out/patch.log" 2>&1 || fail "patch $patch does not apply"
+list_files "$root" > "$out/clean.f" || fail "cannot read design.json"
+list_files "$out/case" > "$out/case.f"
+
+# shellcheck disable=SC2086
+poppy sim -f "$out/clean.f" --top esc_tb --timescale 1ns/1ps --seed 1 --threads 4 $plusargs \
+    +period_ns="$period" > "$out/clean.log" 2>&1
+code=$?
+tail -1 "$out/clean.log" | grep -q '^BENCH PASS$' \
+    || fail "clean RTL, $plusargs at $period ns: exit $code, last line: $(tail -1 "$out/clean.log")"
+echo "clean RTL, $plusargs at $period ns: BENCH PASS"
+
+# shellcheck disable=SC2086
+poppy sim -f "$out/case.f" --top esc_tb --timescale 1ns/1ps --seed 1 --threads 4 $plusargs \
+    +period_ns="$period" > "$out/case.log" 2>&1
+code=$?
+grep -q '^BENCH FAIL' "$out/case.log" || fail "$(basename "$patch"), $plusargs at $period ns: exit $code, no BENCH FAIL"
+first=$(grep -m1 -F "$message" "$out/case.log") \
+    || fail "$(basename "$patch"), $plusargs at $period ns: BENCH FAIL without '$message'"
+echo "$(basename "$patch"), $plusargs at $period ns: BENCH FAIL, first: $first"
+echo "bench-case: PASS"
