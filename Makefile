@@ -424,7 +424,7 @@ clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.s
 SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
-PROJECT_CHECKS := xprop xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check
+PROJECT_CHECKS := xprop bench-cases xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check
 
 .PHONY: signoff
 signoff: $(FINAL_DIR)/esc.gds views

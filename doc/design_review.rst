@@ -12,7 +12,8 @@ plan's read schedule and output stage. Row E1 was found after release 1.0, by
 the bench's lane_reset_header run on the RTL, and changed the RTL of release
 1.1 (a functional ECO on release 1.0's layout). Rows G1 to G5 come from the
 review of the plan for the 1.25 GHz grade (release 1.2), whose layout is closed
-at 800 ps and signed off at both clocks; G2 is still open. The last column names the bench run
+at 800 ps and signed off at both clocks; G2 was closed in release 1.2.1 by a
+bench that takes each clock from its own period. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -209,11 +210,14 @@ the bench runs the column says what covers a row, not that it passed.
        588 MHz, outside the statement, and never reaches the grade's ratio
        of 4 lane bytes to 5 core cycles. The run would still pass, so E1
        would look covered at the grade.
-     - The run that holds ``lane_reset_header`` stays at 941.176 ps in both
-       configurations. Open: the sweep at the grade's ratio needs a bench
-       that takes the lane clock from the lane period, and the bench is
-       locked at release 1.1's for this release.
-     - open; ``+test=resets,lane_reset_header`` at 941.176 ps only
+     - Release 1.2.1: the lanes keep 1 ns a byte and are locked to the core
+       at the nearest whole ratio (4 bytes to 5 cycles at 800 ps), and the
+       sweep is repeated at the four phases that this ratio gives, with
+       reset steps of 0.2 ns. Every run of ``esc_1250`` runs at 800 ps. The
+       parser without the E1 fix fails the sweep at both clocks
+       (``make bench-cases``).
+     - ``+test=resets,lane_reset_header`` at 800 ps under ``esc_1250`` and
+       at 941.176 ps under ``esc``
    * - G3
      - medium
      - The constraints derated the SRAMs' delays by 10% but not their setup

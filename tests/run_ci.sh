@@ -34,6 +34,7 @@ step flow make ci-flow check-layout
 step equivalence make equiv
 step early signoff_step --early build/flow/detail_place/esc.def --out build/ci/signoff_early
 step reset-x make xprop
+step bench-cases make bench-cases
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
