@@ -272,8 +272,11 @@ the block may still present vectors in *t* and *t* + 1 and presents none from
 *t* + 2 until two cycles after ``vec_ready`` is high again. The engine must
 therefore drop ready while it still has room for two vectors. While ready
 stays high a slot drains at one vector per cycle, and the first vector leaves
-17 core cycles after the last report word at the pins (limit 20). The bench
-measured both figures in run g03, at each grade.
+17 or 18 core cycles after the last report word at the pins (limit 20),
+depending on where that word falls against the core edge. The bench's
+workload run measured one vector per cycle and 17 cycles in run g03 at each
+grade; over twelve seeds it gave 18 at seven of them at 800 ps and at one
+at 941.176 ps (run g06).
 
 The port is timed against the clock at the block's flops (the core tree's
 mean arrival, 254.6 ps after the pin at SS in g03), not against the pin. The
@@ -666,10 +669,10 @@ Known limits
 * The core skew at SS is 75.5 ps against the 80 ps limit (g03), most of it the
   SRAM clocks' lead. The ready flop's tap was chosen within the same limit, so
   there is little room for a change to the core tree.
-* The bench's run of the lane reset test (``lane_reset_header``) stays at
-  941.176 ps in both configurations, because the test derives its lane clock
-  from the core period. A lane reset right after a report's header is
-  therefore not simulated at the 800 ps grade's ratio of lane to core clock
+* Every bench run uses its grade's core period with the lanes at 500 MHz and
+  the register and scan clocks at 100 MHz (release 1.2.1). A lane reset
+  right after a report's header is simulated at both grades' ratios of lane
+  to core clock, at four phases of the lane words against the core edges
   (design review, row G2).
 * The IR drop holds only for the bump pattern above, with ideal supplies at
   the bumps.

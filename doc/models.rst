@@ -327,7 +327,10 @@ The sign-off's mutants check runs the bench against 50 single-bit mutants of the
 survive. For each we looked for a case at the ports. Each of the four either repeats work whose result is
 already in place, or moves an event by about a cycle where the specification fixes no cycle, so the
 block's outputs stay within what the specification allows. The cases below were run in the bench or a
-copy of it, against the mutant and against the design.
+copy of it, against the mutant and against the design. Since release 1.2.1 the mutants check also runs
+every test at 800 ps under ``esc_1250``, with the lanes at 500 MHz, and the same four survive there; the
+parser's survivor then meets the lane reset sweep at all four phases of the 4:5 ratio and passes it.
+The other cases were run at 941.176 ps.
 
 .. list-table::
    :header-rows: 1

@@ -224,6 +224,28 @@ taps. A dash means the stage was not reached.
      - 0
      - 6,334
 
+   * - g06
+     - release 1.2.1 bench: every clock from its own period, E1's sweep at 800 ps at the four
+       phases of the 4:5 ratio; function checks and gate simulation under ``esc_1250``
+     - sign-off function checks, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - g07
+     - release 1.2.1: ``make signoff`` from a fresh clone, both configurations with the release
+       bars, and the project's own checks
+     - sign-off, PASS
+     - +6.4 (800 ps), +83.3 (941 ps)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 6,334
+
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
 are the flow's own extracted timing after the ECO stage. Overflow counts gcell
@@ -233,4 +255,5 @@ sign-off's DRC deck.
 Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst,
 c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
 s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
-s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst.
+s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst,
+g06_bench_at_grade.rst.

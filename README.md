@@ -15,7 +15,21 @@ clocks: the statement's 1.0625 GHz (941.176 ps, configuration `esc`) and a 1.25 
 The routed layout of release 1.2 (run g03: banks in four mirrored pairs, lanes on the west edge,
 engine port on the east), drawn by `make picture` and copied to `doc/layout.png`.
 
-This is release 1.2: a new layout, closed at 800 ps, from release 1.1's netlist. Synthesis keeps
+This is release 1.2.1. It changes only the testbench, so that every test drives the statement's
+clocks at either core period: the lanes at 500 MHz DDR with data valid 150 ps either side of
+each edge, `cfg_clk` and `scan_clk` at 100 MHz, and `clk_core` from the run's period. Under
+`esc_1250` all twelve runs now run at 800 ps, and the lane reset sweep of design review row E1
+runs at the grade's ratio of 4 lane bytes to 5 core cycles, at all four phases that this ratio
+gives (row G2 closed). The timeout run finds the cycle of a report's end from its own coarse
+sweep. The bench's changes, the sweeps' outcomes at both clocks and the bad inputs that fail
+them are in `runs/g06_bench_at_grade.rst`. `make signoff` in a fresh clone of commit aa01f87,
+beside the lock and with an empty build folder, rebuilt release 1.2's layout to the same final
+DEF (md5 4457a40e...) and gave `SIGNOFF PASS` with the release bars under `esc` (31 passed,
+faults 8 of 8) and under `esc_1250` (29 passed), and every own check passed, `make
+bench-cases` included (run g07, 42 minutes). Release 1.2.1 is that commit; the commits after
+it change documents only.
+
+Release 1.2 made a new layout, closed at 800 ps, from release 1.1's netlist. Synthesis keeps
 release 1.1's constraints at the statement's clock, so the netlist (`make synth-check`), the
 outline, the 52% start and the floorplan, pins, power grid and clock structure are release
 1.1's; the grade is closed in placement, the clock tree and repair. The ready flop now has a
@@ -41,12 +55,13 @@ Releases 1.0 and 1.1 still build from their own commits: `make release-1.1` extr
 d29b0dc into `build/releases/1.1` and runs its own Makefile there, which builds release 1.0 and
 the functional ECO of release 1.1 on it, and then compares both final DEFs with the releases'
 checksums (release 1.0 d45c3d1b..., release 1.1 04d0389a...). It is not part of `make signoff`;
-it ran once for this release, at commit 049955a, and both DEFs and the ECO record matched.
+it ran once for release 1.2, at commit 049955a, and both DEFs and the ECO record matched.
 
 ## Targets and results
 
 Both columns are the same layout (run g03); a figure that does not depend on the clock is given
-once.
+once. Run g07 rebuilt the same final DEF and gave the same sign-off figures, but for power, whose
+activity comes from the new bench's workload run.
 
 | target (statement of work; grade limits) | limit | 941.176 ps, `esc` | 800 ps, `esc_1250` | source |
 |---|---|---|---|---|
@@ -58,14 +73,14 @@ once.
 | lane clock insertion at SS / FF | 120 ps | 79.6 to 84.9 / 44.0 to 46.4 ps | same | `make clock-targets` |
 | lane spread over the capture flops at SS / FF | 15 ps | 3.8 / 2.6 ps at most | same | `make clock-targets` |
 | lane data-to-clock mismatch, every bit, SS / FF | 60 ps | 20.7 / 10.8 ps at most | same | `make clock-targets` |
-| last report word at the pins to the slot's first vector | 20 cycles | 17 cycles | 17 cycles | bench workload |
+| last report word at the pins to the slot's first vector | 20 cycles | 17 cycles (18 at 1 of 12 seeds) | 17 cycles (18 at 7 of 12 seeds) | bench workload, seed 1 (seeds 1 to 12 in run g06) |
 | drain rate with ready high | 1 vector per cycle | 1.000 | 1.000 | bench workload |
 | words dropped at full-rate ingress under half-duty ready | 0 | 0 | 0 | bench workload |
 | SLVT share of cells | 28% | 10.8% (3,593 of 33,256) | same | `make vt-share` |
 | starting utilization, aspect | 52%, 1.5:1 taller than wide | 52.0%, 1.500 (149.4 x 224.1 um) | same | `make check-layout` |
 | die area (outline goal of both limits) | 34,300 um2 | 34,283.8 um2 (151.5 x 226.3 um) | same | sign-off, goals |
 | signal routing layers | M1 to M7 | M2 to M7 | same | sign-off, routing |
-| power at TT, workload run | (report) | 68.43 mW (60.42 mW in the SRAMs) | 79.74 mW | sign-off, power |
+| power at TT, workload run | (report) | 68.49 mW in g07 (68.43 mW in g03, 60.42 mW of it in the SRAMs) | 79.80 mW in g07 (79.74 mW in g03) | sign-off, power |
 | static IR drop per rail, with the grade's SRAM powers | 2% | VDD 1.33%, VSS 0.93% | VDD 1.56%, VSS 1.09% | sign-off, ir |
 | placed cells | about 50,000 | 33,256, of which 1,919 hold cells (release 1.1: 32,183 and 951) | same | sign-off, size; `flow/report_cells.tcl` |
 | DRC, LVS | clean | pass | pass | sign-off, decks |
@@ -76,15 +91,19 @@ once.
 
 These are known and not closed; none is a sign-off miss.
 
-- E1's sweep at the 1.25 GHz grade's clock ratio is open (design review row G2). The bench's
-  `lane_reset_header` test derives its lane clock from the core period, so at 800 ps it would
-  drive the lanes at 588 MHz, outside the statement. Its run (`+test=resets,lane_reset_header`)
-  therefore stays at 941.176 ps under `esc_1250` too, and with it the `resets` test. Both pass
-  at 0.8 ns when run by hand, which covers nothing at 588 MHz lanes. The bench is locked at
-  release 1.1's; the sweep needs a lane half period taken from the lane clock, a report every
-  4 ns and reset steps of a quarter core period.
-- The bench prints a slot latency of 17 cycles at 800 ps, where the plan expected 18 (inside its
-  range of 16.5 to 17.8 cycles).
+- The workload run's slot latency depends on where the lanes' random phases put a slot's last
+  byte against the core edge. The sign-off's run (seed 1) prints 17 cycles at both clocks; over
+  seeds 1 to 12 the workload gave 18 at 7 seeds at 800 ps and at 1 seed at 941.176 ps (run g06),
+  so 18 is the worst seen, within the limit of 20. The plan expected 18 at 800 ps (16.5 to 17.8
+  from its budget). The bench does not yet steer the last byte to its worst phase.
+- The `registers` sweeps that step a counter clear and a W1C write against the event that sets
+  the same bit move the report 1 ns at a time, while the event moves with the lane receiver's
+  pair writes (2.125 or 2.5 core cycles). The case of both in the same core cycle is therefore
+  not certain to be met at either clock; the sweeps check that both outcomes come, in order.
+- The twelve bench runs take about 28 s together on a quiet machine (`registers` 15 s). Inside
+  the sign-off they took 50.8 s under `esc` and 38.4 s under `esc_1250` in run g07, where the
+  sign-off's guide is 40 s (release 1.2: 38.9 and 37.8 s); the sign-off notes it, and gate
+  simulation and mutants take longer.
 - The thinnest setup margin at 800 ps (+6.4 ps) is not a functional path: `scan_in[11]` into the
   SI pin of `u_reg_port.wdata_q[31]` in `func` mode, a core-clock input at 45% of the period
   that crosses into `cfg_clk` under one core period, after five delay cells that hold in shift
@@ -112,15 +131,13 @@ These are known and not closed; none is a sign-off miss.
 - Releases 1.0 and 1.1, and the synthesis of release 1.2 (which takes release 1.1's constraints
   from its commit), build only in a clone that has the release commits in its history;
   `.ci/run` fetches the history of a shallow clone.
-- The timeout run's sweep reaches the cycle where a report's end meets its slot's timeout by
-  stepping the strobe one core cycle at a time from a reference that assumes the lane
-  receiver's pair timing (written in the bench). If that timing changes, the sweep can miss the
-  cycle and fails, and the bench must be adjusted.
 - Four mutants survive: lane 3's clock inverted at its multiplexer, the probe table's busy
   guard, the unpacker's write-valid reset and the parser's return to idle after a report's
   last word. Protocol models (section Mutants that no port shows) gives the case tried for
   each and why no port shows it. The mutants check passes with 27 of 30 and 19 of 20 at both
-  grades.
+  grades, with every run at its grade's period (run g06 at 800 ps); no other mutant survives
+  at 800 ps. The case tried for the unpacker's survivor (a core reset swept over a report's
+  end) ran at 941.176 ps only.
 - Hold repair after the clock tree uses the HB delay cells, which the flow's cell list otherwise
   bars because the smallest drives crowd the routes; only that repair step allows them.
 - The B-read room check in the transpose reader never holds a read back (the read-pipeline model
@@ -145,6 +162,7 @@ cache folder):
 | `make view-check` | the Liberty models against the block's own port timing at SS and FF |
 | `make timing-compare` | the flow's worst slacks of the final layout on its own extraction beside the sign-off's |
 | `make release-1.1` | releases 1.0 and 1.1 rebuilt from commit d29b0dc, their final DEFs checked against the releases' checksums |
+| `make bench-cases` | the bench's lane reset and timeout sweeps in the simulator at both core periods, on the RTL and on a bad input each (`tests/cases/`) that must fail them |
 | `make signoff` | everything from a clean tree, then the whole sign-off with the release bars under `esc` and `esc_1250`, and the project's own checks |
 | `make model` | the Murphi protocol models (outside CI; needs the `rumur` package) |
 | `make ci` | the checks of every landing (below) |
@@ -153,9 +171,10 @@ The test command is `make ci` (`.ci/run` installs what it needs and calls it). I
 sign-off command on the lock, design, bench, coverage and mutants under `esc`, and on the design
 and bench under `esc_1250`, the flow through placement with its own checks of constraints (both
 grades and shift), macros, supplies, floorplan and scan targets, the equivalence proof of the
-synthesized netlist against the RTL, the early sign-off of the placed layout, and the four-state
-reset check. The clone needs its history, since synthesis takes release 1.1's constraints from
-its commit; `.ci/run` fetches it into a shallow clone.
+synthesized netlist against the RTL, the early sign-off of the placed layout, the four-state
+reset check and the bench sweeps against their bad inputs. The clone needs its history, since
+synthesis takes release 1.1's constraints from its commit; `.ci/run` fetches it into a shallow
+clone.
 
 ## Tools
 
