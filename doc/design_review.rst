@@ -217,7 +217,7 @@ the bench runs the column says what covers a row, not that it passed.
        parser without the E1 fix fails the sweep at both clocks
        (``make bench-cases``).
      - ``+test=resets,lane_reset_header`` at 800 ps under ``esc_1250`` and
-       at 941.176 ps under ``esc``
+       at 941.176 ps under ``esc``; passed in run g07
    * - G3
      - medium
      - The constraints derated the SRAMs' delays by 10% but not their setup
