@@ -220,3 +220,7 @@ What failed or went unchecked
   sets it move the report by 1 ns; the event moves with the lane receiver's pair writes, 2.125
   or 2.5 core cycles apart, so the case of both in the same cycle is not certain to be met at
   either grade. These sweeps check only that both outcomes come, in order.
+* CI (``.ci/run``) in a fresh clone of c1f9643 passed 8 of 8 steps in 11 minutes with an empty
+  HOME. A first attempt had also emptied the environment, which drops ``FLOW_HOME``, so that
+  synthesis, the equivalence check and the early sign-off failed at their first step; the
+  Makefile takes the kit's place from that variable.

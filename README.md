@@ -27,7 +27,8 @@ beside the lock and with an empty build folder, rebuilt release 1.2's layout to 
 DEF (md5 4457a40e...) and gave `SIGNOFF PASS` with the release bars under `esc` (31 passed,
 faults 8 of 8) and under `esc_1250` (29 passed), and every own check passed, `make
 bench-cases` included (run g07, 42 minutes). Release 1.2.1 is that commit; the commits after
-it change documents only.
+it change documents only, and CI (`.ci/run` with an empty HOME in a fresh clone of c1f9643)
+passed 8 of 8 steps in 11 minutes.
 
 Release 1.2 made a new layout, closed at 800 ps, from release 1.1's netlist. Synthesis keeps
 release 1.1's constraints at the statement's clock, so the netlist (`make synth-check`), the
@@ -100,6 +101,10 @@ These are known and not closed; none is a sign-off miss.
   the same bit move the report 1 ns at a time, while the event moves with the lane receiver's
   pair writes (2.125 or 2.5 core cycles). The case of both in the same core cycle is therefore
   not certain to be met at either clock; the sweeps check that both outcomes come, in order.
+- At 941.176 ps the lane reset sweep runs at four of the sixteen phases that the 16:17 ratio
+  gives, a quarter cycle apart, as its reset steps are; at 800 ps it runs at all four.
+- The timeout run tries the cycles around a report's end with the last byte on a rising edge,
+  at the one phase against the core edge that the run's lanes happen to have.
 - The twelve bench runs take about 28 s together on a quiet machine (`registers` 15 s). Inside
   the sign-off they took 50.8 s under `esc` and 38.4 s under `esc_1250` in run g07, where the
   sign-off's guide is 40 s (release 1.2: 38.9 and 37.8 s); the sign-off notes it, and gate
