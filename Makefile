@@ -179,6 +179,28 @@ release-1.1: tests/cases/moved_component.sed
 	    && echo "release 1.1: the ECO record equals eco/lane_reset_count.txt" \
 	    || { echo "release 1.1: the rebuilt ECO record differs from eco/lane_reset_count.txt"; exit 1; }
 
+# Release 1.2
+# Release 1.2.1 (the bench of issue 17 on release 1.2's layout) is built from its own commit, by its
+# own Makefile, in build/releases/1.2, and its final DEF must equal release 1.2's (runs s05, s06
+# and g07). It also must not match with one component moved. Not part of make signoff.
+RELEASE_1_2 := aa01f87812ffd20718864106d8b428b6441720f1
+RELEASE_1_2_DIR := build/releases/1.2
+RELEASE_1_2_DEF_MD5 := 4457a40e8fa6f49fdea712c143939fa7
+RELEASE_1_2_FLOW := $(RELEASE_1_2_DIR)/src/build/flow
+
+.PHONY: release-1.2
+release-1.2: tests/cases/moved_component_1_2.sed
+	@git cat-file -e $(RELEASE_1_2)^{commit} 2>/dev/null \
+	    || { echo "release 1.2 ($(RELEASE_1_2)) is not in this clone's history; clone with history"; exit 1; }
+	test -e $(RELEASE_1_2_DIR)/src/Makefile || { rm -rf $(RELEASE_1_2_DIR)/src && mkdir -p $(RELEASE_1_2_DIR)/src \
+	    && git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/src; }
+	cd $(RELEASE_1_2_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+	    $(MAKE) final > ../build.log 2>&1 || (tail -30 ../build.log; exit 1)
+	@echo "$(RELEASE_1_2_DEF_MD5)  $(RELEASE_1_2_FLOW)/final/esc.def" | md5sum -c - \
+	    || { echo "release 1.2: the rebuilt final DEF differs from the release's"; exit 1; }
+	@sed -f tests/cases/moved_component_1_2.sed $(RELEASE_1_2_FLOW)/final/esc.def | md5sum | grep -qv '^$(RELEASE_1_2_DEF_MD5) ' \
+	    && echo "release 1.2: a DEF with one component moved does not match (as it must not)"
+
 .PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
