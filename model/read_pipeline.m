@@ -14,6 +14,7 @@ const
   NAIVE_SHARED_TAG: 0;
   NAIVE_NO_CARRY: 0;
   NAIVE_STALL_FLAG: 0;
+  NAIVE_GATE_WAITS_FOR_READY: 0;
 
   -- Seeded faults that show the remaining checks can fail
   FAULT_B_WITHOUT_READY: 0;
@@ -101,9 +102,14 @@ var
   expect_index: Index;
   in_slot: boolean;
 
-  -- write buffers
+  -- write buffers and the unpacker's registered write for each bank
   occupancy: array [Bank] of 0..WBUF_DEPTH;
   gap: array [Bank] of 1..WRITE_GAP;
+  write_q: array [Bank] of boolean;
+
+  -- SRAM clock gate enable registers
+  gate_open: array [Bank] of boolean;
+  probe_gate_open: boolean;
 
 function tag_of(s: SlotId; g: Group): Tag;
 begin
@@ -120,20 +126,63 @@ begin
   undefine v;
 end;
 
-ruleset ready_in: boolean; offer: boolean; write0: boolean; write1: boolean do
+-- Read schedule of the current state, shared by the cycle rule, the clock gate enables
+-- (on the next state) and the invariants
+
+function advance_now(): boolean;
+begin
+  if NAIVE_STALL_FLAG = 1 then
+    return emit_active & !stall_q;
+  elsif FAULT_ADVANCE_WHEN_FULL = 1 then
+    return emit_active;
+  else
+    return emit_active & !(vector_valid & skid_valid);
+  endif;
+end;
+
+function room_now(): boolean;
+var
+  emitted: 0..TONES;
+  low_limit: Tone;
+  room_low: boolean;
+  room_high: boolean;
+begin
+  if emit_active then
+    emitted := emit_index + (advance_now() ? 1 : 0);
+    low_limit := (emit_tone_last > 2) ? 2 : emit_tone_last;
+    room_low := emitted >= low_limit | FAULT_NO_ROOM_LOW = 1;
+    room_high := emitted >= emit_tone_last;
+  else
+    room_low := true;
+    room_high := true;
+  endif;
+  return read_high ? room_high : (room_low & !high_arriving);
+end;
+
+function read_issue_now(): boolean;
+var
+  read_wanted: boolean;
+begin
+  read_wanted := (read_active | offer_valid) & room_now();
+  if NAIVE_READ_WITHOUT_READY = 1 then
+    return read_wanted;
+  elsif FAULT_B_WITHOUT_READY = 1 then
+    return read_wanted & (ready_q | read_high);
+  else
+    return read_wanted & ready_q;
+  endif;
+end;
+
+-- ready_in is the pin, offer the tracker's next offer and next_write0, next_write1 the
+-- unpacker's writes of the next cycle
+ruleset ready_in: boolean; offer: boolean; next_write0: boolean; next_write1: boolean do
   rule "cycle"
     (!offer | !offer_valid)
-      & (!write0 | gap[0] = WRITE_GAP) & (!write1 | gap[1] = WRITE_GAP)
+      & (!next_write0 | gap[0] = WRITE_GAP) & (!next_write1 | gap[1] = WRITE_GAP)
   ==>
   var
     take: boolean;
-    read_pending: boolean;
     advance: boolean;
-    emitted: 0..TONES;
-    low_limit: Tone;
-    room_low: boolean;
-    room_high: boolean;
-    read_wanted: boolean;
     read_issue: boolean;
     read_final: boolean;
     address_slot: SlotId;
@@ -145,13 +194,15 @@ ruleset ready_in: boolean; offer: boolean; write0: boolean; write1: boolean do
     group_of_tone: Group;
     new_vector_valid: boolean;
     new_skid_valid: boolean;
-    writes: array [Bank] of boolean;
+    next_writes: array [Bank] of boolean;
     direct: boolean;
     push: boolean;
     drain: boolean;
+    gate_read: boolean;
+    room: boolean;
   begin
-    writes[0] := write0;
-    writes[1] := write1;
+    next_writes[0] := next_write0;
+    next_writes[1] := next_write1;
 
     -- engine takes every valid vector
     if out_valid then
@@ -182,40 +233,13 @@ ruleset ready_in: boolean; offer: boolean; write0: boolean; write1: boolean do
 
     -- take and read schedule
     take := offer_valid & !read_active;
-    read_pending := read_active | take;
-    if NAIVE_STALL_FLAG = 1 then
-      advance := emit_active & !stall_q;
-    elsif FAULT_ADVANCE_WHEN_FULL = 1 then
-      advance := emit_active;
-    else
-      advance := emit_active & !(vector_valid & skid_valid);
-    endif;
+    advance := advance_now();
     if emit_active then
-      emitted := emit_index + (advance ? 1 : 0);
-      low_limit := (emit_tone_last > 2) ? 2 : emit_tone_last;
-      room_low := emitted >= low_limit;
-      room_high := emitted >= emit_tone_last;
-      if FAULT_NO_ROOM_LOW = 1 then
-        room_low := true;
-      endif;
       emit_final := emit_index = emit_tone_last;
     else
-      room_low := true;
-      room_high := true;
       emit_final := false;
     endif;
-    if read_high then
-      read_wanted := read_pending & room_high;
-    else
-      read_wanted := read_pending & room_low & !high_arriving;
-    endif;
-    if NAIVE_READ_WITHOUT_READY = 1 then
-      read_issue := read_wanted;
-    elsif FAULT_B_WITHOUT_READY = 1 then
-      read_issue := read_wanted & (ready_q | read_high);
-    else
-      read_issue := read_wanted & ready_q;
-    endif;
+    read_issue := read_issue_now();
     read_final := read_high & read_group = slot_last[read_slot] / TONES;
     address_slot := read_active ? read_slot : offer_slot;
     probe_read := read_issue & !read_high & read_group = 0;
@@ -422,25 +446,39 @@ ruleset ready_in: boolean; offer: boolean; write0: boolean; write1: boolean do
 
     -- write buffers: reads have priority, a write into an empty buffer in a free cycle goes straight through
     for b: Bank do
-      direct := !read_issue & occupancy[b] = 0 & writes[b];
-      push := writes[b] & !direct;
+      direct := !read_issue & occupancy[b] = 0 & write_q[b];
+      push := write_q[b] & !direct;
       drain := !read_issue & occupancy[b] > 0;
       if push & occupancy[b] = WBUF_DEPTH & !drain then
         error "write buffer overflow";
       endif;
       occupancy[b] := occupancy[b] + (push ? 1 : 0) - (drain ? 1 : 0);
-      if writes[b] then
+      write_q[b] := next_writes[b];
+      if next_writes[b] then
         gap[b] := 1;
       elsif gap[b] < WRITE_GAP then
         gap[b] := gap[b] + 1;
       endif;
     endfor;
 
-    -- ready pin to flop
-    ready_prev := ready_q;
     if NAIVE_STALL_FLAG = 1 then
       stall_q := !ready_q;
     endif;
+
+    -- clock gate enables from the next state. The ready flop still holds this cycle's value
+    -- here, and an offered slot opens the gates without the room check.
+    room := room_now();
+    gate_read := (read_active & room) | offer_valid;
+    if NAIVE_GATE_WAITS_FOR_READY = 1 then
+      gate_read := gate_read & ready_q;
+    endif;
+    for b: Bank do
+      gate_open[b] := gate_read | occupancy[b] > 0 | write_q[b];
+    endfor;
+    probe_gate_open := (read_active & room & !read_high & read_group = 0) | offer_valid;
+
+    -- ready pin to flop
+    ready_prev := ready_q;
     ready_q := ready_in;
   endrule;
 endruleset;
@@ -497,12 +535,23 @@ ruleset last0: LastIndex; last1: LastIndex do
     for b: Bank do
       occupancy[b] := 0;
       gap[b] := WRITE_GAP;
+      write_q[b] := false;
+      gate_open[b] := false;
     endfor;
+    probe_gate_open := false;
   endstartstate;
 endruleset;
 
 invariant "rate: a vector in every cycle of a slot whose ready two cycles earlier was high"
   !(in_slot & ready_prev & !out_valid);
+
+invariant "a bank is read or written only with its clock gate open"
+  forall b: Bank do
+    !(read_issue_now() | occupancy[b] > 0 | write_q[b]) | gate_open[b]
+  endforall;
+
+invariant "the probe SRAM is read only with its clock gate open"
+  !(read_issue_now() & !read_high & read_group = 0) | probe_gate_open;
 
 liveness "a vector can always be delivered"
   out_valid;

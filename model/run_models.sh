@@ -89,6 +89,7 @@ variant "$pipe" read_without_ready "NAIVE_READ_WITHOUT_READY: 0" "NAIVE_READ_WIT
 variant "$pipe" shared_tag "NAIVE_SHARED_TAG: 0" "NAIVE_SHARED_TAG: 1" "wrong slot tag"
 variant "$pipe" no_carry "NAIVE_NO_CARRY: 0" "NAIVE_NO_CARRY: 1" "vector data from the wrong group"
 variant "$pipe" stall_flag "NAIVE_STALL_FLAG: 0" "NAIVE_STALL_FLAG: 1" "invariant \"rate: a vector in every cycle of a slot"
+variant "$pipe" gate_waits_for_ready "NAIVE_GATE_WAITS_FOR_READY: 0" "NAIVE_GATE_WAITS_FOR_READY: 1" "invariant \"a bank is read or written only with its clock gate open\" failed"
 variant "$pipe" write_every_cycle "WRITE_GAP: 6" "WRITE_GAP: 1" "write buffer overflow"
 
 # read pipeline seeded faults, one for each check that no earlier rule reaches

@@ -18,8 +18,14 @@ module bank_write_buffer #(
     input  wire         rd_en,
     input  wire [7:0]   rd_addr,
 
+    // next cycle's access, for the SRAM clock gate
+    input  wire         rd_wanted_next,
+    input  wire         wr_valid_next,
+    input  wire [2:0]   wr_bank_next,
+
     output wire [1:0]   pending,
 
+    output reg          sram_clock_enable,
     output wire         sram_ce,
     output wire         sram_we,
     output wire [7:0]   sram_addr,
@@ -31,6 +37,7 @@ module bank_write_buffer #(
     localparam [1:0] LAST_ENTRY = LAST[1:0];
 
     reg  [DEPTH-1:0] entry_valid;
+    wire [DEPTH-1:0] entry_valid_next;
     reg  [1:0]       head;
     reg  [1:0]       tail;
     wire [DEPTH-1:0] entry_load;
@@ -62,6 +69,7 @@ module bank_write_buffer #(
             reg [135:0] word;
 
             assign entry_load[entry] = push & (tail == POSITION);
+            assign entry_valid_next[entry] = entry_load[entry] | (entry_valid[entry] & ~(drain & (head == POSITION)));
 
             cell_clock_gate u_entry_gate (
                 .clk     (clk),
@@ -97,13 +105,7 @@ module bank_write_buffer #(
             head <= 2'd0;
             tail <= 2'd0;
         end else begin
-            for (index = 0; index < DEPTH; index = index + 1) begin
-                if (entry_load[index]) begin
-                    entry_valid[index] <= 1'b1;
-                end else if (drain && head == index[1:0]) begin
-                    entry_valid[index] <= 1'b0;
-                end
-            end
+            entry_valid <= entry_valid_next;
             if (drain) begin
                 head <= (head == LAST_ENTRY) ? 2'd0 : head + 2'd1;
             end
@@ -121,6 +123,12 @@ module bank_write_buffer #(
     assign sram_we = ~rd_en & (~empty | hit);
     assign sram_addr = rd_en ? rd_addr : (empty ? wr_addr : head_word[135:128]);
     assign sram_wdata = empty ? wr_data : head_word[127:0];
+
+    // SRAM clock enable for the next cycle. It leaves out the ready flop and the reset,
+    // so the gate may open in a cycle without an access but never misses one.
+    always @(posedge clk) begin
+        sram_clock_enable <= rd_wanted_next | (|entry_valid_next) | (wr_valid_next & (wr_bank_next == BANK_INDEX));
+    end
 
     // The bank's write rate leaves the buffer room by design; a push into a full
     // buffer that is not draining would lose a word.

@@ -234,12 +234,15 @@ module esc #(
     wire [2:0]   wr_bank;
     wire [7:0]   wr_addr;
     wire [127:0] wr_data;
+    wire         wr_valid_next;
+    wire [2:0]   wr_bank_next;
     wire [1:0]   unpack_busy;
     wire [1:0]   unpack_writing;
 
     wire [15:0] drop_event;
     wire [15:0] skip_positions;
     wire        drain_valid;
+    wire        drain_valid_next;
     wire        drain_slot;
     wire [15:0] drain_count;
     wire [15:0] drain_missing;
@@ -308,6 +311,8 @@ module esc #(
         .wr_bank            (wr_bank),
         .wr_addr            (wr_addr),
         .wr_data            (wr_data),
+        .wr_valid_next      (wr_valid_next),
+        .wr_bank_next       (wr_bank_next),
         .busy               (unpack_busy),
         .writing            (unpack_writing)
     );
@@ -351,6 +356,7 @@ module esc #(
         .drop_event       (drop_event),
         .skip_positions   (skip_positions),
         .drain_valid      (drain_valid),
+        .drain_valid_next (drain_valid_next),
         .drain_slot       (drain_slot),
         .drain_count      (drain_count),
         .drain_missing    (drain_missing),
@@ -370,10 +376,12 @@ module esc #(
     wire [7:0]    bank_rd_en;
     wire [63:0]   bank_rd_addr;
     wire [1023:0] bank_rd_data;
+    wire          bank_rd_wanted_next;
 
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
+            wire         sram_clock_enable;
             wire         sram_ce;
             wire         sram_we;
             wire [7:0]   sram_addr;
@@ -383,29 +391,36 @@ module esc #(
                 .BANK  (bank),
                 .DEPTH (WBUF_DEPTH)
             ) u_bank_write_buffer (
-                .clk        (core_clk),
-                .rst        (core_rst),
-                .scan_en    (scan_en),
-                .wr_valid   (wr_valid),
-                .wr_bank    (wr_bank),
-                .wr_addr    (wr_addr),
-                .wr_data    (wr_data),
-                .rd_en      (bank_rd_en[bank]),
-                .rd_addr    (bank_rd_addr[8*bank +: 8]),
-                .pending    (wbuf_pending[bank]),
-                .sram_ce    (sram_ce),
-                .sram_we    (sram_we),
-                .sram_addr  (sram_addr),
-                .sram_wdata (sram_wdata)
+                .clk               (core_clk),
+                .rst               (core_rst),
+                .scan_en           (scan_en),
+                .wr_valid          (wr_valid),
+                .wr_bank           (wr_bank),
+                .wr_addr           (wr_addr),
+                .wr_data           (wr_data),
+                .rd_en             (bank_rd_en[bank]),
+                .rd_addr           (bank_rd_addr[8*bank +: 8]),
+                .rd_wanted_next    (bank_rd_wanted_next),
+                .wr_valid_next     (wr_valid_next),
+                .wr_bank_next      (wr_bank_next),
+                .pending           (wbuf_pending[bank]),
+                .sram_clock_enable (sram_clock_enable),
+                .sram_ce           (sram_ce),
+                .sram_we           (sram_we),
+                .sram_addr         (sram_addr),
+                .sram_wdata        (sram_wdata)
             );
 
             sram_256x128 u_sram (
-                .clk   (core_clk),
-                .ce    (sram_ce),
-                .we    (sram_we),
-                .addr  (sram_addr),
-                .wdata (sram_wdata),
-                .rdata (bank_rd_data[128*bank +: 128])
+                .clk          (core_clk),
+                .rst          (core_rst),
+                .scan_en      (scan_en),
+                .clock_enable (sram_clock_enable),
+                .ce           (sram_ce),
+                .we           (sram_we),
+                .addr         (sram_addr),
+                .wdata        (sram_wdata),
+                .rdata        (bank_rd_data[128*bank +: 128])
             );
         end
     endgenerate
@@ -418,7 +433,9 @@ module esc #(
     wire        probe_rd;
     wire [6:0]  probe_rd_addr;
     wire [63:0] probe_rd_data;
+    wire        probe_rd_wanted_next;
     wire        probe_cfg_req;
+    wire        probe_cfg_req_next;
     wire        probe_cfg_write;
     wire [6:0]  probe_cfg_addr;
     wire [63:0] probe_cfg_wdata;
@@ -426,47 +443,53 @@ module esc #(
     wire [63:0] probe_cfg_rdata;
 
     probe_table u_probe_table (
-        .clk       (core_clk),
-        .rst       (core_rst),
-        .rd        (probe_rd),
-        .rd_addr   (probe_rd_addr),
-        .rd_data   (probe_rd_data),
-        .cfg_req   (probe_cfg_req),
-        .cfg_write (probe_cfg_write),
-        .cfg_addr  (probe_cfg_addr),
-        .cfg_wdata (probe_cfg_wdata),
-        .cfg_ack   (probe_cfg_ack),
-        .cfg_rdata (probe_cfg_rdata)
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .scan_en        (scan_en),
+        .rd             (probe_rd),
+        .rd_addr        (probe_rd_addr),
+        .rd_data        (probe_rd_data),
+        .rd_wanted_next (probe_rd_wanted_next),
+        .cfg_req        (probe_cfg_req),
+        .cfg_req_next   (probe_cfg_req_next),
+        .cfg_write      (probe_cfg_write),
+        .cfg_addr       (probe_cfg_addr),
+        .cfg_wdata      (probe_cfg_wdata),
+        .cfg_ack        (probe_cfg_ack),
+        .cfg_rdata      (probe_cfg_rdata)
     );
 
     // Transpose reader and output stage
 
     transpose_reader u_transpose_reader (
-        .clk              (core_clk),
-        .rst              (core_rst),
-        .scan_en          (scan_en),
-        .drain_valid      (drain_valid),
-        .drain_slot       (drain_slot),
-        .drain_count      (drain_count),
-        .drain_missing    (drain_missing),
-        .drain_band       (drain_band),
-        .drain_decimation (drain_decimation),
-        .drain_tone_count (drain_tone_count),
-        .drain_probe_addr (drain_probe_addr),
-        .drain_probe_half (drain_probe_half),
-        .drain_start      (drain_start),
-        .drain_done       (drain_done),
-        .bank_rd_en       (bank_rd_en),
-        .bank_rd_addr     (bank_rd_addr),
-        .bank_rd_data     (bank_rd_data),
-        .probe_rd         (probe_rd),
-        .probe_rd_addr    (probe_rd_addr),
-        .probe_rd_data    (probe_rd_data),
-        .vec_data         (vec_data),
-        .vec_probe        (vec_probe),
-        .vec_tag          (vec_tag),
-        .vec_valid        (vec_valid),
-        .vec_ready        (vec_ready)
+        .clk                  (core_clk),
+        .rst                  (core_rst),
+        .scan_en              (scan_en),
+        .drain_valid          (drain_valid),
+        .drain_valid_next     (drain_valid_next),
+        .drain_slot           (drain_slot),
+        .drain_count          (drain_count),
+        .drain_missing        (drain_missing),
+        .drain_band           (drain_band),
+        .drain_decimation     (drain_decimation),
+        .drain_tone_count     (drain_tone_count),
+        .drain_probe_addr     (drain_probe_addr),
+        .drain_probe_half     (drain_probe_half),
+        .drain_start          (drain_start),
+        .drain_done           (drain_done),
+        .bank_rd_en           (bank_rd_en),
+        .bank_rd_addr         (bank_rd_addr),
+        .bank_rd_data         (bank_rd_data),
+        .bank_rd_wanted_next  (bank_rd_wanted_next),
+        .probe_rd             (probe_rd),
+        .probe_rd_addr        (probe_rd_addr),
+        .probe_rd_data        (probe_rd_data),
+        .probe_rd_wanted_next (probe_rd_wanted_next),
+        .vec_data             (vec_data),
+        .vec_probe            (vec_probe),
+        .vec_tag              (vec_tag),
+        .vec_valid            (vec_valid),
+        .vec_ready            (vec_ready)
     );
 
     // Register port and register file
@@ -502,38 +525,39 @@ module esc #(
     );
 
     reg_file u_reg_file (
-        .clk              (core_clk),
-        .rst              (core_rst),
-        .scan_en          (scan_en),
-        .reg_req          (reg_req),
-        .reg_write        (reg_write),
-        .reg_addr         (reg_addr),
-        .reg_wdata        (reg_wdata),
-        .reg_ack          (reg_ack),
-        .reg_rdata        (reg_rdata),
-        .irq_core         (irq_core),
-        .cfg_enable       (cfg_enable),
-        .cfg_line_mask    (cfg_line_mask),
-        .cfg_band_start   (cfg_band_start),
-        .cfg_decimation   (cfg_decimation),
-        .cfg_tone_count   (cfg_tone_count),
-        .cfg_line_width   (cfg_line_width),
-        .cfg_probe_length (cfg_probe_length),
-        .cfg_timeout      (cfg_timeout),
-        .cfg_resync       (cfg_resync),
-        .cfg_swap_arm     (cfg_swap_arm),
-        .cfg_swap_count   (cfg_swap_count),
-        .swap_done        (swap_done),
-        .drop_event       (drop_event),
-        .skip_positions   (skip_positions),
-        .tracker_status   (tracker_status),
-        .tracker_base     (tracker_base),
-        .probe_cfg_req    (probe_cfg_req),
-        .probe_cfg_write  (probe_cfg_write),
-        .probe_cfg_addr   (probe_cfg_addr),
-        .probe_cfg_wdata  (probe_cfg_wdata),
-        .probe_cfg_ack    (probe_cfg_ack),
-        .probe_cfg_rdata  (probe_cfg_rdata)
+        .clk                (core_clk),
+        .rst                (core_rst),
+        .scan_en            (scan_en),
+        .reg_req            (reg_req),
+        .reg_write          (reg_write),
+        .reg_addr           (reg_addr),
+        .reg_wdata          (reg_wdata),
+        .reg_ack            (reg_ack),
+        .reg_rdata          (reg_rdata),
+        .irq_core           (irq_core),
+        .cfg_enable         (cfg_enable),
+        .cfg_line_mask      (cfg_line_mask),
+        .cfg_band_start     (cfg_band_start),
+        .cfg_decimation     (cfg_decimation),
+        .cfg_tone_count     (cfg_tone_count),
+        .cfg_line_width     (cfg_line_width),
+        .cfg_probe_length   (cfg_probe_length),
+        .cfg_timeout        (cfg_timeout),
+        .cfg_resync         (cfg_resync),
+        .cfg_swap_arm       (cfg_swap_arm),
+        .cfg_swap_count     (cfg_swap_count),
+        .swap_done          (swap_done),
+        .drop_event         (drop_event),
+        .skip_positions     (skip_positions),
+        .tracker_status     (tracker_status),
+        .tracker_base       (tracker_base),
+        .probe_cfg_req      (probe_cfg_req),
+        .probe_cfg_req_next (probe_cfg_req_next),
+        .probe_cfg_write    (probe_cfg_write),
+        .probe_cfg_addr     (probe_cfg_addr),
+        .probe_cfg_wdata    (probe_cfg_wdata),
+        .probe_cfg_ack      (probe_cfg_ack),
+        .probe_cfg_rdata    (probe_cfg_rdata)
     );
 
 endmodule

@@ -35,6 +35,7 @@ module reg_file (
     input  wire [15:0] tracker_base,
 
     output reg         probe_cfg_req,
+    output wire        probe_cfg_req_next,
     output wire        probe_cfg_write,
     output wire [6:0]  probe_cfg_addr,
     output wire [63:0] probe_cfg_wdata,
@@ -370,13 +371,13 @@ module reg_file (
         holding_high <= rst ? 32'd0 : probe_cfg_rdata[63:32];
     end
 
+    assign probe_cfg_req_next = probe_sram | (probe_cfg_req & ~probe_cfg_ack);
+
     always @(posedge clk) begin
         if (rst) begin
             probe_cfg_req <= 1'b0;
-        end else if (probe_sram) begin
-            probe_cfg_req <= 1'b1;
-        end else if (probe_cfg_ack) begin
-            probe_cfg_req <= 1'b0;
+        end else begin
+            probe_cfg_req <= probe_cfg_req_next;
         end
     end
 

@@ -24,6 +24,8 @@ module sample_unpacker (
     output reg  [2:0]   wr_bank,
     output reg  [7:0]   wr_addr,
     output wire [127:0] wr_data,
+    output wire         wr_valid_next,
+    output wire [2:0]   wr_bank_next,
 
     // busy covers the stages before the bank write, writing the write itself
     output wire [1:0]   busy,
@@ -244,17 +246,20 @@ module sample_unpacker (
     end
 
     // Bank write
+    assign wr_valid_next = select_valid;
+    assign wr_bank_next = select_line[2:0] + select_group[2:0];
+
     always @(posedge clk) begin
         if (rst) begin
             wr_valid <= 1'b0;
         end else begin
-            wr_valid <= select_valid;
+            wr_valid <= wr_valid_next;
         end
     end
 
     always @(posedge clk) begin
         if (select_valid) begin
-            wr_bank <= select_line[2:0] + select_group[2:0];
+            wr_bank <= wr_bank_next;
             wr_addr <= {select_slot, select_line, select_group[5:3]};
         end
     end

@@ -50,6 +50,7 @@ module slot_tracker (
     output reg  [15:0] skip_positions,
 
     output reg         drain_valid,
+    output wire        drain_valid_next,
     output reg         drain_slot,
     output reg  [15:0] drain_count,
     output reg  [15:0] drain_missing,
@@ -470,6 +471,7 @@ module slot_tracker (
     assign table_select = active_table ^ swap_now;
     assign position_mask = ~(7'h7f << cfg_probe_length);
     assign position = candidate_count[6:0] & position_mask;
+    assign drain_valid_next = handover | (drain_valid & ~drain_start);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -479,11 +481,7 @@ module slot_tracker (
             active_table <= 1'b0;
             abort_guard <= 1'b0;
         end else begin
-            if (handover) begin
-                drain_valid <= 1'b1;
-            end else if (drain_start) begin
-                drain_valid <= 1'b0;
-            end
+            drain_valid <= drain_valid_next;
             if (drain_valid & drain_start) begin
                 draining <= 1'b1;
             end else if (apply_release) begin

@@ -12,6 +12,7 @@ module transpose_reader (
     input  wire          scan_en,
 
     input  wire          drain_valid,
+    input  wire          drain_valid_next,
     input  wire          drain_slot,
     input  wire [15:0]   drain_count,
     input  wire [15:0]   drain_missing,
@@ -26,10 +27,12 @@ module transpose_reader (
     output wire [7:0]    bank_rd_en,
     output wire [63:0]   bank_rd_addr,
     input  wire [1023:0] bank_rd_data,
+    output wire          bank_rd_wanted_next,
 
     output wire          probe_rd,
     output wire [6:0]    probe_rd_addr,
     input  wire [63:0]   probe_rd_data,
+    output wire          probe_rd_wanted_next,
 
     output wire [511:0]  vec_data,
     output wire [31:0]   vec_probe,
@@ -133,6 +136,19 @@ module transpose_reader (
     assign read_issue = read_wanted & ready_q;
     assign read_final_group = (read_group == read_last_group);
 
+    wire       read_active_next;
+    wire       read_high_next;
+    wire [5:0] read_group_next;
+    wire       high_arriving_next;
+
+    assign read_active_next = take | (read_active & ~(read_issue & read_high & read_final_group));
+    assign read_high_next = read_high ^ read_issue;
+    assign high_arriving_next = read_issue & read_high;
+
+    // The group returns to 0 after a slot's last read, ready for the next slot's
+    // first read in its take cycle.
+    assign read_group_next = high_arriving_next ? (read_final_group ? 6'd0 : read_group + 6'd1) : read_group;
+
     always @(posedge clk) begin
         if (rst) begin
             read_active <= 1'b0;
@@ -144,22 +160,12 @@ module transpose_reader (
             drain_done <= 1'b0;
         end else begin
             low_arriving <= read_issue & ~read_high;
-            high_arriving <= read_issue & read_high;
+            high_arriving <= high_arriving_next;
             probe_arriving <= read_issue & ~read_high & (read_group == 6'd0);
             drain_done <= read_issue & read_high & read_final_group;
-            if (take) begin
-                read_active <= 1'b1;
-            end else if (read_issue && read_high && read_final_group) begin
-                read_active <= 1'b0;
-            end
-            if (read_issue) begin
-                read_high <= ~read_high;
-            end
-            // The group returns to 0 after a slot's last read, ready for the
-            // next slot's first read in its take cycle.
-            if (read_issue && read_high) begin
-                read_group <= read_final_group ? 6'd0 : read_group + 6'd1;
-            end
+            read_active <= read_active_next;
+            read_high <= read_high_next;
+            read_group <= read_group_next;
         end
     end
 
@@ -217,9 +223,15 @@ module transpose_reader (
     wire vector_first;
     wire vector_last;
 
+    wire       emit_active_next;
+    wire [1:0] emit_index_next;
+
     assign emit_final = (emit_index == emit_tone_last);
     assign vector_first = emit_first & (emit_index == 2'd0);
     assign vector_last = emit_last & emit_final;
+
+    assign emit_active_next = high_arriving | (emit_active & ~(advance & emit_final));
+    assign emit_index_next = high_arriving ? 2'd0 : emit_index + {1'b0, advance};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -227,15 +239,8 @@ module transpose_reader (
             emit_index <= 2'd0;
             low_ahead <= 1'b0;
         end else begin
-            if (high_arriving) begin
-                emit_active <= 1'b1;
-                emit_index <= 2'd0;
-            end else if (advance) begin
-                emit_index <= emit_index + 2'd1;
-                if (emit_final) begin
-                    emit_active <= 1'b0;
-                end
-            end
+            emit_active <= emit_active_next;
+            emit_index <= emit_index_next;
             if (low_arriving) begin
                 low_ahead <= 1'b1;
             end else if (high_arriving) begin
@@ -396,8 +401,13 @@ module transpose_reader (
     // The skid register and the vector register hold up to two vectors, the
     // older one in the skid. While both are full no tone leaves the staging, so
     // the vector register is never overwritten.
+    wire                   vector_valid_next;
+    wire                   skid_valid_next;
+
     assign skid_load = vector_valid & (skid_valid ? ready_q : ~ready_q);
     assign output_in = skid_valid ? skid_q : vector_q;
+    assign vector_valid_next = advance | (vector_valid & skid_valid & ~ready_q);
+    assign skid_valid_next = skid_valid ? (~ready_q | vector_valid) : (vector_valid & ~ready_q);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -405,11 +415,33 @@ module transpose_reader (
             skid_valid <= 1'b0;
             vec_valid <= 1'b0;
         end else begin
-            vector_valid <= advance | (vector_valid & skid_valid & ~ready_q);
-            skid_valid <= skid_valid ? (~ready_q | vector_valid) : (vector_valid & ~ready_q);
+            vector_valid <= vector_valid_next;
+            skid_valid <= skid_valid_next;
             vec_valid <= ready_q & (skid_valid | vector_valid);
         end
     end
+
+    // Reads that may come in the next cycle, for the SRAM clock gates: read_wanted and
+    // the slot's first probe read from the next state of every register that they use.
+    // The ready flop is left out, since its next value comes from the pin too late in the
+    // cycle. A slot that the tracker offers opens the gates without the room check, which
+    // keeps the hand-over off a longer path and costs at most one cycle a slot.
+    wire [1:0] emit_tone_last_next;
+    wire       advance_next;
+    wire [2:0] emitted_next;
+    wire       room_low_next;
+    wire       room_high_next;
+    wire       room_next;
+
+    assign emit_tone_last_next = high_arriving ? next_tone_last : emit_tone_last;
+    assign advance_next = emit_active_next & ~(vector_valid_next & skid_valid_next);
+    assign emitted_next = {1'b0, emit_index_next} + {2'b00, advance_next};
+    assign room_low_next = ~emit_active_next | (emitted_next >= ((emit_tone_last_next > 2'd2) ? 3'd2 : {1'b0, emit_tone_last_next}));
+    assign room_high_next = ~emit_active_next | (emitted_next >= {1'b0, emit_tone_last_next});
+    assign room_next = read_high_next ? room_high_next : (room_low_next & ~high_arriving_next);
+
+    assign bank_rd_wanted_next = (read_active_next & room_next) | drain_valid_next;
+    assign probe_rd_wanted_next = (read_active_next & room_next & ~read_high_next & (read_group_next == 6'd0)) | drain_valid_next;
 
     generate
         for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_vector_slice
