@@ -81,14 +81,14 @@ $(FLOW_DIR)/constraints/func_%.sdc: constraints/grade_%.sdc constraints/func.sdc
 	    || cat constraints/grade_$*.sdc constraints/func.sdc > $@
 
 # Synthesis
-# The netlist is release 1.1's: the current RTL (frozen since release 1.1) with release 1.1's
-# constraints at the statement's clock, which git gives from the release commit. The constraints
-# of this release add the SRAM check derates and a fixed 612 ps at the engine port, each of which
-# would change the netlist and with it the outline (see the design review's row G4); the layout
-# closes the grades instead. make synth-check compares the netlist with release 1.1's.
+# Synthesis keeps release 1.1's constraints at the statement's clock, which git gives from the
+# release commit. The constraints of the later releases add the SRAM check derates and a fixed
+# 612 ps at the engine port, each of which would change the netlist and with it its area (see the
+# design review's row G4); the layout closes the grades instead. The outline is release 1.1's
+# (flow/floorplan.tcl). make synth-check compares the netlist with release 1.3's.
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_SDC := $(FLOW_DIR)/constraints/synth_release_1.1.sdc
-SYNTH_NETLIST_MD5 := a9d1f8cfb59fca2be7f1124f1d127fe7
+SYNTH_NETLIST_MD5 := 1eaf8af9a4e21ace72d5f483a9328084
 
 .PRECIOUS: $(SYNTH_SDC)
 $(SYNTH_SDC):
@@ -106,7 +106,7 @@ $(SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk) $(
 
 synth-check: $(SYNTH_DIR)/esc.v
 	@echo "$(SYNTH_NETLIST_MD5)  $<" | md5sum -c - \
-	    || { echo "synthesis: the netlist differs from release 1.1's"; exit 1; }
+	    || { echo "synthesis: the netlist differs from release 1.3's"; exit 1; }
 
 # Layout stages
 # Each stage runs flow/<stage>.tcl on the checkpoint of the stage before it and writes esc.odb
@@ -149,7 +149,7 @@ $(PARASITICS_DIR)/parasitics/SS.spef: $(FLOW_DIR)/detail_route/esc.odb \
 	    test $$status -le 1 || { echo "parasitics: the sign-off run ended with exit $$status"; exit 1; }
 	test -s $@
 
-$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE) $(PARASITICS_DIR)/parasitics/SS.spef,SPEF=$(PARASITICS_DIR)/parasitics/SS.spef))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE) $(PARASITICS_DIR)/parasitics/SS.spef,SPEF=$(PARASITICS_DIR)/parasitics/SS.spef SIGNOFF_TIMING=$(PARASITICS_DIR)/timing))
 $(eval $(call layout_stage,finish,$(FLOW_DIR)/eco/esc.odb,final))
 
 # Release 1.1
@@ -441,7 +441,8 @@ clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.s
 # Sign-off
 # Everything from the checkout to GDS and the views, then the sign-off command on the whole
 # block with the release bars, under each grade's configuration in turn, then the project's own
-# checks on the routed netlist before filler and on the final layout. Every step runs even when
+# checks on the routed netlist before filler and on the final layout (the equivalence proof on the
+# final netlist, which the functional constraints cite for the scan ports). Every step runs even when
 # one before it fails, and the target fails if any did.
 SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
@@ -455,7 +456,7 @@ signoff: $(FINAL_DIR)/esc.gds views
 	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(SIGNOFF_STAGE) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
+	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(notdir $(FINAL_DIR)) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
 	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
 	done; \
 	exit $$status
@@ -481,6 +482,21 @@ $(FINAL_DIR)/esc.png: $(call stamp,flow/picture.tcl) $(FINAL_DIR)/esc.odb
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+
+# Placed cells by class and hold cells by the ends that they serve, on the final layout
+.PHONY: cells
+cells: $(FINAL_DIR)/esc.odb $(call stamp,flow/report_cells.tcl)
+	STAGE_IN=$(FINAL_DIR)/esc.odb REPORT=$(FINAL_DIR)/cells.rpt \
+	    $(PNR_RUN) -log $(FINAL_DIR)/cells.log flow/report_cells.tcl > /dev/null 2>&1 || (tail -20 $(FINAL_DIR)/cells.log; exit 1)
+	cat $(FINAL_DIR)/cells.rpt
+
+# Power by group of cells and each SRAM's access duty, from the power and activity of the
+# sign-off runs under both configurations (make signoff first)
+.PHONY: power-groups
+power-groups: $(FINAL_DIR)/esc.odb flow/power_groups.py
+	for config in esc esc_1250; do \
+	    python3 flow/power_groups.py build/signoff/$$config --def $(FINAL_DIR)/esc.def || exit 1; \
+	done
 
 # Protocol models, outside CI: they need the Murphi compiler (Debian package rumur).
 .PHONY: model

@@ -84,15 +84,30 @@ foreach net $lane_clock_nets {
     $net setDoNotTouch 1
 }
 
-# SRAM clock pins
-# The macros come off the core clock net while the tree is built, so that they do not get a
-# macro tree of their own, and are hung on the register tree afterwards.
-set sram_pins {}
+# SRAM clock gates
+# Each SRAM has a clock gate of its own in front of its clock pin. The gates come off the core
+# clock net while the tree is built, so that the macros get no macro tree of their own and the
+# tree builder builds nothing below the gates. Each gate is hung on a tree net afterwards.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend sram_pins $pin
-    $pin disconnect
+    set gate [net_driver [$pin getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]
+            || [string first sram_clock_gate [plain_name $gate]] < 0} {
+        error "SRAM clocks: [plain_name $inst] is not clocked by its own SRAM clock gate"
+    }
+    lappend sram_gates [list $pin $gate]
+    [$gate findITerm CLK] disconnect
 }
 
 detailed_placement
@@ -139,78 +154,133 @@ proc free_running {net} {
 }
 
 # SRAM clocks
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree net whose arrival
-# puts the SRAM about 50 ps ahead of the median register at the slow corner. Their inputs need
-# 50 ps of hold at every corner, which a clock in step with the write buffers would pay with
-# several hold cells on each of the 266 inputs of a bank. An early SRAM clock costs nothing on
-# the read side, whose data then leaves earlier.
+# Each SRAM clock pin gets a buffer of its own beside it, behind its clock gate, since the gate
+# cannot drive the pin within the clock slew limit. The gate stands next to the buffer and is fed
+# from the tree net whose arrival puts the SRAM about 50 ps ahead of the median register at the
+# slow corner, through a delay buffer where the tree has no net late enough within reach. Their
+# inputs need 50 ps of hold at every corner, which a clock in step with the write buffers would
+# pay with several hold cells on each of the 266 inputs of a bank. An early SRAM clock costs
+# nothing on the read side, whose data then leaves earlier.
 set sram_lead [expr {[info exists ::env(SRAM_LEAD_PS)] ? $::env(SRAM_LEAD_PS) : 50.0}]
 set sram_buffer BUFx6f_ASAP7_75t_SL
-set sram_buffer_delay 25.0
+set sram_path_delay 62.0
+set sram_delays {none 0.0 BUFx2_ASAP7_75t_SL 14.0 BUFx4_ASAP7_75t_SL 16.0 BUFx4_ASAP7_75t_L 20.0 BUFx2_ASAP7_75t_L 24.0}
 set latencies [lsort -real [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]]
 set register_median [lindex $latencies [expr {[llength $latencies] / 2}]]
 set sram_target [expr {$register_median - $sram_lead}]
+
+# Taps lie below the core clock multiplexer, so that the SRAMs take scan_clk in shift mode.
+proc below_core_mux {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match u_core_clock_mux.* [plain_name $driver]]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
 
 set taps {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set output [get_pins "[$inst getName]/Y"]
     if {[lsearch [lmap clock [get_property $output clocks] {get_name $clock}] clk_core] < 0} continue
-    if {![free_running [[$inst findITerm Y] getNet]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {![free_running $net] || ![below_core_mux $net]} continue
     lassign [$inst getLocation] x y
-    lappend taps [list [[$inst findITerm Y] getNet] [get_property $output arrival_max_rise] [microns $x] [microns $y]]
+    lappend taps [list $net [get_property $output arrival_max_rise] [microns $x] [microns $y]]
 }
 
-# Candidates within 80 um are ranked by their arrival plus the buffer's delay, and the best
-# four are tried in turn with the buffer in place.
+# Candidates within 100 um, with or without a delay buffer beside the gate, are ranked by their
+# arrival plus the delays on the way, and the best twelve are tried in turn.
 proc sram_arrival {pin} {
     estimate_parasitics -placement
     return [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
 }
+
+proc hang_gate {gate tap delay index x y} {
+    set gate_clock [$gate findITerm CLK]
+    if {$delay eq "none"} {
+        $gate_clock connect $tap
+        return ""
+    }
+    set buffer [add_driver $delay sram_clock_delay_$index $tap {} $x $y CLOCK]
+    $gate_clock connect [[$buffer findITerm Y] getNet]
+    return $buffer
+}
+
+proc unhang_gate {gate buffer} {
+    [$gate findITerm CLK] disconnect
+    if {$buffer ne ""} {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
 set index 0
-foreach pin $sram_pins {
+set sram_report [open $::env(STAGE_DIR)/sram_clocks.rpt w]
+puts $sram_report [format "%-28s %-24s %-20s %9s %9s" SRAM tap delay arrival lead]
+foreach entry $sram_gates {
+    lassign $entry pin gate
     set macro [$pin getInst]
     set box [$pin getBBox]
     set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set outline [$macro getBBox]
     if {abs($pin_x - [microns [$outline xMin]]) < abs($pin_x - [microns [$outline xMax]])} {
-        set x [expr {$pin_x - 2.0}]
+        set side -1.0
     } else {
-        set x [expr {$pin_x + 2.0}]
+        set side 1.0
     }
+    set x [expr {$pin_x + 2.0 * $side}]
+    set gate_x [expr {$pin_x + 3.5 * $side}]
+    set delay_x [expr {$pin_x + 5.0 * $side}]
+    move_inst $gate $gate_x $pin_y
+    add_driver $sram_buffer sram_clock_$index [[$gate findITerm GCLK] getNet] [list $pin] $x $pin_y CLOCK
+
     set ranked {}
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $pin_y)}]
-        if {$distance > 80.0} continue
-        lappend ranked [list $net [expr {abs($arrival + $sram_buffer_delay + 0.2 * $distance - $sram_target)}]]
+        set distance [expr {abs($tap_x - $gate_x) + abs($tap_y - $pin_y)}]
+        if {$distance > 100.0} continue
+        foreach {delay delay_ps} $sram_delays {
+            set estimate [expr {$arrival + $delay_ps + $sram_path_delay + 0.2 * $distance}]
+            lappend ranked [list $net $delay [expr {abs($estimate - $sram_target)}]]
+        }
     }
     if {![llength $ranked]} {
-        error "SRAM clocks: no tree net within 80 um of [plain_name $macro]"
+        error "SRAM clocks: no tree net within 100 um of [plain_name $macro]"
     }
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 3] {
-        set buffer [add_driver $sram_buffer sram_clock_$index [lindex $candidate 0] {} $x $pin_y CLOCK]
-        set net [[$buffer findITerm Y] getNet]
-        $pin connect $net
+    foreach candidate [lrange [lsort -real -index 2 $ranked] 0 11] {
+        lassign $candidate tap delay
+        set buffer [hang_gate $gate $tap $delay $index $delay_x $pin_y]
         set error [expr {abs([sram_arrival $pin] - $sram_target)}]
-        $pin disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        unhang_gate $gate $buffer
         if {$error < $best_error} {
-            set best [lindex $candidate 0]
+            set best $candidate
             set best_error $error
         }
     }
-    set buffer [add_driver $sram_buffer sram_clock_$index $best {} $x $pin_y CLOCK]
-    $pin connect [[$buffer findITerm Y] getNet]
+    lassign $best tap delay
+    hang_gate $gate $tap $delay $index $delay_x $pin_y
     set arrival [sram_arrival $pin]
-    puts [format "SRAM clocks: %s at %.1f ps, %.1f ps ahead of the median register" \
-        [plain_name $macro] $arrival [expr {$register_median - $arrival}]]
+    puts [format "SRAM clocks: %s at %.1f ps, %.1f ps ahead of the median register, from %s by %s" \
+        [plain_name $macro] $arrival [expr {$register_median - $arrival}] [$tap getName] $delay]
+    puts $sram_report [format "%-28s %-24s %-20s %9.1f %9.1f" [plain_name $macro] [$tap getName] $delay $arrival \
+        [expr {$register_median - $arrival}]]
     incr index
 }
+close $sram_report
 
 # Register port tree
 # In shift mode the register port's flops and the core's hang on scan_clk together, and the short
@@ -409,6 +479,123 @@ if {![llength [input_iterms $ready_leaf]]} {
 lassign [ready_slacks] setup hold arrival
 puts [format "ready flop: from %s by %s, setup %.1f ps at SS, hold %.1f ps at FF, clock at %.1f ps (earliest allowed %.1f)" \
     [$tap getName] $master $setup $hold $arrival $ready_earliest]
+
+# Output register clocks
+# The vec_ outputs are timed against the core clock's mean arrival, with a minimum output delay of
+# 0. Their flops sit on leaves below the output clock gates, and on-chip variation on the long
+# insertion leaves about 10 ps of hold at FF, under the repair's margin, so that nearly every
+# output took a hold cell at the port in release 1.2. Each output gate may get a delay buffer on
+# its clock input instead, of the size that gives the best of setup at SS and hold at FF over its
+# outputs. No flop may then be clocked later than the latest register was, so the core skew
+# stays as the tree built it.
+set output_ports [get_ports {vec_data* vec_probe* vec_tag*}]
+set output_gates {}
+foreach port $output_ports {
+    set path [find_timing_paths -to $port -path_delay max -corner slow]
+    set flop [[sta::sta_to_db_pin [get_property $path startpoint]] getInst]
+    set iterm [$flop findITerm CLK]
+    set gate ""
+    set net [$iterm getNet]
+    while {$gate eq ""} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        if {[string match *u_output_gate* [plain_name $driver]]} {
+            set gate $driver
+        } elseif {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    if {$gate eq ""} {
+        error "output clocks: [get_full_name $port] is not launched below an output clock gate"
+    }
+    dict lappend output_gates [$gate getName] [list $port [$flop getName]]
+}
+
+set register_latest -1e9
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set register_latest [expr {max($register_latest, [get_property $pin arrival_max_rise])}]
+}
+
+proc output_slacks {gate_name} {
+    set setup 1e9
+    set hold 1e9
+    set latest -1e9
+    foreach entry [dict get $::output_gates $gate_name] {
+        lassign $entry port flop
+        set setup [expr {min($setup, [get_property [find_timing_paths -to $port -path_delay max -corner slow] slack])}]
+        set hold [expr {min($hold, [get_property [find_timing_paths -to $port -path_delay min -corner fast] slack])}]
+        set latest [expr {max($latest, [get_property [get_pins $flop/CLK] arrival_max_rise])}]
+    }
+    return [list $setup $hold $latest]
+}
+
+set output_report [open $::env(STAGE_DIR)/output_clocks.rpt w]
+puts $output_report [format "%-56s %-22s %8s %8s %8s" gate delay setup hold clock]
+set output_delays {none BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set trials {}
+foreach delay $output_delays {
+    set buffers {}
+    if {$delay ne "none"} {
+        foreach gate_name [dict keys $output_gates] {
+            set gate [$block findInst $gate_name]
+            lassign [scan_location $gate] x y
+            lappend buffers [add_driver $delay output_clock_[llength $buffers] [[$gate findITerm CLK] getNet] \
+                [list [$gate findITerm CLK]] [expr {$x - 1.0}] $y CLOCK]
+        }
+    }
+    estimate_parasitics -placement
+    foreach gate_name [dict keys $output_gates] {
+        lassign [output_slacks $gate_name] setup hold latest
+        dict set trials $gate_name $delay [list $setup $hold $latest]
+        puts $output_report [format "%-56s %-22s %8.1f %8.1f %8.1f" $gate_name $delay $setup $hold $latest]
+    }
+    foreach buffer $buffers {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [input_iterms $output] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
+set delayed 0
+foreach gate_name [dict keys $output_gates] {
+    set best none
+    set best_score -1e9
+    foreach delay $output_delays {
+        lassign [dict get $trials $gate_name $delay] setup hold latest
+        if {$delay ne "none" && $latest > $register_latest} continue
+        set score [expr {min($setup, $hold)}]
+        if {$score > $best_score + 0.5} {
+            set best $delay
+            set best_score $score
+        }
+    }
+    puts $output_report [format "%-56s %-22s chosen" $gate_name $best]
+    if {$best ne "none"} {
+        set gate [$block findInst $gate_name]
+        lassign [scan_location $gate] x y
+        add_driver $best output_clock_$delayed [[$gate findITerm CLK] getNet] [list [$gate findITerm CLK]] \
+            [expr {$x - 1.0}] $y CLOCK
+        incr delayed
+    }
+}
+close $output_report
+estimate_parasitics -placement
+set setup 1e9
+set hold 1e9
+foreach gate_name [dict keys $output_gates] {
+    lassign [output_slacks $gate_name] gate_setup gate_hold
+    set setup [expr {min($setup, $gate_setup)}]
+    set hold [expr {min($hold, $gate_hold)}]
+}
+puts [format "output clocks: %d of %d gates delayed, outputs at setup %.1f ps (SS), hold %.1f ps (FF), latest register %.1f ps" \
+    $delayed [dict size $output_gates] $setup $hold $register_latest]
 
 proc count_hold_ends {label} {
     estimate_parasitics -placement

@@ -56,6 +56,65 @@ proc report_slack {label} {
 
 use_spef $::env(SPEF) signoff
 lassign [report_slack before] setup_before hold_before
+
+# Hold margin
+# The margin covers what this timer reads better than the sign-off on the same SPEF. The
+# sign-off's worst hold paths of the routed layout, at FF and SS in both modes, are timed here
+# again, and the largest gap, rounded up to the next 0.5 ps, is the margin.
+proc signoff_hold_ends {report} {
+    set ends {}
+    set last ""
+    set end ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {\s[v^]\s+(\S+)\s+\(} $line -> name]} {
+            set last $name
+        } elseif {[regexp {data arrival time} $line] && $end eq ""} {
+            set end $last
+        } elseif {[regexp {^\s+([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+            if {$end eq ""} {
+                error "eco: a path without an endpoint pin in $report"
+            }
+            lappend ends [list $end [expr {1000.0 * $slack}]]
+            set last ""
+            set end ""
+        }
+    }
+    close $file
+    if {![llength $ends]} {
+        error "eco: no paths in $report"
+    }
+    return $ends
+}
+
+set gap_report [open $out/hold_gap.rpt w]
+puts $gap_report [format "%-6s %-6s %-60s %9s %9s %7s" mode corner endpoint sign-off flow gap]
+set hold_gap -1e9
+foreach mode {func shift} {
+    foreach {corner scene} [list FF ${mode}_fast SS ${mode}_slow] {
+        foreach end [signoff_hold_ends $::env(SIGNOFF_TIMING)/$mode/$corner/hold.rpt] {
+            lassign $end name signoff_slack
+            set escaped [string map {[ \\[ ] \\]} $name]
+            if {[string first / $name] >= 0} {
+                set pin [get_pins $escaped]
+            } else {
+                set pin [get_ports $escaped]
+            }
+            set path [find_timing_paths -to $pin -path_delay min -scenes $scene]
+            if {$path eq ""} {
+                error "eco: no hold path to $name in $scene"
+            }
+            set flow_slack [get_property $path slack]
+            set gap [expr {$flow_slack - $signoff_slack}]
+            set hold_gap [expr {max($hold_gap, $gap)}]
+            puts $gap_report [format "%-6s %-6s %-60s %9.1f %9.1f %7.1f" $mode $corner $name $signoff_slack $flow_slack $gap]
+        }
+    }
+}
+set hold_margin [expr {max(0.5, ceil(2.0 * $hold_gap) / 2.0)}]
+puts $gap_report [format "largest gap %.1f ps, hold margin %.1f ps" $hold_gap $hold_margin]
+close $gap_report
+puts [format "eco: this timer reads hold up to %.1f ps better than the sign-off, margin %.1f ps" $hold_gap $hold_margin]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_before.rpt
 set report [open $out/limits_before.rpt]
 set limit_misses [regexp -all {VIOLATED} [read $report]]
@@ -127,10 +186,10 @@ if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare
         $buffer setPlacementStatus PLACED
     }
 
-    # Hold keeps 10 ps in hand in both modes, and only the ends under it get cells.
+    # Only the ends under the margin get hold cells.
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 10 -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
     # New and resized cells are legalized around the others, which stay where they are.
     set held {}

@@ -31,24 +31,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline at 52% utilization, 1.5 times as tall as wide, on the site and row grid
-set utilization 0.52
-set aspect 1.5
+# Outline
+# The outline is release 1.1's, as numbers. Sized from the netlist at 52%, it would step up a row
+# at about 6 um2 more cells, and the die would then miss its area goal. The netlist may grow as
+# long as the starting utilization stays 52.0% to one decimal, about 27 um2 of room.
 set site_width 0.054
-set row_height 0.270
 set margin 1.08
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+set core_width 149.364
+set core_height 224.1
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set starting [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2 (flops at scan area), macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um = %.1f um2 at %.1f%% utilization, aspect %.3f" \
-    $core_width $core_height [expr {$core_width * $core_height}] \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_height / $core_width}]]
-puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um = %.1f um2 at %.3f%% utilization, aspect %.3f" \
+    $core_width $core_height [expr {$core_width * $core_height}] $starting [expr {$core_height / $core_width}]]
+puts [format "floorplan: die %.3f x %.3f um = %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {[format %.1f $starting] ne "52.0"} {
+    error [format "floorplan: starting utilization %.3f%% is not 52.0%%; the outline would have to move" $starting]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -57,6 +58,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 load_views
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
+if {abs($core_x1 - $core_x0 - $core_width) > 1e-3 || abs($core_y1 - $core_y0 - $core_height) > 1e-3} {
+    error [format "floorplan: the core came out %.3f x %.3f um, not %.3f x %.3f um" \
+        [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_width $core_height]
+}
 
 # Banks
 # Each pair faces its pins across a shared channel: the western bank is mirrored (MY), so that its

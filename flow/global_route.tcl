@@ -42,13 +42,12 @@ report_congestion $out/congestion.rpt
 
 # Repair on global routes
 # Setup and hold again with the wires that the routes give, then the touched nets are routed
-# anew. Only ends under the 10 ps hold margin get cells; the repair would otherwise pad every end
-# that meets the margin narrowly too, which took hundreds of cells for a dozen ends.
+# anew. As after the tree, only ends that miss hold on these estimates get cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 report_congestion $out/congestion_repair.rpt

@@ -33,12 +33,14 @@ report_worst_slack -min -digits 1 >> $out/repair_before.rpt
 # logic as synthesized.
 repair_timing -setup -setup_margin 10 -few_cells -skip_pin_swap
 
-# Hold keeps 10 ps in hand at the fast corner in both modes, and only the ends under that get
-# cells. The delay cells, barred elsewhere for their weak drive, are allowed here so that one
-# cell mends most ends.
+# Hold is mended here only where it misses on estimated wires. A margin of 10 ps on these
+# estimates padded about half of the vec_ outputs, whose hold at FF is about 10 ps, and most of
+# those met hold at sign-off without a cell. The ECO stage repairs the rest on the sign-off's
+# extraction, with the margin that it measures. The delay cells, barred elsewhere for their weak
+# drive, are allowed here so that one cell mends most ends.
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_timing -hold -hold_margin 0 -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring

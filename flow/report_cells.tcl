@@ -14,7 +14,7 @@ proc cell_class {inst} {
         {^(rebuffer|load_slew|split|wire|max_cap|max_length|gain|clone)\d+$} { return "repair buffers" }
         {^(port_buffer_|scan_out_buffer_)} { return "port buffers" }
         {^lane\d_(data_\d+|frame)_delay\d+$} { return "lane delay cells" }
-        {^(clkbuf_|sram_clock_|ready_clock$|cfg_clock_delay_|scan_clock_|clock_fill_|lane\d_\w+_clock$)} { return "clock buffers" }
+        {^(clkbuf_|sram_clock_|output_clock_|ready_clock$|cfg_clock_delay_|scan_clock_|clock_fill_|lane\d_\w+_clock$)} { return "clock buffers" }
         {^scan_lockup_} { return "scan conversion" }
     }
     return "synthesized logic"
@@ -54,7 +54,7 @@ proc hold_class {inst} {
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
-            lappend sinks port
+            lappend sinks [expr {[string match vec_* [$bterm getName]] ? "output" : "port"}]
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -71,7 +71,7 @@ proc hold_class {inst} {
             }
         }
     }
-    foreach kind {scan sram port} {
+    foreach kind {scan sram output port} {
         if {[lsearch $sinks $kind] >= 0} {
             return $kind
         }
@@ -119,7 +119,7 @@ foreach class {"synthesized logic" "scan conversion" "clock buffers" "hold cells
     set total_area [expr {$total_area + $area}]
 }
 puts $report [format "cells %-18s %6d %9.1f um2" total $total $total_area]
-foreach {kind label} {scan "scan hop" logic "register to register" sram "SRAM inputs" port "ports"} {
+foreach {kind label} {scan "scan hop" logic "register to register" sram "SRAM inputs" output "vec_ outputs" port "other ports"} {
     set count [expr {[dict exists $hold_classes $kind] ? [dict get $hold_classes $kind] : 0}]
     puts $report [format "hold  %-18s %6d" $label $count]
 }

@@ -111,6 +111,29 @@ if {[llength $core_pins] < 1000} {
 set core_skew [expr {$late_max - $late_min}]
 set core_skew_ocv [expr {$late_max - $early_min}]
 
+# SRAM clock pins, each behind its own clock gate: lead on the median register and pin slew
+set register_late {}
+foreach pin $core_pins {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend register_late [arrival $pin max rise]
+    }
+}
+set register_late [lsort -real $register_late]
+set register_median [lindex $register_late [expr {[llength $register_late] / 2}]]
+set sram_rows {}
+foreach pin $core_pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set slew 0.0
+    foreach transition {rise fall} {
+        set value [get_property $pin slew_max_$transition]
+        if {$value ne "" && $value > $slew} {
+            set slew $value
+        }
+    }
+    lappend sram_rows [list [plain_name $inst] [arrival $pin max rise] [expr {$register_median - [arrival $pin max rise]}] $slew]
+}
+
 # Clock pin slew over every register and SRAM of the functional clocks
 foreach pin [concat [all_registers -clock_pins] $core_pins] {
     foreach transition {rise fall} {
@@ -230,6 +253,13 @@ if {$corner eq "typical"} {
 }
 lappend table [format "%-34s %9.1f %9.1f  %s" "clock pin slew (worst)" $slew_max [dict get $limits clock_slew] $slew_verdict]
 lappend table "    at $slew_pin"
+lappend table ""
+lappend table [format "SRAM clock pins, in ps: late arrival, lead on the median register (%.1f ps), pin slew" $register_median]
+lappend table [format "  %-26s %8s %8s %8s" SRAM arrival lead slew]
+foreach row [lsort -index 0 $sram_rows] {
+    lassign $row name late lead slew
+    lappend table [format "  %-26s %8.1f %8.1f %8.1f" $name $late $lead $slew]
+}
 lappend table ""
 lappend table "Per bit, in ps: late data and clock delays, and the worst mismatch over both flops, both"
 lappend table "transitions and both late and early arrivals"
