@@ -27,9 +27,10 @@ scan-shift: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.
 	tools/scan_shift.sh $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(SCAN_CHAIN_REPORT) \
 	    $(VERIF_DIR)/scan_shift
 
-# Bench sweeps against bad inputs, at both grades' core periods: the lane reset sweep must fail on
-# the parser without the fix of design review row E1, and the timeout sweep on a tracker that
-# aborts a report in the cycle that takes its end
+# Bench runs against bad inputs, at both grades' core periods: the lane reset sweep must fail on
+# the parser without the fix of design review row E1, the timeout sweep on a tracker that aborts
+# a report in the cycle that takes its end, and the stalls run on SRAM clock gates whose enable
+# waits for the ready flop (row P2)
 BENCH_CASE_PERIODS := 0.94118 0.8
 
 .PHONY: bench-cases
@@ -40,5 +41,7 @@ bench-cases:
 	        'the report was lost' $(VERIF_DIR)/bench_case/e1_$$period || status=1; \
 	    tools/bench_case.sh tests/cases/end_abort_at_timeout.patch +test=timeout $$period \
 	        'did not reach all three outcomes' $(VERIF_DIR)/bench_case/timeout_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/sram_gate_waits_for_ready.patch +test=stalls $$period \
+	        'met no clock edge within one period' $(VERIF_DIR)/bench_case/sram_gate_$$period || status=1; \
 	done; \
 	exit $$status
