@@ -91,17 +91,20 @@ set_output_delay {*}$cfg_edge -max [expr {0.45 * $cfg_period}] $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 
 # Scan ports
-# They keep the core-clock budget of sf_strobe but are not timed in this mode. With scan_en and
-# test_mode at 0, no register's next state and no output other than scan_out depends on scan_in:
-# the equivalence proof of the final netlist against the RTL under those values (make equiv) and
-# the sign-off's register-by-register equivalence of the final netlist with the synthesized one,
-# in which scan_in drives nothing, show it. scan_out is not captured in this mode.
+# They are not timed in this mode. With scan_en and test_mode at 0, no register's next state and
+# no output other than scan_out depends on scan_in: the equivalence proof of the final netlist
+# against the RTL under those values (make equiv) and the sign-off's register-by-register
+# equivalence of the final netlist with the synthesized one, in which scan_in drives nothing,
+# show it. scan_out is not captured in this mode. The chains that start on lane or register port
+# flops make scan_in a crossing into those clocks, and a crossing needs a bound, so those paths
+# keep the scan clock's period instead of the core period.
 set_input_delay {*}$core_edge -max [expr {0.45 * $core_period}] [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
+set_false_path -from [get_ports scan_in*] -to [get_clocks clk_core]
 set_false_path -to [get_ports scan_out*]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports scan_in*]
 
 # Lane crossings
 # The Gray pointers and the byte pairs that they qualify stay stable for two core cycles
