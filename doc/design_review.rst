@@ -13,7 +13,9 @@ the bench's lane_reset_header run on the RTL, and changed the RTL of release
 1.1 (a functional ECO on release 1.0's layout). Rows G1 to G5 come from the
 review of the plan for the 1.25 GHz grade (release 1.2), whose layout is closed
 at 800 ps and signed off at both clocks; G2 was closed in release 1.2.1 by a
-bench that takes each clock from its own period. The last column names the bench run
+bench that takes each clock from its own period. Rows P1 to P5 come from the review of
+the plan for power and area recovery (release 1.3): a clock gate on each SRAM, hold cells
+at their cause, and the outline kept. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -245,6 +247,100 @@ the bench runs the column says what covers a row, not that it passed.
        total is 16.5 to 17.8 cycles.
      - The plan gives 16.5 to 17.8 cycles.
      - ``+test=workload`` at ``+period_ns=0.8``
+
+   * - P1
+     - high
+     - The clock gate wrapper is an ICGx1. Put in place of the buffer beside
+       an SRAM clock pin, it drives the 25 fF pin with about 141 ps of delay
+       and 290 ps of slew at SS, against 60 ps allowed at every clock pin;
+       keeping the 50 ps lead would then need a tap near the clock entry
+       that the north banks cannot reach.
+     - The gate sits on the tap net, beside the pin buffer, which stays
+       between gate and pin. The tree stage chooses each gate's tap, with
+       an optional delay buffer, by the arrival at the pin through both.
+       Release 1.3's layout (run l03): lead 38.7 to 55.6 ps at SS and 24.9
+       to 37.9 ps at FF, pin slew 37.1 to 38.2 ps at SS.
+     - ``make clock-targets`` (each SRAM pin's lead and slew at SS and FF,
+       core skew); sign-off clocks and electrical under both
+       configurations (run l04)
+   * - P2
+     - high
+     - The access enable misses the gate's latch at 800 ps, and a registered
+       copy made one cycle earlier cannot see ``vec_ready``. Ready low at
+       the pin in t-2 and high in t-1: ready_q rises in t and a waiting
+       group is read in t, the copy kept the gate shut, ``rd_out`` keeps
+       the bank's previous word, and eight lines of the vector carry
+       another group's samples; under half-duty ready every read of the
+       drain is lost.
+     - One enable register per SRAM, loaded with a superset of the next
+       cycle's access that leaves out ready and the resets (run l02).
+       ``ce_in`` high implies the gate open in the same cycle.
+     - read-pipeline model, invariant ``a bank is read or written only with
+       its clock gate open`` and variant ``gate_waits_for_ready``; the
+       wrapper assertions in every bench run (``+test=stalls``,
+       ``+test=workload`` with half-duty ready); the SRAM models' access
+       check in gate-level simulation; ``make bench-cases`` with
+       ``tests/cases/sram_gate_waits_for_ready.patch``
+   * - P3
+     - high
+     - Spare scan flops with every input tied: the scan swap stops on a cell
+       with no twin, or, placed after it, the chain stitcher takes each tie
+       cell as a clock root and runs out of chains; skipping them breaks
+       the layout check's flop count, the equivalence and the structure
+       check.
+     - Spare cells are left out of release 1.3. A later release places
+       them as clocked, scanned and stitched cells, with their area counted
+       apart from the starting utilization.
+     - not in this release
+   * - P4
+     - medium
+     - The hold measures as first planned cannot reach 1,000 cells: the scan
+       order already follows the tree (94 hop cells in release 1.1), the
+       rise to 490 came with the ECO stage's 10 ps margin at 800 ps, the
+       SRAM lead is pinned inside the 80 ps skew, and 490 + 582 + 248 =
+       1,320 even with no output cell left.
+     - A budget and a cause for each class: ``vec_`` outputs at most 100,
+       scan hops at most 200, SRAM inputs and register paths no more than
+       release 1.2's, 1,200 in all. The repairs before routing mend only
+       ends that miss on estimates; the ECO margin is the measured gap
+       between the flow's and the sign-off's hold on the sign-off's worst
+       paths; the output flops' clock may be delayed within the tree's
+       skew. Run l03: 12, 175, 122, 0 and 95 on the register port's
+       inputs, 404 in all.
+     - ``make cells`` (``flow/report_cells.tcl``) on the final layout; sign-off
+       hold at FF under both configurations (run l04)
+   * - P5
+     - medium
+     - The floorplan script sizes the outline from the netlist and steps one
+       site and one row above 6.1 um2 more cell area; nine gates and nine
+       enable registers add 5.6 um2 before any other logic, and a die of
+       34,337 um2 fails the goal of 34,300.
+     - The outline is release 1.1's as numbers (die 151.524 x 226.26 um,
+       core 149.364 x 224.1 um); the floorplan stops if the starting
+       utilization is not 52.0% or the core comes out another size. The
+       new netlist starts at 52.009% (5,811.6 um2 of cells with flops at
+       scan area).
+     - sign-off goal ``die_area_um2``; ``make check-layout`` (utilization and
+       aspect)
+
+The scan ports are not timed in the functional mode from release 1.3 on
+(plan item 5), an exception inside ``clk_core`` that rests on a proof: with
+``scan_en`` and ``test_mode`` at 0, no register's next state and no output
+other than ``scan_out`` depends on ``scan_in``. Two proofs give it. The
+project's equivalence check (``make equiv`` on the final stage, part of
+``make signoff``) proves the final netlist equal to the RTL under those
+values, with registers free: all 603 outputs other than ``scan_out`` and
+all 1,186 macro inputs, no compare point open. The sign-off's ``equiv``
+check proves each of the final netlist's 11,297 register next states equal
+to the synthesized netlist's under the same values, and in the synthesized
+netlist ``scan_in`` drives nothing. The sign-off's ``rtl`` check, which
+compares the synthesized netlist with the RTL, leaves 25 registers of the
+parser's CRC on 64 random runs of 20,000 cycles; the claim about
+``scan_in`` does not rest on it, since the ``equiv`` check covers those
+registers in full and the project's proof covers every output they reach.
+Into the lane and register port clocks, where four chains and the register
+port's chain start, ``scan_in`` keeps the scan clock's period as the bound
+of its crossing, since the sign-off requires a bound on every crossing.
 
 The first review also recomputed these budgets and found them sound: the
 latency (16.2 to 17.2 cycles against 20), the lane FIFO depth against 4 ns of

@@ -140,6 +140,10 @@ the next slot from the tracker, all nondeterministic.
   ungated flop loaded with ``ready_q`` and a vector available.
 * A write goes straight to its bank's SRAM in a cycle without a read if the buffer is empty, and
   otherwise waits in the buffer, which drains one entry in every cycle without a read.
+* Each bank's SRAM clock gate, and the probe SRAM's, has an enable register loaded as the RTL loads
+  it: the next cycle's read wanted (read active and room, or a slot offered), words left in the write
+  buffer and the next write for the bank; for the probe SRAM the next read of group 0's low half or
+  an offered slot. ``ready_q``'s next value is not used, since it is the pin's new value.
 
 Checks
 ~~~~~~
@@ -156,6 +160,8 @@ Checks
   tone into a full vector register while the output register cannot take, and no read data captured
   while the vector and skid registers are both full.
 * No write buffer overflow at the full write rate.
+* Clock gates, two invariants: a bank is read or written only with its clock gate open, and so is the
+  probe SRAM.
 * Idle fields (staging halves, carry, group copies, tone number, read-side copies) are undefined once no
   later vector can use them. A read of an undefined field stops the model with an error, so no vector
   is ever built from stale data.
@@ -199,10 +205,10 @@ Last run of ``model/run_models.sh`` (four threads). The fixed models:
 model                state bits   states      rules       time
 ===================  ===========  ==========  ==========  ========
 ``slot_tracker.m``   107          2,800,614   21,242,731  34.1 s
-``read_pipeline.m``  147          380,240     1,564,392   7.7 s
+``read_pipeline.m``  157          380,240     1,564,392   8 s
 ===================  ===========  ==========  ==========  ========
 
-The whole script, with its 22 copies, takes about two and a half minutes.
+The whole script, with its 23 copies, takes about two and a half minutes.
 
 Every variant below failed with its expected message in the same run. The counterexamples, each a
 testbench case:
@@ -293,6 +299,11 @@ testbench case:
      - one write per bank every cycle (``write_every_cycle``)
      - Writes arrive in every cycle. The buffer gains an entry in every cycle with a read and overflows
        at the fifth read. This case only shows that the overflow check works; the block never writes at that rate.
+   * - ``stalls`` with half-duty ready
+     - SRAM clock gate enable that waits for the ready flop (``gate_waits_for_ready``)
+     - A slot is offered while ``ready_q`` is low, and ready rises. The enable register, loaded one
+       cycle ahead, kept the gate shut, and the group's A read is issued in the first cycle with ready
+       high to a bank whose gate is shut (design review P2). Fixed: the enable leaves ready out.
 
 Five more copies of the read pipeline model seed a fault that no earlier form of the design had. They
 only show that the remaining checks can fail, and each failed with its own message in the same run:
