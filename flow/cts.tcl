@@ -355,6 +355,32 @@ foreach name [dict keys $bare_nets] {
 }
 puts "tree check: [dict size $bare_nets] clock nets reached registers without a buffer"
 
+# A clock gate of the RTL with a few registers gets no tree of its own, and an ICGx1 that drives
+# them straight gave 62 ps of clock slew at SS (u_reg_file.u_timeout_gate, eight flops), over the
+# 60 ps that every clock pin must meet. Such a gate gets a buffer when its edge at SS is slower
+# than 45 ps on estimated wires.
+estimate_parasitics -placement
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set slew [get_property [get_pins "[$inst getName]/GCLK"] slew_max_rise]
+    if {$slew eq "" || $slew <= 45.0} continue
+    set flops_only 1
+    foreach iterm [input_iterms $net] {
+        if {![regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+            set flops_only 0
+        }
+    }
+    if {!$flops_only} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] \
+        -buffer_name gate_clock_$gate_buffers -net_name gate_clock_$gate_buffers
+    incr gate_buffers
+}
+puts "gate check: $gate_buffers clock gates driving registers straight got a buffer"
+
 detailed_placement
 estimate_parasitics -placement
 

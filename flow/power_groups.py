@@ -8,7 +8,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-CLOCK_NAMES = ['clkbuf_*', 'sram_clock_*', 'output_clock_*', 'ready_clock', 'cfg_clock_delay_*', 'scan_clock_*', 'clock_fill_*',
+CLOCK_NAMES = ['clkbuf_*', 'sram_clock_*', 'output_clock_*', 'gate_clock_*', 'ready_clock', 'cfg_clock_delay_*', 'scan_clock_*', 'clock_fill_*',
                'lane*_clock', '*clock_mux.*']
 HOLD_NAME = re.compile(r'hold\d+')
 GROUPS = ['SRAM clock pins', 'SRAM other', 'registers', 'clock tree buffers and gates', 'hold cells', 'other logic',
