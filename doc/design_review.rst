@@ -258,8 +258,8 @@ the bench runs the column says what covers a row, not that it passed.
      - The gate sits on the tap net, beside the pin buffer, which stays
        between gate and pin. The tree stage chooses each gate's tap, with
        an optional delay buffer, by the arrival at the pin through both.
-       Release 1.3's layout (run l03): lead 38.7 to 55.6 ps at SS and 24.9
-       to 37.9 ps at FF, pin slew 37.1 to 38.2 ps at SS.
+       Release 1.3's layout (run l04): lead 38.2 to 56.0 ps at SS and 24.9
+       to 37.7 ps at FF, pin slew 37.1 to 38.1 ps at SS.
      - ``make clock-targets`` (each SRAM pin's lead and slew at SS and FF,
        core skew); sign-off clocks and electrical under both
        configurations (run l04)
@@ -305,8 +305,9 @@ the bench runs the column says what covers a row, not that it passed.
        ends that miss on estimates; the ECO margin is the measured gap
        between the flow's and the sign-off's hold on the sign-off's worst
        paths; the output flops' clock may be delayed within the tree's
-       skew. Run l03: 12, 175, 122, 0 and 95 on the register port's
-       inputs, 404 in all.
+       skew. Run l04: 10 on scan hops, 177 between registers, 104 on
+       SRAM inputs, none on the outputs and 95 on the register port's
+       inputs, 386 in all.
      - ``make cells`` (``flow/report_cells.tcl``) on the final layout; sign-off
        hold at FF under both configurations (run l04)
    * - P5

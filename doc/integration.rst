@@ -7,26 +7,117 @@ supply on M9 straps, and routes its signals on M1 to M7. One layout serves
 two core clocks, the statement's 941.176 ps (1.0625 GHz) and 800 ps (1.25
 GHz). This note gives what the chip needs to place it, feed it, time it and
 test it. The ports and registers themselves are in the interface
-specification. Every figure below is from run g03, the layout of release 1.2
-and its sign-off runs at both clocks (see the runs table and
-``runs/g01_speed_grade.rst``), unless a section says otherwise.
+specification. Every figure below is from run l04, the layout of release 1.3
+and its sign-off runs at both clocks (see the runs table,
+``runs/l03_hold_at_cause.rst`` and ``runs/l04_l05_release.rst``), unless a
+section says otherwise.
+
+Release 1.3: SRAM clock gates
+-----------------------------
+
+Release 1.3 is one new layout, closed at 800 ps and signed off under ``esc``
+and ``esc_1250`` like release 1.2, from an RTL that gates each SRAM's clock.
+Nothing changes at the ports or in the register map, and the outline, the pins
+and their order, the power grid and the abstract (``views/esc.lef``) are
+release 1.2's. For the chip:
+
+* Each of the nine SRAMs is clocked through a clock gate of its own
+  (``u_sram_clock_gate``), open only in the cycles around the macro's
+  accesses and opened by ``scan_en`` in shift mode. The block's power on the
+  workload run falls by about a third at both grades (see Power).
+* Each gate stands beside its SRAM's clock pin, with the pin's own clock buffer
+  between gate and pin, on the core tree net that keeps the SRAM about 50 ps
+  ahead of the median register at SS. The table gives each SRAM clock pin from
+  the final layout's parasitics (``make clock-targets``, run l04).
+* ``scan_in`` and ``scan_out`` are not timed in the functional mode, and
+  ``scan_out`` is not captured there, because with ``scan_en`` and
+  ``test_mode`` at 0 no register and no other output depends on ``scan_in``
+  (design review, the paragraph on the scan ports). Only ``scan_in``'s
+  crossings into the lane and register port flops keep a bound there, the
+  scan clock's 10 ns. The chip need not time them in that mode. In shift
+  mode they keep their budgets (see Test).
+* The hold cells went from 1,919 to 386, none of them now on the ``vec_``
+  outputs.
+
+The lead is counted from the median register's clock arrival (290.5 ps after
+the pin at SS, 184.7 ps at FF). The clock pins' slew limit is 60 ps. Bank 7's
+lead came out shorter than the others', since none of the tree nets and delay
+buffers tried for it came nearer the target. Its inputs carry a few more hold
+cells for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - SRAM clock pin (l04)
+     - Lead at SS (ps)
+     - Slew at SS (ps)
+     - Lead at FF (ps)
+     - Slew at FF (ps)
+   * - ``g_bank[0].u_sram``
+     - 52.5
+     - 38.1
+     - 37.7
+     - 20.6
+   * - ``g_bank[1].u_sram``
+     - 50.3
+     - 37.4
+     - 36.9
+     - 19.9
+   * - ``g_bank[2].u_sram``
+     - 50.9
+     - 37.6
+     - 37.3
+     - 20.1
+   * - ``g_bank[3].u_sram``
+     - 51.8
+     - 37.5
+     - 37.7
+     - 20.0
+   * - ``g_bank[4].u_sram``
+     - 51.4
+     - 37.4
+     - 29.7
+     - 19.9
+   * - ``g_bank[5].u_sram``
+     - 51.7
+     - 37.3
+     - 30.0
+     - 19.8
+   * - ``g_bank[6].u_sram``
+     - 50.6
+     - 37.5
+     - 29.9
+     - 20.0
+   * - ``g_bank[7].u_sram``
+     - 38.2
+     - 37.2
+     - 24.9
+     - 19.7
+   * - ``u_probe_table``
+     - 56.0
+     - 37.1
+     - 34.6
+     - 19.7
 
 Release 1.2 and the two grades
 ------------------------------
 
-Release 1.2 is one new layout, closed at 800 ps and signed off under two
-configurations (run g05): ``esc`` at 941.176 ps, the statement's grade, and
-``esc_1250`` at 800 ps. A chip takes the figures of the grade at which it runs
-``clk_core``. Most figures belong to the layout alone and are the same at both
-grades, so they are given once. Port timing and power differ, and both grades
-are given there. For the chip:
+Release 1.2 added the 800 ps grade. It was one new layout, closed at 800 ps
+and signed off under two configurations (run g05): ``esc`` at 941.176 ps, the
+statement's grade, and ``esc_1250`` at 800 ps. Release 1.3 keeps both grades
+and all that release 1.2 changed. A chip takes the figures of the grade at
+which it runs ``clk_core``. Most figures belong to the layout alone and are
+the same at both grades, so they are given once. Port timing and power
+differ, and both grades are given there. For the chip, release 1.2 brought
+these changes:
 
 * The outline, the pins and their order, the power grid and the clock
-  structure (but for the ready flop's buffer below) are release 1.1's, built
-  by the same floorplan scripts, and the abstract is byte for byte release
-  1.1's. The netlist is release 1.1's
-  synthesis. The ports and the register map are unchanged. Placement, the
-  clock trees, repair and routing were done again at 800 ps.
+  structure (but for the ready flop's buffer below) were release 1.1's, built
+  by the same floorplan scripts, and the abstract was byte for byte release
+  1.1's. The netlist was release 1.1's synthesis. The ports and the register
+  map were unchanged. Placement, the clock trees, repair and routing were done
+  again at 800 ps.
 * The engine port keeps 612 ps of input and output delay at both grades. This
   is an absolute figure now, no longer 65% of the period (see Engine port).
   ``sf_strobe`` keeps 45% of the core period, and the register port 45% of
@@ -58,7 +149,7 @@ over the whole outline, so the chip routes nothing across the block.
 
    * - Edge
      - Layer
-     - Pins (s06, unchanged in g03)
+     - Pins (s06, unchanged in g03 and l04)
    * - west
      - M4
      - one group of ten pins per lane at 1.152 um pitch, lane 0 to the
@@ -112,32 +203,68 @@ ideal.
    :widths: 12 22 22 14 30
 
    * - Rail
-     - Static drop at 941.176 ps (g03)
-     - Static drop at 800 ps (g03)
+     - Static drop at 941.176 ps (l04)
+     - Static drop at 800 ps (l04)
      - Limit
      - Worst point, both grades
    * - VDD
-     - 1.33%, 9.30 mV
-     - 1.56%, 10.91 mV
+     - 0.63%, 4.41 mV
+     - 0.74%, 5.16 mV
      - 2%, 14 mV
-     - probe SRAM, (142.1, 13.0) um
+     - clock buffer ``clkbuf_leaf_10__12395_``, (139.8, 102.3) um
    * - VSS
-     - 0.93%, 6.48 mV
-     - 1.09%, 7.60 mV
+     - 0.72%, 5.02 mV
+     - 0.84%, 5.88 mV
      - 2%, 14 mV
-     - probe SRAM, (142.1, 12.6) um
+     - clock buffer ``clkbuf_leaf_14__12395_``, (139.8, 145.8) um
 
-The block draws 68.43 mW at TT on the bench's workload run at 941.176 ps,
-60.42 mW of it in the SRAMs, and 79.74 mW at 800 ps, 70.91 mW of it in the
-SRAMs (g03). The SRAM power rests on the kit's typical-only views and on the
+The block draws 44.24 mW at TT on the bench's workload run at 941.176 ps,
+36.16 mW of it in the SRAMs, and 51.02 mW at 800 ps, 42.12 mW of it in the
+SRAMs (l04). Release 1.2 drew 68.43 mW and 79.74 mW (g03), most of the
+difference in the SRAMs' clock pins, whose clock the gates now stop while a
+macro is not accessed. ``make power-groups`` splits the power by group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group (l04)
+     - 941.176 ps (mW)
+     - 800 ps (mW)
+   * - SRAMs, the specification's estimates
+     - 33.50
+     - 39.45
+   * - SRAM clock pins, from the kit's views
+     - 1.46
+     - 1.47
+   * - SRAMs, the rest of the kit's views
+     - 1.20
+     - 1.20
+   * - registers
+     - 3.82
+     - 4.23
+   * - clock tree buffers and clock gates
+     - 2.28
+     - 2.61
+   * - hold cells
+     - 0.04
+     - 0.04
+   * - other logic
+     - 1.94
+     - 2.02
+   * - total
+     - 44.24
+     - 51.02
+
+The SRAM power rests on the kit's typical-only views and on the
 specification's estimates, 4 mW for each 256x128 and 1.5 mW for the 128x64 at
 941.176 ps, scaled with the clock at 800 ps. The drop is therefore an
 estimate too.
 
 The 2% holds from the supply to the cells, and the chip's drop up to the bumps
 adds to the block's. The chip therefore shares the 2% with its own grid and
-package. With the bump pattern above it has 4.7 mV left on VDD and 7.5 mV on
-VSS at 941.176 ps, and 3.1 mV and 6.4 mV at 800 ps. A chip with sparser bumps
+package. With the bump pattern above it has 9.6 mV left on VDD and 9.0 mV on
+VSS at 941.176 ps, and 8.8 mV and 8.1 mV at 800 ps. A chip with sparser bumps
 raises the block's part as well and must judge the drop again with its own
 bump map.
 
@@ -153,62 +280,73 @@ The trees belong to the layout, so their figures are the same at both grades.
    * - Clock
      - Period
      - Tree
-     - Insertion (g03)
+     - Insertion (l04)
    * - ``clk_core``
      - 941.176 ps or 800 ps, by grade
-     - 921 buffers from the pin through the clock multiplexer, one buffer at
-       each SRAM clock pin and one for the ready flop
-     - 288.2 ps at SS, 189.0 ps at FF (latest)
+     - 946 buffers from the pin through the clock multiplexer, a clock gate
+       and a buffer at each SRAM clock pin (with a delay buffer ahead of the
+       gates of banks 0 to 3), one buffer for the ready flop and one after
+       the register file's timeout gate
+     - 305.3 ps at SS, 199.8 ps at FF (latest)
    * - ``lclk0`` to ``lclk3``
      - 2 ns, both edges
      - ten buffers per lane beside its pins, no tree builder
-     - 79.6 to 84.9 ps at SS, 44.0 to 46.4 ps at FF
+     - 76.7 to 81.9 ps at SS, 42.8 to 45.1 ps at FF
    * - ``cfg_clk``
      - 10 ns
-     - 15 buffers, after seven delay buffers at the clock multiplexer
-     - 265 ps at SS, 167 ps at FF (mean)
+     - 18 buffers, after seven delay buffers at the clock multiplexer
+     - 267 ps at SS, 168 ps at FF (mean)
    * - ``scan_clk``
      - 10 ns
      - seven buffers along the south and west edges to the six clock
        multiplexers
-     - 295 ps at SS in shift mode (mean)
+     - 301 ps at SS in shift mode (mean)
 
 The SRAM clocks run about 50 ps ahead of the median register on purpose,
 because the SRAM inputs need 50 ps of hold at every corner and would otherwise
 take several hold cells each. Most of the core skew with the SRAM clock pins
 is that lead. The ready flop's clock is early on purpose too (see Engine
-port). At SS it arrives 30.4 ps ahead of the next register, and it sets most
-of the skew among the registers in the table below, which was 32.6 ps at SS in
-release 1.1 (e01).
+port). At SS it arrives 28.5 ps ahead of the next register, which accounts
+for most of the rise in the skew among the registers in the table below from
+release 1.1's 32.6 ps at SS (e01).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Core tree (g03)
+   * - Core tree (l04)
      - SS (ps)
      - FF (ps)
      - Limit (ps)
    * - insertion
-     - 288.2
-     - 189.0
+     - 305.3
+     - 199.8
      - 350
    * - skew, SRAM clock pins included
-     - 75.5
-     - 50.2
+     - 70.9
+     - 53.9
      - 80
    * - skew, registers alone
-     - 63.8
-     - 50.2
+     - 68.2
+     - 53.9
      - 
    * - skew, late to early with OCV
-     - 105.4
-     - 68.6
+     - 103.6
+     - 72.4
      - 
+
+A clock gate of the RTL that drives only a few registers gets no tree of its
+own, and the ICGx1 cell can then give them a slower edge at SS than the
+clock pin limit allows. The tree stage therefore puts a buffer after any
+clock gate that drives only registers and whose edge at SS is slower than
+45 ps on estimated wires. In l04 this is one gate, the register file's
+timeout gate (``u_reg_file.u_timeout_gate``), and the buffer sits between it
+and its eight flops. The slowest clock pin is then ``scan_lockup_0``, with
+53.6 ps at SS and 34.0 ps at FF.
 
 Each lane's data and frame bits carry three delay buffers that track their
 clock's insertion. The table gives each lane at SS and FF from the final
-layout's parasitics (``make clock-targets``, g03). The mismatch is the data
+layout's parasitics (``make clock-targets``, l04). The mismatch is the data
 delay less the clock delay at the capture flop, worst over both flops, both
 transitions and both late and early arrivals, so a negative figure is a bit
 that arrives ahead of its clock.
@@ -222,28 +360,28 @@ that arrives ahead of its clock.
      - Spread SS / FF (ps)
      - Worst mismatch SS / FF (ps)
    * - 0
-     - 83.1 / 45.6
-     - 3.6 / 2.4
-     - -18.6 / -9.9
+     - 81.9 / 45.1
+     - 4.4 / 3.2
+     - -15.2 / -7.9
    * - 1
-     - 79.9 / 44.0
-     - 3.5 / 2.6
-     - -14.6 / -7.9
+     - 81.1 / 44.3
+     - 3.8 / 2.6
+     - -15.7 / -8.0
    * - 2
-     - 79.6 / 44.2
-     - 3.4 / 2.6
-     - -15.3 / -8.6
+     - 81.1 / 44.4
+     - 4.1 / 2.9
+     - -15.5 / -8.1
    * - 3
-     - 84.9 / 46.4
-     - 3.8 / 2.3
-     - -20.7 / -10.8
+     - 76.7 / 42.8
+     - 3.7 / 3.4
+     - +15.0 / -7.2
    * - limit
      - 120
      - 15
      - 60
 
 Against the lanes' window of 150 ps on each side of the edge, the worst lane
-in the timing model leaves 102.9 ps of setup and 107.0 ps of hold at SS (see
+in the timing model leaves 100.7 ps of setup and 110.6 ps of hold at SS (see
 Timing models) before the 20 ps and 8 ps of uncertainty. The chip's wiring
 from the bumps to the west edge must keep each lane's data and clock within
 what is left, and the lane clocks must keep a 50% duty cycle.
@@ -274,12 +412,12 @@ therefore drop ready while it still has room for two vectors. While ready
 stays high a slot drains at one vector per cycle, and the first vector leaves
 17 or 18 core cycles after the last report word at the pins (limit 20),
 depending on where that word falls against the core edge. The bench's
-workload run measured one vector per cycle and 17 cycles in run g03 at each
-grade; over twelve seeds it gave 18 at seven of them at 800 ps and at one
-at 941.176 ps (run g06).
+workload run measured one vector per cycle and 17 cycles in run l04 at each
+grade. Over twelve seeds on release 1.2 it gave 18 at seven of them at 800 ps
+and at one at 941.176 ps (run g06).
 
 The port is timed against the clock at the block's flops (the core tree's
-mean arrival, 254.6 ps after the pin at SS in g03), not against the pin. The
+mean arrival, 269.2 ps after the pin at SS in l04), not against the pin. The
 chip has 612 ps in each direction, counted from that clock: an output must
 reach the engine's flop within 612 ps of the next edge, and ``vec_ready`` may
 reach its pin up to 612 ps after the edge. The 612 ps are wire across the
@@ -295,41 +433,41 @@ way with 45% of the period for the chip, 424 ps at 941.176 ps and 360 ps at
 At 800 ps there is no room for hold cells on the ``vec_ready`` path, so the
 ready flop's clock is moved instead. The flop hangs on a clock buffer of its
 own, tapped from a free-running net of the core tree, and its clock arrives
-208.2 ps after the pin at SS, 46.4 ps ahead of the mean (35.0 ps ahead at FF).
+222.0 ps after the pin at SS, 47.1 ps ahead of the mean (36.1 ps ahead at FF).
 That lead gives the path its hold at FF with nothing but the port buffer and
 the SLVT reset gate between the pin and the SLVT flop. Every other port
-register is within 16 ps of the mean.
+register is within 6.6 ps of the mean.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 16 16 16 24
 
-   * - Path (g03)
+   * - Path (l04)
      - Setup at SS, 941.176 ps (ps)
      - Setup at SS, 800 ps (ps)
      - Hold at FF, both grades (ps)
      - Seen from the pin at SS, both grades (ps)
    * - ``vec_ready`` to the ready flop
-     - +159.5
-     - +18.3
-     - +19.1
-     - setup -135.1, hold 191.3
+     - +159.2
+     - +18.1
+     - +18.8
+     - setup -144.4, hold 201.9
    * - output register to ``vec_data``, ``vec_probe``, ``vec_tag``,
        ``vec_valid``
-     - +177.0
-     - +35.8
-     - +25.7
-     - clock to output 286.5 to 391.6
+     - +182.3
+     - +41.1
+     - +26.6
+     - clock to output 297.2 to 396.5
    * - ``sf_strobe`` to its flop
-     - +252.1
-     - +174.5
-     - +29.9
-     - setup -38.1, hold 127.7
+     - +247.0
+     - +169.3
+     - +33.0
+     - setup -40.1, hold 133.5
 
-At 800 ps the ``vec_ready`` path is the block's worst functional setup path.
-Only ``scan_in[11]``, a scan port that carries no data in the functional
-mode, is lower there (+6.4 ps). At 941.176 ps the worst setup path is a lane
-input (``lane1_data[3]``, +83.3 ps). The last column comes from the timing
+At 800 ps the ``vec_ready`` path is the block's worst functional setup path
+(+18.1 ps at SS). The scan ports are no longer timed in the functional mode,
+so nothing lies below it. At 941.176 ps the worst setup path is a lane input
+(``lane3_data[3]``, +81.0 ps). The last column comes from the timing
 model (see Timing models) and is what a chip-level timer sees at the pins.
 One model serves both grades (see Views).
 
@@ -347,14 +485,14 @@ The inputs and outputs have 4.5 ns (45% of the period) from ``cfg_clk`` at the
 block's flops, with zero minimum delays, at both grades. The register port
 tree carries seven delay buffers after its clock multiplexer for the shift
 mode, where it shares ``scan_clk`` with the core tree (see Test). In the flow
-they moved its mean arrival at SS from 146 ps to 288 ps, against the core's
-282 ps, and at sign-off it is 265 ps against the core's 255 ps. In the
+they moved its mean arrival at SS from 147 ps to 289 ps, against the core's
+299 ps, and at sign-off it is 267 ps against the core's 269 ps. In the
 functional mode the delay costs nothing inside the block, but a timer at the
-pins sees it: at SS the inputs need 191.7 ps of hold after ``cfg_clk`` at the
-pin (130.4 ps at FF), and the outputs change 319.6 to 406.0 ps after it.
+pins sees it: at SS the inputs need 207.0 ps of hold after ``cfg_clk`` at the
+pin (140.3 ps at FF), and the outputs change 319.8 to 421.1 ps after it.
 Inside the block every setup path of the port has more than 5.2 ns of slack,
-and hold is +13.7 ps on the inputs and +35.0 ps on the outputs at FF. These
-figures (g03) are the same at both grades.
+and hold is +4.4 ps on the inputs and +34.6 ps on the outputs at FF. These
+figures (l04) are the same at both grades.
 
 Resets
 ------
@@ -400,7 +538,7 @@ Test
 Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1 with ``scan_clk`` at up to
 100 MHz and the three resets released. The clock multiplexers put
 ``scan_clk`` on every tree and shut out the functional clocks. The 16 chains
-run from ``scan_in[i]`` to ``scan_out[i]`` and hold 11,266 flops. The twelve
+run from ``scan_in[i]`` to ``scan_out[i]`` and hold 11,275 flops. The twelve
 flops of the reset synchronizers are on no chain. Each chain's last flop drives
 its ``scan_out`` through a buffer beside it.
 
@@ -408,32 +546,37 @@ its ``scan_out`` through a buffer beside it.
    :header-rows: 1
    :widths: 22 12 38 28
 
-   * - Chains (g03)
+   * - Chains (l04)
      - Flops
      - Start
      - At ``scan_out``
-   * - 0, 1, 2
-     - 704
-     - lane *i*'s 178 flops, falling edge first, then a lockup latch
-     - as shifted in
-   * - 3
+   * - 0, 2, 3
      - 705
-     - lane 3's 178 flops, then a lockup latch
+     - lane *i*'s 178 flops, falling edge first, then a lockup latch
      - inverted
-   * - 11
+   * - 1
+     - 704
+     - lane 1's 178 flops, falling edge first, then a lockup latch
+     - as shifted in
+   * - 10
      - 705
      - the register port's 88 ``cfg_clk`` flops, then a lockup latch
      - inverted
-   * - 4 to 10, 12 to 15
+   * - 5, 6, 7, 9, 12, 13, 15
+     - 705
+     - core flops only
+     - inverted
+   * - 4, 8, 11, 14
      - 704
      - core flops only
      - as shifted in
 
 Every scan flop has only an inverting output, so a chain passes its bits with
 alternating polarity and the lockup latches do not invert. A chain of an odd
-length, 3 and 11 here, returns its pattern inverted. The chains were stitched
-again on the new layout, and the register port's flops moved from chain 10 in
-release 1.1 to chain 11. A full load takes 705 shifts, 7.05 us at 100 MHz.
+length, eleven of the sixteen here, returns its pattern inverted. The chains
+are stitched again on each new layout, so their lengths can change between
+releases. The register port's flops are on chain 10, as in release 1.1 (chain
+11 in release 1.2). A full load takes 705 shifts, 7.05 us at 100 MHz.
 
 In shift mode every data port is timed at 45% of the scan period, counted from
 the scan clock at the flops. ``scan_in`` may change from the scan clock edge
@@ -442,7 +585,7 @@ it. The tester samples ``scan_out``, and the functional outputs if it wants
 them, 45% of the period ahead of the next edge, and every output holds its
 value until that sampling point. ``scan_out`` is defined in shift mode only. In
 the timing model each ``scan_out`` pin carries the block's wire from the buffer
-to the pin, up to 34.8 fF on ``scan_out[10]``.
+to the pin, up to 33.8 fF on ``scan_out[1]``.
 
 Only the functional and shift modes are timed. Other settings of
 ``test_mode`` and ``scan_en``, a capture on ``scan_clk`` among them, are not
@@ -451,7 +594,7 @@ signed off.
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout (g03) into
+``make views`` writes the hand-off views of the final layout (l04) into
 ``build/views/``:
 
 .. list-table::
@@ -499,7 +642,7 @@ timing of the final layout with its extracted parasitics, each corner in a
 session of its own. Both sides are taken against the clock at the block's
 pin, with no slew on the data and clock pins and the 4 fF of the functional
 constraints outside each output. The table gives the worst pin of each group
-in ps, from run g03. A setup or hold figure is the time that data must be
+in ps, from run l04. A setup or hold figure is the time that data must be
 stable at the pin before or after the clock edge at its clock pin, and a
 lane's figures cover both edges of its clock.
 
@@ -515,132 +658,132 @@ lane's figures cover both edges of its clock.
      - Layout FF
    * - lane 0 data and frame
      - setup
-     - 41.2
-     - 41.2
-     - 19.9
-     - 19.9
+     - 42.6
+     - 42.6
+     - 20.9
+     - 20.9
    * - lane 0 data and frame
      - hold
-     - 42.5
-     - 42.5
-     - 24.9
-     - 24.9
+     - 39.1
+     - 39.1
+     - 23.3
+     - 23.3
    * - lane 1 data and frame
      - setup
-     - 45.3
-     - 45.3
+     - 44.9
+     - 44.9
      - 22.4
      - 22.4
    * - lane 1 data and frame
      - hold
      - 39.4
      - 39.4
-     - 22.9
-     - 22.9
+     - 22.8
+     - 22.8
    * - lane 2 data and frame
      - setup
-     - 47.1
-     - 47.1
-     - 23.1
-     - 23.1
+     - 44.7
+     - 44.7
+     - 22.5
+     - 22.5
    * - lane 2 data and frame
      - hold
-     - 39.5
-     - 39.5
-     - 23.4
-     - 23.4
+     - 38.0
+     - 38.0
+     - 22.4
+     - 22.4
    * - lane 3 data and frame
      - setup
-     - 38.5
-     - 38.5
-     - 18.8
-     - 18.8
+     - 49.3
+     - 49.3
+     - 24.4
+     - 24.4
    * - lane 3 data and frame
      - hold
-     - 43.0
-     - 43.0
-     - 25.2
-     - 25.2
+     - 36.1
+     - 36.1
+     - 21.4
+     - 21.4
    * - vec_ready
      - setup
-     - -135.1
-     - -135.1
-     - -85.9
-     - -85.9
+     - -144.4
+     - -144.4
+     - -91.4
+     - -91.4
    * - vec_ready
      - hold
-     - 191.3
-     - 191.3
-     - 122.3
-     - 122.3
+     - 201.9
+     - 201.9
+     - 128.9
+     - 128.9
    * - vec_data, vec_probe, vec_tag, vec_valid
      - clock to output, max
-     - 373.0 (391.7)
-     - 391.6
-     - 220.2 (231.2)
-     - 231.0
+     - 377.7 (396.6)
+     - 396.5
+     - 232.2 (243.8)
+     - 243.5
    * - vec_data, vec_probe, vec_tag, vec_valid
      - clock to output, min
-     - 301.5 (286.4)
-     - 286.5
-     - 191.4 (181.8)
-     - 181.9
+     - 312.8 (297.2)
+     - 297.2
+     - 199.6 (189.6)
+     - 189.8
    * - cfg_req, cfg_write, cfg_addr, cfg_wdata
      - setup
-     - -42.5
-     - -42.5
-     - -41.9
-     - -41.9
+     - -57.5
+     - -57.5
+     - -50.5
+     - -50.5
    * - cfg_req, cfg_write, cfg_addr, cfg_wdata
      - hold
-     - 191.7
-     - 191.7
-     - 130.4
-     - 130.4
+     - 207.0
+     - 207.0
+     - 140.3
+     - 140.3
    * - cfg_rdata, cfg_ack, irq
      - clock to output, max
-     - 386.9 (406.2)
-     - 406.0
-     - 227.6 (238.9)
-     - 238.6
+     - 401.1 (421.2)
+     - 421.1
+     - 234.1 (245.8)
+     - 245.4
    * - cfg_rdata, cfg_ack, irq
      - clock to output, min
-     - 336.3 (319.5)
-     - 319.6
-     - 205.3 (195.0)
+     - 336.5 (319.6)
+     - 319.8
+     - 205.3 (195.1)
      - 195.1
    * - sf_strobe
      - setup
-     - -38.1
-     - -38.1
-     - -57.7
-     - -57.7
+     - -40.1
+     - -40.1
+     - -59.4
+     - -59.4
    * - sf_strobe
      - hold
-     - 127.7
-     - 127.7
-     - 110.4
-     - 110.4
+     - 133.5
+     - 133.5
+     - 112.0
+     - 112.0
 
 The setup and hold figures agree exactly, because the models hold the
 block's 5% OCV derate in their checks. The clock-to-output arcs are written
 without it, so on their own they read 5% early at the maximum and 5% late at
-the minimum (19 ps and 15 ps on the engine port at SS), which is optimistic
+the minimum (19 ps and 16 ps on the engine port at SS), which is optimistic
 for both setup and hold at the receiver. The chip's cell derate puts it
 back, as the figures in parentheses show. The chip must therefore derate the
 ``esc`` instance with ``-cell_delay`` (0.95 early, 1.05 late) as it does its
 own cells, and must not add a ``-cell_check`` derate, which would count the
 block's derate twice on the checks. ``make view-check`` compares the outputs
 in that way and fails on any pin more than 2 ps from the block's timing. In
-g03 no pin was more than 0.4 ps apart.
+l04 no pin was more than 0.4 ps apart.
 
 Each output pin's capacitance in the model stands for the block's wire to
 the pin, and the timer adds it to the chip's load. The engine outputs are
-driven from beside their pins and show at most 0.25 fF (``vec_probe[15]``),
-while ``irq`` shows 1.85 fF. The clock pins carry the block's insertion delay
+driven from beside their pins and show at most 0.35 fF (``vec_data[179]``),
+while ``irq`` shows 1.49 fF. The clock pins carry the block's insertion delay
 as clock tree arcs, so the chip must be timed with propagated clocks. With
 ideal clocks a timer takes that insertion out of the output arcs, and every
-engine output then reads about 267 ps early in the SS model (the clock tree
+engine output then reads about 280 ps early in the SS model (the clock tree
 arc of ``clk_core`` at zero slew). The TT model is built and compared by the
 sign-off like the others, but it is not held against the layout.
 
@@ -661,14 +804,18 @@ Known limits
   10% derate instead of 5%, on the SRAMs' delays and on their setup and
   hold checks, and the SRAM power, and with it the IR drop, rests on the
   specification's estimates.
-* The last stage of the flow repairs hold with 10 ps in hand at FF in both
-  modes, on the sign-off's own extraction of the routed layout. The sign-off
-  reads +9.9 ps in the functional mode and +9.1 ps in shift mode (g03, both
-  grades). The worst hold path is still the register port's write data into
-  the probe SRAM in shift mode.
-* The core skew at SS is 75.5 ps against the 80 ps limit (g03), most of it the
-  SRAM clocks' lead. The ready flop's tap was chosen within the same limit, so
-  there is little room for a change to the core tree.
+* The last stage of the flow repairs hold in both modes, at SS and FF, on the
+  sign-off's own extraction of the routed layout. Its margin is the largest
+  gap that it measures between its own hold timing and the sign-off's,
+  rounded up to 0.5 ps (a gap of 2.2 ps and a margin of 2.5 ps in l04). The
+  sign-off reads +2.1 ps at FF in both modes and at both grades, on the
+  register file's holding register into the probe SRAM. The closest scan
+  input is ``scan_in[7]`` into its chain's first flop, +3.0 ps at FF in shift
+  mode.
+* The core skew at SS is 70.9 ps against the 80 ps limit (l04), most of it the
+  early clocks of the SRAMs and the ready flop. The ready flop's tap was
+  chosen within the same limit, so there is little room for a change to the
+  core tree.
 * Every bench run uses its grade's core period with the lanes at 500 MHz and
   the register and scan clocks at 100 MHz (release 1.2.1). A lane reset
   right after a report's header is simulated at both grades' ratios of lane

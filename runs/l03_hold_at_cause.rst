@@ -1,4 +1,4 @@
-Runs l03 (t1 to t3): the layout with SRAM clock gates, and hold cells at their cause
+Runs l03 (t1 to t4): the layout with SRAM clock gates, and hold cells at their cause
 ====================================================================================
 
 Cause
@@ -104,7 +104,7 @@ All at 8 threads, the flow from synthesis to the final layout in about 5 minutes
      - 404
      - 31,895
      - +15.6 / +1.0 ps
-   * - l04
+   * - t4
      - t3 with scan_in's crossings bounded (3b44ee7)
      - 13
      - 181
@@ -113,25 +113,42 @@ All at 8 threads, the flow from synthesis to the final layout in about 5 minutes
      - 96
      - 461
      - 31,943
+     - +16.3 / +3.6 ps
+   * - l04
+     - t4 with a buffer after the timeout clock gate (d3a025d)
+     - 10
+     - 177
+     - 104
+     - 0
+     - 95
+     - 386
+     - 31,876
      - see run l04
 
 Setup and hold are the sign-off's worst over SS, TT and FF and both modes (``--only
 slack,clocks,electrical`` for t1 and t2, which also passed the clock and electrical checks; the
 whole sign-off under both configurations for t3). The hold cells of t3 by stage: 194 after the
 tree, 138 at global routing, 72 in the ECO (78 ends, margin 3.5 ps from a gap of 3.3 ps on an SI
-pin in ``shift`` at FF). Those of l04: 194, 178 and 89 (margin 4.5 ps from a gap of 4.4 ps).
+pin in ``shift`` at FF). Those of t4: 194, 178 and 89 (margin 4.5 ps from a gap of 4.4 ps); of
+l04: 193, 149 and 44 (margin 2.5 ps from a gap of 2.2 ps).
 
 t3's whole sign-off passed every check under both configurations but ``constrained``: the false
 path from ``scan_in`` also took away the bound of its crossings into ``lclk0`` to ``lclk3`` and
 ``cfg_clk``, where chains 0 to 3 and the register port's chain start (``clk_core to lclk0: no
 bound on the paths to g_lane[0].u_lane_rx.fall_q[0]$_DFF_N_/SI``). In l04 ``scan_in`` is false
 only into ``clk_core`` registers, and its crossings keep the scan clock's 10 ns as their bound.
-The tree stage is unchanged by it; the repairs after it differ a little.
+The tree stage is unchanged by it; the repairs after it differ a little. t4's whole sign-off
+passed under both configurations (30 and 28 checks), but ``make clock-targets`` read 62.1 ps of
+clock pin slew at SS on ``u_reg_file.timeout[0]`` to ``[7]``, over the 60 ps that the tree must
+meet at the slow corner (the sign-off holds it at TT, where it read 40.0 ps; release 1.2 had
+57.1 ps at SS). Their clock gate, an ICGx1 with eight flops, drives them with no buffer. In l04 the
+tree stage puts a BUFx4 after any clock gate whose loads are all registers and whose edge is slower
+than 45 ps at SS on estimated wires; one gate qualified.
 
-The SRAM input class moves most between runs (610, 245, 122, 171): with margin 0 before routing, the
+The SRAM input class moves most between runs (610, 245, 122, 171, 104): with margin 0 before routing, the
 cells there follow how far each SRAM's lead lands from 50 ps at FF, and small changes of the
 tree move it. The ``vec_`` outputs took no hold cell in any run. The output clock step delayed
-5 of 9 gates in t1 and t2 and none in t3 and l04, where every gate's worst output missed setup at SS on
+5 of 9 gates in t1 and t2 and none in t3, t4 and l04, where every gate's worst output missed setup at SS on
 estimated wires before repair (-7.0 ps) and a later clock would have been later than the latest
 register (315.8 ps).
 
@@ -146,26 +163,28 @@ Clock targets of l04
 
 .. code-block:: text
 
-   core insertion (late)                  305.5     350.0  pass
-   core skew (late, slow)                  69.9      80.0  pass
-   core skew, registers alone              68.9         -  for information
+   core insertion (late)                  305.3     350.0  pass
+   core skew (late, slow)                  70.9      80.0  pass
+   core skew, registers alone              68.2         -  for information
+   clock pin slew (worst)                  53.6      60.0  for information
+       at scan_lockup_0/CLK                  (t4: 62.1 ps at u_reg_file.timeout[0]$_DFF_P_/CLK)
 
-   SRAM clock pins at SS, lead on the median register (290.7 ps), pin slew
-     g_bank[0..6]      lead 50.8 to 52.9 ps, slew 37.3 to 38.2 ps
-     g_bank[7]         lead 38.7 ps, slew 37.2 ps
-     u_probe_table     lead 55.1 ps, slew 37.1 ps
-   SRAM clock pins at FF, lead on the median register (184.5 ps)
-     g_bank[0..3] 37.1 to 37.8 ps, g_bank[4..6] 29.8 to 30.1 ps, g_bank[7] 25.0 ps, probe 33.6 ps;
+   SRAM clock pins at SS, lead on the median register (290.5 ps), pin slew
+     g_bank[0..6]      lead 50.3 to 52.5 ps, slew 37.3 to 38.1 ps
+     g_bank[7]         lead 38.2 ps, slew 37.2 ps
+     u_probe_table     lead 56.0 ps, slew 37.1 ps
+   SRAM clock pins at FF, lead on the median register (184.7 ps)
+     g_bank[0..3] 36.9 to 37.7 ps, g_bank[4..6] 29.7 to 30.0 ps, g_bank[7] 24.9 ps, probe 34.6 ps;
      slew 19.7 to 20.6 ps
 
 What failed or went unchecked
 -----------------------------
 
-* Bank 7's lead is 38.7 ps at SS (25.0 ps at FF), short of 50: the best of the twelve
+* Bank 7's lead is 38.2 ps at SS (24.9 ps at FF), short of 50: the best of the twelve
   candidates tried for it left it 34.8 ps ahead on the tree stage's estimates. More tap and
   delay combinations were not tried. Its inputs took more hold cells; the class stays under
   release 1.2's count.
 * The ECO's margin rests on the sign-off's 35 worst hold paths a corner; ends outside them are
   assumed to show no larger gap.
 * The output clock step judges setup before the setup repair; it is kept, since it is what the
-  plan asks, but it decided nothing in t3 or l04.
+  plan asks, but it decided nothing in t3, t4 or l04.
