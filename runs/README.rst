@@ -246,6 +246,57 @@ taps. A dash means the stage was not reached.
      - 0
      - 6,334
 
+   * - l01
+     - release 1.2.1's sign-off power by group and the SRAMs' access duty (no new run)
+     - sign-off reports of g07
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,334
+   * - l02
+     - a clock gate on each SRAM, enable register from the next cycle's access; bench at both
+       periods, read-pipeline model
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - l03
+     - trials t1 to t4: gates in the tree stage, hold mended before routing only where it
+       misses, ECO margin from the measured gap; t3 failed ``constrained`` (``scan_in``'s
+       crossings), t4 passed both sign-offs with 62.1 ps of clock pin slew at SS
+     - sign-off, PASS (t4)
+     - +16.3 (800 ps), +81.3 (941 ps)
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 6,255
+   * - l04
+     - release 1.3 layout: t4 with a buffer after the timeout clock gate; sign-off under both
+       configurations with ``--record``; 386 hold cells; power 44.24 / 51.02 mW
+     - sign-off, PASS
+     - +18.1 (800 ps), +81.0 (941 ps)
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 6,250
+   * - l05
+     - release 1.3: ``make signoff`` from a fresh clone, both configurations with the release
+       bars, and the project's own checks
+     - sign-off, PASS
+     - +18.1 (800 ps), +81.0 (941 ps)
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 6,250
+
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
 are the flow's own extracted timing after the ECO stage. Overflow counts gcell
@@ -256,4 +307,5 @@ Records: p01_p02_column_channel.rst, p03_write_buffer_depth.rst,
 c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
 s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
 s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst,
-g06_bench_at_grade.rst.
+g06_bench_at_grade.rst, l01_power_baseline.rst, l02_sram_clock_gates.rst,
+l03_hold_at_cause.rst, l04_l05_release.rst.
