@@ -35,7 +35,8 @@ rebuilt, the figures within the record) and under `esc_1250` (29 passed), and ev
 passed, the equivalence proof on the final netlist included (run l05, 43 minutes). Release 1.3
 is that commit; the commits after it change documents only. Power at TT on the workload run is
 44.24 mW at 941.176 ps and 51.02 mW at 800 ps, 35.4% and 36.1% below release 1.2.1, and the
-layout has 386 hold cells against 1,919 (`runs/l04_l05_release.rst`).
+layout has 386 hold cells against 1,919 (`runs/l04_l05_release.rst`). CI (`.ci/run` with an empty
+HOME in a fresh clone of 81b9197) passed 8 of 8 steps in 14 minutes.
 
 Release 1.2 still builds: `make release-1.2` extracts release 1.2.1's commit (aa01f87) into
 `build/releases/1.2`, runs its own Makefile there and checks the final DEF against release 1.2's
