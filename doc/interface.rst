@@ -10,6 +10,11 @@ interrupt sit on the south edge with the clocks, resets and scan ports. How
 the block works inside, and how the minimum reset lengths are derived, is in
 the specification (Cherrystone-ESC specification).
 
+Release 1.3 gates the SRAMs' clocks inside the block (specification, Power
+and area recovery). No port, handshake, timing rule, latency or register
+changed with it, so nothing in this document did. In the functional mode
+``scan_out`` carries nothing and is not timed.
+
 A cycle *c* of a clock is the period that starts at its rising edge *c*. A
 signal "in cycle *c*" is launched after edge *c* and sampled at edge *c* + 1.
 Every output comes straight from a flop.
