@@ -401,42 +401,55 @@ xprop scan-shift:
 	@echo "$@: tools/checks.mk does not exist, so this check cannot run"; exit 1
 endif
 
-# Clock tree targets on the final layout with its extracted parasitics, at SS and FF: core skew
-# and insertion, and for each lane its insertion, spread and data-to-clock mismatch. The same
-# script must also fail at SS on two bad inputs that tests/cases derives from the final database:
-# a lane data bit without its delay cells, and the core clock buffer with the most registers
-# swapped for a small delay cell. The lane case estimates its parasitics from the placement,
-# because its rewired nets are not in the extracted SPEF.
+# Clock tree targets on the final layout with its extracted parasitics, at SS and FF, one session
+# per mode: core skew and insertion, each lane's insertion, spread and data-to-clock mismatch over
+# its 18 capture flops with the lane's spare flops beside them, the SRAM clock leads, and the slew
+# at every register and SRAM clock pin, which must be within 60 ps at SS in func and in shift. The
+# script exits 1 on a miss and 2 where a figure cannot be measured, a lane without a spare flop
+# pair among them. It must also fail at SS on three bad inputs that tests/cases derives from the
+# final database: a lane data bit without its delay cells, the core clock buffer with the most
+# registers swapped for a small delay cell (core skew and clock pin slew), and lane 0 without the
+# second flop of its spare pair. The lane cases estimate their parasitics from the placement,
+# because their changed nets are not in the extracted SPEF. CLOCK_DB and CLOCK_SPEF_SS and _FF
+# measure another layout.
 CLOCK_DIR := build/clock_targets
-CLOCK_RUN = STAGE_IN=$(FINAL_DIR)/esc.odb $(PNR_RUN)
+CLOCK_DB ?= $(FINAL_DIR)/esc.odb
+CLOCK_SPEF_SS ?= $(VIEW_DIR)/esc_ss.spef
+CLOCK_SPEF_FF ?= $(VIEW_DIR)/esc_ff.spef
+CLOCK_RUN = STAGE_IN=$(CLOCK_DB) $(PNR_RUN)
 
-# Bad input: case name, SPEF (empty to estimate), line that the report must hold. The derived
-# database is removed once timed, since it is as large as the final one.
+# Bad input: case name, SPEF (empty to estimate), exit status, and one or two lines that the
+# report must hold. The derived database is removed once timed, since it is as large as the final one.
 define clock_case
-CASE_IN=$(FINAL_DIR)/esc.odb CASE_OUT=$(CLOCK_DIR)/$(1).odb \
+CASE_IN=$(CLOCK_DB) CASE_OUT=$(CLOCK_DIR)/$(1).odb \
     $(PNR_RUN) -log $(CLOCK_DIR)/$(1)_derive.log tests/cases/$(1).tcl > /dev/null 2>&1 \
     || (tail -5 $(CLOCK_DIR)/$(1)_derive.log; exit 1)
-CORNER=slow SPEF=$(2) REPORT=$(CLOCK_DIR)/$(1).rpt STAGE_IN=$(CLOCK_DIR)/$(1).odb \
+CORNER=slow MODE=func SPEF=$(2) REPORT=$(CLOCK_DIR)/$(1).rpt STAGE_IN=$(CLOCK_DIR)/$(1).odb \
     $(PNR_RUN) -log $(CLOCK_DIR)/$(1).log tests/clock_targets.tcl > /dev/null 2>&1; \
     status=$$?; rm -f $(CLOCK_DIR)/$(1).odb; \
-    echo "clock targets: $(1) case exit $$status (must be 1)"; \
-    test $$status -eq 1 && grep -q '$(3)' $(CLOCK_DIR)/$(1).rpt
+    echo "clock targets: $(1) case exit $$status (must be $(3))"; \
+    test $$status -eq $(3) && grep -q '$(4)' $(CLOCK_DIR)/$(1).rpt $(if $(5),&& grep -q '$(5)' $(CLOCK_DIR)/$(1).rpt)
 endef
 
 .PHONY: clock-targets
-clock-targets: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/esc_ss.spef $(VIEW_DIR)/esc_ff.spef tests/clock_targets.tcl \
-        tests/cases/lane_bit_undelayed.tcl tests/cases/core_leaf_weak.tcl
+clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_FF) $(SDC_FILE) $(SHIFT_SDC_FILE) tests/clock_targets.tcl \
+        tests/cases/lane_bit_undelayed.tcl tests/cases/core_leaf_weak.tcl tests/cases/lane_spare_missing.tcl
 	mkdir -p $(CLOCK_DIR)
-	CORNER=slow SPEF=$(VIEW_DIR)/esc_ss.spef REPORT=$(CLOCK_DIR)/slow.rpt \
-	    $(CLOCK_RUN) -log $(CLOCK_DIR)/slow.log tests/clock_targets.tcl > /dev/null 2>&1; \
-	    slow=$$?; cat $(CLOCK_DIR)/slow.rpt; \
-	CORNER=fast SPEF=$(VIEW_DIR)/esc_ff.spef REPORT=$(CLOCK_DIR)/fast.rpt \
-	    $(CLOCK_RUN) -log $(CLOCK_DIR)/fast.log tests/clock_targets.tcl > /dev/null 2>&1; \
-	    fast=$$?; cat $(CLOCK_DIR)/fast.rpt; \
-	echo "clock targets: slow exit $$slow, fast exit $$fast"; \
-	test $$slow -eq 0 -a $$fast -eq 0
-	$(call clock_case,lane_bit_undelayed,,missed: lane [0-3] mismatch)
-	$(call clock_case,core_leaf_weak,$(VIEW_DIR)/esc_ss.spef,missed: core skew)
+	failed=0; \
+	for corner in slow fast; do \
+	    spef=$(CLOCK_SPEF_SS); test $$corner = slow || spef=$(CLOCK_SPEF_FF); \
+	    for mode in func shift; do \
+	        CORNER=$$corner MODE=$$mode SPEF=$$spef REPORT=$(CLOCK_DIR)/$${corner}_$$mode.rpt \
+	            $(CLOCK_RUN) -log $(CLOCK_DIR)/$${corner}_$$mode.log tests/clock_targets.tcl > /dev/null 2>&1; \
+	        status=$$?; cat $(CLOCK_DIR)/$${corner}_$$mode.rpt; \
+	        echo "clock targets: $$corner $$mode exit $$status"; \
+	        test $$status -eq 0 || failed=1; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+	$(call clock_case,lane_bit_undelayed,,1,missed: lane [0-3] mismatch)
+	$(call clock_case,core_leaf_weak,$(CLOCK_SPEF_SS),1,missed: core skew,missed: clock pin slew)
+	$(call clock_case,lane_spare_missing,,2,cannot measure: lane 0: no spare flop pair)
 
 # Sign-off
 # Everything from the checkout to GDS and the views, then the sign-off command on the whole
@@ -472,6 +485,26 @@ vt-share: $(FINAL_DIR)/esc.odb tests/cases/most_cells_slvt.sed
 	sed -f tests/cases/most_cells_slvt.sed $(FINAL_DIR)/esc.def | python3 tests/check_vt.py /dev/stdin \
 	    > $(VT_DIR)/case.rpt; test $$? -eq 1
 	grep -q '^vt share: FAIL$$' $(VT_DIR)/case.rpt
+
+# Spare clusters of the final layout against the manifest of the spares stage: cells by type, the
+# tie-low nets, clock and scan of the spare flops, and the reach of each spare type from every
+# functional cell, at most 25 um. The same script must fail on the final DEF with one spare gate
+# deleted, and with one whole cluster moved off the die.
+SPARES_DIR ?= build/spares
+SPARES_MANIFEST ?= $(FLOW_DIR)/spares/spares.json
+SPARES_ARGS = --manifest $(SPARES_MANIFEST) --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: spares
+spares: $(FINAL_DIR)/esc.odb tests/check_spares.py tests/cases/spare_cell_removed.sed tests/cases/spare_cluster_moved.sed
+	mkdir -p $(SPARES_DIR)
+	python3 tests/check_spares.py $(FINAL_DIR)/esc.def $(SPARES_ARGS) > $(SPARES_DIR)/spares.rpt; \
+	    status=$$?; cat $(SPARES_DIR)/spares.rpt; test $$status -eq 0
+	sed -f tests/cases/spare_cell_removed.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
+	    > $(SPARES_DIR)/cell_removed.rpt; test $$? -eq 1
+	grep -q '^FAIL  cells: spare_05_xor2 missing from the layout$$' $(SPARES_DIR)/cell_removed.rpt
+	sed -f tests/cases/spare_cluster_moved.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
+	    > $(SPARES_DIR)/cluster_moved.rpt; test $$? -eq 1
+	grep -q '^FAIL  reach: cluster spare_05 is .* from the nearest functional cell' $(SPARES_DIR)/cluster_moved.rpt
 
 # Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
 # a pixel. doc/layout.png is a committed copy of it.
