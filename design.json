@@ -5,6 +5,7 @@
     "rtl/cell_clock_mux.v",
     "rtl/cell_sync.v",
     "rtl/cell_reset_sync.v",
+    "rtl/cell_revision.v",
     "rtl/sram_256x128.v",
     "rtl/lane_rx.v",
     "rtl/lane_deskew.v",

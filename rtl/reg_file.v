@@ -56,6 +56,16 @@ module reg_file (
     assign spare_events = drop_event[15:14];
     assign byte_offset = reg_addr[1:0];
 
+    // Revision field of the identification, from tie cells that a metal change can swap
+
+    wire [7:0] revision;
+
+    cell_revision #(
+        .REVISION (IDENTIFICATION[7:0])
+    ) u_revision (
+        .revision (revision)
+    );
+
     // Address decode
 
     wire        register_page;
@@ -415,7 +425,7 @@ module reg_file (
         read_value = 32'd0;
         if (register_page) begin
             case (index)
-                6'd0: read_value = IDENTIFICATION;
+                6'd0: read_value = {IDENTIFICATION[31:8], revision};
                 6'd1: read_value = {31'd0, cfg_enable};
                 6'd2: read_value = {16'd0, line_mask};
                 6'd3: read_value = {20'd0, band_start};
