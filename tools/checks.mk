@@ -45,3 +45,46 @@ bench-cases:
 	        'met no clock edge within one period' $(VERIF_DIR)/bench_case/sram_gate_$$period || status=1; \
 	done; \
 	exit $$status
+
+# Revision field of ID on the final netlist: the trace from cfg_rdata to the tie cells of each bit,
+# and a gate-level read of ID through the register port. Bad inputs from the same netlist: bit 0's
+# tie net folded into its constant, which reads the same ID and must fail the trace, and bit 0's
+# pair swapped, which must trace as revision 0x00 and read ID with bit 0 cleared.
+REVISION_DIR = $(VERIF_DIR)/revision
+REVISION_NETLIST ?= $(FINAL_DIR)/esc.v
+REVISION_CHECK = python3 tests/check_revision.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+REVISION_REWIRE = python3 tests/cases/revision_rewire.py
+REVISION_ID := $(shell sed -n "s/.*IDENTIFICATION = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/reg_file.v | tr -d _)
+REVISION_ID_SWAPPED := $(shell printf '%08X' $$((0x$(REVISION_ID) ^ 1)))
+
+.PHONY: revision
+revision: $(FINAL_DIR)/esc.odb tests/check_revision.py tests/cases/revision_rewire.py tests/revision_tb.sv
+	@test -n "$(REVISION_ID)" || { echo "revision: no IDENTIFICATION value in rtl/reg_file.v"; exit 1; }
+	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
+	$(REVISION_CHECK) --netlist $(REVISION_NETLIST) > $(REVISION_DIR)/trace.rpt; \
+	    status=$$?; cat $(REVISION_DIR)/trace.rpt; test $$status -eq 0
+	$(REVISION_REWIRE) fold 0 $(REVISION_NETLIST) $(REVISION_DIR)/folded.v
+	$(REVISION_CHECK) --netlist $(REVISION_DIR)/folded.v > $(REVISION_DIR)/folded.rpt; \
+	    status=$$?; tail -2 $(REVISION_DIR)/folded.rpt; echo "revision: folded bit 0 exit $$status (must be 1)"; \
+	    test $$status -eq 1
+	grep -q '^revision: bit 0: no revision tie in the fan-in of cfg_rdata\[0\]' $(REVISION_DIR)/folded.rpt
+	$(REVISION_REWIRE) swap 0 $(REVISION_NETLIST) $(REVISION_DIR)/swapped.v
+	$(REVISION_CHECK) --netlist $(REVISION_DIR)/swapped.v > $(REVISION_DIR)/swapped.rpt; \
+	    status=$$?; tail -3 $(REVISION_DIR)/swapped.rpt; echo "revision: swapped bit 0 exit $$status (must be 1)"; \
+	    test $$status -eq 1
+	grep -q '^revision: read 0x00,' $(REVISION_DIR)/swapped.rpt
+	tools/revision_read.sh $(REVISION_NETLIST) $(REVISION_ID) $(REVISION_DIR)/read
+	tools/revision_read.sh $(REVISION_DIR)/swapped.v $(REVISION_ID_SWAPPED) $(REVISION_DIR)/read_swapped
+
+# Each revision pair side by side in its row in the final DEF, and a copy with bit 3's tie-low
+# moved four sites away, which must fail
+.PHONY: revision-pairs
+revision-pairs: $(FINAL_DIR)/esc.odb tests/check_revision.py tests/cases/revision_rewire.py
+	mkdir -p $(REVISION_DIR)
+	$(REVISION_CHECK) --netlist $(FINAL_DIR)/esc.v --def $(FINAL_DIR)/esc.def > $(REVISION_DIR)/pairs.rpt; \
+	    status=$$?; grep -v ' = ' $(REVISION_DIR)/pairs.rpt; test $$status -eq 0
+	$(REVISION_REWIRE) apart 3 $(FINAL_DIR)/esc.def $(REVISION_DIR)/apart.def
+	$(REVISION_CHECK) --netlist $(FINAL_DIR)/esc.v --def $(REVISION_DIR)/apart.def > $(REVISION_DIR)/apart.rpt; \
+	    status=$$?; tail -2 $(REVISION_DIR)/apart.rpt; echo "revision: bit 3 pair apart exit $$status (must be 1)"; \
+	    test $$status -eq 1
+	grep -q '^revision: bit 3: pair [0-9.]* um apart in its row' $(REVISION_DIR)/apart.rpt
