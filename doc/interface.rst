@@ -445,7 +445,7 @@ ignored, except that any write to a counter clears it.
      - ``ID``
      - RO
      - 0x45534301
-     - identification
+     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x01 in this release.
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -552,6 +552,16 @@ The holding register has two independent halves and no address. A low-word
 write sets only holding[31:0], and a low-word read sets only holding[63:32].
 To write a probe word, software writes the low word and then the high word
 of the same *w*. To read one, it reads the low word and then the high word.
+
+Identification
+--------------
+
+``ID[31:8]`` identifies the block and never changes. ``ID[7:0]`` is the
+revision of the layout. Every release of the block gives it a new value,
+including a release made by a change of the metal layers alone, in which no
+other register or port behaves differently. Software reads the revision to
+tell releases apart, for example to apply the workaround that a later
+revision no longer needs. This release reads 0x45534301, revision 0x01.
 
 Counters
 --------
