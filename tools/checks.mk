@@ -46,6 +46,24 @@ bench-cases:
 	done; \
 	exit $$status
 
+# Slot latency of the workload run at seeds 1 to 12 and both grades' core periods, against the
+# specification's 20 cycles. The bad input judges the same table again at 16 cycles, under every
+# figure seen so far (17 and 18), which must fail.
+SEED_SWEEP_DIR = $(VERIF_DIR)/seed_sweep
+SEED_SWEEP_PERIODS := 0.94118 0.8
+SEED_SWEEP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12
+SEED_SWEEP_LIMIT ?= 20
+SEED_SWEEP_BAD_LIMIT := 16
+
+.PHONY: seed-sweep
+seed-sweep:
+	tools/seed_sweep.sh run $(SEED_SWEEP_DIR) $(SEED_SWEEP_LIMIT) "$(SEED_SWEEP_PERIODS)" "$(SEED_SWEEP_SEEDS)"
+	tools/seed_sweep.sh judge $(SEED_SWEEP_DIR)/latency.txt $(SEED_SWEEP_BAD_LIMIT) > $(SEED_SWEEP_DIR)/bad_limit.txt; \
+	    status=$$?; tail -n 2 $(SEED_SWEEP_DIR)/bad_limit.txt; \
+	    echo "seed sweep: table judged at $(SEED_SWEEP_BAD_LIMIT) cycles, exit $$status (must be 1)"; \
+	    test $$status -eq 1
+	grep -q '^seed sweep: .*, over the limit of $(SEED_SWEEP_BAD_LIMIT)$$' $(SEED_SWEEP_DIR)/bad_limit.txt
+
 # Revision field of ID on the final netlist: the trace from cfg_rdata to the tie cells of each bit,
 # and a gate-level read of ID through the register port. Bad inputs from the same netlist: bit 0's
 # tie net folded into its constant, which reads the same ID and must fail the trace, and bit 0's
