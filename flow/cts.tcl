@@ -17,6 +17,13 @@ load_views
 
 set block [ord::get_db_block]
 
+# Spare flops
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_flop} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 source flow/clock_wires.tcl
 
 # Lane trees

@@ -124,10 +124,10 @@ while {$index < $core_count} {
     }
 }
 
-# Moves the last flop that is not a synchronizer's first stage to the end of a list
+# Moves the last flop that may feed more than the next flop to the end of a list
 proc last_not_first_stage {members} {
     set last [expr {[llength $members] - 1}]
-    while {$last >= 0 && [regexp {stage1_q} [plain_name [lindex $members $last 0]]]} {
+    while {$last >= 0 && [feeds_next_only [lindex $members $last 0]]} {
         incr last -1
     }
     return [concat [lreplace $members $last $last] [list [lindex $members $last]]]
@@ -165,7 +165,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
 
-    # A chain must not end on a synchronizer's first stage, which may feed only its second.
+    # A chain must not end on a synchronizer's first stage or a spare pair's, which may feed only the next flop.
     set members [last_not_first_stage $members]
 
     # Lead

@@ -77,7 +77,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         # The lockup latch after the leading tree must not load a synchronizer's first stage, which
         # may feed only its second stage.
         set last [expr {[llength $rising] - 1}]
-        while {$last >= 0 && [regexp {stage1_q} [plain_name [lindex $rising $last 0]]]} {
+        while {$last >= 0 && [feeds_next_only [lindex $rising $last 0]]} {
             incr last -1
         }
         if {$last >= 0} {
@@ -100,9 +100,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set order $chain [list $lead $body]
 }
 
-# A chain must not end on the first stage of a synchronizer, which would then drive scan_out.
+# A chain must not end on the first stage of a synchronizer or of a spare pair.
 proc first_stage {member} {
-    return [regexp {stage1_q} [plain_name [lindex $member 0]]]
+    return [feeds_next_only [lindex $member 0]]
 }
 
 # Drops the cells that drove a net which lost its last load, back to their own inputs

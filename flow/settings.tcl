@@ -102,6 +102,12 @@ proc clock_root {iterm} {
     }
 }
 
+# Flops that may feed only the next flop, so no chain may end on them: a synchronizer's first
+# stage, and the first flop of a spare pair, which a later fix may use as one
+proc feeds_next_only {inst} {
+    return [regexp {stage1_q|^spare_\d+_flop0$} [plain_name $inst]]
+}
+
 # Location of an instance in microns
 proc scan_location {inst} {
     lassign [$inst getLocation] x y

@@ -1,0 +1,290 @@
+# Spare clusters and the revision ties, after global placement
+
+source flow/settings.tcl
+
+read_libraries
+read_db $::env(STAGE_IN)
+load_views
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set out $::env(STAGE_DIR)
+
+# Cluster contents, west to east in one row
+set cluster_cells {
+    flop0 SDFHx1_ASAP7_75t_L
+    flop1 SDFHx1_ASAP7_75t_L
+    nand2_0 NAND2x1_ASAP7_75t_L
+    nand2_1 NAND2x1_ASAP7_75t_L
+    nor2_0 NOR2x1_ASAP7_75t_L
+    nor2_1 NOR2x1_ASAP7_75t_L
+    inv INVx1_ASAP7_75t_L
+    inv_strong INVx4_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+    xor2 XOR2x1_ASAP7_75t_L
+    buf_strong BUFx4_ASAP7_75t_L
+    tiehi TIEHIx1_ASAP7_75t_L
+    tielo TIELOx1_ASAP7_75t_L
+}
+set cluster_width 0
+foreach {role master_name} $cluster_cells {
+    incr cluster_width [[$db findMaster $master_name] getWidth]
+}
+
+# The cover reach leaves 6 um of the 25 um for the cell's place in its cluster (up to 3.2 um
+# from the centre) and for what later stages move or add.
+set spare_reach 19.0
+set spare_spacing 8.0
+# 59 clusters of 1.71 um2 make the plan's least spare area, 100 um2.
+set spare_minimum 60
+
+# Fixed shapes by row: macros with a margin, tap cells and blockages
+set macro_margin 3.0
+set fixed_boxes {}
+set macro_file [open $out/macros.txt w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        set margin [dbu $macro_margin]
+        lappend fixed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        puts $macro_file [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] \
+            [microns [$box xMax]] [microns [$box yMax]]]
+    } elseif {[$inst isFixed]} {
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+close $macro_file
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc span_free {x0 y0 x1 y1} {
+    foreach box $::fixed_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Legal places: every fourth row, every 40 sites
+set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [lindex [$row getOrigin] 1]}]]
+set row_height [[lindex $rows 0 0] getSite]
+set row_height [$row_height getHeight]
+set site_file [open $out/sites.txt w]
+set row_index 0
+foreach entry $rows {
+    set row [lindex $entry 0]
+    if {$row_index % 4 == 1} {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set y0 [$box yMin]
+        for {set x [$box xMin]} {$x + $cluster_width <= [$box xMax]} {incr x [expr {40 * $site_width}]} {
+            if {[span_free $x $y0 [expr {$x + $cluster_width}] [expr {$y0 + $row_height}]]} {
+                puts $site_file [format "%d %d %.3f %.3f" $x $y0 [microns [expr {$x + $cluster_width / 2}]] \
+                    [microns [expr {$y0 + $row_height / 2}]]]
+            }
+        }
+    }
+    incr row_index
+}
+close $site_file
+
+# Functional cells, and the centroid of each domain's flops for its own cluster
+set domain_muxes [list \
+    lclk0 "g_lane_clock\[0\].u_lane_clock_mux.u_mux" \
+    lclk1 "g_lane_clock\[1\].u_lane_clock_mux.u_mux" \
+    lclk2 "g_lane_clock\[2\].u_lane_clock_mux.u_mux" \
+    lclk3 "g_lane_clock\[3\].u_lane_clock_mux.u_mux" \
+    cfg_clk u_cfg_clock_mux.u_mux \
+    clk_core u_core_clock_mux.u_mux]
+set cell_file [open $out/cells.txt w]
+set sums {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts $cell_file [format "%.3f %.3f" $x $y]
+    if {[regexp {^SDF[HL]x} [$master getName]]} {
+        set root [lindex [clock_root [$inst findITerm CLK]] 0]
+        dict lappend sums $root [list $x $y]
+    }
+}
+close $cell_file
+set seed_file [open $out/seeds.txt w]
+foreach {domain mux} [lrange $domain_muxes 0 9] {
+    if {![dict exists $sums $mux]} {
+        error "spares: no flop on $mux"
+    }
+    set members [dict get $sums $mux]
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+        set sx [expr {$sx + [lindex $member 0]}]
+        set sy [expr {$sy + [lindex $member 1]}]
+    }
+    puts $seed_file [format "%s %.3f %.3f" $domain [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+}
+close $seed_file
+
+# Cluster places
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+exec python3 flow/spares.py --cells $out/cells.txt --sites $out/sites.txt --seeds $out/seeds.txt \
+    --macros $out/macros.txt --out $out/clusters.txt --reach $spare_reach --minimum $spare_minimum \
+    --spacing $spare_spacing --halo $macro_halo --core $core_x0 $core_y0 $core_x1 $core_y1 \
+    --west-strip $west_strip --south-band $south_band --east-strip $east_strip >@ stdout
+
+# Clusters
+# Gates and ties are fixed and kept from repair. Their outputs get no net, since the scan order
+# step removes buffers and inverters whose output net has no load. The flops are fixed only
+# until the tree stage, so that legalization keeps each pair side by side, and are never
+# dont_touch, since the tree builder stops on such a sink.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set clusters {}
+set spare_area 0
+set input [open $out/clusters.txt r]
+while {[gets $input line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign [split $line "\t"] name x y center_x center_y domain region
+    set row_orient R0
+    foreach entry $rows {
+        if {[lindex $entry 1] == $y} {
+            set row_orient [[lindex $entry 0] getOrient]
+        }
+    }
+    set mux [$block findInst [dict get $domain_muxes $domain]]
+    if {$mux eq "NULL"} {
+        error "spares: no clock multiplexer for $domain"
+    }
+    set clock_net [[$mux findITerm Y] getNet]
+    set tie_low [odb::dbNet_create $block ${name}_tie_low]
+    set cells {}
+    foreach {role master_name} $cluster_cells {
+        set master [$db findMaster $master_name]
+        set inst [odb::dbInst_create $block $master ${name}_$role]
+        $inst setOrient $row_orient
+        $inst setLocation $x $y
+        incr x [$master getWidth]
+        incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+        lappend cells [list ${name}_$role $master_name]
+        if {[string match flop* $role]} {
+            $inst setPlacementStatus FIRM
+            [$inst findITerm D] connect $tie_low
+            [$inst findITerm SE] connect $scan_enable
+            [$inst findITerm CLK] connect $clock_net
+            continue
+        }
+        $inst setPlacementStatus FIRM
+        if {$role eq "tielo"} {
+            [$inst findITerm L] connect $tie_low
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tie_low
+            }
+        }
+        $inst setDoNotTouch 1
+    }
+    $tie_low setDoNotTouch 1
+    lappend fixed_boxes [list [dbu [expr {$center_x - 3.5}]] $y [dbu [expr {$center_x + 3.5}]] [expr {$y + $row_height}]]
+    lappend clusters [list $name $center_x $center_y $domain $region $cells]
+}
+close $input
+
+# Revision ties
+# Each bit's pair stands next to the gate that its selected tie drives, fixed and kept with its
+# net, so that a later metal change can swap the pair.
+set pairs 0
+foreach bit {0 1 2 3 4 5 6 7} {
+    set high [$block findInst u_reg_file.u_revision.u_bit${bit}_high]
+    set low [$block findInst u_reg_file.u_revision.u_bit${bit}_low]
+    if {$high eq "NULL" || $low eq "NULL"} {
+        error "revision: bit $bit has no tie pair"
+    }
+    set selected {}
+    set loads {}
+    foreach inst [list $high $low] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net_loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend net_loads $load
+                }
+            }
+            if {[llength $net_loads]} {
+                lappend selected [$iterm getNet]
+                set loads $net_loads
+            }
+        }
+    }
+    if {[llength $selected] != 1} {
+        error "revision: bit $bit has [llength $selected] ties that drive a load, 1 expected"
+    }
+    set selected [lindex $selected 0]
+    lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+    set pair_width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+    set site_width [[[lindex $rows 0 0] getSite] getWidth]
+    set placed 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16} {
+        set y [expr {$load_y - ($load_y - [lindex $rows 0 1]) % $row_height + $step * $row_height}]
+        set row_entry ""
+        foreach entry $rows {
+            if {[lindex $entry 1] == $y} {
+                set row_entry $entry
+            }
+        }
+        if {$row_entry eq ""} continue
+        set row_box [[lindex $row_entry 0] getBBox]
+        foreach shift {0 4 -4 8 -8 12 -12 20 -20 30 -30 40 -40} {
+            set x [expr {$load_x - ($load_x - [$row_box xMin]) % $site_width + $shift * $site_width}]
+            if {$x < [$row_box xMin] || $x + $pair_width > [$row_box xMax]} continue
+            if {![span_free $x $y [expr {$x + $pair_width}] [expr {$y + $row_height}]]} continue
+            set orient [[lindex $row_entry 0] getOrient]
+            foreach inst [list $high $low] {
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                $inst setDoNotTouch 1
+                incr x [[$inst getMaster] getWidth]
+            }
+            lappend fixed_boxes [list [expr {$x - $pair_width}] $y $x [expr {$y + $row_height}]]
+            set placed 1
+            break
+        }
+        if {$placed} break
+    }
+    if {!$placed} {
+        error "revision: no free place for the pair of bit $bit"
+    }
+    $selected setDoNotTouch 1
+    incr pairs
+}
+
+# Manifest for the spare check
+set manifest [open $out/spares.json w]
+puts $manifest "{\"clusters\": \["
+set separator ""
+foreach cluster $clusters {
+    lassign $cluster name x y domain region cells
+    set members [join [lmap cell $cells {format "\"%s\": \"%s\"" {*}$cell}] ", "]
+    puts -nonewline $manifest [format "%s  {\"name\": \"%s\", \"region\": \"%s\", \"domain\": \"%s\", \"x\": %.3f, \"y\": %.3f, \"cells\": {%s}}" \
+        $separator $name $region $domain $x $y $members]
+    set separator ",\n"
+}
+puts $manifest "\n\]}"
+close $manifest
+
+global_connect
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set spare_um2 [expr {$spare_area / double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+puts [format "spares: %d clusters, %.1f um2 (%.2f%% of the core), %d revision tie pairs" \
+    [llength $clusters] $spare_um2 [expr {100.0 * $spare_um2 / $core_area}] $pairs]
+
+save_stage
