@@ -169,7 +169,9 @@ proc free_running {net} {
 # pay with several hold cells on each of the 266 inputs of a bank. An early SRAM clock costs
 # nothing on the read side, whose data then leaves earlier.
 set sram_lead [expr {[info exists ::env(SRAM_LEAD_PS)] ? $::env(SRAM_LEAD_PS) : 50.0}]
-set sram_buffer BUFx6f_ASAP7_75t_SL
+# The pin buffer comes in two thresholds, since the smallest delay buffer steps the arrival by
+# about 20 ps, more than the 15 ps window of the lead, and the LVT buffer falls in between.
+set sram_buffers {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}
 set sram_path_delay 62.0
 set sram_delays {none 0.0 BUFx2_ASAP7_75t_SL 14.0 BUFx4_ASAP7_75t_SL 16.0 BUFx4_ASAP7_75t_L 20.0 BUFx2_ASAP7_75t_L 24.0}
 set latencies [lsort -real [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]]
@@ -205,8 +207,9 @@ foreach inst [$block getInsts] {
     lappend taps [list $net [get_property $output arrival_max_rise] [microns $x] [microns $y]]
 }
 
-# Candidates within 100 um, with or without a delay buffer beside the gate, are ranked by their
-# arrival plus the delays on the way, and the best twelve are tried in turn.
+# Candidates within 130 um, with or without a delay buffer beside the gate, are ranked by their
+# arrival plus the delays on the way, and the best twelve are tried in turn with each pin buffer.
+# The bank 7 gate stands 107 um from the nearest early tree net.
 proc sram_arrival {pin} {
     estimate_parasitics -placement
     return [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
@@ -234,7 +237,7 @@ proc unhang_gate {gate buffer} {
 
 set index 0
 set sram_report [open $::env(STAGE_DIR)/sram_clocks.rpt w]
-puts $sram_report [format "%-28s %-24s %-20s %9s %9s" SRAM tap delay arrival lead]
+puts $sram_report [format "%-28s %-24s %-20s %-20s %9s %9s" SRAM tap delay "pin buffer" arrival lead]
 foreach entry $sram_gates {
     lassign $entry pin gate
     set macro [$pin getInst]
@@ -251,40 +254,44 @@ foreach entry $sram_gates {
     set gate_x [expr {$pin_x + 3.5 * $side}]
     set delay_x [expr {$pin_x + 5.0 * $side}]
     move_inst $gate $gate_x $pin_y
-    add_driver $sram_buffer sram_clock_$index [[$gate findITerm GCLK] getNet] [list $pin] $x $pin_y CLOCK
+    set pin_buffer [add_driver [lindex $sram_buffers 0] sram_clock_$index [[$gate findITerm GCLK] getNet] [list $pin] $x $pin_y CLOCK]
 
     set ranked {}
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
         set distance [expr {abs($tap_x - $gate_x) + abs($tap_y - $pin_y)}]
-        if {$distance > 100.0} continue
+        if {$distance > 130.0} continue
         foreach {delay delay_ps} $sram_delays {
             set estimate [expr {$arrival + $delay_ps + $sram_path_delay + 0.2 * $distance}]
             lappend ranked [list $net $delay [expr {abs($estimate - $sram_target)}]]
         }
     }
     if {![llength $ranked]} {
-        error "SRAM clocks: no tree net within 100 um of [plain_name $macro]"
+        error "SRAM clocks: no tree net within 130 um of [plain_name $macro]"
     }
     set best ""
     set best_error 1e9
     foreach candidate [lrange [lsort -real -index 2 $ranked] 0 11] {
         lassign $candidate tap delay
-        set buffer [hang_gate $gate $tap $delay $index $delay_x $pin_y]
-        set error [expr {abs([sram_arrival $pin] - $sram_target)}]
-        unhang_gate $gate $buffer
-        if {$error < $best_error} {
-            set best $candidate
-            set best_error $error
+        foreach buffer_master $sram_buffers {
+            $pin_buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+            set buffer [hang_gate $gate $tap $delay $index $delay_x $pin_y]
+            set error [expr {abs([sram_arrival $pin] - $sram_target)}]
+            unhang_gate $gate $buffer
+            if {$error < $best_error} {
+                set best [list $tap $delay $buffer_master]
+                set best_error $error
+            }
         }
     }
-    lassign $best tap delay
+    lassign $best tap delay buffer_master
+    $pin_buffer swapMaster [[ord::get_db] findMaster $buffer_master]
     hang_gate $gate $tap $delay $index $delay_x $pin_y
     set arrival [sram_arrival $pin]
-    puts [format "SRAM clocks: %s at %.1f ps, %.1f ps ahead of the median register, from %s by %s" \
-        [plain_name $macro] $arrival [expr {$register_median - $arrival}] [$tap getName] $delay]
-    puts $sram_report [format "%-28s %-24s %-20s %9.1f %9.1f" [plain_name $macro] [$tap getName] $delay $arrival \
-        [expr {$register_median - $arrival}]]
+    puts [format "SRAM clocks: %s at %.1f ps, %.1f ps ahead of the median register, from %s by %s and %s" \
+        [plain_name $macro] $arrival [expr {$register_median - $arrival}] [$tap getName] $delay $buffer_master]
+    puts $sram_report [format "%-28s %-24s %-20s %-20s %9.1f %9.1f" [plain_name $macro] [$tap getName] $delay \
+        $buffer_master $arrival [expr {$register_median - $arrival}]]
     incr index
 }
 close $sram_report
@@ -472,7 +479,11 @@ foreach inst [$block getInsts] {
     lappend candidates [list $tap $x $y]
 }
 set ready_log [open $::env(STAGE_DIR)/ready_clock.rpt w]
-puts $ready_log [format "%-28s %-22s %8s %8s %8s" "tap" "buffer" "setup" "hold" "clock"]
+puts $ready_log [format "%-28s %-22s %8s %8s %8s %8s" "tap" "buffer" "setup" "hold" "clock" "slew"]
+# The buffer stands beside the tap's driver, up to 100 um from the flop. In release 1.4's first
+# layout a BUFx2 there gave the flop 70 ps of clock slew at TT, over the 60 ps of every clock pin,
+# so a candidate must keep the estimated slew at SS within 45 ps, the bound of the gate buffers.
+set ready_slew 45.0
 set best ""
 set best_score -1e9
 foreach candidate $candidates {
@@ -481,9 +492,10 @@ foreach candidate $candidates {
         set buffer [add_driver $master ready_clock $tap {} [expr {$x + 1.0}] $y CLOCK]
         $ready_pin connect [[$buffer findITerm Y] getNet]
         lassign [ready_slacks] setup hold arrival
-        puts $ready_log [format "%-28s %-22s %8.1f %8.1f %8.1f" [$tap getName] $master $setup $hold $arrival]
+        set slew [get_property [get_pins "[$ready_flop getName]/CLK"] slew_max_rise]
+        puts $ready_log [format "%-28s %-22s %8.1f %8.1f %8.1f %8.1f" [$tap getName] $master $setup $hold $arrival $slew]
         set score [expr {min($setup, $hold)}]
-        if {$arrival >= $ready_earliest && $score > $best_score} {
+        if {$arrival >= $ready_earliest && $slew <= $ready_slew && $score > $best_score} {
             set best [list $tap $master $x $y]
             set best_score $score
         }
