@@ -21,6 +21,41 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# Spare clusters, outlined on M9
+set block [ord::get_db_block]
+set clusters {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    if {[dict exists $clusters $cluster]} {
+        lassign [dict get $clusters $cluster] x0 y0 x1 y1
+        dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[dict size $clusters]} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set margin [expr {round(1.5 * $units)}]
+    set line [expr {round(0.6 * $units)}]
+    set layer [[ord::get_db_tech] findLayer M9]
+    set marks [odb::dbNet_create $block spare_marks]
+    $marks setSpecial
+    set wire [odb::dbSWire_create $marks ROUTED]
+    dict for {cluster box} $clusters {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+        odb::dbSBox_create $wire $layer $x0 $y0 $x1 [expr {$y0 + $line}] STRIPE
+        odb::dbSBox_create $wire $layer $x0 [expr {$y1 - $line}] $x1 $y1 STRIPE
+        odb::dbSBox_create $wire $layer $x0 $y0 [expr {$x0 + $line}] $y1 STRIPE
+        odb::dbSBox_create $wire $layer [expr {$x1 - $line}] $y0 $x1 $y1 STRIPE
+    }
+}
+
 set resolution 0.1
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
