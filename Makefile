@@ -202,6 +202,28 @@ release-1.2: tests/cases/moved_component_1_2.sed
 	@sed -f tests/cases/moved_component_1_2.sed $(RELEASE_1_2_FLOW)/final/esc.def | md5sum | grep -qv '^$(RELEASE_1_2_DEF_MD5) ' \
 	    && echo "release 1.2: a DEF with one component moved does not match (as it must not)"
 
+# Release 1.3
+# Release 1.3 is built from its own commit, by its own Makefile, in build/releases/1.3, and its final
+# DEF must equal the release's (runs l04 and l05). It also must not match with one component
+# moved. Not part of make signoff.
+RELEASE_1_3 := ccecf113b8de8c4d17343b599ae50bf6be0cdcc7
+RELEASE_1_3_DIR := build/releases/1.3
+RELEASE_1_3_DEF_MD5 := 841d51d4bd82735ecacdc6e172bedc7e
+RELEASE_1_3_FLOW := $(RELEASE_1_3_DIR)/src/build/flow
+
+.PHONY: release-1.3
+release-1.3: tests/cases/moved_component_1_3.sed
+	@git cat-file -e $(RELEASE_1_3)^{commit} 2>/dev/null \
+	    || { echo "release 1.3 ($(RELEASE_1_3)) is not in this clone's history; clone with history"; exit 1; }
+	test -e $(RELEASE_1_3_DIR)/src/Makefile || { rm -rf $(RELEASE_1_3_DIR)/src && mkdir -p $(RELEASE_1_3_DIR)/src \
+	    && git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)/src; }
+	cd $(RELEASE_1_3_DIR)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+	    $(MAKE) final > ../build.log 2>&1 || (tail -30 ../build.log; exit 1)
+	@echo "$(RELEASE_1_3_DEF_MD5)  $(RELEASE_1_3_FLOW)/final/esc.def" | md5sum -c - \
+	    || { echo "release 1.3: the rebuilt final DEF differs from the release's"; exit 1; }
+	@sed -f tests/cases/moved_component_1_3.sed $(RELEASE_1_3_FLOW)/final/esc.def | md5sum | grep -qv '^$(RELEASE_1_3_DEF_MD5) ' \
+	    && echo "release 1.3: a DEF with one component moved does not match (as it must not)"
+
 .PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
