@@ -292,7 +292,9 @@ def check_chains(report, layout):
         report.check(ok, f"chains: chain {chain}, {len(members)} flops and {latches} lockup latches"
                          f"{', ' + problem if problem else ''}{', ends at ' + str(end) if end else ''}")
         if members:
-            report.check("stage1_q" not in members[-1], f"chains: chain {chain} ends on {members[-1]}, no synchronizer's first stage")
+            first_stage = "stage1_q" in members[-1] or re.fullmatch(r"spare_\d+_flop0", members[-1])
+            report.check(not first_stage, f"chains: chain {chain} ends on {members[-1]}, "
+                         "no synchronizer's or spare pair's first stage")
     missing = flops - set(covered)
     report.check(not missing and len(flops) > 0,
                  f"chains: {len(flops) - len(missing)} of {len(flops)} scan flops on the chains ({sorted(missing)[:3]})")
