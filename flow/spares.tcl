@@ -207,20 +207,25 @@ foreach bit {0 1 2 3 4 5 6 7} {
     if {$high eq "NULL" || $low eq "NULL"} {
         error "revision: bit $bit has no tie pair"
     }
+    # Synthesis gives the other tie a net that nothing loads; it leaves with its net.
     set selected {}
     set loads {}
     foreach inst [list $high $low] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
             set net_loads {}
-            foreach load [[$iterm getNet] getITerms] {
+            foreach load [$net getITerms] {
                 if {[$load isInputSignal]} {
                     lappend net_loads $load
                 }
             }
-            if {[llength $net_loads]} {
-                lappend selected [$iterm getNet]
+            if {[llength $net_loads] || [llength [$net getBTerms]]} {
+                lappend selected $net
                 set loads $net_loads
+            } else {
+                $iterm disconnect
+                odb::dbNet_destroy $net
             }
         }
     }
