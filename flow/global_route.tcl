@@ -33,7 +33,12 @@ global_route -guide_file $out/route.guide \
     -congestion_report_file $out/congestion.rpt \
     -verbose
 
+# The router writes no report where no edge is over its adjusted capacity.
 proc report_congestion {file} {
+    if {![file exists $file]} {
+        puts "gcell edges over the adjusted capacity in [file tail $file]: 0, no report written"
+        return
+    }
     set report [open $file]
     puts "gcell edges over the adjusted capacity in [file tail $file]: [regexp -all {violation type} [read $report]]"
     close $report
