@@ -16,6 +16,8 @@ proc cell_class {inst} {
         {^lane\d_(data_\d+|frame)_delay\d+$} { return "lane delay cells" }
         {^(clkbuf_|sram_clock_|output_clock_|gate_clock_|ready_clock$|cfg_clock_delay_|scan_clock_|clock_fill_|lane\d_\w+_clock$)} { return "clock buffers" }
         {^scan_lockup_} { return "scan conversion" }
+        {^spare_\d+_} { return "spare cells" }
+        {^u_reg_file\.u_revision\.} { return "revision ties" }
     }
     return "synthesized logic"
 }
@@ -111,7 +113,7 @@ foreach inst [$block getInsts] {
 set report [open $::env(REPORT) w]
 set total 0
 set total_area 0.0
-foreach class {"synthesized logic" "scan conversion" "clock buffers" "hold cells" "repair buffers" "lane delay cells" "port buffers"} {
+foreach class {"synthesized logic" "scan conversion" "clock buffers" "hold cells" "repair buffers" "lane delay cells" "port buffers" "revision ties" "spare cells"} {
     set count [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
     set area [expr {[dict exists $areas $class] ? [dict get $areas $class] : 0.0}]
     puts $report [format "cells %-18s %6d %9.1f um2" $class $count $area]
