@@ -149,23 +149,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports meet logic with no buffer"
 
-# Cells before the changes, to find what moves
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # Repair
 # Only a miss on extracted wires or a bare port starts a round, which then reroutes just the nets
-# that it touched.
-set changed_nets {}
-if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare_ports] > 0} {
+# that it touched. A round can push a neighbouring end under the margin (in release 1.4's first
+# layout a scan input at SS went from +2.0 to -4.5 ps), so the round repeats on its own
+# extraction, up to three times, while a miss remains.
+set rounds 0
+set rerouted 0
+set setup_now $setup_before
+set hold_now $hold_before
+while {$rounds < 3 && ($setup_now < 0 || $hold_now < 0 || ($rounds == 0 && ($limit_misses > 0 || [llength $bare_ports] > 0)))} {
+    incr rounds
+
+    # Cells before the changes, to find what moves
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
     global_route -start_incremental
 
     # A buffer at each bare port, placed at the pin. The port keeps its own net, whose name the
     # netlist gives to the port, and the cells behind it move to a new inner net.
     set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    foreach bterm $bare_ports {
+    foreach bterm [expr {$rounds == 1 ? $bare_ports : {}}] {
         set name [string map {[ _ ] _} [$bterm getName]]
         set outer [$bterm getNet]
         set inner [odb::dbNet_create $block port_net_$name]
@@ -207,6 +214,7 @@ if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare
     }
 
     # The wires of every net on a new, resized or moved cell go, so that routing lays them again.
+    set changed_nets {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -225,7 +233,8 @@ if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare
         }
     }
     global_route -end_incremental
-    puts "eco: [dict size $changed_nets] nets rerouted"
+    puts "eco: round $rounds, [dict size $changed_nets] nets rerouted"
+    incr rerouted [dict size $changed_nets]
 
     detailed_route -output_drc $out/route_drc.rpt -verbose 1
     set report [open $out/route_drc.rpt]
@@ -233,16 +242,17 @@ if {$setup_before < 0 || $hold_before < 0 || $limit_misses > 0 || [llength $bare
     close $report
     set antennas [check_antennas -report_file $out/antenna.rpt]
     puts "antenna violations after the ECO: $antennas"
-} else {
+
+    # Extracted timing after the round
+    extract $out/eco.spef
+    lassign [report_slack after] setup_now hold_now
+}
+if {!$rounds} {
     puts "eco: no miss on extracted wires, nothing changed"
 }
 global_connect
 check_placement
 
-save_stage
+puts "eco: $rounds rounds, $rerouted nets rerouted"
 
-# Extracted timing after the ECO
-if {[dict size $changed_nets]} {
-    extract $out/eco.spef
-    report_slack after
-}
+save_stage
