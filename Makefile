@@ -85,10 +85,10 @@ $(FLOW_DIR)/constraints/func_%.sdc: constraints/grade_%.sdc constraints/func.sdc
 # release commit. The constraints of the later releases add the SRAM check derates and a fixed
 # 612 ps at the engine port, each of which would change the netlist and with it its area (see the
 # design review's row G4); the layout closes the grades instead. The outline is release 1.1's
-# (flow/floorplan.tcl). make synth-check compares the netlist with release 1.3's.
+# (flow/floorplan.tcl). make synth-check compares the netlist with release 1.4's.
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_SDC := $(FLOW_DIR)/constraints/synth_release_1.1.sdc
-SYNTH_NETLIST_MD5 := 1eaf8af9a4e21ace72d5f483a9328084
+SYNTH_NETLIST_MD5 := c674d67ffb5e76e4aa9ffe0e87ef6040
 
 .PRECIOUS: $(SYNTH_SDC)
 $(SYNTH_SDC):
@@ -106,7 +106,7 @@ $(SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk) $(
 
 synth-check: $(SYNTH_DIR)/esc.v
 	@echo "$(SYNTH_NETLIST_MD5)  $<" | md5sum -c - \
-	    || { echo "synthesis: the netlist differs from release 1.3's"; exit 1; }
+	    || { echo "synthesis: the netlist differs from release 1.4's"; exit 1; }
 
 # Layout stages
 # Each stage runs flow/<stage>.tcl on the checkpoint of the stage before it and writes esc.odb
@@ -483,7 +483,8 @@ clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_FF) $(SDC_FILE) $(SHIFT
 SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
-PROJECT_CHECKS := xprop bench-cases xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check
+PROJECT_CHECKS := xprop bench-cases seed-sweep xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check \
+    spares revision revision-pairs
 
 .PHONY: signoff
 signoff: $(FINAL_DIR)/esc.gds views
