@@ -1,13 +1,15 @@
 # Lane clock trees, sourced by the clock tree stage
 
 # Each lane clock is a small tree of its own beside its ten pins. The clock multiplexer moves
-# next to the lclk pin and drives two buffers only: one for the 18 capture flops and one for
-# the eight FIFO entry gates and the pointer and reset flops. Each entry gate drives one buffer
-# for its 18 flops.
+# next to the lclk pin and drives two buffers only: one for the 18 capture flops and one for the
+# eight FIFO entry gates and the pointer, reset and spare flops near them, which also drives a
+# buffer for each group of sinks that stands apart. Each entry gate drives one buffer for its 18
+# flops.
 
 set lane_capture_buffer BUFx6f_ASAP7_75t_L
 set lane_fifo_buffer BUFx12_ASAP7_75t_L
 set lane_entry_buffer BUFx6f_ASAP7_75t_L
+set lane_remote_buffer BUFx4_ASAP7_75t_L
 
 proc lane_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -99,10 +101,50 @@ foreach lane {0 1 2 3} {
     lappend lane_clock_nets [[$buffer findITerm Y] getNet]
     lappend lane_clock_cells $buffer
 
-    lassign [iterm_centroid [concat $gates $control]] x y
-    set buffer [add_driver $::lane_fifo_buffer lane${lane}_fifo_clock $root [concat $gates $control] $x $y CLOCK]
-    lappend lane_clock_nets [[$buffer findITerm Y] getNet]
+    # Sinks of the FIFO branch more than 20 um from the entry gates get a buffer beside them, one
+    # for each group within 20 um of its first sink, behind the FIFO buffer so that the
+    # multiplexer's load and the capture flops' insertion stay as they were. Lane 0's reset
+    # synchronizer stands 80 um south of its gates, and the spare pair and the chain's lockup
+    # latch may stand apart too; straight on the FIFO buffer they took 60 to 64 ps of clock slew
+    # at SS in release 1.4's first layouts, and on the multiplexer they raised lane 0's insertion
+    # from 82 to 117 ps.
+    lassign [iterm_centroid $gates] gate_x gate_y
+    set near {}
+    set far {}
+    foreach iterm $control {
+        lassign [[$iterm getInst] getLocation] ix iy
+        if {abs([microns $ix] - $gate_x) + abs([microns $iy] - $gate_y) <= 20.0} {
+            lappend near $iterm
+        } else {
+            lappend far $iterm
+        }
+    }
+    lassign [iterm_centroid [concat $gates $near]] x y
+    set buffer [add_driver $::lane_fifo_buffer lane${lane}_fifo_clock $root [concat $gates $near] $x $y CLOCK]
+    set fifo_net [[$buffer findITerm Y] getNet]
+    lappend lane_clock_nets $fifo_net
     lappend lane_clock_cells $buffer
+
+    set group_index 0
+    while {[llength $far]} {
+        lassign [[[lindex $far 0] getInst] getLocation] fx fy
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] ix iy
+            if {abs([microns $ix] - [microns $fx]) + abs([microns $iy] - [microns $fy]) <= 20.0} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        lassign [iterm_centroid $group] x y
+        set buffer [add_driver $::lane_remote_buffer lane${lane}_remote${group_index}_clock $fifo_net $group $x $y CLOCK]
+        lappend lane_clock_nets [[$buffer findITerm Y] getNet]
+        lappend lane_clock_cells $buffer
+        incr group_index
+    }
 
     set index 0
     foreach gate $gates {
@@ -117,7 +159,8 @@ foreach lane {0 1 2 3} {
     $root setSigType CLOCK
     lappend lane_clock_nets $root [[$block findBTerm lclk$lane] getNet]
     lappend lane_clock_cells $mux
-    puts [format "lane clocks: lane %d multiplexer at (%.2f, %.2f), %d capture, %d gate and %d control sinks" \
-        $lane [expr {$pin_x + 3.0}] $pin_y [llength $capture] [llength $gates] [llength $control]]
+    puts [format "lane clocks: lane %d multiplexer at (%.2f, %.2f), %d capture, %d gate and %d control sinks, %d of them on %d buffers apart" \
+        $lane [expr {$pin_x + 3.0}] $pin_y [llength $capture] [llength $gates] [llength $control] \
+        [expr {[llength $control] - [llength $near]}] $group_index]
 }
 
