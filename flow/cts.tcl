@@ -117,21 +117,6 @@ foreach inst [$block getInsts] {
     [$gate findITerm CLK] disconnect
 }
 
-# Core spare flops
-# Spread over the whole core two at a time, the spare pairs on clk_core took 65 leaves and 16
-# trunk buffers of their own from the tree builder, 0.47 mW of clock power at 800 ps in release
-# 1.4's trial t9. They come off the core clock net while the tree is built, like the SRAM gates,
-# and each is hung on the nearest free-running leaf afterwards.
-set spare_flops {}
-foreach iterm [[[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^spare_\d+_flop} [[$iterm getInst] getName]]} {
-        lappend spare_flops [$iterm getInst]
-    }
-}
-foreach flop $spare_flops {
-    [$flop findITerm CLK] disconnect
-}
-
 detailed_placement
 estimate_parasitics -placement
 
@@ -310,51 +295,6 @@ foreach entry $sram_gates {
     incr index
 }
 close $sram_report
-
-# Core spare flops on the nearest leaf
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {![free_running $net] || ![below_core_mux $net]} continue
-    lassign [scan_location $inst] x y
-    lappend leaves [list $net $x $y]
-}
-# A pair more than 25 um from its leaf, where the cover put a cluster in an empty corner, gets a
-# small LVT clock buffer of its own beside it, which takes less than half the power of an SLVT
-# BUFx4 (0.14 mW for 29 of those in trial t10, 0.05 mW for 22 BUFx2 in t11).
-set pairs {}
-foreach flop $spare_flops {
-    regexp {^(spare_\d+)_} [$flop getName] -> cluster
-    dict lappend pairs $cluster $flop
-}
-set spare_reach 0.0
-set spare_buffers 0
-dict for {cluster flops} $pairs {
-    lassign [scan_location [lindex $flops 0]] flop_x flop_y
-    set best ""
-    set best_distance 1e9
-    foreach leaf $leaves {
-        lassign $leaf net x y
-        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best_distance > 25.0} {
-        set buffer [add_driver BUFx2_ASAP7_75t_L clock_$cluster $best {} $flop_x [expr {$flop_y + 0.27}] CLOCK]
-        set best [[$buffer findITerm Y] getNet]
-        incr spare_buffers
-    }
-    foreach flop $flops {
-        [$flop findITerm CLK] connect $best
-    }
-    set spare_reach [expr {max($spare_reach, $best_distance)}]
-}
-puts [format "spare flops: %d on the nearest core leaf, the farthest pair %.1f um away, %d pairs on a buffer of their own" \
-    [llength $spare_flops] $spare_reach $spare_buffers]
-estimate_parasitics -placement
 
 # Register port tree
 # In shift mode the register port's flops and the core's hang on scan_clk together, and the short
@@ -540,17 +480,16 @@ foreach inst [$block getInsts] {
 }
 set ready_log [open $::env(STAGE_DIR)/ready_clock.rpt w]
 puts $ready_log [format "%-28s %-22s %8s %8s %8s %8s" "tap" "buffer" "setup" "hold" "clock" "slew"]
-# The buffer stands beside the flop, so that the long wire from the tap is on its input. Beside
-# the tap's driver, up to 100 um away, a BUFx2 gave the flop 70 ps of clock slew at TT in release
-# 1.4's first layout, over the 60 ps of every clock pin. A candidate must also keep the estimated
-# slew at SS within 45 ps, the bound of the gate buffers.
+# The buffer stands beside the tap's driver, up to 100 um from the flop. In release 1.4's first
+# layout a BUFx2 there gave the flop 70 ps of clock slew at TT, over the 60 ps of every clock pin,
+# so a candidate must keep the estimated slew at SS within 45 ps, the bound of the gate buffers.
 set ready_slew 45.0
 set best ""
 set best_score -1e9
 foreach candidate $candidates {
     lassign $candidate tap x y
     foreach master {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-        set buffer [add_driver $master ready_clock $tap {} [expr {$ready_x + 1.0}] $ready_y CLOCK]
+        set buffer [add_driver $master ready_clock $tap {} [expr {$x + 1.0}] $y CLOCK]
         $ready_pin connect [[$buffer findITerm Y] getNet]
         lassign [ready_slacks] setup hold arrival
         set slew [get_property [get_pins "[$ready_flop getName]/CLK"] slew_max_rise]
@@ -571,7 +510,7 @@ if {$best eq ""} {
     error "ready flop: no free-running tree net within 100 um whose arrival keeps the core skew"
 }
 lassign $best tap master x y
-set buffer [add_driver $master ready_clock $tap {} [expr {$ready_x + 1.0}] $ready_y CLOCK]
+set buffer [add_driver $master ready_clock $tap {} [expr {$x + 1.0}] $y CLOCK]
 $ready_pin connect [[$buffer findITerm Y] getNet]
 if {![llength [input_iterms $ready_leaf]]} {
     foreach iterm [$ready_leaf getITerms] {
