@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cluster places: a greedy cover of the placed functional cells within a Manhattan reach."""
+"""Spare cluster places: a greedy cover of the placed functional cells, and of the places where later
+stages add cells, within a Manhattan reach."""
 
 import argparse
 import sys
@@ -49,7 +50,6 @@ def main():
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--minimum", type=int, required=True, help="fewest clusters")
     parser.add_argument("--spacing", type=float, required=True, help="least distance between clusters")
-    parser.add_argument("--halo", type=float, required=True, help="macro halo, in which no cell stands")
     parser.add_argument("--core", type=float, nargs=4, required=True)
     parser.add_argument("--west-strip", type=float, required=True)
     parser.add_argument("--south-band", type=float, required=True)
@@ -70,19 +70,10 @@ def main():
         inside |= (cells[:, 0] > x0) & (cells[:, 0] < x1) & (cells[:, 1] > y0) & (cells[:, 1] < y1)
     cells = cells[~inside]
 
-    # The cover takes every free um of the core, not only the cells placed so far, since the tree
-    # and repair stages and any later fix add cells where none stood (the scan clock buffers along
-    # the south and west edges). Placed cells weigh as many as they are on a 1 um grid.
-    grid_x, grid_y = numpy.meshgrid(numpy.arange(numpy.ceil(args.core[0]), args.core[2]),
-                                    numpy.arange(numpy.ceil(args.core[1]), args.core[3]))
-    free = numpy.stack([grid_x.ravel() + 0.5, grid_y.ravel() + 0.5], axis=1)
-    blocked = numpy.zeros(len(free), dtype=bool)
-    for x0, y0, x1, y1 in macros:
-        blocked |= (free[:, 0] > x0 - args.halo) & (free[:, 0] < x1 + args.halo) \
-            & (free[:, 1] > y0 - args.halo) & (free[:, 1] < y1 + args.halo)
-    everything = numpy.concatenate([numpy.floor(cells) + 0.5, free[~blocked]])
-    keys, counts = numpy.unique(numpy.round(everything * 2.0).astype(numpy.int64), axis=0, return_counts=True)
+    # Placed cells on a 0.5 um grid, weighted by their number, to keep the cover quick
+    keys, counts = numpy.unique(numpy.round(cells * 2.0).astype(numpy.int64), axis=0, return_counts=True)
     points = (keys / 2.0).astype(numpy.float32)
+    site_xy = site_xy.astype(numpy.float32)
     site_xy = site_xy.astype(numpy.float32)
 
     def cover(reach):

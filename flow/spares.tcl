@@ -116,6 +116,28 @@ foreach inst [$block getInsts] {
         dict lappend sums $root [list $x $y]
     }
 }
+# The tree stage adds a scan clock buffer every 45 um along the south and west edges, where no
+# cell stands yet (3 um above the core's south edge and 6 um inside its west edge, from the
+# scan_clk pin), and the ECO stage a buffer at any signal pin, so those places are covered too.
+# Covering the whole free core instead took 85 clusters, whose flops in empty corners cost the
+# clock tree 0.47 mW at 800 ps (release 1.4, trial t9).
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set x [expr {min(max([microns [expr {([$box xMin] + [$box xMax]) / 2}]], $core_x0), $core_x1)}]
+        set y [expr {min(max([microns [expr {([$box yMin] + [$box yMax]) / 2}]], $core_y0), $core_y1)}]
+        puts $cell_file [format "%.3f %.3f" $x $y]
+    }
+}
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_pin_x [microns [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]]
+for {set x 6.0} {$x <= $scan_pin_x} {set x [expr {$x + 1.0}]} {
+    puts $cell_file [format "%.3f %.3f" $x 3.0]
+}
+for {set y 3.0} {$y <= $core_y1} {set y [expr {$y + 1.0}]} {
+    puts $cell_file [format "%.3f %.3f" 6.0 $y]
+}
 close $cell_file
 set seed_file [open $out/seeds.txt w]
 foreach {domain mux} [lrange $domain_muxes 0 9] {
@@ -137,7 +159,7 @@ close $seed_file
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 exec python3 flow/spares.py --cells $out/cells.txt --sites $out/sites.txt --seeds $out/seeds.txt \
     --macros $out/macros.txt --out $out/clusters.txt --reach $spare_reach --minimum $spare_minimum \
-    --spacing $spare_spacing --halo $macro_halo --core $core_x0 $core_y0 $core_x1 $core_y1 \
+    --spacing $spare_spacing --core $core_x0 $core_y0 $core_x1 $core_y1 \
     --west-strip $west_strip --south-band $south_band --east-strip $east_strip >@ stdout
 
 # Clusters
