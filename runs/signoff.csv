@@ -2,32 +2,32 @@ name,figure,value
 esc,bench_drain_vectors_per_cycle,1
 esc,bench_dropped_words,0
 esc,bench_slot_latency_cycles,17
-esc,cell_area_um2,6250.49
+esc,cell_area_um2,6378.15
 esc,core_area_um2,33472.5
 esc,die_area_um2,34283.8
 esc,excepted_endpoints,1355
 esc,exceptions,21
-esc,hold_slack_ns,0.002083
+esc,hold_slack_ns,0.0021
 esc,max_delays_ns,10.9412
 esc,period_ns,0.941176
-esc,power_mw,44.2381
-esc,setup_slack_ns,0.08103
-esc,synth_cells,27965
-esc,timed_endpoints,49065
-esc,wire_length_um,374463
+esc,power_mw,44.7877
+esc,setup_slack_ns,0.08087
+esc,synth_cells,27939
+esc,timed_endpoints,49353
+esc,wire_length_um,384146
 esc_1250,bench_drain_vectors_per_cycle,1
 esc_1250,bench_dropped_words,0
 esc_1250,bench_slot_latency_cycles,17
-esc_1250,cell_area_um2,6250.49
+esc_1250,cell_area_um2,6378.15
 esc_1250,core_area_um2,33472.5
 esc_1250,die_area_um2,34283.8
 esc_1250,excepted_endpoints,1355
 esc_1250,exceptions,21
-esc_1250,hold_slack_ns,0.002083
+esc_1250,hold_slack_ns,0.0021
 esc_1250,max_delays_ns,11.7412
 esc_1250,period_ns,0.8
-esc_1250,power_mw,51.0175
-esc_1250,setup_slack_ns,0.018068
-esc_1250,synth_cells,27965
-esc_1250,timed_endpoints,49065
-esc_1250,wire_length_um,374463
+esc_1250,power_mw,51.6609
+esc_1250,setup_slack_ns,0.012298
+esc_1250,synth_cells,27939
+esc_1250,timed_endpoints,49353
+esc_1250,wire_length_um,384146
