@@ -15,7 +15,9 @@ review of the plan for the 1.25 GHz grade (release 1.2), whose layout is closed
 at 800 ps and signed off at both clocks; G2 was closed in release 1.2.1 by a
 bench that takes each clock from its own period. Rows P1 to P5 come from the review of
 the plan for power and area recovery (release 1.3): a clock gate on each SRAM, hold cells
-at their cause, and the outline kept. The last column names the bench run
+at their cause, and the outline kept. Rows M1 to M5 come from the review of the plan for spare
+cells and a metal-programmable revision (release 1.4), where they are numbered S1 to S5; row M6
+is the revision field, the one RTL change after the freeze in that release. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -323,6 +325,70 @@ the bench runs the column says what covers a row, not that it passed.
        scan area).
      - sign-off goal ``die_area_um2``; ``make check-layout`` (utilization and
        aspect)
+
+   * - M1
+     - medium
+     - One spare flop per lane strip. A metal-only fix that brings a control from ``clk_core`` or
+       ``cfg_clk`` into a lane needs a two-flop synchronizer on that lane's clock, whose first
+       stage may feed only the second and may not end a chain, and one flop cannot form it.
+     - Each lane strip has one cluster with two flops side by side on its lane clock, and the
+       register port region one on ``cfg_clk``. No chain ends on a spare pair's first flop.
+       Spares are rising-edge flops, and the integration notes say that a falling-edge register
+       needs a base change.
+     - ``make spares`` (flops per domain, no first flop at a chain's end); ``make scan-shift``;
+       ``make check-layout`` (chain ends); run m01
+   * - M2
+     - medium
+     - The plan had the lane spread and insertion count the spare lane flops. The lane trees come
+       from the lane clock step, a spare hangs on the FIFO branch, and the clock-target check
+       finds the capture flops from the data pins (exactly 18), so it would either leave the
+       spare out or compare another branch than the statement's spread across the capture flops.
+     - Lane insertion, spread and mismatch stay over the 18 capture flops. Each spare lane flop's
+       arrival, slew and hold are reported beside them, and the check cannot pass without a pair
+       on every lane.
+     - ``make clock-targets`` at SS and FF, and its bad input without lane 0's second spare
+       flop; run m01
+   * - M3
+     - medium
+     - Only the revision tie cells were kept. Synthesis can fold the constant ``ID`` bits into
+       the register read multiplexer and leave the selected tie driving nothing, and the layout's
+       repair merged four tie-lows into one in a first layout. A later metal swap then changes
+       nothing, while every equivalence and bench check still passes since the function is the
+       same.
+     - The selected ties' nets are kept as well as the cells, from the spares stage on. A check
+       of the final netlist traces each ``ID`` revision bit of ``cfg_rdata`` back to its tie, and
+       a gate-level read of ``ID`` must return the other revision with one pair swapped.
+     - ``make revision`` (trace, folded and swapped bad inputs, gate-level reads 0x45534301 and
+       0x45534300); ``make revision-pairs``
+   * - M4
+     - medium
+     - Notes for a metal-only change that named only the sign-off's checks. The router also moves
+       neighbouring wires and clock trunks, and the sign-off's frozen comparison checks the tree's
+       cells, places and sinks, not its wires. A fix in the west strip can reroute lane clock or
+       lane data wires, which only the project's clock-target check measures.
+     - The integration notes name the project's own checks (``make clock-targets``, scan shift,
+       equivalence, four-state layout, ``make spares``) beside the sign-off's, and have a metal
+       change routed with the untouched nets held.
+     - integration notes, section Metal-only changes; a later metal-only release
+   * - M5
+     - low
+     - The scan ordering step destroys every buffer, delay cell or inverter whose output net has
+       no load, and its destroy ignores dont_touch and fixed placement. Spare outputs on nets of
+       their own would lose each cluster's strong buffer and inverters before routing.
+     - Spare gate outputs get no net. ``make spares`` counts each cell type of each cluster on
+       the final layout against the spares stage's manifest.
+     - ``make spares`` on the final layout (72 of 72 clusters complete, run m01) and its bad
+       input without one gate
+   * - M6
+     - medium
+     - Without a field that metal can change, a release made by a metal-only change reads the same
+       ``ID`` as its base, so software and test cannot tell the two apart. This needs an RTL
+       change after the freeze.
+     - ``ID`` bits 7:0 come from eight tie pairs in ``cell_revision``, 0x01 in this release, so
+       ``ID`` stays 0x45534301. Nothing else in the RTL changed. The specification (Registers)
+       and the interface specification describe the field.
+     - ``make revision``; ``+test=registers`` (``ID`` read); ``make equiv`` on the synthesized
+       and final netlists; the sign-off's equiv and rtl checks
 
 The scan ports are not timed in the functional mode from release 1.3 on
 (plan item 5), an exception inside ``clk_core`` that rests on a proof: with

@@ -7,10 +7,177 @@ supply on M9 straps, and routes its signals on M1 to M7. One layout serves
 two core clocks, the statement's 941.176 ps (1.0625 GHz) and 800 ps (1.25
 GHz). This note gives what the chip needs to place it, feed it, time it and
 test it. The ports and registers themselves are in the interface
-specification. Every figure below is from run l04, the layout of release 1.3
-and its sign-off runs at both clocks (see the runs table,
-``runs/l03_hold_at_cause.rst`` and ``runs/l04_l05_release.rst``), unless a
-section says otherwise.
+specification. The section on release 1.4 gives the figures of its layout
+(run m01, ``runs/m01_m02_spares.rst``). The sections after it keep the
+figures of run l04, the layout of release 1.3 and its sign-off runs at both
+clocks (``runs/l03_hold_at_cause.rst`` and ``runs/l04_l05_release.rst``),
+which release 1.4 moved only by the amounts that its section lists.
+
+Release 1.4: spare cells and the revision field
+-----------------------------------------------
+
+Release 1.4 is one new base layout that carries spare cells for later
+metal-only changes and a revision field that metal can set. It is closed at
+800 ps and signed off under ``esc`` and ``esc_1250`` like release 1.3. The
+ports, their order and places, the outline, the power grid and the abstract
+(``views/esc.lef``) are release 1.3's, and nothing changes in the register
+map but the meaning of ``ID`` bits 7:0. For the chip:
+
+* ``ID`` bits 7:0 are the revision, 0x01 in this release (``ID`` reads
+  0x45534301 as before). A later metal-only release sets a new value there by
+  swapping tie cells, so software can tell the two apart.
+* 72 spare clusters (936 cells, 122.8 um2) stand in every standard-cell
+  region: the west lane strip, the channels between the bank columns, the
+  central row channel, the east output strip, the south register-port region
+  and the edge above the banks. Each holds two scan flops, two NAND2, two
+  NOR2, two inverters (one strong), an AO22, an XOR2, a strong buffer and a
+  tie-high and a tie-low. Every functional cell has every spare type within
+  24.9 um (``make spares``; 25 um allowed).
+* 144 spare flops are on the clock trees and the scan chains: two on each lane
+  clock, two on ``cfg_clk`` and 134 on ``clk_core``. The chains hold 713 or
+  714 flops each, against 704 or 705 before.
+* Power at TT on the workload is 44.79 mW at 941.176 ps and 51.66 mW at
+  800 ps (release 1.3: 44.24 and 51.02 mW), over this release's targets of
+  44.68 and 51.53 mW: the spare flops' clock pins and the tree branches to
+  them take about 0.6 mW. Hold at FF is +2.1 ps, and the core skew at SS
+  72.4 ps against 80 ps.
+
+The tree stage now hangs each SRAM clock gate on a tree net within 130 um
+and tries an SLVT and an LVT pin buffer, which brought bank 7's lead from
+38.2 ps into line with the others. On this layout's tree bank 4 found no
+tree net early enough within reach, and leads by 35.7 ps; its inputs take a
+few more hold cells (118 on all SRAM inputs, against 582 allowed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - SRAM clock pin (m01)
+     - Lead at SS (ps)
+     - Slew at SS (ps)
+     - Lead at FF (ps)
+     - Slew at FF (ps)
+   * - ``g_bank[0].u_sram``
+     - 53.8
+     - 38.7
+     - 37.6
+     - 21.2
+   * - ``g_bank[1].u_sram``
+     - 48.7
+     - 37.5
+     - 33.2
+     - 20.0
+   * - ``g_bank[2].u_sram``
+     - 50.1
+     - 37.8
+     - 35.8
+     - 20.3
+   * - ``g_bank[3].u_sram``
+     - 53.0
+     - 38.3
+     - 36.9
+     - 20.7
+   * - ``g_bank[4].u_sram``
+     - 35.7
+     - 37.3
+     - 17.6
+     - 19.8
+   * - ``g_bank[5].u_sram``
+     - 49.6
+     - 37.4
+     - 30.0
+     - 19.9
+   * - ``g_bank[6].u_sram``
+     - 48.6
+     - 37.5
+     - 32.7
+     - 20.0
+   * - ``g_bank[7].u_sram``
+     - 50.8
+     - 37.0
+     - 33.7
+     - 19.6
+   * - ``u_probe_table``
+     - 50.6
+     - 37.3
+     - 34.3
+     - 19.8
+
+The lead is counted from the median register's arrival, 291.9 ps after the
+pin at SS and 190.2 ps at FF. The worst clock pin slew at SS is 57.3 ps, on a
+lane 0 FIFO pointer flop, in both modes.
+
+Spare clusters by place and domain
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Region
+     - Clusters
+     - Flops clocked by
+   * - west lane strip
+     - 17
+     - ``lclk0`` (``spare_00``), ``lclk1`` (``spare_01``), ``lclk2``
+       (``spare_02``), ``lclk3`` (``spare_03``), ``clk_core`` (13 more)
+   * - channels between the bank columns
+     - 24
+     - ``clk_core``
+   * - central row channel
+     - 7
+     - ``clk_core``
+   * - east output strip
+     - 8
+     - ``clk_core``
+   * - south register-port region
+     - 13
+     - ``cfg_clk`` (``spare_04``), ``clk_core`` (12 more)
+   * - edge above the banks
+     - 3
+     - ``clk_core``
+
+The spares stage writes every cluster with its place and cells to
+``spares.json`` beside its checkpoint, and ``make spares`` lists them on the
+final layout. A cluster's cells are ``spare_<NN>_flop0`` and ``_flop1``,
+``_nand2_0`` and ``_1``, ``_nor2_0`` and ``_1``, ``_inv``, ``_inv_strong``,
+``_ao22``, ``_xor2``, ``_buf_strong``, ``_tiehi`` and ``_tielo``, and its
+tie-low net is ``spare_<NN>_tie_low``. The revision's pairs are
+``u_reg_file.u_revision.u_bit<n>_high`` and ``_low``, side by side in the
+south region.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+This layout is the base of later metal-only releases: its final DEF
+rebuilds exactly from its commit (the checksum is in the README), and a
+metal-only change starts from it.
+
+* Cells. Only the spare cells and the revision ties may be used. A gate input
+  leaves its cluster's tie-low net for the fix's net, and a gate output gets a
+  new net. A spare flop keeps its clock, scan enable and place in its chain;
+  its data input leaves the tie-low, and its output drives the chain's next
+  scan input besides the fix's load. A synchronizer takes a lane's or
+  ``cfg_clk``'s pair in order, ``_flop0`` first. Spares are rising-edge
+  flops, so a fix that needs a falling-edge register in a lane needs a base
+  change. A new revision swaps the pairs of the bits that change: the
+  selected tie's net moves to its partner.
+* Layers. The cells, their places and orientations, the fill and the supply
+  grid stay, and with them every layer up to M1 and V0 of the cells. Only the
+  signal routing (M2 to M7 and vias V1 to V7) may change.
+* Routing. The change is routed with every net that it does not touch held
+  as it is: the held nets become special nets with their wires as special
+  wires in a scratch copy of the DEF, the changed nets are routed, and their
+  wiring is spliced into the patched DEF. The router otherwise moves
+  neighbouring wires and the clock trunks, which no tree check sees.
+* Checks. The sign-off with a ``[frozen]`` comparison against this layout's
+  final DEF, keeping the base layers, the pins, the outline and the clock
+  tree, and listing the spare cells that the change uses. The project's own
+  checks: ``make clock-targets`` (the router can move the lane clock and lane
+  data wires that the lane mismatch and spread depend on, and the sign-off
+  compares only the tree's cells, places and sinks), ``make scan-shift``,
+  ``make equiv`` against the changed RTL, ``make xprop-layout``, and ``make
+  spares`` with the manifest updated for the cells used.
 
 Release 1.3: SRAM clock gates
 -----------------------------
