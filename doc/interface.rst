@@ -557,10 +557,11 @@ Identification
 --------------
 
 ``ID[31:8]`` identifies the block and never changes. ``ID[7:0]`` is the
-revision of the layout. Every release of the block gives it a new value,
-including a release made by a change of the metal layers alone, in which no
-other register or port behaves differently. Software reads the revision to
-tell releases apart, for example to apply the workaround that a later
+revision of the layout, 0x01 up to and including release 1.4. From release
+1.4 on it is set by tie cells that a change of the metal layers alone can
+rewire, so a later metal-only release, in which no other register or port
+may behave differently, reads a new value. Software reads the revision to
+tell such releases apart, for example to apply the workaround that a later
 revision no longer needs. This release reads 0x45534301, revision 0x01.
 
 Counters
