@@ -296,6 +296,46 @@ taps. A dash means the stage was not reached.
      - 0
      - 0
      - 6,250
+   * - m01 t9
+     - spare clusters over the whole free core (85), tree built to every spare, lane branches
+       for distant sinks; ``esc_1250`` sign-off all but the record passed, power 51.74 mW
+     - sign-off, FAIL (record)
+     - +9.7 (800 ps)
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 6,399
+   * - m01 t14
+     - core spare pairs hung on tree nets after the tree by timed arrival; power 51.44 mW at
+       t11, core skew 102.3 ps at SS
+     - clock targets, FAIL
+     - +3.0 (flow, 800 ps)
+     - 0
+     - +0.9 (flow)
+     - 0
+     - 0
+     - -
+   * - m01 t15
+     - release 1.4 layout: 72 clusters covering the placed cells, pins and scan clock path;
+       sign-off under both configurations with ``--record``; power 44.79 / 51.66 mW (pending)
+     - sign-off, PASS
+     - +12.3 (800 ps), +80.9 (941 ps)
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 6,378
+   * - m02
+     - release 1.4: ``make signoff`` from a fresh clone, both configurations with the release
+       bars, and the project's own checks
+     - sign-off, PASS
+     - +12.3 (800 ps), +80.9 (941 ps)
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 6,378
 
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
@@ -308,4 +348,4 @@ c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
 s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
 s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst,
 g06_bench_at_grade.rst, l01_power_baseline.rst, l02_sram_clock_gates.rst,
-l03_hold_at_cause.rst, l04_l05_release.rst.
+l03_hold_at_cause.rst, l04_l05_release.rst, m01_m02_spares.rst.
