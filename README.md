@@ -38,7 +38,8 @@ every own check passed, `make spares`, `make revision` and `make seed-sweep` amo
 44 minutes). Release 1.4 is that commit; the commits after it change documents only. The one
 target missed is power: 44.79 mW at 941.176 ps and 51.66 mW at 800 ps against this release's
 44.68 and 51.53 (release 1.3: 44.24 and 51.02), listed in `signoff/pending`
-(`runs/m01_m02_spares.rst`).
+(`runs/m01_m02_spares.rst`). CI (`.ci/run` with an empty HOME in a fresh clone of 83a0313) passed
+8 of 8 steps in 13 minutes.
 
 Release 1.3 still builds: `make release-1.3` extracts its commit (ccecf11) into
 `build/releases/1.3`, runs its own Makefile there and checks the final DEF against release 1.3's
