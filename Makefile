@@ -181,7 +181,7 @@ release-1.1: tests/cases/moved_component.sed
 	    || { echo "release 1.1: the rebuilt ECO record differs from eco/lane_reset_count.txt"; exit 1; }
 
 # Release 1.2
-# Release 1.2.1 (the bench of issue 17 on release 1.2's layout) is built from its own commit, by its
+# Release 1.2.1 (release 1.2's layout with the bench at both grades' clocks) is built from its own commit, by its
 # own Makefile, in build/releases/1.2, and its final DEF must equal release 1.2's (runs s05, s06
 # and g07). It also must not match with one component moved. Not part of make signoff.
 RELEASE_1_2 := aa01f87812ffd20718864106d8b428b6441720f1
