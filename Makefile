@@ -224,6 +224,26 @@ release-1.3: tests/cases/moved_component_1_3.sed
 	@sed -f tests/cases/moved_component_1_3.sed $(RELEASE_1_3_FLOW)/final/esc.def | md5sum | grep -qv '^$(RELEASE_1_3_DEF_MD5) ' \
 	    && echo "release 1.3: a DEF with one component moved does not match (as it must not)"
 
+# Release 1.5: a metal-only change on release 1.4
+# Release 1.4's RTL, testbench, model and layout scripts stay as they are, so that the stages
+# above rebuild its layout exactly. The changed RTL, model and testbench are patches in eco/,
+# applied here to a copy of rtl/, model/ and tb/. The copy is synthesized as release 1.4's RTL
+# is, and signed off under signoff/esc_eco.toml and signoff/esc_eco_1250.toml.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/slot_tracker.patch eco/reg_file.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BASE_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(call stamp,$(ECO_PATCHES) $(ECO_BASE_SOURCES))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
 .PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
