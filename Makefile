@@ -244,6 +244,55 @@ $(ECO_SRC)/patched: $(call stamp,$(ECO_PATCHES) $(ECO_BASE_SOURCES))
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
+# Synthesis of the patched copy, as release 1.4's RTL is synthesized: the sign-off's files.synth of
+# release 1.5, and the reference of its equivalence with the patched layout
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+$(ECO_RTL_FILES): $(ECO_SRC)/patched ;
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/esc.v
+
+$(ECO_SYNTH_DIR)/esc.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/esc.v: $(call stamp,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk) $(SYNTH_SDC) $(SETTINGS)
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(SYNTH_SDC) $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+# Patch stage on release 1.4's final layout (flow/patch.tcl): spare cells rewired for the strobe
+# rise, the revision ties of the patched copy's ID, and the changed nets unrouted
+ECO_REVISION_SED := s/.*IDENTIFICATION = 32'h[0-9A-Fa-f_]*\([0-9A-Fa-f][0-9A-Fa-f]\);.*/0x\1/p
+
+$(FLOW_DIR)/patch/esc.odb: $(call stamp,flow/patch.tcl) $(FLOW_DIR)/final/esc.odb $(call stamp,$(ECO_SRC)/rtl/reg_file.v) \
+        $(call stamp,$(SHIFT_SDC_FILE)) $(LAYOUT_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	revision=$$(sed -n "$(ECO_REVISION_SED)" $(ECO_SRC)/rtl/reg_file.v); test -n "$$revision" \
+	    || { echo "patch: no IDENTIFICATION in $(ECO_SRC)/rtl/reg_file.v"; exit 1; }; \
+	STAGE_IN=$(FLOW_DIR)/final/esc.odb STAGE_DIR=$(@D) ECO_REVISION=$$revision \
+	    $(PNR_RUN) -log $(@D)/patch.log flow/patch.tcl > /dev/null 2>&1 \
+	    || (tail -40 $(@D)/patch.log; exit 1)
+
+# Routing of the changed nets alone, every other wire held (flow/patch_route.tcl), and release
+# 1.5's final layout: the patched DEF with the routed nets' wires spliced in, its checkpoint,
+# netlist and GDS
+$(FLOW_DIR)/patch_route/routed.def: $(call stamp,flow/patch_route.tcl) $(FLOW_DIR)/patch/esc.odb $(LAYOUT_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	STAGE_IN=$(FLOW_DIR)/patch/esc.def STAGE_DIR=$(@D) CHANGED_NETS=$(FLOW_DIR)/patch/changed_nets.txt \
+	    $(PNR_RUN) -log $(@D)/patch_route.log flow/patch_route.tcl > /dev/null 2>&1 \
+	    || (tail -40 $(@D)/patch_route.log; exit 1)
+
+$(FLOW_DIR)/patch_final/esc.odb: $(call stamp,flow/patch_final.tcl flow/patch_splice.py) $(FLOW_DIR)/patch_route/routed.def \
+        $(call stamp,$(SHIFT_SDC_FILE)) $(LAYOUT_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 flow/patch_splice.py $(FLOW_DIR)/patch/esc.def $(FLOW_DIR)/patch_route/routed.def $(FLOW_DIR)/patch/changed_nets.txt \
+	    $(@D)/esc.def
+	STAGE_IN=$(@D)/esc.def STAGE_DIR=$(@D) \
+	    $(PNR_RUN) -log $(@D)/patch_final.log flow/patch_final.tcl > /dev/null 2>&1 \
+	    || (tail -40 $(@D)/patch_final.log; exit 1)
+
+.PHONY: patch
+patch: $(FLOW_DIR)/patch_final/esc.gds
+
 .PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
@@ -269,11 +318,11 @@ $(GDS_SETTINGS): FORCE
 	@mkdir -p $(@D)
 	@echo '$(GDS_SETTINGS_TEXT)' | cmp -s - $@ || echo '$(GDS_SETTINGS_TEXT)' > $@
 
-$(FINAL_DIR)/esc.gds: $(FINAL_DIR)/esc.odb $(call stamp,flow/merge_gds.py) $(GDS_SETTINGS)
-	klayout -zz -r flow/merge_gds.py -rd def=$(FINAL_DIR)/esc.def -rd out=$@.part -rd top=esc \
+$(FLOW_DIR)/%/esc.gds: $(FLOW_DIR)/%/esc.odb $(call stamp,flow/merge_gds.py) $(GDS_SETTINGS)
+	klayout -zz -r flow/merge_gds.py -rd def=$(@D)/esc.def -rd out=$@.part -rd top=esc \
 	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	    -rd gds="$(CELL_GDS)" -rd empty="$(GDS_ALLOW_EMPTY)" > $(FINAL_DIR)/merge_gds.log 2>&1 \
-	    || (tail -20 $(FINAL_DIR)/merge_gds.log; exit 1)
+	    -rd gds="$(CELL_GDS)" -rd empty="$(GDS_ALLOW_EMPTY)" > $(@D)/merge_gds.log 2>&1 \
+	    || (tail -20 $(@D)/merge_gds.log; exit 1)
 	mv $@.part $@
 
 # Timing (functional mode, slow corner, ideal clocks) and area of the placed layout
