@@ -1,7 +1,8 @@
 # Build of esc: synthesis and layout stages
 
 FLOW_DIR ?= build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(BASE_RTL_FILES)
 
 # Grades
 # The block is signed off at two core clocks on one layout: the statement's 941.176 ps (the
@@ -16,6 +17,27 @@ LAYOUT_GRADE := 1250
 # own (make release-1.1). Release 1.2 is the layout built here.
 RELEASE_1_1 := d29b0dc2cddc9f23541c3f59d790cd2e96934a8c
 FINAL_DIR ?= $(FLOW_DIR)/final
+
+# Release 1.5 is a metal-only change on release 1.4's layout, with its RTL, model and bench patched
+# in a copy under build/eco (section Release 1.5 below). ECO=1 points the project's own checks at
+# that copy and at the patched layout; without it they judge release 1.4.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ifeq ($(ECO),1)
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+FINAL_DIR := $(FLOW_DIR)/patch_final
+SCAN_SHIFT_STAGE ?= patch_final
+EQUIV_STAGE ?= patch_final
+LAYOUT_STAGE ?= patch_final
+VERIF_DIR := $(ECO_DIR)/verif
+VIEW_DIR := $(ECO_DIR)/views
+CLOCK_DIR := $(ECO_DIR)/clock_targets
+VT_DIR := $(ECO_DIR)/vt_share
+SPARES_DIR := $(ECO_DIR)/spares
+SPARES_USED := $(FLOW_DIR)/patch/spares_used.txt
+REVISION_RTL := $(ECO_SRC)/rtl/reg_file.v
+export ESC_SOURCES := $(ECO_SRC)
+endif
 
 include tools/tools.mk
 
@@ -49,7 +71,7 @@ export SYNTH_THREADS PNR_THREADS
 # The settings above as a file that changes only with its content, so that a stage runs again
 # when a setting changes and not on every edit of this file
 SETTINGS := $(FLOW_DIR)/settings.txt
-SETTINGS_TEXT := $(RTL_FILES) | $(LIB_FILES_SS) | $(MACRO_LIB_FILES) | $(CELL_LEFS) | $(MACRO_LEFS) | $(DONT_USE_CELLS)
+SETTINGS_TEXT := $(BASE_RTL_FILES) | $(LIB_FILES_SS) | $(MACRO_LIB_FILES) | $(CELL_LEFS) | $(MACRO_LEFS) | $(DONT_USE_CELLS)
 
 $(SETTINGS): FORCE
 	@mkdir -p $(@D)
@@ -99,9 +121,9 @@ $(SYNTH_SDC):
 .PHONY: synth synth-check
 synth: $(SYNTH_DIR)/esc.v
 
-$(SYNTH_DIR)/esc.v: $(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk) $(SYNTH_SDC) $(SETTINGS)
+$(SYNTH_DIR)/esc.v: $(call stamp,$(BASE_RTL_FILES) tools/synth.tcl tools/tools.mk) $(SYNTH_SDC) $(SETTINGS)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(BASE_RTL_FILES)" SDC_FILE=$(SYNTH_SDC) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 
 synth-check: $(SYNTH_DIR)/esc.v
@@ -229,11 +251,9 @@ release-1.3: tests/cases/moved_component_1_3.sed
 # above rebuild its layout exactly. The changed RTL, model and testbench are patches in eco/,
 # applied here to a copy of rtl/, model/ and tb/. The copy is synthesized as release 1.4's RTL
 # is, and signed off under signoff/esc_eco.toml and signoff/esc_eco_1250.toml.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/slot_tracker.patch eco/reg_file.patch $(wildcard eco/model.patch eco/bench.patch)
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BASE_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(BASE_RTL_FILES))
+ECO_BASE_SOURCES := $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv)
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched
@@ -263,8 +283,20 @@ $(ECO_SYNTH_DIR)/esc.v: $(call stamp,$(ECO_RTL_FILES) tools/synth.tcl tools/tool
 # rise, the revision ties of the patched copy's ID, and the changed nets unrouted
 ECO_REVISION_SED := s/.*IDENTIFICATION = 32'h[0-9A-Fa-f_]*\([0-9A-Fa-f][0-9A-Fa-f]\);.*/0x\1/p
 
+# The patch starts only from release 1.4 exactly: its synthesized netlist and its final DEF must
+# equal the release's.
+RELEASE_1_4_DEF_MD5 := e6f4a89b62c413e1bc0dfd13be41f186
+
+.PHONY: release-1.4-check
+release-1.4-check: $(SYNTH_DIR)/esc.v $(FLOW_DIR)/final/esc.odb
+	@echo "$(SYNTH_NETLIST_MD5)  $(SYNTH_DIR)/esc.v" | md5sum -c - \
+	    || { echo "release 1.4: the synthesized netlist differs from the release's"; exit 1; }
+	@echo "$(RELEASE_1_4_DEF_MD5)  $(FLOW_DIR)/final/esc.def" | md5sum -c - \
+	    || { echo "release 1.4: the final DEF differs from the release's"; exit 1; }
+
 $(FLOW_DIR)/patch/esc.odb: $(call stamp,flow/patch.tcl) $(FLOW_DIR)/final/esc.odb $(call stamp,$(ECO_SRC)/rtl/reg_file.v) \
         $(call stamp,$(SHIFT_SDC_FILE)) $(LAYOUT_COMMON)
+	$(MAKE) --no-print-directory release-1.4-check
 	rm -rf $(@D) && mkdir -p $(@D)
 	revision=$$(sed -n "$(ECO_REVISION_SED)" $(ECO_SRC)/rtl/reg_file.v); test -n "$$revision" \
 	    || { echo "patch: no IDENTIFICATION in $(ECO_SRC)/rtl/reg_file.v"; exit 1; }; \
@@ -504,7 +536,7 @@ endif
 # second flop of its spare pair. The lane cases estimate their parasitics from the placement,
 # because their changed nets are not in the extracted SPEF. CLOCK_DB and CLOCK_SPEF_SS and _FF
 # measure another layout.
-CLOCK_DIR := build/clock_targets
+CLOCK_DIR ?= build/clock_targets
 CLOCK_DB ?= $(FINAL_DIR)/esc.odb
 CLOCK_SPEF_SS ?= $(VIEW_DIR)/esc_ss.spef
 CLOCK_SPEF_FF ?= $(VIEW_DIR)/esc_ff.spef
@@ -544,32 +576,75 @@ clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_FF) $(SDC_FILE) $(SHIFT
 	$(call clock_case,lane_spare_missing,,2,cannot measure: lane 0: no spare flop pair)
 
 # Sign-off
-# Everything from the checkout to GDS and the views, then the sign-off command on the whole
-# block with the release bars, under each grade's configuration in turn, then the project's own
-# checks on the routed netlist before filler and on the final layout (the equivalence proof on the
-# final netlist, which the functional constraints cite for the scan ports). Every step runs even when
-# one before it fails, and the target fails if any did.
-SIGNOFF_STAGE := eco
+# Release 1.5: release 1.4's layout rebuilt and checked against the release, the patch stage on it,
+# then the sign-off command with the release bars under each grade's ECO configuration, then the
+# project's own checks on the patched sources and layout (ECO=1), the mask comparison with release
+# 1.4 and the record of the patch. Every step runs even when one before it fails, and the target
+# fails if any did. make signoff-1.4 signs off release 1.4 from the same tree, with its own checks
+# on the routed netlist before filler and on the final layout.
 SIGNOFF_ARGS ?= --release
-SIGNOFF_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
 PROJECT_CHECKS := xprop bench-cases seed-sweep xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check \
     spares revision revision-pairs
+ECO_SIGNOFF_CONFIGS := signoff/esc_eco.toml signoff/esc_eco_1250.toml
+ECO_CHECKS := $(PROJECT_CHECKS) masks eco-record
 
-.PHONY: signoff
-signoff: $(FINAL_DIR)/esc.gds views
+.PHONY: signoff eco-views
+signoff: release-1.4-check $(ECO_SYNTH_DIR)/esc.v $(FLOW_DIR)/patch_final/esc.gds eco-views
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(ECO_SIGNOFF_CONFIGS); do \
 	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(notdir $(FINAL_DIR)) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
-	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) $$check ECO=1 || { echo "signoff: $$check failed on release 1.5, or has no rule yet"; status=1; }; \
 	done; \
 	exit $$status
 
+eco-views: $(FLOW_DIR)/patch_final/esc.odb
+	$(MAKE) views ECO=1
+
+SIGNOFF_1_4_STAGE := eco
+SIGNOFF_1_4_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
+
+.PHONY: signoff-1.4
+signoff-1.4: release-1.4-check $(FINAL_DIR)/esc.gds views
+	status=0; \
+	for config in $(SIGNOFF_1_4_CONFIGS); do \
+	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_1_4_STAGE) EQUIV_STAGE=$(notdir $(FINAL_DIR)) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
+	        || { echo "signoff-1.4: $$check failed, or has no rule yet"; status=1; }; \
+	done; \
+	exit $$status
+
+# Record of the patch, from release 1.4's final DEF and release 1.5's: spare cells used, pins moved,
+# nets added, removed and rerouted. The generator fails on a cell added, removed, resized or moved,
+# or a changed supply net, and must fail on release 1.5's DEF with one spare gate moved. The
+# committed copy must equal the one built; make eco-record-commit refreshes it.
+ECO_RECORD := eco/strobe_rise.txt
+ECO_RECORD_TITLE := Release 1.5: the strobe counted on its rising edge and revision 0x02, a metal-only change on release 1.4
+PATCH_RECORD = python3 flow/patch_record.py --start $(FLOW_DIR)/final/esc.def --title "$(ECO_RECORD_TITLE)"
+
+.PHONY: eco-record eco-record-commit
+eco-record: $(ECO_DIR)/strobe_rise.txt tests/cases/spare_gate_moved.sed
+	@cmp -s $< $(ECO_RECORD) && echo "eco record: $(ECO_RECORD) equals the one built" \
+	    || { diff $(ECO_RECORD) $< | head -20; echo "eco record: $(ECO_RECORD) differs from the one built"; exit 1; }
+	sed -f tests/cases/spare_gate_moved.sed $(FLOW_DIR)/patch_final/esc.def > $(ECO_DIR)/spare_gate_moved.def
+	$(PATCH_RECORD) --final $(ECO_DIR)/spare_gate_moved.def --out $(ECO_DIR)/spare_gate_moved.txt > $(ECO_DIR)/spare_gate_moved.log 2>&1; \
+	    status=$$?; tail -1 $(ECO_DIR)/spare_gate_moved.log; echo "eco record: a spare gate moved, exit $$status (must be 1)"; \
+	    rm -f $(ECO_DIR)/spare_gate_moved.def; test $$status -eq 1
+	grep -q '^patch record: not a metal-only change: 1 cells moved' $(ECO_DIR)/spare_gate_moved.log
+
+$(ECO_DIR)/strobe_rise.txt: $(FLOW_DIR)/final/esc.odb $(FLOW_DIR)/patch_final/esc.odb $(call stamp,flow/patch_record.py)
+	mkdir -p $(@D)
+	$(PATCH_RECORD) --final $(FLOW_DIR)/patch_final/esc.def --out $@
+
+eco-record-commit: $(ECO_DIR)/strobe_rise.txt
+	cp $< $(ECO_RECORD)
+
 # SLVT share of the final layout's logic cells, at most 28%. The same script must fail on the
 # final DEF with every LVT cell swapped for its SLVT twin.
-VT_DIR := build/vt_share
+VT_DIR ?= build/vt_share
 
 .PHONY: vt-share
 vt-share: $(FINAL_DIR)/esc.odb tests/cases/most_cells_slvt.sed

@@ -6,8 +6,8 @@ design = "design_eco.json"
 # and files.synth is that copy's synthesis. The layout is the patch stage's, on release 1.4's
 # final layout, which signoff/esc.toml signs off from the same tree.
 [vars]
-flow = "build/eco/flow"
-layout = "final"
+flow = "build/flow"
+layout = "patch_final"
 
 [files]
 synth = "build/eco/synth/esc.v"
