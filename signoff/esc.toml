@@ -25,19 +25,19 @@ sdc = ["constraints/shift.sdc"]
 # Hand-off views
 
 [[rebuilt]]
-committed = "views/esc.lef"
+committed = "views/release-1.4/esc.lef"
 built = "build/views/esc.lef"
 
 [[rebuilt]]
-committed = "views/esc_ss.lib"
+committed = "views/release-1.4/esc_ss.lib"
 built = "build/views/esc_ss.lib"
 
 [[rebuilt]]
-committed = "views/esc_tt.lib"
+committed = "views/release-1.4/esc_tt.lib"
 built = "build/views/esc_tt.lib"
 
 [[rebuilt]]
-committed = "views/esc_ff.lib"
+committed = "views/release-1.4/esc_ff.lib"
 built = "build/views/esc_ff.lib"
 
 # Faults for the project's own checks
