@@ -2,6 +2,7 @@
 # One bench run in poppy on the RTL and on a copy with a bad-input patch: the first must pass,
 # the second must fail with the given message
 # Usage: tools/bench_case.sh PATCH PLUSARGS PERIOD_NS MESSAGE OUT_DIR
+#        (ESC_SOURCES: folder that holds rtl/, model/ and tb/, default the checkout)
 set -u
 
 usage="usage: tools/bench_case.sh PATCH PLUSARGS PERIOD_NS MESSAGE OUT_DIR"
@@ -19,21 +20,33 @@ fail() {
 
 command -v poppy > /dev/null || fail "poppy not found"
 [ -f "$patch" ] || fail "no patch $patch"
+
+# RTL, model and bench can come from another tree, such as the patched copy of a metal-only
+# change. The file list stays design.json's.
+sources=${ESC_SOURCES:-$root}
+for folder in rtl model tb; do
+    [ -d "$sources/$folder" ] || fail "no $folder folder under $sources"
+done
+sources=$(cd "$sources" && pwd)
+
 rm -rf "$out" && mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-# Sources as design.json lists them, under a root folder
+# Sources as design.json lists them, under a root folder, then the models and the bench
 list_files() {
     python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"]))' | sed "s#^#$1/#"
-    for file in sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v model/esc_model.sv tb/esc_tb.sv; do
+    for file in sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v; do
         echo "$root/$file"
+    done
+    for file in model/esc_model.sv tb/esc_tb.sv; do
+        echo "$sources/$file"
     done
 }
 
 mkdir -p "$out/case"
-cp -r rtl "$out/case/" || fail "cannot copy rtl"
+cp -r "$sources/rtl" "$out/case/" || fail "cannot copy rtl"
 (cd "$out/case" && patch -s -p1) < "$patch" > "$out/patch.log" 2>&1 || fail "patch $patch does not apply"
-list_files "$root" > "$out/clean.f" || fail "cannot read design.json"
+list_files "$sources" > "$out/clean.f" || fail "cannot read design.json"
 list_files "$out/case" > "$out/case.f"
 
 # shellcheck disable=SC2086

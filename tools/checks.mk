@@ -2,6 +2,10 @@
 
 VERIF_DIR ?= build/verif
 
+# Folder of the RTL, model and bench that the simulator reads with design.json's file list. It is
+# the checkout, or for a metal-only release the patched copy (build/eco/src).
+ESC_SOURCES ?= .
+
 # Layout stage whose netlist the layout checks read
 SCAN_SHIFT_STAGE ?= detail_place
 
@@ -9,7 +13,7 @@ SCAN_SHIFT_STAGE ?= detail_place
 # synthesized netlist and on the stitched layout
 .PHONY: xprop xprop-netlist xprop-layout
 xprop:
-	tools/xprop.sh rtl $(VERIF_DIR)/xprop
+	ESC_SOURCES=$(ESC_SOURCES) tools/xprop.sh rtl $(VERIF_DIR)/xprop
 
 xprop-netlist: $(FLOW_DIR)/synth/esc.v
 	tools/xprop.sh netlist $(VERIF_DIR)/xprop_netlist $(FLOW_DIR)/synth/esc.v
@@ -35,7 +39,7 @@ BENCH_CASE_PERIODS := 0.94118 0.8
 
 .PHONY: bench-cases
 bench-cases:
-	status=0; \
+	status=0; export ESC_SOURCES=$(ESC_SOURCES); \
 	for period in $(BENCH_CASE_PERIODS); do \
 	    tools/bench_case.sh tests/cases/e1_fix_reverted.patch +test=resets,lane_reset_header $$period \
 	        'the report was lost' $(VERIF_DIR)/bench_case/e1_$$period || status=1; \
@@ -57,7 +61,7 @@ SEED_SWEEP_BAD_LIMIT := 16
 
 .PHONY: seed-sweep
 seed-sweep:
-	tools/seed_sweep.sh run $(SEED_SWEEP_DIR) $(SEED_SWEEP_LIMIT) "$(SEED_SWEEP_PERIODS)" "$(SEED_SWEEP_SEEDS)"
+	ESC_SOURCES=$(ESC_SOURCES) tools/seed_sweep.sh run $(SEED_SWEEP_DIR) $(SEED_SWEEP_LIMIT) "$(SEED_SWEEP_PERIODS)" "$(SEED_SWEEP_SEEDS)"
 	tools/seed_sweep.sh judge $(SEED_SWEEP_DIR)/latency.txt $(SEED_SWEEP_BAD_LIMIT) > $(SEED_SWEEP_DIR)/bad_limit.txt; \
 	    status=$$?; tail -n 2 $(SEED_SWEEP_DIR)/bad_limit.txt; \
 	    echo "seed sweep: table judged at $(SEED_SWEEP_BAD_LIMIT) cycles, exit $$status (must be 1)"; \
@@ -67,17 +71,23 @@ seed-sweep:
 # Revision field of ID on the final netlist: the trace from cfg_rdata to the tie cells of each bit,
 # and a gate-level read of ID through the register port. Bad inputs from the same netlist: bit 0's
 # tie net folded into its constant, which reads the same ID and must fail the trace, and bit 0's
-# pair swapped, which must trace as revision 0x00 and read ID with bit 0 cleared.
+# pair swapped, which must trace and read with bit 0 inverted (revision 0x00 where 0x01 is
+# expected, 0x03 where 0x02 is). The expected ID is the IDENTIFICATION value of REVISION_RTL, the
+# register file of the release under check.
 REVISION_DIR = $(VERIF_DIR)/revision
 REVISION_NETLIST ?= $(FINAL_DIR)/esc.v
-REVISION_CHECK = python3 tests/check_revision.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+REVISION_RTL ?= rtl/reg_file.v
+REVISION_CHECK = python3 tests/check_revision.py --rtl $(REVISION_RTL) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 REVISION_REWIRE = python3 tests/cases/revision_rewire.py
-REVISION_ID := $(shell sed -n "s/.*IDENTIFICATION = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/reg_file.v | tr -d _)
-REVISION_ID_SWAPPED := $(shell printf '%08X' $$((0x$(REVISION_ID) ^ 1)))
+
+# Read when the rule runs, since a patched register file is made by another rule
+REVISION_ID = $(shell sed -n "s/.*IDENTIFICATION = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(REVISION_RTL) | tr -d _)
+REVISION_ID_SWAPPED = $(shell printf '%08X' $$((0x$(REVISION_ID) ^ 1)))
+REVISION_SWAPPED = $(shell printf '0x%02x' $$((0x$(REVISION_ID) & 0xff ^ 1)))
 
 .PHONY: revision
-revision: $(FINAL_DIR)/esc.odb tests/check_revision.py tests/cases/revision_rewire.py tests/revision_tb.sv
-	@test -n "$(REVISION_ID)" || { echo "revision: no IDENTIFICATION value in rtl/reg_file.v"; exit 1; }
+revision: $(FINAL_DIR)/esc.odb $(REVISION_RTL) tests/check_revision.py tests/cases/revision_rewire.py tests/revision_tb.sv
+	@test -n "$(REVISION_ID)" || { echo "revision: no IDENTIFICATION value in $(REVISION_RTL)"; exit 1; }
 	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
 	$(REVISION_CHECK) --netlist $(REVISION_NETLIST) > $(REVISION_DIR)/trace.rpt; \
 	    status=$$?; cat $(REVISION_DIR)/trace.rpt; test $$status -eq 0
@@ -90,14 +100,14 @@ revision: $(FINAL_DIR)/esc.odb tests/check_revision.py tests/cases/revision_rewi
 	$(REVISION_CHECK) --netlist $(REVISION_DIR)/swapped.v > $(REVISION_DIR)/swapped.rpt; \
 	    status=$$?; tail -3 $(REVISION_DIR)/swapped.rpt; echo "revision: swapped bit 0 exit $$status (must be 1)"; \
 	    test $$status -eq 1
-	grep -q '^revision: read 0x00,' $(REVISION_DIR)/swapped.rpt
+	grep -q '^revision: read $(REVISION_SWAPPED), expected ' $(REVISION_DIR)/swapped.rpt
 	tools/revision_read.sh $(REVISION_NETLIST) $(REVISION_ID) $(REVISION_DIR)/read
 	tools/revision_read.sh $(REVISION_DIR)/swapped.v $(REVISION_ID_SWAPPED) $(REVISION_DIR)/read_swapped
 
 # Each revision pair side by side in its row in the final DEF, and a copy with bit 3's tie-low
 # moved four sites away, which must fail
 .PHONY: revision-pairs
-revision-pairs: $(FINAL_DIR)/esc.odb tests/check_revision.py tests/cases/revision_rewire.py
+revision-pairs: $(FINAL_DIR)/esc.odb $(REVISION_RTL) tests/check_revision.py tests/cases/revision_rewire.py
 	mkdir -p $(REVISION_DIR)
 	$(REVISION_CHECK) --netlist $(FINAL_DIR)/esc.v --def $(FINAL_DIR)/esc.def > $(REVISION_DIR)/pairs.rpt; \
 	    status=$$?; grep -v ' = ' $(REVISION_DIR)/pairs.rpt; test $$status -eq 0

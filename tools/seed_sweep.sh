@@ -2,6 +2,7 @@
 # Slot latency of the workload run over seeds and core periods, in poppy
 # Usage: tools/seed_sweep.sh run OUT_DIR LIMIT "PERIODS_NS" "SEEDS"
 #        tools/seed_sweep.sh judge TABLE LIMIT
+# (ESC_SOURCES: folder that holds rtl/, model/ and tb/, default the checkout)
 set -u
 
 usage='usage: tools/seed_sweep.sh run OUT_DIR LIMIT "PERIODS_NS" "SEEDS" | judge TABLE LIMIT'
@@ -76,16 +77,28 @@ if [ "$mode" = judge ]; then
 fi
 
 command -v poppy > /dev/null || fail "poppy not found"
+root=$(pwd)
+
+# RTL, model and bench can come from another tree, such as the patched copy of a metal-only
+# change. The file list stays design.json's.
+sources=${ESC_SOURCES:-$root}
+for folder in rtl model tb; do
+    [ -d "$sources/$folder" ] || fail "no $folder folder under $sources"
+done
+sources=$(cd "$sources" && pwd)
+
 rm -rf "$out" && mkdir -p "$out" || fail "cannot make $out"
 out=$(cd "$out" && pwd)
-root=$(pwd)
 
 # Sources as design.json lists them, then the SRAM models, the reference model and the bench
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$out/rtl.txt" \
     || fail "cannot read design.json"
-sed "s#^#$root/#" "$out/rtl.txt" > "$out/files.f"
-for file in sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v model/esc_model.sv tb/esc_tb.sv; do
+sed "s#^#$sources/#" "$out/rtl.txt" > "$out/files.f"
+for file in sim/cells.v sim/fakeram_256x128.v sim/fakeram7_128x64.v; do
     echo "$root/$file"
+done >> "$out/files.f"
+for file in model/esc_model.sv tb/esc_tb.sv; do
+    echo "$sources/$file"
 done >> "$out/files.f"
 
 # One row a run, period by period

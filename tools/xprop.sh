@@ -1,6 +1,6 @@
 #!/bin/sh
 # Four-state reset check in poppy, on the RTL with a seeded fault, or on a netlist
-# Usage: tools/xprop.sh rtl OUT_DIR
+# Usage: tools/xprop.sh rtl OUT_DIR  (ESC_SOURCES: folder that holds rtl/, default the checkout)
 #        tools/xprop.sh netlist OUT_DIR NETLIST|LAYOUT_ODB  (LIB_FILES_SS from the Makefile)
 set -u
 
@@ -17,6 +17,13 @@ fail() {
 }
 
 command -v poppy > /dev/null || fail "poppy not found"
+
+# The RTL can come from another tree, such as the patched copy of a metal-only change. The file
+# list stays design.json's.
+sources=${ESC_SOURCES:-$root}
+[ -d "$sources/rtl" ] || fail "no rtl folder under $sources"
+sources=$(cd "$sources" && pwd)
+
 rm -rf "$out" && mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
@@ -32,7 +39,7 @@ list_rtl() {
 
 case $mode in
     rtl)
-        list_rtl "$root" > "$out/files.f" || fail "cannot read design.json"
+        list_rtl "$sources" > "$out/files.f" || fail "cannot read design.json"
         ;;
     netlist)
         netlist=${3:?$usage}
@@ -78,7 +85,7 @@ done
 # with vec_valid unknown.
 if [ "$mode" = rtl ]; then
     mkdir -p "$out/case"
-    cp -r "$root/rtl" "$out/case/rtl"
+    cp -r "$sources/rtl" "$out/case/rtl"
     patch -s -p1 -d "$out/case" < "$root/tests/cases/reader_emit_no_reset.patch" \
         || fail "the seeded fault no longer applies to the RTL"
     list_rtl "$out/case" > "$out/case/files.f"
