@@ -371,6 +371,23 @@ def read_manifest(path):
     return clusters
 
 
+def read_used(path):
+    """Spare cells that a metal-only change uses, one name a line (# starts a comment)."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    used = []
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        if not SPARE_NAME.fullmatch(line.strip()):
+            raise Unreadable(f"{path}:{number}: '{line.strip()[:60]}' is not a spare cell name")
+        used.append(line.strip())
+    return used
+
+
 def check_manifest(report, clusters):
     problems = []
     names = [cluster["name"] for cluster in clusters]
@@ -430,11 +447,11 @@ def check_cells(report, layout, clusters):
                  "cells: every listed cell placed with a master of its type, no other spare on the layout")
 
 
-def check_ties(report, layout, clusters):
+def check_ties(report, layout, clusters, used):
     problems = 0
     for cluster in clusters:
         name = cluster["name"]
-        present = {role for role in ROLES if f"{name}_{role}" in layout.components}
+        present = {role for role in ROLES if f"{name}_{role}" in layout.components and f"{name}_{role}" not in used}
         net = f"{name}_tie_low"
         if net not in layout.nets:
             report.fail(f"ties: no net {net}")
@@ -453,6 +470,8 @@ def check_ties(report, layout, clusters):
                 report.fail(f"ties: {inst} {pin} is not on {net}")
                 problems += 1
             for inst, pin in sorted(loads - expected):
+                if inst in used:
+                    continue
                 report.fail(f"ties: {net} also loads {inst} {pin}")
                 problems += 1
         for role in GATE_ROLES + ["tiehi"]:
@@ -464,10 +483,11 @@ def check_ties(report, layout, clusters):
                 if out is not None and layout.loads[out]:
                     report.fail(f"ties: {inst} {pin} drives {len(layout.loads[out])} loads on {out}")
                     problems += 1
-    report.check(not problems, "ties: every gate input and flop D on its cluster's tie-low net, no spare output loaded")
+    report.check(not problems, "ties: every gate input and flop D on its cluster's tie-low net, no spare output loaded"
+                               + (", used cells apart" if used else ""))
 
 
-def check_flops(report, layout, clusters):
+def check_flops(report, layout, clusters, used):
     enable = scan_enable_nets(layout)
     problems = 0
     traced = 0
@@ -509,7 +529,10 @@ def check_flops(report, layout, clusters):
             if source is None:
                 report.fail(f"scan: {flop} SI comes from no scan output or scan_in port")
                 problems += 1
+            # A used flop keeps its place in the chain and drives the change's loads as well
             ends, others = scan_loads(layout, layout.pin_net.get((flop, "QN")))
+            if flop in used:
+                others = []
             if len(ends) != 1 or others:
                 loads = ", ".join(" ".join(member) for member in (ends + others)[:3]) or "nothing"
                 report.fail(f"scan: {flop} QN drives {loads}, not one scan input")
@@ -528,11 +551,14 @@ def check_flops(report, layout, clusters):
         report.check(count == 1, f"domains: {domain} has {count} cluster{'' if count == 1 else 's'}, exactly 1 expected")
 
 
-def cell_places(layout):
+def cell_places(layout, used):
     functional, spares = [], {}
     for inst, (name, location) in layout.components.items():
         master = layout.master(inst)
-        if SPARE_LIKE.match(inst):
+        if inst in used:
+            if location is not None:
+                functional.append((inst, layout.centre(inst)))
+        elif SPARE_LIKE.match(inst):
             if location is not None:
                 spares[inst] = layout.centre(inst)
         elif not master.physical and not PHYSICAL_MASTER.match(name):
@@ -544,10 +570,12 @@ def cell_places(layout):
     return [inst for inst, _ in functional], numpy.array([place for _, place in functional]), spares
 
 
-def list_clusters(layout, clusters, places, spares):
-    """Prints one line a cluster and returns each cluster's distance to the nearest functional cell."""
+def list_clusters(layout, clusters, names, places, spares, used):
+    """Prints one line a cluster, with the cells left where some are used, and returns each
+    cluster's distance to the nearest functional cell."""
     print(f"{'cluster':9s} {'region':28s} {'domain':8s} {'x um':>7s} {'y um':>7s} "
-          + " ".join(f"{kind:>8s}" for kind in TYPES) + f" {'logic um':>8s}")
+          + " ".join(f"{kind:>8s}" for kind in TYPES) + f" {'logic um':>8s}" + (f" {'used':>4s}" if used else ""))
+    index = {name: position for position, name in enumerate(names)}
     logic = {}
     for cluster in clusters:
         name = cluster["name"]
@@ -556,16 +584,77 @@ def list_clusters(layout, clusters, places, spares):
         for cell, master in cluster["cells"].items():
             if cell_type(master):
                 listed[cell_type(master)] += 1
-            if cell in layout.components and cell_type(layout.components[cell][0]):
+            if cell in layout.components and cell not in used and cell_type(layout.components[cell][0]):
                 found[cell_type(layout.components[cell][0])] += 1
         cells = [spares[cell] for cell in cluster["cells"] if cell in spares]
         x, y = numpy.mean(cells, axis=0) if cells else (float(cluster["x"]), float(cluster["y"]))
-        logic[name] = numpy.abs(places - (x, y)).sum(axis=1).min()
+
+        # A cluster's own used cells do not count as logic beside it
+        distance = numpy.abs(places - (x, y)).sum(axis=1)
+        own = [index[cell] for cell in cluster["cells"] if cell in used and cell in index]
+        distance[own] = numpy.inf
+        logic[name] = distance.min()
+
         counts = " ".join(f"{found[kind] if found[kind] == listed[kind] else f'{found[kind]}/{listed[kind]}':>8}"
                           for kind in TYPES)
-        print(f"{name:9s} {cluster['region'][:28]:28s} {cluster['domain']:8s} {x:7.2f} {y:7.2f} {counts} {logic[name]:8.2f}")
+        taken = f" {len([cell for cell in cluster['cells'] if cell in used]):4d}" if used else ""
+        print(f"{name:9s} {cluster['region'][:28]:28s} {cluster['domain']:8s} {x:7.2f} {y:7.2f} {counts} "
+              f"{logic[name]:8.2f}{taken}")
     print()
     return logic
+
+
+def check_used(report, layout, clusters, used):
+    """Each used cell is a spare of the manifest, has left its tie-low net or drives a load, and
+    has no open input. Every pin of each is listed with its net."""
+    owner = {cell: cluster["name"] for cluster in clusters for cell in cluster["cells"]}
+    problems = 0
+    rows = []
+    for position, cell in enumerate(used):
+        if cell in used[:position]:
+            report.fail(f"used: {cell} listed twice")
+            problems += 1
+            continue
+        if cell not in owner:
+            report.fail(f"used: {cell} is in no cluster of the manifest")
+            problems += 1
+            continue
+        if cell not in layout.components:
+            problems += 1
+            continue
+        if cell == f"{owner[cell]}_tielo":
+            report.fail(f"used: {cell} drives its cluster's tie-low net, so it cannot be taken out")
+            problems += 1
+            continue
+
+        master = layout.master(cell)
+        tie = f"{owner[cell]}_tie_low"
+        changed = False
+        for pin in master.inputs():
+            net = layout.pin_net.get((cell, pin))
+            rows.append((cell, master.name, pin, net or "open", ""))
+            if net is None:
+                report.fail(f"used: {cell} {pin} is open")
+                problems += 1
+            elif net != tie and not (master.name.startswith("SDF") and pin != "D"):
+                changed = True
+        for pin in master.outputs():
+            net = layout.pin_net.get((cell, pin))
+            loads = layout.loads.get(net, []) if net is not None else []
+            rows.append((cell, master.name, pin, net or "open", str(len(loads))))
+            if master.name.startswith("SDF"):
+                changed |= bool(scan_loads(layout, net)[1])
+            else:
+                changed |= bool(loads)
+        if not changed:
+            report.fail(f"used: {cell} still has every input on {tie} and no load of the change")
+            problems += 1
+
+    print(f"{'used cell':20s} {'master':22s} {'pin':4s} {'net':40s} {'loads':>5s}")
+    for cell, master, pin, net, loads in rows:
+        print(f"{cell:20s} {master:22s} {pin:4s} {net:40s} {loads:>5s}")
+    print()
+    report.check(not problems, f"used: {len(set(used))} cells taken out of the count, each connected by the change")
 
 
 def check_reach(report, layout, names, places, spares, logic, limit):
@@ -607,24 +696,30 @@ def main():
     parser.add_argument("--manifest", default="build/flow/spares/spares.json")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--reach", type=float, default=REACH_UM, help="largest reach in um")
+    parser.add_argument("--used", help="spare cells that a metal-only change uses, one a line")
     args = parser.parse_args()
 
     report = Report()
     try:
         masters = read_lefs(args.lef)
         clusters = read_manifest(args.manifest)
+        used_list = read_used(args.used) if args.used else []
+        used = set(used_list)
         layout = Layout(args.def_file, masters)
-        names, places, spares = cell_places(layout)
+        names, places, spares = cell_places(layout, used)
 
-        logic = list_clusters(layout, clusters, places, spares)
+        logic = list_clusters(layout, clusters, names, places, spares, used)
+        if args.used:
+            check_used(report, layout, clusters, used_list)
         check_manifest(report, clusters)
         check_cells(report, layout, clusters)
-        check_ties(report, layout, clusters)
-        check_flops(report, layout, clusters)
+        check_ties(report, layout, clusters, used)
+        check_flops(report, layout, clusters, used)
         check_reach(report, layout, names, places, spares, logic, args.reach)
 
         area = sum(layout.master(inst).size[0] * layout.master(inst).size[1] for inst in spares)
-        print(f"spare area: {area:.2f} um2 in {len(spares)} placed cells of {len(clusters)} clusters")
+        print(f"spare area: {area:.2f} um2 in {len(spares)} placed cells of {len(clusters)} clusters"
+              + (f", {len(used)} cells used" if args.used else ""))
     except Unreadable as error:
         print(f"spares: cannot check: {error}")
         return 2
