@@ -656,33 +656,48 @@ vt-share: $(FINAL_DIR)/esc.odb tests/cases/most_cells_slvt.sed
 	    > $(VT_DIR)/case.rpt; test $$? -eq 1
 	grep -q '^vt share: FAIL$$' $(VT_DIR)/case.rpt
 
-# Spare clusters of the final layout against the manifest of the spares stage: cells by type, the
-# tie-low nets, clock and scan of the spare flops, and the reach of each spare type from every
-# functional cell, at most 25 um. The same script must fail on the final DEF with one spare gate
-# deleted, and with one whole cluster moved off the die.
+# Spare clusters against the spares manifest: cells by type, tie-low nets, clock and scan of the
+# spare flops, and the reach of each spare type from every functional cell, at most 25 um. The
+# spares that a metal-only release uses (SPARES_USED) leave the count, may leave their tie-low net
+# and drive loads, and count as functional cells. Must fail with one spare gate deleted and with one
+# cluster moved off the die; release 1.4's DEF with three spare_17 cells rewired must pass with
+# their list and fail without it.
 SPARES_DIR ?= build/spares
 SPARES_MANIFEST ?= $(FLOW_DIR)/spares/spares.json
+SPARES_USED ?=
+SPARES_BASE_DEF := $(FLOW_DIR)/final/esc.def
 SPARES_ARGS = --manifest $(SPARES_MANIFEST) --lef $(CELL_LEFS) $(MACRO_LEFS)
+SPARES_FINAL_ARGS = $(SPARES_ARGS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 .PHONY: spares
-spares: $(FINAL_DIR)/esc.odb tests/check_spares.py tests/cases/spare_cell_removed.sed tests/cases/spare_cluster_moved.sed
+spares: $(FINAL_DIR)/esc.odb $(SPARES_USED) $(SPARES_BASE_DEF) tests/check_spares.py tests/cases/spare_cell_removed.sed \
+        tests/cases/spare_cluster_moved.sed tests/cases/spares_rewired.py tests/cases/spares_rewired.txt
 	mkdir -p $(SPARES_DIR)
-	python3 tests/check_spares.py $(FINAL_DIR)/esc.def $(SPARES_ARGS) > $(SPARES_DIR)/spares.rpt; \
+	python3 tests/check_spares.py $(FINAL_DIR)/esc.def $(SPARES_FINAL_ARGS) > $(SPARES_DIR)/spares.rpt; \
 	    status=$$?; cat $(SPARES_DIR)/spares.rpt; test $$status -eq 0
-	sed -f tests/cases/spare_cell_removed.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
+	sed -f tests/cases/spare_cell_removed.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_FINAL_ARGS) \
 	    > $(SPARES_DIR)/cell_removed.rpt; test $$? -eq 1
 	grep -q '^FAIL  cells: spare_05_xor2 missing from the layout$$' $(SPARES_DIR)/cell_removed.rpt
-	sed -f tests/cases/spare_cluster_moved.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
+	sed -f tests/cases/spare_cluster_moved.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_FINAL_ARGS) \
 	    > $(SPARES_DIR)/cluster_moved.rpt; test $$? -eq 1
 	grep -q '^FAIL  reach: cluster spare_05 is .* from the nearest functional cell' $(SPARES_DIR)/cluster_moved.rpt
+	python3 tests/cases/spares_rewired.py $(SPARES_BASE_DEF) | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
+	    --used tests/cases/spares_rewired.txt > $(SPARES_DIR)/rewired.rpt; \
+	    status=$$?; grep '^spare_17 \|^[A-Za-z]*  used: ' $(SPARES_DIR)/rewired.rpt; \
+	    echo "spares: spare_17 rewired, with its used list, exit $$status (must be 0)"; test $$status -eq 0
+	python3 tests/cases/spares_rewired.py $(SPARES_BASE_DEF) | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
+	    > $(SPARES_DIR)/rewired_unlisted.rpt; \
+	    status=$$?; echo "spares: spare_17 rewired, without its used list, exit $$status (must be 1)"; test $$status -eq 1
+	grep -q '^FAIL  ties: spare_17_nand2_0 A is not on spare_17_tie_low$$' $(SPARES_DIR)/rewired_unlisted.rpt
 
 # Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
-# a pixel. doc/layout.png is a committed copy of it.
+# a pixel, with the spare clusters outlined and, with ECO=1, the spare cells that release 1.5 uses
+# boxed. doc/layout.png is a committed copy of release 1.5's.
 .PHONY: picture
 picture: $(FINAL_DIR)/esc.png
 
 $(FINAL_DIR)/esc.png: $(call stamp,flow/picture.tcl) $(FINAL_DIR)/esc.odb
-	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 PICTURE_MARKS=$(SPARES_USED) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 

@@ -56,6 +56,34 @@ if {[dict size $clusters]} {
     }
 }
 
+# Cells that a metal-only change put to use, boxed on M8 with a wider margin
+if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set margin [expr {round(4.0 * $units)}]
+    set line [expr {round(1.2 * $units)}]
+    set layer [[ord::get_db_tech] findLayer M8]
+    set used [odb::dbNet_create $block patch_marks]
+    $used setSpecial
+    set wire [odb::dbSWire_create $used ROUTED]
+    set file [open $::env(PICTURE_MARKS)]
+    foreach name [split [string trim [read $file]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "picture: no cell $name to mark"
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        odb::dbSBox_create $wire $layer $x0 $y0 $x1 [expr {$y0 + $line}] STRIPE
+        odb::dbSBox_create $wire $layer $x0 [expr {$y1 - $line}] $x1 $y1 STRIPE
+        odb::dbSBox_create $wire $layer $x0 $y0 [expr {$x0 + $line}] $y1 STRIPE
+        odb::dbSBox_create $wire $layer [expr {$x1 - $line}] $y0 $x1 $y1 STRIPE
+    }
+    close $file
+}
+
 set resolution 0.1
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
