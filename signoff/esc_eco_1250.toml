@@ -28,6 +28,12 @@ sdc = ["constraints/shift.sdc"]
 start = "build/flow/final/esc.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V8", "M8", "M9"]
+# The nets that the patch rewired get new or fewer VIA12s, whose M1 enclosure this comparison counts
+# as an M1 change. Each enclosure lies inside the M1 pin of the cell that the via lands on, so the
+# M1 mask is unchanged, which make masks shows by the XOR of the merged M1 of both releases.
+except = ["_11230_", "_23768_", "_23805_", "_26698_", "eco_strobe_rise", "eco_strobe_rise_n", "scan_chain_11_17",
+    "spare_05_tie_low", "spare_17_tie_low"]
+reason = "VIA12 enclosures of the rewired nets lie inside the cells' M1 pins; the M1 mask is unchanged (make masks)"
 
 # Release 1.5's own target: power at most 0.1% above release 1.4's 51.66 mW
 [[goal]]
