@@ -151,8 +151,8 @@ Sign-off of m01
    SIGNOFF PASS esc: 30 passed; not applicable: frozen, antenna, levels, record
 
 The project's own checks all passed on the same layout, each with its bad input failing:
-``xprop``, ``bench-cases``, ``seed-sweep``, ``xprop-layout``, ``scan-shift`` (16 chains of 715
-or 716 flops), ``equiv`` on the final netlist (``EQUIVALENT (exit 0)``, with one gate changed
+``xprop``, ``bench-cases``, ``seed-sweep``, ``xprop-layout``, ``scan-shift`` (16 chains of 713
+or 714 flops), ``equiv`` on the final netlist (``EQUIVALENT (exit 0)``, with one gate changed
 ``NOT-EQUIVALENT (exit 1)``), ``clock-targets`` (slow and fast, func and shift), ``vt-share``,
 ``check-layout``, ``view-check``, ``spares``, ``revision`` and ``revision-pairs``. ``make
 clock-targets`` on t15: core skew 72.4 / 52.4 ps (SS / FF), worst clock pin slew 57.3 ps at SS in
