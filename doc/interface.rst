@@ -12,8 +12,10 @@ the specification (Cherrystone-ESC specification).
 
 Release 1.3 gates the SRAMs' clocks inside the block (specification, Power
 and area recovery). No port, handshake, timing rule, latency or register
-changed with it, so nothing in this document did. In the functional mode
-``scan_out`` carries nothing and is not timed.
+changed with it, so nothing in this document did. Release 1.5, a
+metal-only change, counts ``sf_strobe`` by its rising edge and reads
+revision 0x02 in ``ID``. In the functional mode ``scan_out`` carries nothing
+and is not timed.
 
 A cycle *c* of a clock is the period that starts at its rising edge *c*. A
 signal "in cycle *c*" is launched after edge *c* and sampled at edge *c* + 1.
@@ -160,7 +162,8 @@ Ports
      - in
      - ``clk_core``
      - south
-     - one cycle high per superframe; advances the timeouts only
+     - rises once per superframe, high for one cycle or more; advances the
+       timeouts only
    * - ``scan_clk``
      - 1
      - in
@@ -418,10 +421,19 @@ three ``cfg_clk`` cycles. After a write to ``IRQ_STATUS`` or ``IRQ_ENABLE``,
 ``irq`` shows the new value no later than two ``cfg_clk`` cycles after that
 write's ``cfg_ack`` rises.
 
-``sf_strobe`` is sampled on ``clk_core``. Every cycle in which it is high
-counts as one strobe, so the source must keep it to one cycle per
-superframe. It only advances the slot timeouts and skip timers, whether or
-not the block is enabled, and it is ignored while the core is in reset.
+``sf_strobe`` is synchronous to ``clk_core`` and sampled on it. A strobe is
+a rising edge of the sampled level, so a high level of any length counts
+once, and a second strobe needs at least one low sample in between. For
+example, high for three cycles, low for one and high for one is two
+strobes. Strobes only advance the slot timeouts and skip timers, whether or
+not the block is enabled. Up to release 1.4 every high cycle counted as a
+strobe.
+
+The sampled level is held low while the core is in reset, so a level that
+rises during the reset is not seen until it ends. Held high across the end
+of the reset, it counts once, in the first cycle after the reset, when the
+tracker has no slot or base for it to advance. It counts again only after
+a low sample.
 
 
 Registers
@@ -444,8 +456,8 @@ ignored, except that any write to a counter clears it.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x45534301
-     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x01 in this release.
+     - 0x45534302
+     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x02 in this release.
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -557,12 +569,13 @@ Identification
 --------------
 
 ``ID[31:8]`` identifies the block and never changes. ``ID[7:0]`` is the
-revision of the layout, 0x01 up to and including release 1.4. From release
-1.4 on it is set by tie cells that a change of the metal layers alone can
-rewire, so a later metal-only release, in which no other register or port
-may behave differently, reads a new value. Software reads the revision to
-tell such releases apart, for example to apply the workaround that a later
-revision no longer needs. This release reads 0x45534301, revision 0x01.
+revision of the layout, 0x01 up to and including release 1.4 and 0x02 from
+release 1.5. From release 1.4 on it is set by tie cells that a change of the
+metal layers alone can rewire, so a metal-only release reads a new value.
+Software reads the revision to tell such releases apart. For example, at
+revision 0x01 the strobe source must be set to one-cycle pulses, while from
+0x02 it may hold the level longer. This release reads 0x45534302, revision
+0x02.
 
 Counters
 --------
@@ -750,14 +763,22 @@ or resource, with the outcome in each.
    * - write to ``TIMEOUT`` while slots are in flight
      - The new value is compared at each strobe with every slot's and
        position's strobe count, which keeps counting while ``TIMEOUT`` is 0.
+   * - ``sf_strobe`` rise meeting a write to ``TIMEOUT``
+     - A strobe is compared with ``TIMEOUT`` once, in one cycle. A write that
+       lands in that cycle applies from the next strobe, so the strobe sees
+       the old value. The rest of a held level is not compared with the new
+       one.
    * - write to ``PROBE_LENGTH`` while slots are in flight
      - The length is used when each slot is offered to the reader, like the
        swap.
    * - ``CONTROL.enable`` cleared during a report
      - That report finishes normally, and later reports are ignored.
-   * - ``sf_strobe`` in the cycle of a reservation, or while the reserving
-       report is open
-     - The strobe does not count for that slot.
+   * - ``sf_strobe`` rise in the cycle of a reservation, or while the
+       reserving report is open
+     - The strobe does not count for that slot, however long its level stays
+       high after the report's end.
+   * - ``sf_strobe`` held high across the end of a core reset
+     - One strobe, in the first cycle after the reset.
    * - ``vec_ready`` fall in each phase of the read schedule
      - See the table in the section on the engine port. The vectors and their
        order are the same in every phase.
