@@ -36,9 +36,13 @@ $(EQUIV_RUN)/in/ref.v: $(RTL_FILES) design.json tools/equiv.mk
 	    > $(EQUIV_RUN)/ref.log 2>&1 || (tail -20 $(EQUIV_RUN)/ref.log; exit 1)
 
 # Netlist of the checkpoint, without the scan outputs and the physical-only cells
-$(EQUIV_RUN)/in/net.v: $(EQUIV_SOURCE) tools/equiv_netlist.tcl tools/equiv.mk
+# EQUIV_RENAME names registers that a metal-only change built from spare flops (see
+# tools/equiv_netlist.tcl).
+EQUIV_RENAME ?=
+
+$(EQUIV_RUN)/in/net.v: $(EQUIV_SOURCE) $(EQUIV_RENAME) tools/equiv_netlist.tcl tools/equiv.mk
 	mkdir -p $(@D)
-	EQUIV_IN=$(EQUIV_SOURCE) EQUIV_OUT=$@ \
+	EQUIV_IN=$(EQUIV_SOURCE) EQUIV_OUT=$@ EQUIV_RENAME=$(EQUIV_RENAME) \
 	    $(PNR) -no_init -no_splash -exit -threads $(EQUIV_THREADS) -log $(EQUIV_RUN)/net.log \
 	    tools/equiv_netlist.tcl > /dev/null 2>&1 || (tail -20 $(EQUIV_RUN)/net.log; exit 1)
 

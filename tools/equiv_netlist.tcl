@@ -31,5 +31,22 @@ if {$removed != 16} {
     error "expected 16 scan outputs, found $removed"
 }
 
+# Registers that a metal-only change built from spare flops take the name of the RTL register that
+# they implement, one pair a line in EQUIV_RENAME, so that the checker pairs them by name. A wrong
+# pair fails the proof, so the names add no belief.
+if {[info exists ::env(EQUIV_RENAME)] && $::env(EQUIV_RENAME) ne ""} {
+    set file [open $::env(EQUIV_RENAME)]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line old new
+        set inst [$block findInst $old]
+        if {$inst eq "NULL"} {
+            error "no instance $old to rename"
+        }
+        $inst rename $new
+        puts "equiv netlist: $old named $new"
+    }
+    close $file
+}
+
 # Physical-only cells
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQUIV_OUT)
