@@ -36,6 +36,7 @@ VT_DIR := $(ECO_DIR)/vt_share
 SPARES_DIR := $(ECO_DIR)/spares
 SPARES_USED := $(FLOW_DIR)/patch/spares_used.txt
 REVISION_RTL := $(ECO_SRC)/rtl/reg_file.v
+EQUIV_RENAME := $(FLOW_DIR)/patch/registers.txt
 export ESC_SOURCES := $(ECO_SRC)
 endif
 
@@ -689,6 +690,39 @@ spares: $(FINAL_DIR)/esc.odb $(SPARES_USED) $(SPARES_BASE_DEF) tests/check_spare
 	    > $(SPARES_DIR)/rewired_unlisted.rpt; \
 	    status=$$?; echo "spares: spare_17 rewired, without its used list, exit $$status (must be 1)"; test $$status -eq 1
 	grep -q '^FAIL  ties: spare_17_nand2_0 A is not on spare_17_tie_low$$' $(SPARES_DIR)/rewired_unlisted.rpt
+
+# Mask-change report of a metal-only release: every GDS layer under esc compared with the base by
+# the XOR of its merged geometry and by its labels, where only M2 to M7 and V1 to V7 may differ.
+# The same script must fail, naming M1 alone, on the base GDS with an M1 wire added beside a spare
+# gate of the patch, and naming the base layers with that gate moved one site; it must pass, naming
+# M3 alone, with one M3 wire moved by a track. Each derived GDS is removed once compared.
+MASKS_BASE ?= $(FLOW_DIR)/final/esc.gds
+MASKS_NEW ?= $(FLOW_DIR)/patch_final/esc.gds
+MASKS_DIR := build/masks
+MASKS_INSTANCE := spare_05_nand2_0
+MASKS_CHECK = timeout 900 python3 tests/check_masks.py --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+    --technology $(KLAYOUT_TECH) --processes 4
+MASKS_PASS := masks: PASS, changed:
+MASKS_OUTSIDE := masks: FAIL, changed outside M2 to M7 and V1 to V7:
+
+# Derived input: change, exit status, and the pattern of the report's last line
+define masks_case
+python3 tests/cases/mask_change.py $(1) $(MASKS_INSTANCE) $(MASKS_BASE) $(MASKS_DIR)/$(1).gds \
+    > $(MASKS_DIR)/$(1)_derive.log 2>&1 || (cat $(MASKS_DIR)/$(1)_derive.log; exit 1)
+$(MASKS_CHECK) $(MASKS_BASE) $(MASKS_DIR)/$(1).gds > $(MASKS_DIR)/$(1).rpt 2>&1; \
+    status=$$?; rm -f $(MASKS_DIR)/$(1).gds; tail -1 $(MASKS_DIR)/$(1).rpt; \
+    echo "masks: $(1) case exit $$status (must be $(2))"; \
+    test $$status -eq $(2) && tail -1 $(MASKS_DIR)/$(1).rpt | grep -q '$(3)'
+endef
+
+.PHONY: masks
+masks: $(MASKS_BASE) $(MASKS_NEW) tests/check_masks.py tests/cases/mask_change.py
+	mkdir -p $(MASKS_DIR)
+	$(MASKS_CHECK) $(MASKS_BASE) $(MASKS_NEW) > $(MASKS_DIR)/masks.rpt 2>&1; \
+	    status=$$?; cat $(MASKS_DIR)/masks.rpt; test $$status -eq 0
+	$(call masks_case,m1-wire,1,^$(MASKS_OUTSIDE) M1 (changed: M1)$$)
+	$(call masks_case,cell-moved,1,^$(MASKS_OUTSIDE) .*BOUNDARY)
+	$(call masks_case,m3-wire,0,^$(MASKS_PASS) M3$$)
 
 # Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
 # a pixel, with the spare clusters outlined and, with ECO=1, the spare cells that release 1.5 uses

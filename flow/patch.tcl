@@ -290,6 +290,11 @@ set used [lsort [list [$spare_flop getName] [$rise_nand getName] [$rise_inverter
 set file [open $out/spares_used.txt w]
 puts $file [join $used \n]
 close $file
+# The spare flop implements the RTL's sampled strobe of a cycle before, under the name that
+# synthesis gives that register.
+set file [open $out/registers.txt w]
+puts $file "[$spare_flop getName] {u_slot_tracker.strobe_last\$_DFF_P_}"
+close $file
 set file [open $out/changed_nets.txt w]
 puts $file [join $changed_nets \n]
 close $file
