@@ -19,7 +19,7 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 1800
 EQUIV_CLOCKS := clk_core lclk0 lclk1 lclk2 lclk3 cfg_clk scan_clk
 EQUIV_LIBS = $(realpath $(LIB_FILES_SS) $(MACRO_LIB_FILES))
-EQUIV_HINTS = $(shell realpath -m $(FLOW_DIR)/synth/stages)
+EQUIV_HINTS ?= $(shell realpath -m $(FLOW_DIR)/synth/stages)
 
 equiv_comma := ,
 equiv_space := $(subst ,, )
