@@ -37,6 +37,7 @@ SPARES_DIR := $(ECO_DIR)/spares
 SPARES_USED := $(FLOW_DIR)/patch/spares_used.txt
 REVISION_RTL := $(ECO_SRC)/rtl/reg_file.v
 EQUIV_RENAME := $(FLOW_DIR)/patch/registers.txt
+EQUIV_HINTS := $(shell realpath -m $(ECO_DIR)/synth/stages)
 export ESC_SOURCES := $(ECO_SRC)
 endif
 

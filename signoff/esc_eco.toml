@@ -89,7 +89,7 @@ name = "equiv_request_done_or"
 patch = "tests/cases/request_done_or.patch"
 command = "make -s -o build/flow/patch_final/esc.odb eco-src equiv ECO=1 PNR_THREADS=4"
 says = "equiv-proof] Error 1"
-needs = ["build/flow/patch_final/esc.odb", "build/flow/synth/stages/*"]
+needs = ["build/flow/patch_final/esc.odb", "build/eco/synth/stages/*", "build/flow/patch/registers.txt"]
 
 [[fault]]
 name = "clock_lane_bit_undelayed"
