@@ -17,7 +17,9 @@ bench that takes each clock from its own period. Rows P1 to P5 come from the rev
 the plan for power and area recovery (release 1.3): a clock gate on each SRAM, hold cells
 at their cause, and the outline kept. Rows M1 to M5 come from the review of the plan for spare
 cells and a metal-programmable revision (release 1.4), where they are numbered S1 to S5; row M6
-is the revision field, the one RTL change after the freeze in that release. The last column names the bench run
+is the revision field, the one RTL change after the freeze in that release. Rows T1 to T5 come from
+the review of the plan for release 1.5, the first metal-only change on release 1.4's layout (the
+strobe counted by its rising edge and revision 0x02). The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -389,6 +391,58 @@ the bench runs the column says what covers a row, not that it passed.
        and the interface specification describe the field.
      - ``make revision``; ``+test=registers`` (``ID`` read); ``make equiv`` on the synthesized
        and final netlists; the sign-off's equiv and rtl checks
+   * - T1
+     - high
+     - The nearest spare cluster whose clock arrival keeps hold, ``spare_04`` at 14.7 um from the
+       sampled strobe's register, has its flops on ``cfg_clk``. Hold from ``clk_core`` to
+       ``cfg_clk`` is cut, so the hold test passes on nothing, and the delayed strobe would be
+       taken on a 10 ns clock: a one-cycle strobe mostly missed, a held level counted up to about
+       11 times, and the crossing and clock checks failing.
+     - Only spare flops on the free-running ``clk_core`` tree, with the register's own clock root,
+       are candidates, nearest by their own place; hold into the chosen flop is still read.
+     - patch stage log (``spare_17_flop0``, 13.0 um, 134 candidates on ``clk_core``; hold 61.7 ps
+       at FF before routing); sign-off crossings, clocks and equiv under ``esc_eco`` and
+       ``esc_eco_1250`` (run n01)
+   * - T2
+     - medium
+     - The flops have only a QN output. The sampled strobe's register drives the inverted strobe to
+       an inverter, an OR gate and the next chain flop's scan input. Moving every load of that
+       net to the rise breaks shift through the chain, and a spare D taken from it holds the
+       complement of the RTL register.
+     - The spare's D takes the true strobe at the inverter's output. The true strobe's loads move
+       to the rise and the OR gate to its complement; the inverter and the scan input stay.
+     - ``make scan-shift`` and ``make xprop-layout`` on the patched layout (ECO=1); sign-off equiv
+       and rtl under ``esc_eco``; ``eco/strobe_rise.txt`` (pins moved)
+   * - T3
+     - medium
+     - A mask comparison of shape lists fails every correct change on M1: each signal via to a
+       cell pin has an M1 enclosure inside the pin's M1 shape, and the patch adds and removes such
+       vias, while the M1 mask does not change. The sign-off's frozen layer comparison counts them
+       the same way.
+     - Layers are compared by the XOR of their merged geometry, failing on any change outside M2
+       to M7 and V1 to V7. The frozen M1 comparison excepts the nine rewired nets, with that
+       reason.
+     - ``make masks`` (M2 to M6 and V1 to V5 differ; its M1 and moved-cell bad inputs fail); sign-off
+       frozen under ``esc_eco``
+   * - T4
+     - medium
+     - The plan kept the new RTL in the tree and edited the bench in place, against the rule for
+       an ECO. Release 1.4 could then no longer be signed off from the tree, the synthesis
+       checksum check fails, and the project's faults run on the base layout, where one fails for
+       the wrong reason.
+     - ``rtl/``, ``tb/``, ``model/`` and the base scripts stay at release 1.4; patches in ``eco/``
+       go to a copy; configurations ``esc_eco`` and ``esc_eco_1250`` with the same limits, a
+       frozen table and the release's goals; faults and own checks run on the patched layout.
+     - ``make release-1.4-check`` (netlist and final DEF checksums); sign-off under all four
+       configurations (runs n01, n02)
+   * - T5
+     - low
+     - The spares stage sets ``dont_touch`` on every spare gate, tie, tie-low net and revision tie
+       and on the selected revision nets. The database refuses to connect or disconnect their pins,
+       so the patch stops at its first edit.
+     - ``dont_touch`` is cleared on exactly the cells and nets that are rewired and set again
+       afterwards.
+     - patch stage log; ``make spares`` on the patched layout with the used cells listed
 
 The scan ports are not timed in the functional mode from release 1.3 on
 (plan item 5), an exception inside ``clk_core`` that rests on a proof: with
