@@ -7,11 +7,56 @@ supply on M9 straps, and routes its signals on M1 to M7. One layout serves
 two core clocks, the statement's 941.176 ps (1.0625 GHz) and 800 ps (1.25
 GHz). This note gives what the chip needs to place it, feed it, time it and
 test it. The ports and registers themselves are in the interface
-specification. The section on release 1.4 gives the figures of its layout
-(run m01, ``runs/m01_m02_spares.rst``). The sections after it keep the
+specification. The section on release 1.5 gives the metal-only change made
+on release 1.4's layout and what it means for the chip (runs n01 and n02,
+``runs/n01_n02_metal_eco.rst``). The section on release 1.4 gives the figures
+of its layout (run m01, ``runs/m01_m02_spares.rst``). The sections after it keep the
 figures of run l04, the layout of release 1.3 and its sign-off runs at both
 clocks (``runs/l03_hold_at_cause.rst`` and ``runs/l04_l05_release.rst``),
 which release 1.4 moved only by the amounts that its section lists.
+
+Release 1.5: the strobe by its rising edge, in metal
+----------------------------------------------------
+
+Release 1.5 is a metal-only change on release 1.4's layout. Its cells, their
+places and orientations, the fill, the supply grid, M1 and V0 are release
+1.4's; only signal routing on M2 to M7 and its vias changed. For the chip:
+
+* ``sf_strobe`` counts once per rising edge of its sampled level. The source
+  may hold the level for several ``clk_core`` cycles, and needs at least one
+  low cycle between two strobes. It stays synchronous to ``clk_core`` with
+  its budget of 45% of the period. A chip that drives one-cycle pulses sees
+  no change.
+* ``ID`` reads 0x45534302 (revision 0x02). Software that must know whether a
+  held strobe level is counted once reads it.
+* The ports, their places and order, the outline, the supply grid and the
+  abstract are release 1.4's. ``views/esc.lef`` holds the same lines in
+  another order of pins (the database that writes it is read from the DEF).
+  The timing models differ from release 1.4's by at most 0.39 ps at SS
+  (``views/release-1.4`` keeps release 1.4's).
+* Masks: only M2, M3, M4, M5, M6 and vias V1 to V5 differ from release 1.4
+  (``make masks``, by the XOR of each layer's merged geometry). A chip that
+  takes release 1.4's base layers can take release 1.5 as a metal re-spin.
+
+The change as carried out:
+
+* Cells used: ``spare_17_flop0`` (``SDFHx1``, on the free-running
+  ``clk_core`` tree, 13.0 um from the sampled strobe's register) holds the
+  sampled strobe of the cycle before; ``spare_05_nand2_0`` and
+  ``spare_05_inv`` form the rise and its complement; the revision ties of bits
+  0 and 1 swap their nets. No cell was added, removed, resized or moved.
+* Nets: two added (``eco_strobe_rise`` and ``eco_strobe_rise_n``) and seven
+  rerouted with other pins (the true and inverted strobe, the spare flop's
+  scan output net, the two clusters' tie-low nets and the two revision bits).
+  ``eco/strobe_rise.txt`` lists every pin that moved.
+* Every other net kept its wires: the nine nets were routed with the rest
+  held as special wiring, and their wiring was spliced into the patched DEF.
+* The scan chains and their order are unchanged. The spare flop was already
+  in its chain, and its scan output still feeds the next scan input.
+* Spares left: 933 cells. 70 clusters are complete, ``spare_05`` keeps one
+  NAND2 and its strong inverter, and ``spare_17`` one flop. Every functional
+  cell still has every spare type within 24.89 um (``make spares``, 25 um
+  allowed).
 
 Release 1.4: spare cells and the revision field
 -----------------------------------------------
@@ -172,12 +217,15 @@ metal-only change starts from it.
   neighbouring wires and the clock trunks, which no tree check sees.
 * Checks. The sign-off with a ``[frozen]`` comparison against this layout's
   final DEF, keeping the base layers, the pins, the outline and the clock
-  tree, and listing the spare cells that the change uses. The project's own
+  tree. Its M1 comparison counts the VIA12 enclosures of the rewired nets,
+  which lie inside the cells' M1 pins, so those nets are listed under its
+  ``except`` with that reason. The project's own
   checks: ``make clock-targets`` (the router can move the lane clock and lane
   data wires that the lane mismatch and spread depend on, and the sign-off
   compares only the tree's cells, places and sinks), ``make scan-shift``,
-  ``make equiv`` against the changed RTL, ``make xprop-layout``, and ``make
-  spares`` with the manifest updated for the cells used.
+  ``make equiv`` against the changed RTL, ``make xprop-layout``, ``make
+  spares`` with the patch's list of used cells, and ``make masks`` against
+  this layout's GDS. Release 1.5 was made this way (its section above).
 
 Release 1.3: SRAM clock gates
 -----------------------------
