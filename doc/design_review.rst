@@ -400,7 +400,7 @@ the bench runs the column says what covers a row, not that it passed.
        11 times, and the crossing and clock checks failing.
      - Only spare flops on the free-running ``clk_core`` tree, with the register's own clock root,
        are candidates, nearest by their own place; hold into the chosen flop is still read.
-     - patch stage log (``spare_17_flop0``, 13.0 um, 134 candidates on ``clk_core``; hold 61.7 ps
+     - patch stage log (``spare_17_flop0``, 13.0 um, 134 candidates on ``clk_core``; hold 62.6 ps
        at FF before routing); sign-off crossings, clocks and equiv under ``esc_eco`` and
        ``esc_eco_1250`` (run n01)
    * - T2
