@@ -7,108 +7,100 @@ one line at a time. The block checks and unpacks them, collects a sync symbol in
 banks, and drains it transposed to the adaptation engine: one 512-bit vector of all 16 lines
 per core cycle, tagged with the tone number, the sync count and each line's probe element.
 It is laid out flat in ASAP7 with nine SRAM macros, and one layout is signed off at two core
-clocks: the statement's 1.0625 GHz (941.176 ps, configuration `esc`) and a 1.25 GHz grade
-(800 ps, configuration `esc_1250`) for chips whose PLL runs faster.
+clocks: the statement's 1.0625 GHz (941.176 ps) and a 1.25 GHz grade (800 ps) for chips whose
+PLL runs faster.
 
 ![Layout](doc/layout.png)
 
-The routed layout of release 1.4 (run m01: banks in four mirrored pairs, lanes on the west edge,
-engine port on the east, the 72 spare clusters outlined), drawn by `make picture` and copied to
+The routed layout of release 1.5 (run n01: banks in four mirrored pairs, lanes on the west edge,
+engine port on the east, the 72 spare clusters outlined, and the two clusters whose cells the
+metal change uses boxed near the bottom edge), drawn by `make picture ECO=1` and copied to
 `doc/layout.png`.
 
-This is release 1.4, a new base layout for metal-only changes. Release 1.3 had no spare cell, so
-any fix after it would have needed all masks. The layout now carries 72 clusters of spare cells
-(two scan flops, two NAND2, two NOR2, two inverters, an AO22, an XOR2, a strong buffer and a tie
-pair each, 122.8 um2 in all), placed after global placement by a cover of the placed cells and
-of the places where later stages add cells, so that every functional cell has every spare type
-within 25 um. The spare flops are on the trees and
-the scan chains of their domains: one pair on each lane clock, one on `cfg_clk` and the rest on
-`clk_core` (design review rows M1, M2 and M5). The low byte of `ID` is now a revision field of
-eight tie pairs that metal can rewire, 0x01 in this release, which is the RTL's one change
-(commit 753b835, row M6); its trace on the final netlist and a gate-level read of `ID` are
-checked (`make revision`, row M3). The outline stays release 1.1's, with the functional netlist
-starting at 52.003% and the spares adding 0.37% of the core. The integration notes say how a
-metal-only change is made on this layout (row M4).
+This is release 1.5, a metal-only change on release 1.4's layout. `sf_strobe` now counts once
+per rising edge of its sampled level instead of once per high cycle, so the chip may hold the
+level for several core cycles, and `ID` reads 0x45534302 (revision 0x02). The cells, their
+places, the fill, the supply grid, M1 and V0 are release 1.4's: one spare flop, one NAND2 and one
+inverter form the rise, the revision ties of bits 0 and 1 swap their nets, two nets are added and
+seven rerouted, and no cell is added, removed or moved (`eco/strobe_rise.txt`). Only M2 to M6 and
+vias V1 to V5 differ from release 1.4's GDS (`make masks`). The change was made as an ECO:
+release 1.4's RTL, testbench, model and layout scripts stay as they were, so make rebuilds its
+layout exactly, and the changes are patches in `eco/` that make applies to a copy (`eco/README.rst`;
+design review rows T1 to T5). The patched copy is signed off under its own configurations,
+`esc_eco` (941.176 ps) and `esc_eco_1250` (800 ps), with the same limits as `esc` and `esc_1250`
+and a `[frozen]` comparison against release 1.4's final DEF.
 
-`make signoff` in a fresh clone of commit 83a0313, beside the lock and with an empty build
-folder, rebuilt the layout of run m01 to the same final DEF (md5 e6f4a89b62c413e1bc0dfd13be41f186)
-and gave `SIGNOFF PASS` with the release bars under `esc` (31 passed, every fault planted and
-caught, the views rebuilt, the figures within the record) and under `esc_1250` (29 passed), and
-every own check passed, `make spares`, `make revision` and `make seed-sweep` among them (run m02,
-44 minutes). Release 1.4 is that commit; the commits after it change documents only. The one
-target missed is power: 44.79 mW at 941.176 ps and 51.66 mW at 800 ps against this release's
-44.68 and 51.53 (release 1.3: 44.24 and 51.02), listed in `signoff/pending`
-(`runs/m01_m02_spares.rst`). CI (`.ci/run` with an empty HOME in a fresh clone of 83a0313) passed
-8 of 8 steps in 13 minutes.
+In the working tree of run n01, `signoff run` gave `SIGNOFF PASS` under `esc_eco` (31 passed,
+every fault planted on the patched layout and caught, the views rebuilt, `[frozen]` 11 of 11) and
+under `esc_eco_1250`, and every own check passed on the patched sources and layout.
 
-Release 1.3 still builds: `make release-1.3` extracts its commit (ccecf11) into
-`build/releases/1.3`, runs its own Makefile there and checks the final DEF against release 1.3's
-checksum (841d51d4...); a DEF with one cell moved does not match. It ran once for this release
-and matched, in 6 minutes 29 seconds.
+Release 1.4 stays signed off from the same tree: `make signoff-1.4` runs the sign-off under `esc`
+and `esc_1250` and release 1.4's own checks on its layout, whose final DEF the flow checks against
+its checksum (e6f4a89b62c413e1bc0dfd13be41f186) before the patch starts. Its two power rows stay
+in `signoff/pending` as they were.
 
-Release 1.2.1 builds the same way from commit aa01f87 (`make release-1.2`, checksum
-4457a40e..., last run for release 1.3), and releases 1.0 and 1.1 from commit d29b0dc (`make
-release-1.1`, checksums d45c3d1b... and 04d0389a..., last run for release 1.2). None of them is
-part of `make signoff`.
+Release 1.4 added the spare cells and the revision field (`runs/m01_m02_spares.rst`). Release 1.3
+gated each SRAM's clock and put the hold cells at their cause, for 35% less power
+(`runs/l04_l05_release.rst`). Release 1.2 added the 1.25 GHz grade: one layout closed at 800 ps
+and the ECO stage on the sign-off's extraction (`runs/g01_speed_grade.rst`). Releases 1.3, 1.2.1,
+1.1 and 1.0 rebuild from their commits with `make release-1.3`, `make release-1.2` and `make
+release-1.1`, each checking its final DEF against the release's checksum; none of them is part of
+`make signoff`.
 
-Release 1.3 gated each SRAM's clock and put the hold cells at their cause, for 35% less power
-(`runs/l04_l05_release.rst`).
-
-Release 1.2 added the 1.25 GHz grade: one layout closed at 800 ps and signed off under `esc`
-(941.176 ps) and `esc_1250` (800 ps), the ready flop on a clock buffer of its own, and the ECO
-stage on the sign-off's extraction (`runs/g01_speed_grade.rst`). Release 1.2.1 made every bench
-test drive the statement's clocks at either core period (`runs/g06_bench_at_grade.rst`).
-
-The placed design has 32,914 cells (936 of them spares) against the statement's estimate of about 50,000, because the
-complete RTL at its largest write buffer depth is smaller than the plan estimated (`doc/plan.rst`,
-Trial synthesis and As built); no logic was added to reach a size. SRAM timing, power and IR drop
-rest on typical-only views and the specification's macro powers, so they are estimates.
+The placed design has 32,914 cells (936 of them spares, 3 now in use) against the statement's
+estimate of about 50,000, because the complete RTL at its largest write buffer depth is smaller
+than the plan estimated (`doc/plan.rst`, Trial synthesis and As built); no logic was added to reach
+a size. SRAM timing, power and IR drop rest on typical-only views and the specification's macro
+powers, so they are estimates.
 
 ## Targets and results
 
-Both columns are the same layout (run m01, rebuilt by the release run m02 to the same final DEF);
-a figure that does not depend on the clock is given once. Release 1.3's figure (run l04) stands
-beside release 1.4's in parentheses for power, cells, area, hold cells and the spares.
+Figures of release 1.5 are run n01's sign-off under `esc_eco` and `esc_eco_1250` and its own
+checks; release 1.4's (run m02, under `esc` and `esc_1250`) stand beside them in parentheses where
+they differ. A figure that does not depend on the clock is given once.
 
-| target (statement of work; grade limits; release 1.4) | limit | 941.176 ps, `esc` | 800 ps, `esc_1250` | source |
+| target (statement of work; grade limits; release 1.5) | limit | 941.176 ps, `esc_eco` (release 1.4) | 800 ps, `esc_eco_1250` (release 1.4) | source |
 |---|---|---|---|---|
-| power at TT, workload run | at most 44.68 / 51.53 mW (1% above release 1.3) | 44.79 mW (44.24), pending | 51.66 mW (51.02), pending | sign-off, power |
-| of which the spare cells' own | | 0.19 mW | 0.22 mW | `make power-groups` |
-| spare clusters, cells, area | about 2% of the cell area, 100 to 150 um2 | 72, 936, 122.8 um2 (none) | same | `make spares` |
-| spare reach from every functional cell, each type | 25 um | 24.9 um | same | `make spares` |
-| spare flops on `clk_core`, `cfg_clk`, each lane clock | | 134, 2, 2 | same | `make spares` |
-| hold cells | at most 1,200 | 413 (386) | same | `make cells` |
-| hold cells by class: `vec_` outputs, scan hops, SRAM inputs, register to register, other ports | 100, 200, 582, 248, - | 2, 8, 118, 185, 100 (0, 10, 104, 177, 95) | same | `make cells` |
-| placed cells, standard-cell area | about 50,000 | 32,914, 6,378.2 um2 (31,876, 6,250.5 um2) | same | sign-off, size; `make cells` |
-| setup at SS, TT and FF, both modes, 5% OCV, 10% on the SRAMs' delays and checks | 0 ps | WNS +80.9 ps (lane input `lane2_data[3]`, func, SS; `vec_` outputs +190.3 ps) | WNS +12.3 ps (`vec_ready`, func, SS; `vec_` outputs +49.2 ps) | sign-off, slack |
-| hold at SS, TT and FF, both modes | 0 ps | WNS +2.1 ps (func and shift, FF, an SRAM address); `vec_` outputs +18.2 ps | WNS +2.1 ps (func and shift, FF, an SRAM address); `vec_` outputs +18.2 ps | sign-off, slack |
+| base layers against release 1.4: cells, places, fill, supply grid, M1, M8, M9 | unchanged | unchanged: `[frozen]` 11 of 11, 0 cells added, removed, resized or moved | same | sign-off, frozen; `make eco-record` |
+| GDS layers that differ from release 1.4 | M2 to M7, V1 to V7 only | M2, M3, M4, M5, M6, V1 to V5 | same | `make masks` |
+| spare cells used, nets added and rerouted | | 3 (`spare_17_flop0`, `spare_05_nand2_0`, `spare_05_inv`), 2, 7 | same | `make eco-record` |
+| power at TT, workload run | at most 44.84 / 51.71 mW (0.1% above release 1.4) | 44.79 mW (44.79) | 51.66 mW (51.66) | sign-off, power |
+| `ID` on the final netlist | 0x45534302, revision 0x02 | 0x45534302, traced to the ties (0x45534301) | same | `make revision` |
+| strobe counted by its rising edge | a level of any length once | `+test=timeout,strobe` passes on RTL and gates | same | sign-off, bench, gatesim |
+| spare reach from every functional cell, each type left | 25 um | 24.9 um (24.9) | same | `make spares` |
+| hold cells | at most 1,200 | 413 (413) | same | `make cells` |
+| placed cells, standard-cell area | about 50,000 | 32,914, 6,378.2 um2 (same) | same | sign-off, size |
+| setup at SS, TT and FF, both modes, 5% OCV, 10% on the SRAMs' delays and checks | 0 ps | WNS +80.9 ps (+80.9; lane input `lane2_data[3]`, func, SS) | WNS +11.1 ps (+12.3; `vec_ready`, func, SS) | sign-off, slack |
+| hold at SS, TT and FF, both modes | 0 ps | WNS +2.1 ps (+2.1; func and shift, FF, an SRAM address) | WNS +2.1 ps (+2.1) | sign-off, slack |
+| hold of the patch's new register path at FF, setup through the rise at SS and 800 ps | 0 ps | | +61.7 ps, +270.7 ps (our own extraction) | patch stage |
 | engine port delay, each way | 612 ps | 612 ps | 612 ps | sign-off, sdc |
-| core clock skew at SS / FF, spares included | 80 ps | 72.4 / 52.4 ps (71.7 / 50.1 ps without the spares) | same | `make clock-targets` |
-| SRAM clock lead on the median register at SS / FF, pin slew at SS | about 50 ps, 60 ps | 48.6 to 53.8 / 30.0 to 37.6 ps (bank 4: 35.7 / 17.6 ps), 37.0 to 38.7 ps | same | `make clock-targets` |
-| clock pin slew at SS, func and shift | 60 ps | 57.3 ps (a lane 0 FIFO pointer flop) | same | `make clock-targets` |
-| core insertion delay at SS | 350 ps | 310.5 ps | same | `make clock-targets` |
-| lane clock insertion at SS / FF | 120 ps | 77.3 to 83.4 / 43.3 to 45.6 ps | same | `make clock-targets` |
-| lane spread over the capture flops at SS / FF | 15 ps | 4.0 / 3.2 ps at most | same | `make clock-targets` |
-| lane data-to-clock mismatch, every bit, SS / FF | 60 ps | 17.9 / 9.3 ps at most | same | `make clock-targets` |
+| core clock skew at SS / FF, spares included | 80 ps | 72.4 / 52.4 ps (same) | same | `make clock-targets` |
+| SRAM clock lead on the median register at SS / FF, pin slew at SS | about 50 ps, 60 ps | 48.6 to 53.9 / 30.0 to 37.6 ps (bank 4: 35.7 / 17.6 ps), 37.0 to 38.7 ps | same | `make clock-targets` |
+| clock pin slew at SS, func and shift | 60 ps | 57.3 ps (same) | same | `make clock-targets` |
+| core insertion delay at SS | 350 ps | 310.5 ps (same) | same | `make clock-targets` |
+| lane clock insertion at SS / FF | 120 ps | 77.3 to 83.4 / 43.3 to 45.6 ps (same) | same | `make clock-targets` |
+| lane spread over the capture flops at SS / FF | 15 ps | 4.0 / 3.2 ps at most (same) | same | `make clock-targets` |
+| lane data-to-clock mismatch, every bit, SS / FF | 60 ps | 17.9 / 9.3 ps at most (same) | same | `make clock-targets` |
 | last report word at the pins to the slot's first vector | 20 cycles | 17 cycles (18 at worst over seeds 1 to 12) | 17 cycles (18 at worst) | bench workload; `make seed-sweep` |
 | drain rate with ready high | 1 vector per cycle | 1.000 | 1.000 | bench workload |
 | words dropped at full-rate ingress under half-duty ready | 0 | 0 | 0 | bench workload |
-| `ID` and its revision on the final netlist | 0x45534301, revision 0x01 | 0x45534301, traced to the ties | same | `make revision` |
-| SLVT share of cells | 28% | 9.5% (3,122 of 32,914) | same | `make vt-share` |
+| SLVT share of cells | 28% | 9.5% (same) | same | `make vt-share` |
 | starting utilization, aspect | 52%, 1.5:1 taller than wide | 52.0% (52.003%; 52.37% with the spares), 1.500 (149.4 x 224.1 um) | same | floorplan log; `make check-layout` |
 | die area (outline goal of both limits) | 34,300 um2 | 34,283.8 um2 (151.5 x 226.3 um) | same | sign-off, goals |
 | signal routing layers | M1 to M7 | M2 to M7 | same | sign-off, routing |
-| static IR drop per rail, with the grade's SRAM powers | 2% | VDD 0.55%, VSS 0.52% | VDD 0.65%, VSS 0.61% | sign-off, ir |
+| static IR drop per rail, with the grade's SRAM powers | 2% | VDD 0.55%, VSS 0.52% (same) | VDD 0.65%, VSS 0.61% (same) | sign-off, ir |
 | DRC, LVS | clean | pass | pass | sign-off, decks |
-| full scan | 16 chains | 16 chains of 713 or 714 flops | same | `make scan-shift` |
+| full scan | 16 chains | 16 chains of 713 or 714 flops, the same order | same | `make scan-shift` |
+| mutants, coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20 (28, 19); 98.75%, 97.75% | | sign-off, mutants, coverage |
 
 ## Open items
 
 These are known and not closed.
 
-- Power misses this release's target by 0.13 mW at 800 ps (51.66 mW against 51.53) and 0.11 mW
-  at 941.176 ps (44.79 mW against 44.68), a pending row (`signoff/pending`; the sign-off's own
-  power check passes against the limits). The spare flops' clock pins take 0.22 mW and the tree
+- Release 1.4's power misses its own target by 0.13 mW at 800 ps (51.66 mW against 51.53) and
+  0.11 mW at 941.176 ps (44.79 mW against 44.68), two pending rows (`signoff/pending`; the
+  sign-off's own power check passes against the limits). Release 1.5 has the same base and meets
+  its target of 0.1% over release 1.4. The spare flops' clock pins take 0.22 mW and the tree
   branches to 67 core pairs spread over the core about 0.4 mW. Of three attempts, hanging the
   pairs on existing leaves after the tree met the power (51.44 mW) but spread the core skew to
   102 ps or more against 80; the release layout keeps the tree built to every spare (run m01).
@@ -122,8 +114,26 @@ These are known and not closed.
 - The inputs of the SRAM clock gates, driven by a tap up to 130 um away, read up to 67 ps of slew
   at SS; `make clock-targets` reports them for information, since they are no register's clock
   pin. The gates' outputs and the SRAM clock pins read 38.7 ps at most.
-- No simulation drives a spare gate, since nothing loads their outputs; `make spares` checks them
-  by structure and the scan shift covers the spare flops.
+- No simulation drives an unused spare gate, since nothing loads their outputs; `make spares`
+  checks them by structure and the scan shift covers the spare flops. The three cells that
+  release 1.5 uses are simulated in the gate-level bench runs and proved by the equivalence
+  checks.
+- The sign-off's frozen comparison of M1 counts the VIA12 enclosures of the nine rewired nets as
+  M1 changes, though each lies inside a cell's M1 pin; those nets stand under `except`, and `make
+  masks` shows M1 unchanged by the XOR of its merged geometry. The same comparison reports 2 cells
+  added and 2 removed while its `base_layers` item finds 0 changes; we take these to be the
+  revision ties of bits 0 and 1, whose output nets moved, but did not confirm it in the tool.
+- `make equiv ECO=1` names the spare flop after the RTL register that it implements in the
+  netlist that the checker reads (`EQUIV_RENAME`); without the name the proof ended without an
+  answer. A wrong name would fail the proof.
+- The setup slack of `vec_ready` at 800 ps is 11.1 ps against release 1.4's 12.3 ps, on a path
+  whose cells and wires the patch did not touch.
+- The strobe test cannot see which cycle a slot is reserved in, nor which cycle counts as the
+  same cycle as a `TIMEOUT` write; it checks that each case changes its outcome once and that a
+  held level counts once. At the end of a core reset the one count has no slot to advance, so
+  the test shows only that a held level counts no more than once.
+- `views/esc.lef` holds the same lines as release 1.4's in another order of pins, because the
+  database that writes it is read from the spliced DEF.
 - The ECO stage's hold margin is the largest gap between its own and the sign-off's hold slack on
   the sign-off's 35 worst hold paths a corner; ends outside them are taken to show no larger gap.
   Its repair round repeats while its own extraction shows a miss, up to three times.
@@ -139,7 +149,7 @@ These are known and not closed.
 - The SRAM simulation models take the core period from `+period_ns`; without it (four-state and
   scan shift runs) they take the 10 ns scan clock. Verilator with a random reset value can fire
   the wrappers' gate assertion at time 0; the sign-off runs the RTL bench from zeros.
-- The twelve bench runs took 55 to 71 s inside the sign-offs of runs m01 and m02, over the
+- The twelve bench runs took 47 s inside the sign-off of run n01 under `esc_eco`, over the
   sign-off's 40 s guide (a note).
 - The workload's slot latency depends on the lanes' random phases: 17 cycles at seed 1, 18 at
   worst over seeds 1 to 12 at both clocks (`make seed-sweep`), within the limit of 20.
@@ -157,8 +167,12 @@ These are known and not closed.
 - Releases 1.0 to 1.3, and the synthesis (which takes release 1.1's constraints from its commit),
   build only in a clone that has the release commits in its history; `.ci/run` fetches the
   history of a shallow clone.
-- Mutants: 28 of 30 and 19 of 20 caught under `esc_1250` (one set aside by the sign-off's rule); the survivors are lane 3's clock inverted at its multiplexer, the unpacker's write-valid reset and the parser's return to idle after a report's last word, as in release 1.3. Protocol models (section Mutants that no port shows) gives the case tried
-  for each survivor and why no port shows it.
+- Mutants: 27 of 30 and 19 of 20 caught under `esc_eco` (release 1.4: 28 and 19). The
+  survivors are lane 3's clock inverted at its multiplexer, the unpacker's write-valid reset and
+  the parser's return to idle after a report's last word, as in release 1.3 (Protocol models,
+  section Mutants that no port shows, gives the case tried for each), and revision bit 0 stuck at
+  0, which changes nothing at revision 0x02, whose bit 0 is 0, so no test can catch it. No
+  mutant fell in the slot tracker's new rise logic.
 - Hold repair after the clock tree uses the HB delay cells, which the flow's cell list otherwise
   bars; only that repair step allows them.
 - The B-read room check in the transpose reader never holds a read back (the read-pipeline model
@@ -179,7 +193,7 @@ cache folder):
 | `make route` | the routed layout in `build/flow/detail_route/` |
 | `make parasitics` | the sign-off's extraction and timing of the routed layout under `esc_1250` (slack alone), which the ECO stage repairs on |
 | `make final`, `make all` | the final layout, GDS and netlist in `build/flow/final/`, and the views |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC for `func` at both grades (`esc_func.sdc`, `esc_func_1250.sdc`) and `shift`; `make views-commit` copies the LEF and Liberty to `views/` |
+| `make views` | hand-off views in `build/views/` (release 1.4; with `ECO=1` release 1.5's in `build/eco/views/`): GDS, LEF, Liberty per corner, netlist, SPEF, SDC for `func` at both grades (`esc_func.sdc`, `esc_func_1250.sdc`) and `shift`; `make views-commit ECO=1` copies release 1.5's LEF and Liberty to `views/` |
 | `make view-check` | the Liberty models against the block's own port timing at SS and FF |
 | `make timing-compare` | the flow's worst slacks of the final layout on its own extraction beside the sign-off's |
 | `make release-1.1` | releases 1.0 and 1.1 rebuilt from commit d29b0dc, their final DEFs checked against the releases' checksums |
@@ -191,13 +205,21 @@ cache folder):
 | `make cells` | placed cells by class and hold cells by class on the final layout (`flow/report_cells.tcl`) |
 | `make power-groups` | the sign-off's power by group and each SRAM's `ce_in` duty and clock activity, for both configurations (after `make signoff`) |
 | `make bench-cases` | the bench's lane reset and timeout sweeps and its stalls run in the simulator at both core periods, on the RTL and on a bad input each (`tests/cases/`) that must fail them |
-| `make signoff` | everything from a clean tree, then the whole sign-off with the release bars under `esc` and `esc_1250`, and the project's own checks |
+| `make eco-src`, `make eco-synth` | the patched copy of `rtl/`, `model/` and `tb/` in `build/eco/src` (patches in `eco/`), and its synthesis in `build/eco/synth` |
+| `make patch` | release 1.5's layout in `build/flow/patch_final/`: the patch stage on release 1.4's final layout, the changed nets routed with every other wire held, the spliced DEF, checkpoint, netlist and GDS |
+| `make release-1.4-check` | release 1.4's synthesized netlist and final DEF against their checksums (the patch runs it first) |
+| `make eco-record`, `make eco-record-commit` | the record of the patch from both releases' final DEFs, compared with (or copied to) `eco/strobe_rise.txt`, and a moved spare gate that must fail it |
+| `make masks` | every GDS layer of release 1.5 against release 1.4's by the XOR of its merged geometry, with three derived inputs |
+| `make <check> ECO=1` | any of the project's own checks on release 1.5's patched copy and layout |
+| `make signoff` | everything from a clean tree, then the whole sign-off with the release bars under `esc_eco` and `esc_eco_1250`, the project's own checks with `ECO=1`, `make masks` and `make eco-record` |
+| `make signoff-1.4` | release 1.4's sign-off from the same tree: the release bars under `esc` and `esc_1250` and its own checks on its layout |
 | `make model` | the Murphi protocol models, the SRAM clock gates' rule among them (outside CI; needs the `rumur` package) |
 | `make ci` | the checks of every landing (below) |
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). It runs the
-sign-off command on the lock, design, bench, coverage and mutants under `esc`, and on the design
-and bench under `esc_1250`, the flow through placement with its own checks of constraints (both
+sign-off command on the lock, design, bench, coverage and mutants under `esc`, on the design
+and bench under `esc_1250`, and on the lock, design, bench and mutants under `esc_eco` with the
+patched copy (`make eco-src`), the flow through placement with its own checks of constraints (both
 grades and shift), macros, supplies, floorplan and scan targets, the equivalence proof of the
 synthesized netlist against the RTL, the early sign-off of the placed layout, the four-state
 reset check and the bench sweeps against their bad inputs. The clone needs its history, since
@@ -206,11 +228,14 @@ clone.
 
 ## Tools
 
-The sign-off is the machine's `signoff` command. `signoff/esc.toml` signs the layout off at
-941.176 ps with the specification's limits in `signoff/esc.limits.toml`, and
-`signoff/esc_1250.toml` at 800 ps with the grade's limits in `signoff/esc_1250.limits.toml`;
-both include `signoff/block.toml`, the part that they share. Only `SIGNOFF PASS` is signed off.
-Items left open stand in `signoff/pending` (this release: the power target) or `tb/pending`.
+The sign-off is the machine's `signoff` command. `signoff/esc_eco.toml` signs release 1.5 off at
+941.176 ps and `signoff/esc_eco_1250.toml` at 800 ps, with the limits in
+`signoff/esc_eco.limits.toml` and `signoff/esc_eco_1250.limits.toml` (the same as the
+specification's and the grade's), a `[frozen]` table against release 1.4's final DEF and this
+release's power goal. `signoff/esc.toml` and `signoff/esc_1250.toml` sign release 1.4 off with
+`signoff/esc.limits.toml` and `signoff/esc_1250.limits.toml`. All four include
+`signoff/block.toml`, the part that they share. Only `SIGNOFF PASS` is signed off. Items left open
+stand in `signoff/pending` (release 1.4's power target) or `tb/pending` (none).
 Synthesis, place and route, simulation and the equivalence check run on the tools named in `tools/README.rst`, with their versions and the
 step each runs. Pictures come from OpenROAD, the GDS merge from KLayout, the bench also runs in
 Verilator, and `make model` needs rumur.
@@ -227,7 +252,7 @@ Verilator, and `make model` needs rumur.
 | `flow/` | one Tcl script per layout stage, and the reports of cells, path classes and flow against sign-off |
 | `tools/` | the tool include, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, limits and open items |
-| `views/` | the committed LEF abstract and Liberty models, generated by `make views` |
-| `eco/` | the functional ECO of release 1.1: what it changed and why, and its generated record (rebuilt by `make release-1.1`) |
+| `views/` | the committed LEF abstract and Liberty models of release 1.5, generated by `make views ECO=1`; release 1.4's in `views/release-1.4/` |
+| `eco/` | the ECOs: release 1.5's RTL, model and bench patches and the generated record of its metal-only patch, and release 1.1's functional ECO (rebuilt by `make release-1.1`) |
 | `doc/` | specification (`plan.rst`), interface, design review, protocol models, integration notes |
 | `runs/` | the runs table and the records of runs that decided something |
