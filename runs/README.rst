@@ -336,6 +336,17 @@ taps. A dash means the stage was not reached.
      - 0
      - 0
      - 6,378
+   * - n01
+     - release 1.5: patch stage on release 1.4's final layout (spare flop, NAND2 and inverter;
+       revision ties), nine nets routed with the rest held, sign-off under ``esc_eco`` and
+       ``esc_eco_1250``
+     - sign-off, PASS
+     - +11.1 (800 ps), +80.9 (941 ps)
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 6,378
 
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
@@ -348,4 +359,4 @@ c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
 s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
 s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst,
 g06_bench_at_grade.rst, l01_power_baseline.rst, l02_sram_clock_gates.rst,
-l03_hold_at_cause.rst, l04_l05_release.rst, m01_m02_spares.rst.
+l03_hold_at_cause.rst, l04_l05_release.rst, m01_m02_spares.rst, n01_n02_metal_eco.rst.

@@ -31,3 +31,35 @@ esc_1250,setup_slack_ns,0.012298
 esc_1250,synth_cells,27939
 esc_1250,timed_endpoints,49353
 esc_1250,wire_length_um,384146
+esc_eco,bench_drain_vectors_per_cycle,1
+esc_eco,bench_dropped_words,0
+esc_eco,bench_slot_latency_cycles,17
+esc_eco,cell_area_um2,6378.15
+esc_eco,core_area_um2,33472.5
+esc_eco,die_area_um2,34283.8
+esc_eco,excepted_endpoints,1355
+esc_eco,exceptions,21
+esc_eco,hold_slack_ns,0.0021
+esc_eco,max_delays_ns,10.9412
+esc_eco,period_ns,0.941176
+esc_eco,power_mw,44.7882
+esc_eco,setup_slack_ns,0.08087
+esc_eco,synth_cells,27980
+esc_eco,timed_endpoints,49355
+esc_eco,wire_length_um,384223
+esc_eco_1250,bench_drain_vectors_per_cycle,1
+esc_eco_1250,bench_dropped_words,0
+esc_eco_1250,bench_slot_latency_cycles,17
+esc_eco_1250,cell_area_um2,6378.15
+esc_eco_1250,core_area_um2,33472.5
+esc_eco_1250,die_area_um2,34283.8
+esc_eco_1250,excepted_endpoints,1355
+esc_eco_1250,exceptions,21
+esc_eco_1250,hold_slack_ns,0.0021
+esc_eco_1250,max_delays_ns,11.7412
+esc_eco_1250,period_ns,0.8
+esc_eco_1250,power_mw,51.6614
+esc_eco_1250,setup_slack_ns,0.011102
+esc_eco_1250,synth_cells,27980
+esc_eco_1250,timed_endpoints,49355
+esc_eco_1250,wire_length_um,384223
