@@ -347,6 +347,17 @@ taps. A dash means the stage was not reached.
      - 0
      - 0
      - 6,378
+   * - n02
+     - release 1.5: ``make signoff`` from a fresh clone (release 1.4 rebuilt and checked, the
+       patch, both ECO configurations with the release bars, own checks with ``ECO=1``), then
+       ``make signoff-1.4``
+     - sign-off, PASS
+     - +11.1 (800 ps), +80.9 (941 ps)
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 6,378
 
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's

@@ -71,6 +71,34 @@ Report lines
    PASS  faults       8 of 8 items passed
    SIGNOFF PASS esc_eco: 31 passed; not applicable: antenna, levels, record
 
+Release run n02
+---------------
+
+``make signoff`` in a fresh clone of commit 954c794 took 53 minutes. It rebuilt release 1.4's
+layout and passed ``make release-1.4-check`` (netlist c674d67f..., final DEF e6f4a89b...), ran
+the patch stages to the same final DEF as run n01 (md5 626bdb5f1ae179a5c7e28ababd6a535c), and
+signed off with the release bars. Every own check passed with ``ECO=1`` and each bad input failed
+as its rule requires. ``make signoff-1.4`` then ran in the same clone in 42 minutes: release 1.4's
+sign-off with the release bars and its own checks all passed (``ID`` read 0x45534301 there).
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  frozen       11 of 11 items passed
+   PASS  faults       8 of 8 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS esc_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS esc_eco_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   revision read: esc.v: ID 0x45534302, revision 0x02
+   revision read: swapped.v: ID 0x45534303, revision 0x03
+   masks: PASS, changed: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6
+   eco record: eco/strobe_rise.txt equals the one built
+   eco record: a spare gate moved, exit 1 (must be 1)
+
+   make signoff-1.4:
+   SIGNOFF PASS esc: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS esc_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Before and after
 ----------------
 

@@ -30,14 +30,23 @@ design review rows T1 to T5). The patched copy is signed off under its own confi
 `esc_eco` (941.176 ps) and `esc_eco_1250` (800 ps), with the same limits as `esc` and `esc_1250`
 and a `[frozen]` comparison against release 1.4's final DEF.
 
-In the working tree of run n01, `signoff run` gave `SIGNOFF PASS` under `esc_eco` (31 passed,
-every fault planted on the patched layout and caught, the views rebuilt, `[frozen]` 11 of 11) and
-under `esc_eco_1250`, and every own check passed on the patched sources and layout.
+`make signoff` in a fresh clone of commit 954c794, beside the lock and with an empty build
+folder, rebuilt release 1.4's layout and checked it against its checksums, applied the patch, and
+gave `SIGNOFF PASS` with the release bars under `esc_eco` (32 passed: every fault planted on the
+patched layout and caught, the views rebuilt, `[frozen]` 11 of 11, the figures within the
+record) and under `esc_eco_1250` (30 passed), and every own check passed on the patched sources
+and layout with each bad input failing, `make masks` and `make eco-record` among them (run n02,
+53 minutes). Release 1.5's final DEF rebuilt to the one of run n01 (md5
+626bdb5f1ae179a5c7e28ababd6a535c). Release 1.5 is that commit; the commits after it change
+documents only. CI (`.ci/run` with an empty HOME in a fresh clone of 2e67e60, whose later commits
+change runs and documents only) passed 9 of 9 steps in 22 minutes, beside a sign-off run.
 
 Release 1.4 stays signed off from the same tree: `make signoff-1.4` runs the sign-off under `esc`
 and `esc_1250` and release 1.4's own checks on its layout, whose final DEF the flow checks against
-its checksum (e6f4a89b62c413e1bc0dfd13be41f186) before the patch starts. Its two power rows stay
-in `signoff/pending` as they were.
+its checksum (e6f4a89b62c413e1bc0dfd13be41f186) before the patch starts. In the clone of run n02
+it gave `SIGNOFF PASS` with the release bars under `esc` (31 passed, faults 8 of 8, record 18 of
+18) and `esc_1250` (29 passed), and release 1.4's own checks passed (42 minutes). Its two power
+rows stay in `signoff/pending` as they were.
 
 Release 1.4 added the spare cells and the revision field (`runs/m01_m02_spares.rst`). Release 1.3
 gated each SRAM's clock and put the hold cells at their cause, for 35% less power
@@ -56,8 +65,8 @@ powers, so they are estimates.
 ## Targets and results
 
 Figures of release 1.5 are run n01's sign-off under `esc_eco` and `esc_eco_1250` and its own
-checks; release 1.4's (run m02, under `esc` and `esc_1250`) stand beside them in parentheses where
-they differ. A figure that does not depend on the clock is given once.
+checks, which the release run n02 repeated on the same final DEF; release 1.4's (run m02, under
+`esc` and `esc_1250`) stand beside them in parentheses. A figure that does not depend on the clock is given once.
 
 | target (statement of work; grade limits; release 1.5) | limit | 941.176 ps, `esc_eco` (release 1.4) | 800 ps, `esc_eco_1250` (release 1.4) | source |
 |---|---|---|---|---|
