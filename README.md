@@ -13,8 +13,8 @@ PLL runs faster.
 ![Layout](doc/layout.png)
 
 The routed layout of release 1.5 (run n01: banks in four mirrored pairs, lanes on the west edge,
-engine port on the east, the 72 spare clusters outlined, and the two clusters whose cells the
-metal change uses boxed near the bottom edge), drawn by `make picture ECO=1` and copied to
+engine port on the east, the 72 spare clusters outlined, and the three spare cells that the
+metal change uses boxed near the bottom edge, two of them side by side in one box), drawn by `make picture ECO=1` and copied to
 `doc/layout.png`.
 
 This is release 1.5, a metal-only change on release 1.4's layout. `sf_strobe` now counts once
