@@ -46,7 +46,7 @@
       "+test=errors",
       "+test=stalls",
       "+test=slots",
-      "+test=timeout",
+      "+test=timeout,strobe",
       "+test=window",
       "+test=probe",
       "+test=registers",
