@@ -11,6 +11,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The scan clock is idle in this mode; the clock multiplexers shut it out anyway.
 set_case_analysis 0 [get_ports scan_clk]
+# The spare clock gates' functional enables are tied low, so the clk_core spare flops behind them
+# hold still while no metal-only change uses them. A change that uses one moves its gate's enable
+# to the tie-high beside it, so the flops are timed as such a change leaves them, with the gate
+# open. Their own tie would otherwise leave them unclocked. The gates exist from the spare stage on.
+set spare_gate_enables [get_pins -quiet spare_clock_gate_*/ENA]
+if {[llength $spare_gate_enables]} {
+    set_case_analysis 1 $spare_gate_enables
+}
 
 # Clocks
 # The core period is the grade's, from the file read before this one (constraints/grade_1062.sdc
@@ -36,6 +44,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core cfg_clk lclk0 lclk1 lclk2 lc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+# Every pin of every clock tree within 60 ps of slew, at every corner: the sign-off's bar for
+# clock pins at the typical corner, held at the slow one too.
+set_max_transition 60 -clock_path [all_clocks]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -22,6 +22,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+# Every pin of every clock tree within 60 ps of slew, at every corner: the sign-off's bar for
+# clock pins at the typical corner, held at the slow one too.
+set_max_transition 60 -clock_path [all_clocks]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
