@@ -162,6 +162,79 @@ exec python3 flow/spares.py --cells $out/cells.txt --sites $out/sites.txt --seed
     --spacing $spare_spacing --core $core_x0 $core_y0 $core_x1 $core_y1 \
     --west-strip $west_strip --south-band $south_band --east-strip $east_strip >@ stdout
 
+# Spare clock gates
+# The clk_core spare flops hang, by region, behind spare clock gates, so that their clock pins and
+# the buffers and wires that reach them stop toggling while no fix uses them. Each gate takes its
+# test enable from scan_en, so that the shift clocks every spare flop, and its functional enable
+# from a tie pair beside it with the tie-low connected: a metal-only change that uses a spare flop
+# opens its gate by moving that one net to the tie-high. The gates start on the core clock
+# multiplexer's output; the tree stage builds a buffered subtree below each gate, then moves its
+# input to the tap whose arrival brings the spares in step with the core registers. The bank
+# channels, the central row channel and the north edge form two groups, north and south of the
+# core's middle, as do the clusters of the west lane strip.
+set spare_gate_master ICGx1_ASAP7_75t_L
+set spare_tie_masters {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
+proc spare_group {region y} {
+    switch -- $region {
+        "west lane strip" { return [expr {$y < $::core_middle ? "west_south" : "west_north"}] }
+        "south register-port region" { return south }
+        "east output strip" { return east }
+        default { return [expr {$y < $::core_middle ? "core_south" : "core_north"}] }
+    }
+}
+
+set cluster_lines {}
+set input [open $out/clusters.txt r]
+while {[gets $input line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lappend cluster_lines $line
+}
+close $input
+
+set group_members {}
+foreach line $cluster_lines {
+    lassign [split $line "\t"] name x y center_x center_y domain region
+    if {$domain ne "clk_core"} continue
+    dict lappend group_members [spare_group $region $center_y] [list $name $center_x $center_y $region]
+}
+
+# Places beside each other in one row, nearest a point: {x y orient} in database units, or empty
+proc free_row_place {target_x target_y width} {
+    set site_width [[[lindex $::rows 0 0] getSite] getWidth]
+    set best ""
+    set best_distance 1e18
+    foreach entry $::rows {
+        lassign $entry row y
+        set distance_y [expr {abs($y - $target_y)}]
+        if {$distance_y > [dbu 40.0]} continue
+        set box [$row getBBox]
+        for {set step 0} {$step < 400} {incr step} {
+            set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * 4 * $site_width}]
+            set x [expr {$target_x - ($target_x - [$box xMin]) % $site_width + $shift}]
+            if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+            set distance [expr {abs($x + $width / 2 - $target_x) + $distance_y}]
+            if {$distance >= $best_distance} break
+            if {[span_free $x $y [expr {$x + $width}] [expr {$y + $::row_height}]]} {
+                set best [list $x $y [$row getOrient]]
+                set best_distance $distance
+                break
+            }
+        }
+    }
+    return $best
+}
+
+# The gated nets come first, so that the clusters' flops join them; the gates are placed after
+# the clusters, clear of them.
+set group_gate {}
+set gate_index 0
+foreach group [lsort [dict keys $group_members]] {
+    dict set group_gate $group [odb::dbNet_create $block spare_clock_gate_${gate_index}_clock]
+    incr gate_index
+}
+
 # Clusters
 # Gates and ties are fixed and kept from repair. Their outputs get no net, since the scan order
 # step removes buffers and inverters whose output net has no load. The flops are fixed only
@@ -170,9 +243,7 @@ exec python3 flow/spares.py --cells $out/cells.txt --sites $out/sites.txt --seed
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clusters {}
 set spare_area 0
-set input [open $out/clusters.txt r]
-while {[gets $input line] >= 0} {
-    if {[string match "#*" $line]} continue
+foreach line $cluster_lines {
     lassign [split $line "\t"] name x y center_x center_y domain region
     set row_orient R0
     foreach entry $rows {
@@ -185,6 +256,9 @@ while {[gets $input line] >= 0} {
         error "spares: no clock multiplexer for $domain"
     }
     set clock_net [[$mux findITerm Y] getNet]
+    if {$domain eq "clk_core"} {
+        set clock_net [dict get $group_gate [spare_group $region $center_y]]
+    }
     set tie_low [odb::dbNet_create $block ${name}_tie_low]
     set cells {}
     foreach {role master_name} $cluster_cells {
@@ -217,7 +291,61 @@ while {[gets $input line] >= 0} {
     lappend fixed_boxes [list [dbu [expr {$center_x - 3.5}]] $y [dbu [expr {$center_x + 3.5}]] [expr {$y + $row_height}]]
     lappend clusters [list $name $center_x $center_y $domain $region $cells]
 }
-close $input
+
+# Gates and their tie pairs, beside the centre of their flops
+set spare_gates {}
+set gate_index 0
+foreach group [lsort [dict keys $group_members]] {
+    set members [dict get $group_members $group]
+    set sx 0.0
+    set sy 0.0
+    set regions {}
+    foreach member $members {
+        lassign $member name center_x center_y region
+        set sx [expr {$sx + $center_x}]
+        set sy [expr {$sy + $center_y}]
+        dict set regions $region 1
+    }
+    set target_x [dbu [expr {$sx / [llength $members]}]]
+    set target_y [dbu [expr {$sy / [llength $members]}]]
+    set gate_name spare_clock_gate_$gate_index
+    set masters [concat $spare_gate_master $spare_tie_masters]
+    set width 0
+    foreach master_name $masters {
+        incr width [[$db findMaster $master_name] getWidth]
+    }
+    set place [free_row_place $target_x $target_y $width]
+    if {$place eq ""} {
+        error "spares: no free place for $gate_name near its flops"
+    }
+    lassign $place x y orient
+    set gate [odb::dbInst_create $block [$db findMaster $spare_gate_master] $gate_name]
+    set tie_high [odb::dbInst_create $block [$db findMaster [lindex $spare_tie_masters 0]] ${gate_name}_tiehi]
+    set tie_low [odb::dbInst_create $block [$db findMaster [lindex $spare_tie_masters 1]] ${gate_name}_tielo]
+    foreach inst [list $gate $tie_high $tie_low] {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+        incr spare_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+    lappend fixed_boxes [list [expr {$x - $width}] $y $x [expr {$y + $row_height}]]
+    set enable [odb::dbNet_create $block ${gate_name}_enable]
+    [$tie_low findITerm L] connect $enable
+    [$gate findITerm ENA] connect $enable
+    [$gate findITerm SE] connect $scan_enable
+    [$gate findITerm CLK] connect [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
+    [$gate findITerm GCLK] connect [dict get $group_gate $group]
+    $enable setDoNotTouch 1
+    $tie_low setDoNotTouch 1
+    $tie_high setDoNotTouch 1
+    lappend spare_gates [list $gate_name $group [join [lsort [dict keys $regions]] ", "] \
+        [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]] \
+        [lmap member $members {lindex $member 0}]]
+    puts [format "spares: %s for the %s group (%d clusters) at (%.3f, %.3f)" $gate_name $group [llength $members] \
+        [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]]]
+    incr gate_index
+}
 
 # Revision ties
 # Each bit's pair stands next to the gate that its selected tie drives, fixed and kept with its
@@ -305,13 +433,23 @@ foreach cluster $clusters {
         $separator $name $region $domain $x $y $members]
     set separator ",\n"
 }
+puts $manifest "\n\],"
+puts $manifest "\"gates\": \["
+set separator ""
+foreach entry $spare_gates {
+    lassign $entry name group regions x y members
+    set clusters_list [join [lmap member $members {format "\"%s\"" $member}] ", "]
+    puts -nonewline $manifest [format "%s  {\"name\": \"%s\", \"group\": \"%s\", \"regions\": \"%s\", \"x\": %.3f, \"y\": %.3f, \"cell\": \"%s\", \"tie_high\": \"%s_tiehi\", \"tie_low\": \"%s_tielo\", \"enable\": \"%s_enable\", \"clusters\": \[%s\]}" \
+        $separator $name $group $regions $x $y $spare_gate_master $name $name $name $clusters_list]
+    set separator ",\n"
+}
 puts $manifest "\n\]}"
 close $manifest
 
 global_connect
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set spare_um2 [expr {$spare_area / double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
-puts [format "spares: %d clusters, %.1f um2 (%.2f%% of the core), %d revision tie pairs" \
-    [llength $clusters] $spare_um2 [expr {100.0 * $spare_um2 / $core_area}] $pairs]
+puts [format "spares: %d clusters and %d spare clock gates with their tie pairs, %.1f um2 (%.2f%% of the core), %d revision tie pairs" \
+    [llength $clusters] [llength $spare_gates] $spare_um2 [expr {100.0 * $spare_um2 / $core_area}] $pairs]
 
 save_stage
