@@ -162,20 +162,28 @@ proc free_running {net} {
 
 # SRAM clocks
 # Each SRAM clock pin gets a buffer of its own beside it, behind its clock gate, since the gate
-# cannot drive the pin within the clock slew limit. The gate stands next to the buffer and is fed
-# from the tree net whose arrival puts the SRAM about 50 ps ahead of the median register at the
-# slow corner, through a delay buffer where the tree has no net late enough within reach. Their
-# inputs need 50 ps of hold at every corner, which a clock in step with the write buffers would
-# pay with several hold cells on each of the 266 inputs of a bank. An early SRAM clock costs
-# nothing on the read side, whose data then leaves earlier.
+# cannot drive the pin within the clock slew limit. The gate stands next to that buffer and is fed
+# from the tree net whose arrival puts the SRAM about 50 ps ahead of the core's median register at
+# the slow corner. Their inputs need 50 ps of hold at every corner, which a clock in step with the
+# write buffers would pay with several hold cells on each of the 266 inputs of a bank. An early
+# SRAM clock costs nothing on the read side, whose data then leaves earlier.
 set sram_lead [expr {[info exists ::env(SRAM_LEAD_PS)] ? $::env(SRAM_LEAD_PS) : 50.0}]
-# The pin buffer comes in two thresholds, since the smallest delay buffer steps the arrival by
-# about 20 ps, more than the 15 ps window of the lead, and the LVT buffer falls in between.
 set sram_buffers {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}
 set sram_path_delay 62.0
-set sram_delays {none 0.0 BUFx2_ASAP7_75t_SL 14.0 BUFx4_ASAP7_75t_SL 16.0 BUFx4_ASAP7_75t_L 20.0 BUFx2_ASAP7_75t_L 24.0}
-set latencies [lsort -real [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]]
+
+# Functional registers of the core: no SRAM and no spare flop
+proc core_register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [lsort -real $arrivals]
+}
+set latencies [core_register_arrivals]
 set register_median [lindex $latencies [expr {[llength $latencies] / 2}]]
+set register_latest [lindex $latencies end]
 set sram_target [expr {$register_median - $sram_lead}]
 
 # Taps lie below the core clock multiplexer, so that the SRAMs take scan_clk in shift mode.
@@ -207,37 +215,80 @@ foreach inst [$block getInsts] {
     lappend taps [list $net [get_property $output arrival_max_rise] [microns $x] [microns $y]]
 }
 
-# Candidates within 130 um, with or without a delay buffer beside the gate, are ranked by their
-# arrival plus the delays on the way, and the best twelve are tried in turn with each pin buffer.
-# The bank 7 gate stands 107 um from the nearest early tree net.
-proc sram_arrival {pin} {
-    estimate_parasitics -placement
-    return [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+# Far taps
+# A clock pin that hangs on a distant tap gets the wire from a buffer beside the tap's driver, so
+# that no input pin carries a long wire, and a repeater half way where the estimated slew at the
+# pin is still over 45 ps at the slow corner. A tap within 20 um takes the pin straight.
+set far_slew 45.0
+set near_tap 20.0
+set far_sources {BUFx4_ASAP7_75t_SL 16.0 BUFx8_ASAP7_75t_SL 15.0 BUFx12f_ASAP7_75t_SL 13.0 BUFx4_ASAP7_75t_L 20.0 BUFx8_ASAP7_75t_L 19.0}
+set repeater_delay 17.0
+set repeater_reach 80.0
+
+proc pin_slew_max {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
-proc hang_gate {gate tap delay index x y} {
-    set gate_clock [$gate findITerm CLK]
-    if {$delay eq "none"} {
-        $gate_clock connect $tap
-        return ""
+# Sink on a tap, directly or by a source buffer: returns the cells added
+proc hang_far {sink tap source prefix index} {
+    if {$source eq "none"} {
+        $sink connect $tap
+        return {}
     }
-    set buffer [add_driver $delay sram_clock_delay_$index $tap {} $x $y CLOCK]
-    $gate_clock connect [[$buffer findITerm Y] getNet]
-    return $buffer
+    lassign [scan_location [net_driver $tap]] tap_x tap_y
+    lassign [scan_location [$sink getInst]] sink_x sink_y
+    set added [list [add_driver $source ${prefix}_source_$index $tap [list $sink] [expr {$tap_x + 1.0}] $tap_y CLOCK]]
+    estimate_parasitics -placement
+    if {[pin_slew_max $sink] > $::far_slew} {
+        set wire [$sink getNet]
+        $sink disconnect
+        lappend added [add_driver $source ${prefix}_repeater_$index $wire [list $sink] \
+            [expr {($tap_x + $sink_x) / 2.0}] [expr {($tap_y + $sink_y) / 2.0}] CLOCK]
+        estimate_parasitics -placement
+    }
+    return $added
 }
 
-proc unhang_gate {gate buffer} {
-    [$gate findITerm CLK] disconnect
-    if {$buffer ne ""} {
-        set net [[$buffer findITerm Y] getNet]
-        odb::dbInst_destroy $buffer
+proc unhang_far {sink added} {
+    $sink disconnect
+    foreach inst [lreverse $added] {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
 }
 
+# Candidate taps and source buffers, by an estimate of the arrival that they give: the tap's own,
+# the source buffer's and the repeater's delay, and 0.2 ps a micron of wire
+proc far_candidates {x y reach offset target} {
+    set ranked {}
+    foreach tap $::taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $reach} continue
+        set options $::far_sources
+        if {$distance <= $::near_tap} {
+            set options [concat none 0.0 $options]
+        }
+        foreach {source delay} $options {
+            set estimate [expr {$arrival + $delay + $offset + 0.2 * $distance}]
+            if {$source ne "none" && $distance > $::repeater_reach} {
+                set estimate [expr {$estimate + $::repeater_delay}]
+            }
+            lappend ranked [list $net $source [expr {abs($estimate - $target)}] $distance]
+        }
+    }
+    return [lsort -real -index 2 $ranked]
+}
+
+proc sram_arrival {pin} {
+    return [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+}
+
 set index 0
 set sram_report [open $::env(STAGE_DIR)/sram_clocks.rpt w]
-puts $sram_report [format "%-28s %-24s %-20s %-20s %9s %9s" SRAM tap delay "pin buffer" arrival lead]
+puts $sram_report [format "%-28s %-26s %-20s %-20s %7s %7s %9s %9s" SRAM tap source "pin buffer" wire "slew" arrival lead]
 foreach entry $sram_gates {
     lassign $entry pin gate
     set macro [$pin getInst]
@@ -252,49 +303,165 @@ foreach entry $sram_gates {
     }
     set x [expr {$pin_x + 2.0 * $side}]
     set gate_x [expr {$pin_x + 3.5 * $side}]
-    set delay_x [expr {$pin_x + 5.0 * $side}]
     move_inst $gate $gate_x $pin_y
     set pin_buffer [add_driver [lindex $sram_buffers 0] sram_clock_$index [[$gate findITerm GCLK] getNet] [list $pin] $x $pin_y CLOCK]
+    set gate_clock [$gate findITerm CLK]
 
-    set ranked {}
-    foreach tap $taps {
-        lassign $tap net arrival tap_x tap_y
-        set distance [expr {abs($tap_x - $gate_x) + abs($tap_y - $pin_y)}]
-        if {$distance > 130.0} continue
-        foreach {delay delay_ps} $sram_delays {
-            set estimate [expr {$arrival + $delay_ps + $sram_path_delay + 0.2 * $distance}]
-            lappend ranked [list $net $delay [expr {abs($estimate - $sram_target)}]]
-        }
-    }
+    set ranked [far_candidates $gate_x $pin_y 200.0 $sram_path_delay $sram_target]
     if {![llength $ranked]} {
-        error "SRAM clocks: no tree net within 130 um of [plain_name $macro]"
+        error "SRAM clocks: no tree net within 200 um of [plain_name $macro]"
     }
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 2 $ranked] 0 11] {
-        lassign $candidate tap delay
+    foreach candidate [lrange $ranked 0 9] {
+        lassign $candidate tap source
+        set added [hang_far $gate_clock $tap $source sram_clock $index]
+        set slew [pin_slew_max $gate_clock]
         foreach buffer_master $sram_buffers {
             $pin_buffer swapMaster [[ord::get_db] findMaster $buffer_master]
-            set buffer [hang_gate $gate $tap $delay $index $delay_x $pin_y]
+            estimate_parasitics -placement
             set error [expr {abs([sram_arrival $pin] - $sram_target)}]
-            unhang_gate $gate $buffer
+            if {$slew > $far_slew} {
+                set error [expr {$error + 100.0}]
+            }
             if {$error < $best_error} {
-                set best [list $tap $delay $buffer_master]
+                set best [list $tap $source $buffer_master]
                 set best_error $error
             }
         }
+        unhang_far $gate_clock $added
     }
-    lassign $best tap delay buffer_master
+    lassign $best tap source buffer_master
     $pin_buffer swapMaster [[ord::get_db] findMaster $buffer_master]
-    hang_gate $gate $tap $delay $index $delay_x $pin_y
+    set added [hang_far $gate_clock $tap $source sram_clock $index]
+    estimate_parasitics -placement
     set arrival [sram_arrival $pin]
-    puts [format "SRAM clocks: %s at %.1f ps, %.1f ps ahead of the median register, from %s by %s and %s" \
-        [plain_name $macro] $arrival [expr {$register_median - $arrival}] [$tap getName] $delay $buffer_master]
-    puts $sram_report [format "%-28s %-24s %-20s %-20s %9.1f %9.1f" [plain_name $macro] [$tap getName] $delay \
-        $buffer_master $arrival [expr {$register_median - $arrival}]]
+    set slew [pin_slew_max $gate_clock]
+    lassign [scan_location [net_driver $tap]] tap_x tap_y
+    set wire [expr {abs($tap_x - $gate_x) + abs($tap_y - $pin_y)}]
+    set source_text [expr {$source eq "none" ? "none" : "$source x[llength $added]"}]
+    puts [format "SRAM clocks: %s at %.1f ps, %.1f ps ahead of the median register, from %s (%.0f um) by %s and %s, gate input slew %.1f ps" \
+        [plain_name $macro] $arrival [expr {$register_median - $arrival}] [$tap getName] $wire $source_text $buffer_master $slew]
+    puts $sram_report [format "%-28s %-26s %-20s %-20s %7.0f %7.1f %9.1f %9.1f" [plain_name $macro] [$tap getName] $source_text \
+        $buffer_master $wire $slew $arrival [expr {$register_median - $arrival}]]
     incr index
 }
 close $sram_report
+
+# Spare clock gates
+# The tree builder has built a subtree of spare flops below each spare clock gate, and hung the
+# gate's input on a leaf, where the gate's and the subtree's delay would bring the spares up to
+# 100 ps after the core registers. The input moves to the tap that brings the spares' median to
+# the core registers' median, with no spare flop later than the latest core register, so that a
+# spare that a later change uses meets the core skew and its hold like any register. Each gate
+# drives one buffer; the gate is kept from repair and removal once hung.
+proc spare_arrivals {gate} {
+    set arrivals [lsort -real [lmap flop [lindex [tree_order [[$gate findITerm GCLK] getNet]] 0] {lindex $flop 1}]]
+    if {![llength $arrivals]} {
+        error "spare clocks: no flop below [$gate getName]"
+    }
+    return $arrivals
+}
+
+set spare_report [open $::env(STAGE_DIR)/spare_clocks.rpt w]
+puts $spare_report [format "%-20s %5s %-26s %-22s %7s %7s %9s %9s %9s" gate flops tap source wire slew earliest median latest]
+set spare_index 0
+foreach gate [$block getInsts] {
+    if {![regexp {^spare_clock_gate_\d+$} [$gate getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {[llength [input_iterms $gated]] != 1 || ![regexp {^BUF} [[[[lindex [input_iterms $gated] 0] getInst] getMaster] getName]]} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$gated getName]] \
+            -buffer_name [$gate getName]_buffer -net_name [$gate getName]_buffered
+    }
+    set gate_clock [$gate findITerm CLK]
+    set leaf [$gate_clock getNet]
+    set before [spare_arrivals $gate]
+    set subtree_median [expr {[lindex $before [expr {[llength $before] / 2}]] - [clock_arrival $gate_clock]}]
+    set subtree_latest [expr {[lindex $before end] - [clock_arrival $gate_clock]}]
+    $gate_clock disconnect
+    if {![llength [input_iterms $leaf]]} {
+        set driver [net_driver $leaf]
+        if {$driver ne ""} {
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $leaf
+    }
+    lassign [scan_location $gate] gate_x gate_y
+    # The gate's own delay (about 25 ps) counts in the subtree's, measured from its input.
+    set ranked [far_candidates $gate_x $gate_y 200.0 $subtree_median $register_median]
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange $ranked 0 7] {
+        lassign $candidate tap source
+        set added [hang_far $gate_clock $tap $source spare_clock $spare_index]
+        set arrivals [spare_arrivals $gate]
+        set slew [pin_slew_max $gate_clock]
+        set error [expr {abs([lindex $arrivals [expr {[llength $arrivals] / 2}]] - $register_median)}]
+        if {[lindex $arrivals end] > $register_latest - 2.0} {
+            set error [expr {$error + 100.0 + [lindex $arrivals end] - $register_latest}]
+        }
+        if {$slew > $far_slew} {
+            set error [expr {$error + 100.0}]
+        }
+        if {$error < $best_error} {
+            set best [list $tap $source]
+            set best_error $error
+        }
+        unhang_far $gate_clock $added
+    }
+    if {$best eq ""} {
+        error "spare clocks: no tree net within 200 um of [$gate getName]"
+    }
+    lassign $best tap source
+    set added [hang_far $gate_clock $tap $source spare_clock $spare_index]
+    estimate_parasitics -placement
+    set arrivals [spare_arrivals $gate]
+    set slew [pin_slew_max $gate_clock]
+    lassign [scan_location [net_driver $tap]] tap_x tap_y
+    set wire [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
+    set source_text [expr {$source eq "none" ? "none" : "$source x[llength $added]"}]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    puts [format "spare clocks: %s, %d flops at %.1f to %.1f ps (median %.1f, core median %.1f, latest %.1f), from %s (%.0f um) by %s, gate input slew %.1f ps" \
+        [$gate getName] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $median $register_median $register_latest \
+        [$tap getName] $wire $source_text $slew]
+    puts $spare_report [format "%-20s %5d %-26s %-22s %7.0f %7.1f %9.1f %9.1f %9.1f" [$gate getName] [llength $arrivals] [$tap getName] \
+        $source_text $wire $slew [lindex $arrivals 0] $median [lindex $arrivals end]]
+    $gate setDoNotTouch 1
+    foreach inst $added {
+        $inst setDoNotTouch 1
+    }
+    incr spare_index
+}
+puts $spare_report [format "core registers: median %.1f ps, latest %.1f ps" $register_median $register_latest]
+close $spare_report
+
+# Scan clock to the core clock multiplexer
+# The tree builder moves the core clock multiplexer to the tree's root in the middle of the core,
+# about 100 um from the first scan clock buffer, which then read 90 ps of slew at the multiplexer's
+# scan input in shift mode. A buffer beside that first one now drives the wire, with a repeater
+# half way. The scan clock is held in this mode, so the distance decides.
+set scan_source [$block findInst scan_clock_0]
+set scan_input [[$block findInst u_core_clock_mux.u_mux] findITerm B1]
+lassign [scan_location $scan_source] source_x source_y
+lassign [scan_location [$scan_input getInst]] mux_x mux_y
+set scan_wire [expr {abs($mux_x - $source_x) + abs($mux_y - $source_y)}]
+if {$scan_wire > 40.0} {
+    set scan_net [[$scan_source findITerm Y] getNet]
+    $scan_net setDoNotTouch 0
+    set buffer [add_driver BUFx8_ASAP7_75t_SL scan_clock_core_source $scan_net [list $scan_input] \
+        [expr {$source_x + 1.0}] $source_y CLOCK]
+    set scan_branch [list $buffer]
+    if {$scan_wire > $repeater_reach} {
+        lappend scan_branch [add_driver BUFx8_ASAP7_75t_SL scan_clock_core_repeater [[$buffer findITerm Y] getNet] [list $scan_input] \
+            [expr {($source_x + $mux_x) / 2.0}] [expr {($source_y + $mux_y) / 2.0}] CLOCK]
+    }
+    $scan_net setDoNotTouch 1
+    foreach inst $scan_branch {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+    puts [format "scan clock: %.0f um to the core clock multiplexer, %d buffers" $scan_wire [llength $scan_branch]]
+}
 
 # Register port tree
 # In shift mode the register port's flops and the core's hang on scan_clk together, and the short

@@ -122,6 +122,7 @@ foreach lane {0 1 2 3} {
     lassign [iterm_centroid [concat $gates $near]] x y
     set buffer [add_driver $::lane_fifo_buffer lane${lane}_fifo_clock $root [concat $gates $near] $x $y CLOCK]
     set fifo_net [[$buffer findITerm Y] getNet]
+    set fifo_buffer $buffer
     lappend lane_clock_nets $fifo_net
     lappend lane_clock_cells $buffer
 
@@ -143,6 +144,15 @@ foreach lane {0 1 2 3} {
         set buffer [add_driver $::lane_remote_buffer lane${lane}_remote${group_index}_clock $fifo_net $group $x $y CLOCK]
         lappend lane_clock_nets [[$buffer findITerm Y] getNet]
         lappend lane_clock_cells $buffer
+        # A remote buffer more than 40 um from the FIFO buffer gets its wire from a buffer beside
+        # that one, since its own input read up to 71 ps of slew at SS on lane 0's 80 um.
+        lassign [scan_location $fifo_buffer] fifo_x fifo_y
+        if {abs($x - $fifo_x) + abs($y - $fifo_y) > 40.0} {
+            set source [add_driver $::lane_remote_buffer lane${lane}_remote${group_index}_source $fifo_net \
+                [list [$buffer findITerm A]] [expr {$fifo_x + 1.0}] $fifo_y CLOCK]
+            lappend lane_clock_nets [[$source findITerm Y] getNet]
+            lappend lane_clock_cells $source
+        }
         incr group_index
     }
 
