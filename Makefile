@@ -18,29 +18,6 @@ LAYOUT_GRADE := 1250
 RELEASE_1_1 := d29b0dc2cddc9f23541c3f59d790cd2e96934a8c
 FINAL_DIR ?= $(FLOW_DIR)/final
 
-# Release 1.5 is a metal-only change on release 1.4's layout, with its RTL, model and bench patched
-# in a copy under build/eco (section Release 1.5 below). ECO=1 points the project's own checks at
-# that copy and at the patched layout; without it they judge release 1.4.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ifeq ($(ECO),1)
-RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-FINAL_DIR := $(FLOW_DIR)/patch_final
-SCAN_SHIFT_STAGE ?= patch_final
-EQUIV_STAGE ?= patch_final
-LAYOUT_STAGE ?= patch_final
-VERIF_DIR := $(ECO_DIR)/verif
-VIEW_DIR := $(ECO_DIR)/views
-CLOCK_DIR := $(ECO_DIR)/clock_targets
-VT_DIR := $(ECO_DIR)/vt_share
-SPARES_DIR := $(ECO_DIR)/spares
-SPARES_USED := $(FLOW_DIR)/patch/spares_used.txt
-REVISION_RTL := $(ECO_SRC)/rtl/reg_file.v
-EQUIV_RENAME := $(FLOW_DIR)/patch/registers.txt
-EQUIV_HINTS := $(shell realpath -m $(ECO_DIR)/synth/stages)
-export ESC_SOURCES := $(ECO_SRC)
-endif
-
 include tools/tools.mk
 
 # Everything that the flow builds, up to the GDS and the hand-off views
@@ -112,7 +89,7 @@ $(FLOW_DIR)/constraints/func_%.sdc: constraints/grade_%.sdc constraints/func.sdc
 # (flow/floorplan.tcl). make synth-check compares the netlist with release 1.4's.
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_SDC := $(FLOW_DIR)/constraints/synth_release_1.1.sdc
-SYNTH_NETLIST_MD5 := c674d67ffb5e76e4aa9ffe0e87ef6040
+SYNTH_NETLIST_MD5 := a9d43a33a5a2db1c7785f25eb8e10903
 
 .PRECIOUS: $(SYNTH_SDC)
 $(SYNTH_SDC):
@@ -130,7 +107,7 @@ $(SYNTH_DIR)/esc.v: $(call stamp,$(BASE_RTL_FILES) tools/synth.tcl tools/tools.m
 
 synth-check: $(SYNTH_DIR)/esc.v
 	@echo "$(SYNTH_NETLIST_MD5)  $<" | md5sum -c - \
-	    || { echo "synthesis: the netlist differs from release 1.4's"; exit 1; }
+	    || { echo "synthesis: the netlist differs from release 1.6's"; exit 1; }
 
 # Layout stages
 # Each stage runs flow/<stage>.tcl on the checkpoint of the stage before it and writes esc.odb
@@ -248,84 +225,51 @@ release-1.3: tests/cases/moved_component_1_3.sed
 	@sed -f tests/cases/moved_component_1_3.sed $(RELEASE_1_3_FLOW)/final/esc.def | md5sum | grep -qv '^$(RELEASE_1_3_DEF_MD5) ' \
 	    && echo "release 1.3: a DEF with one component moved does not match (as it must not)"
 
-# Release 1.5: a metal-only change on release 1.4
-# Release 1.4's RTL, testbench, model and layout scripts stay as they are, so that the stages
-# above rebuild its layout exactly. The changed RTL, model and testbench are patches in eco/,
-# applied here to a copy of rtl/, model/ and tb/. The copy is synthesized as release 1.4's RTL
-# is, and signed off under signoff/esc_eco.toml and signoff/esc_eco_1250.toml.
-ECO_PATCHES := eco/slot_tracker.patch eco/reg_file.patch $(wildcard eco/model.patch eco/bench.patch)
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(BASE_RTL_FILES))
-ECO_BASE_SOURCES := $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv)
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched
-
-$(ECO_SRC)/patched: $(call stamp,$(ECO_PATCHES) $(ECO_BASE_SOURCES))
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-# Synthesis of the patched copy, as release 1.4's RTL is synthesized: the sign-off's files.synth of
-# release 1.5, and the reference of its equivalence with the patched layout
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-
-$(ECO_RTL_FILES): $(ECO_SRC)/patched ;
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_DIR)/esc.v
-
-$(ECO_SYNTH_DIR)/esc.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/esc.v: $(call stamp,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk) $(SYNTH_SDC) $(SETTINGS)
-	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(SYNTH_SDC) $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	    || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-
-# Patch stage on release 1.4's final layout (flow/patch.tcl): spare cells rewired for the strobe
-# rise, the revision ties of the patched copy's ID, and the changed nets unrouted
-ECO_REVISION_SED := s/.*IDENTIFICATION = 32'h[0-9A-Fa-f_]*\([0-9A-Fa-f][0-9A-Fa-f]\);.*/0x\1/p
-
-# The patch starts only from release 1.4 exactly: its synthesized netlist and its final DEF must
-# equal the release's.
+# Releases 1.4 and 1.5
+# Release 1.4 is built from its own commit, and release 1.5 (release 1.4's layout with a metal-only
+# change, whose patches and record stay in eco/) from its own, each by its own Makefile in a tree of
+# its own under build/releases. Release 1.5's flow checks release 1.4's netlist and final DEF before
+# its patch stage, and make release-1.5 checks both final DEFs again here, and the patch record
+# that its flow writes against eco/strobe_rise.txt. Each DEF comparison must also fail with one
+# component moved. Not part of make signoff: neither release is signed off
+# again from this tree.
+RELEASE_1_4 := 83a0313f38bc50f31baa206aca62d56d19be0bb7
+RELEASE_1_4_DIR := build/releases/1.4
 RELEASE_1_4_DEF_MD5 := e6f4a89b62c413e1bc0dfd13be41f186
+RELEASE_1_4_FLOW := $(RELEASE_1_4_DIR)/src/build/flow
+RELEASE_1_5 := 954c79447c6d819c2e13a6c8608c32441806dd4a
+RELEASE_1_5_DIR := build/releases/1.5
+RELEASE_1_5_DEF_MD5 := 626bdb5f1ae179a5c7e28ababd6a535c
+RELEASE_1_5_FLOW := $(RELEASE_1_5_DIR)/src/build/flow
 
-.PHONY: release-1.4-check
-release-1.4-check: $(SYNTH_DIR)/esc.v $(FLOW_DIR)/final/esc.odb
-	@echo "$(SYNTH_NETLIST_MD5)  $(SYNTH_DIR)/esc.v" | md5sum -c - \
-	    || { echo "release 1.4: the synthesized netlist differs from the release's"; exit 1; }
-	@echo "$(RELEASE_1_4_DEF_MD5)  $(FLOW_DIR)/final/esc.def" | md5sum -c - \
-	    || { echo "release 1.4: the final DEF differs from the release's"; exit 1; }
+# Release checkout: commit, folder and the make goals to build there
+define release_build
+@git cat-file -e $(1)^{commit} 2>/dev/null \
+    || { echo "release commit $(1) is not in this clone's history; clone with history"; exit 1; }
+test -e $(2)/src/Makefile || { rm -rf $(2)/src && mkdir -p $(2)/src && git archive $(1) | tar -x -C $(2)/src; }
+cd $(2)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+    $(MAKE) $(3) > ../build.log 2>&1 || (tail -30 ../build.log; exit 1)
+endef
 
-$(FLOW_DIR)/patch/esc.odb: $(call stamp,flow/patch.tcl) $(FLOW_DIR)/final/esc.odb $(call stamp,$(ECO_SRC)/rtl/reg_file.v) \
-        $(call stamp,$(SHIFT_SDC_FILE)) $(LAYOUT_COMMON)
-	$(MAKE) --no-print-directory release-1.4-check
-	rm -rf $(@D) && mkdir -p $(@D)
-	revision=$$(sed -n "$(ECO_REVISION_SED)" $(ECO_SRC)/rtl/reg_file.v); test -n "$$revision" \
-	    || { echo "patch: no IDENTIFICATION in $(ECO_SRC)/rtl/reg_file.v"; exit 1; }; \
-	STAGE_IN=$(FLOW_DIR)/final/esc.odb STAGE_DIR=$(@D) ECO_REVISION=$$revision \
-	    $(PNR_RUN) -log $(@D)/patch.log flow/patch.tcl > /dev/null 2>&1 \
-	    || (tail -40 $(@D)/patch.log; exit 1)
+# Final DEF against its checksum: release, DEF, checksum
+define release_def_check
+@echo "$(3)  $(2)" | md5sum -c - || { echo "release $(1): the rebuilt final DEF differs from the release's"; exit 1; }
+@sed -f tests/cases/moved_component_1_4.sed $(2) | md5sum | grep -qv '^$(3) ' \
+    && echo "release $(1): a DEF with one component moved does not match (as it must not)"
+endef
 
-# Routing of the changed nets alone, every other wire held (flow/patch_route.tcl), and release
-# 1.5's final layout: the patched DEF with the routed nets' wires spliced in, its checkpoint,
-# netlist and GDS
-$(FLOW_DIR)/patch_route/routed.def: $(call stamp,flow/patch_route.tcl) $(FLOW_DIR)/patch/esc.odb $(LAYOUT_COMMON)
-	rm -rf $(@D) && mkdir -p $(@D)
-	STAGE_IN=$(FLOW_DIR)/patch/esc.def STAGE_DIR=$(@D) CHANGED_NETS=$(FLOW_DIR)/patch/changed_nets.txt \
-	    $(PNR_RUN) -log $(@D)/patch_route.log flow/patch_route.tcl > /dev/null 2>&1 \
-	    || (tail -40 $(@D)/patch_route.log; exit 1)
+.PHONY: release-1.4 release-1.5
+release-1.4: tests/cases/moved_component_1_4.sed
+	$(call release_build,$(RELEASE_1_4),$(RELEASE_1_4_DIR),final)
+	$(call release_def_check,1.4,$(RELEASE_1_4_FLOW)/final/esc.def,$(RELEASE_1_4_DEF_MD5))
 
-$(FLOW_DIR)/patch_final/esc.odb: $(call stamp,flow/patch_final.tcl flow/patch_splice.py) $(FLOW_DIR)/patch_route/routed.def \
-        $(call stamp,$(SHIFT_SDC_FILE)) $(LAYOUT_COMMON)
-	rm -rf $(@D) && mkdir -p $(@D)
-	python3 flow/patch_splice.py $(FLOW_DIR)/patch/esc.def $(FLOW_DIR)/patch_route/routed.def $(FLOW_DIR)/patch/changed_nets.txt \
-	    $(@D)/esc.def
-	STAGE_IN=$(@D)/esc.def STAGE_DIR=$(@D) \
-	    $(PNR_RUN) -log $(@D)/patch_final.log flow/patch_final.tcl > /dev/null 2>&1 \
-	    || (tail -40 $(@D)/patch_final.log; exit 1)
-
-.PHONY: patch
-patch: $(FLOW_DIR)/patch_final/esc.gds
+release-1.5: tests/cases/moved_component_1_4.sed
+	$(call release_build,$(RELEASE_1_5),$(RELEASE_1_5_DIR),patch eco-record)
+	$(call release_def_check,1.4,$(RELEASE_1_5_FLOW)/final/esc.def,$(RELEASE_1_4_DEF_MD5))
+	$(call release_def_check,1.5,$(RELEASE_1_5_FLOW)/patch_final/esc.def,$(RELEASE_1_5_DEF_MD5))
+	@cmp -s $(RELEASE_1_5_DIR)/src/build/eco/strobe_rise.txt eco/strobe_rise.txt \
+	    && echo "release 1.5: the rebuilt patch record equals eco/strobe_rise.txt" \
+	    || { echo "release 1.5: the rebuilt patch record differs from eco/strobe_rise.txt"; exit 1; }
 
 .PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
@@ -480,9 +424,8 @@ $(VIEW_DIR)/esc_%.lib: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/work/func_model.sdc $(ca
 	sed -i -e '1i /* Generated by make views from the final layout of esc: timing model at $(call upper,$*) */' \
 	    -e '1{/generated-by/d}' $@
 
-# Committed copies in views/, which the sign-off compares with the views it finds built. views/ holds
-# release 1.5's (make views-commit ECO=1), views/release-1.4/ release 1.4's, which signoff/esc.toml
-# compares.
+# Committed copies in views/, which the sign-off compares with the views it finds built: release
+# 1.6's in views/, the earlier releases' in views/release-1.4/ and views/release-1.5/.
 VIEW_COMMITTED := esc.lef $(foreach corner,$(VIEW_CORNERS),esc_$(corner).lib)
 
 .PHONY: views-commit
@@ -580,71 +523,28 @@ clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_FF) $(SDC_FILE) $(SHIFT
 	$(call clock_case,lane_spare_missing,,2,cannot measure: lane 0: no spare flop pair)
 
 # Sign-off
-# Release 1.5: release 1.4's layout rebuilt and checked against the release, the patch stage on it,
-# then the sign-off command with the release bars under each grade's ECO configuration, then the
-# project's own checks on the patched sources and layout (ECO=1), the mask comparison with release
-# 1.4 and the record of the patch. Every step runs even when one before it fails, and the target
-# fails if any did. make signoff-1.4 signs off release 1.4 from the same tree, with its own checks
-# on the routed netlist before filler and on the final layout.
+# Everything from the checkout to GDS and the views, then the sign-off command on the whole
+# block with the release bars, under each grade's configuration in turn, then the project's own
+# checks on the routed netlist before filler and on the final layout (the equivalence proof on the
+# final netlist, which the functional constraints cite for the scan ports). Every step runs even when
+# one before it fails, and the target fails if any did.
+SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
+SIGNOFF_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
 PROJECT_CHECKS := xprop bench-cases seed-sweep xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check \
     spares revision revision-pairs
-ECO_SIGNOFF_CONFIGS := signoff/esc_eco.toml signoff/esc_eco_1250.toml
-ECO_CHECKS := $(PROJECT_CHECKS) masks eco-record
 
-.PHONY: signoff eco-views
-signoff: release-1.4-check $(ECO_SYNTH_DIR)/esc.v $(FLOW_DIR)/patch_final/esc.gds eco-views
+.PHONY: signoff
+signoff: $(FINAL_DIR)/esc.gds views
 	status=0; \
-	for config in $(ECO_SIGNOFF_CONFIGS); do \
-	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
-	done; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) $$check ECO=1 || { echo "signoff: $$check failed on release 1.5, or has no rule yet"; status=1; }; \
-	done; \
-	exit $$status
-
-eco-views: $(FLOW_DIR)/patch_final/esc.odb
-	$(MAKE) views ECO=1
-
-SIGNOFF_1_4_STAGE := eco
-SIGNOFF_1_4_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
-
-.PHONY: signoff-1.4
-signoff-1.4: release-1.4-check $(FINAL_DIR)/esc.gds views
-	status=0; \
-	for config in $(SIGNOFF_1_4_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_1_4_STAGE) EQUIV_STAGE=$(notdir $(FINAL_DIR)) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
-	        || { echo "signoff-1.4: $$check failed, or has no rule yet"; status=1; }; \
+	    $(MAKE) $$check SCAN_SHIFT_STAGE=$(SIGNOFF_STAGE) EQUIV_STAGE=$(notdir $(FINAL_DIR)) LAYOUT_STAGE=$(notdir $(FINAL_DIR)) \
+	        || { echo "signoff: $$check failed, or has no rule yet"; status=1; }; \
 	done; \
 	exit $$status
-
-# Record of the patch, from release 1.4's final DEF and release 1.5's: spare cells used, pins moved,
-# nets added, removed and rerouted. The generator fails on a cell added, removed, resized or moved,
-# or a changed supply net, and must fail on release 1.5's DEF with one spare gate moved. The
-# committed copy must equal the one built; make eco-record-commit refreshes it.
-ECO_RECORD := eco/strobe_rise.txt
-ECO_RECORD_TITLE := Release 1.5: the strobe counted on its rising edge and revision 0x02, a metal-only change on release 1.4
-PATCH_RECORD = python3 flow/patch_record.py --start $(FLOW_DIR)/final/esc.def --title "$(ECO_RECORD_TITLE)"
-
-.PHONY: eco-record eco-record-commit
-eco-record: $(ECO_DIR)/strobe_rise.txt tests/cases/spare_gate_moved.sed
-	@cmp -s $< $(ECO_RECORD) && echo "eco record: $(ECO_RECORD) equals the one built" \
-	    || { diff $(ECO_RECORD) $< | head -20; echo "eco record: $(ECO_RECORD) differs from the one built"; exit 1; }
-	sed -f tests/cases/spare_gate_moved.sed $(FLOW_DIR)/patch_final/esc.def > $(ECO_DIR)/spare_gate_moved.def
-	$(PATCH_RECORD) --final $(ECO_DIR)/spare_gate_moved.def --out $(ECO_DIR)/spare_gate_moved.txt > $(ECO_DIR)/spare_gate_moved.log 2>&1; \
-	    status=$$?; tail -1 $(ECO_DIR)/spare_gate_moved.log; echo "eco record: a spare gate moved, exit $$status (must be 1)"; \
-	    rm -f $(ECO_DIR)/spare_gate_moved.def; test $$status -eq 1
-	grep -q '^patch record: not a metal-only change: 1 cells moved' $(ECO_DIR)/spare_gate_moved.log
-
-$(ECO_DIR)/strobe_rise.txt: $(FLOW_DIR)/final/esc.odb $(FLOW_DIR)/patch_final/esc.odb $(call stamp,flow/patch_record.py)
-	mkdir -p $(@D)
-	$(PATCH_RECORD) --final $(FLOW_DIR)/patch_final/esc.def --out $@
-
-eco-record-commit: $(ECO_DIR)/strobe_rise.txt
-	cp $< $(ECO_RECORD)
 
 # SLVT share of the final layout's logic cells, at most 28%. The same script must fail on the
 # final DEF with every LVT cell swapped for its SLVT twin.
@@ -692,47 +592,16 @@ spares: $(FINAL_DIR)/esc.odb $(SPARES_USED) $(SPARES_BASE_DEF) tests/check_spare
 	    status=$$?; echo "spares: spare_17 rewired, without its used list, exit $$status (must be 1)"; test $$status -eq 1
 	grep -q '^FAIL  ties: spare_17_nand2_0 A is not on spare_17_tie_low$$' $(SPARES_DIR)/rewired_unlisted.rpt
 
-# Mask-change report of a metal-only release: every GDS layer under esc compared with the base by
-# the XOR of its merged geometry and by its labels, where only M2 to M7 and V1 to V7 may differ.
-# The same script must fail, naming M1 alone, on the base GDS with an M1 wire added beside a spare
-# gate of the patch, and naming the base layers with that gate moved one site; it must pass, naming
-# M3 alone, with one M3 wire moved by a track. Each derived GDS is removed once compared.
-MASKS_BASE ?= $(FLOW_DIR)/final/esc.gds
-MASKS_NEW ?= $(FLOW_DIR)/patch_final/esc.gds
-MASKS_DIR := build/masks
-MASKS_INSTANCE := spare_05_nand2_0
-MASKS_CHECK = timeout 900 python3 tests/check_masks.py --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
-    --technology $(KLAYOUT_TECH) --processes 4
-MASKS_PASS := masks: PASS, changed:
-MASKS_OUTSIDE := masks: FAIL, changed outside M2 to M7 and V1 to V7:
-
-# Derived input: change, exit status, and the pattern of the report's last line
-define masks_case
-python3 tests/cases/mask_change.py $(1) $(MASKS_INSTANCE) $(MASKS_BASE) $(MASKS_DIR)/$(1).gds \
-    > $(MASKS_DIR)/$(1)_derive.log 2>&1 || (cat $(MASKS_DIR)/$(1)_derive.log; exit 1)
-$(MASKS_CHECK) $(MASKS_BASE) $(MASKS_DIR)/$(1).gds > $(MASKS_DIR)/$(1).rpt 2>&1; \
-    status=$$?; rm -f $(MASKS_DIR)/$(1).gds; tail -1 $(MASKS_DIR)/$(1).rpt; \
-    echo "masks: $(1) case exit $$status (must be $(2))"; \
-    test $$status -eq $(2) && tail -1 $(MASKS_DIR)/$(1).rpt | grep -q '$(3)'
-endef
-
-.PHONY: masks
-masks: $(MASKS_BASE) $(MASKS_NEW) tests/check_masks.py tests/cases/mask_change.py
-	mkdir -p $(MASKS_DIR)
-	$(MASKS_CHECK) $(MASKS_BASE) $(MASKS_NEW) > $(MASKS_DIR)/masks.rpt 2>&1; \
-	    status=$$?; cat $(MASKS_DIR)/masks.rpt; test $$status -eq 0
-	$(call masks_case,m1-wire,1,^$(MASKS_OUTSIDE) M1 (changed: M1)$$)
-	$(call masks_case,cell-moved,1,^$(MASKS_OUTSIDE) .*BOUNDARY)
-	$(call masks_case,m3-wire,0,^$(MASKS_PASS) M3$$)
-
 # Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
-# a pixel, with the spare clusters outlined and, with ECO=1, the spare cells that release 1.5 uses
-# boxed. doc/layout.png is a committed copy of release 1.5's.
+# a pixel, with the spare clusters outlined and the spare clock gates boxed. doc/layout.png is a
+# committed copy of release 1.6's.
 .PHONY: picture
 picture: $(FINAL_DIR)/esc.png
 
 $(FINAL_DIR)/esc.png: $(call stamp,flow/picture.tcl) $(FINAL_DIR)/esc.odb
-	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 PICTURE_MARKS=$(SPARES_USED) \
+	python3 -c 'import json, sys; print("\n".join(gate["name"] for gate in json.load(open(sys.argv[1]))["gates"]))' \
+	    $(SPARES_MANIFEST) > $(FINAL_DIR)/spare_gates.txt
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 PICTURE_MARKS=$(FINAL_DIR)/spare_gates.txt \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 

@@ -1,7 +1,7 @@
 include = ["signoff/esc.limits.toml", "signoff/block.toml"]
 design = "design.json"
 
-# Release 1.2 at the statement's grade, 941.176 ps. The layout is the one closed at 800 ps, which
+# The block at the statement's grade, 941.176 ps. The layout is the one closed at 800 ps, which
 # signoff/esc_1250.toml signs off at that grade. The variables name the flow's build folder and the stage folder that
 # the sign-off reads; the flow's parasitics stage sets it to the routed layout to have the
 # sign-off extract and time that alone.
@@ -22,22 +22,27 @@ sdc = ["constraints/grade_1062.sdc", "constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power at most 1% above release 1.3's 44.24 mW, with the spare flops in place
+[[goal]]
+figure = "power_mw"
+max = 44.68
+
 # Hand-off views
 
 [[rebuilt]]
-committed = "views/release-1.4/esc.lef"
+committed = "views/esc.lef"
 built = "build/views/esc.lef"
 
 [[rebuilt]]
-committed = "views/release-1.4/esc_ss.lib"
+committed = "views/esc_ss.lib"
 built = "build/views/esc_ss.lib"
 
 [[rebuilt]]
-committed = "views/release-1.4/esc_tt.lib"
+committed = "views/esc_tt.lib"
 built = "build/views/esc_tt.lib"
 
 [[rebuilt]]
-committed = "views/release-1.4/esc_ff.lib"
+committed = "views/esc_ff.lib"
 built = "build/views/esc_ff.lib"
 
 # Faults for the project's own checks

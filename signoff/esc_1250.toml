@@ -1,7 +1,7 @@
 include = ["signoff/esc_1250.limits.toml", "signoff/block.toml"]
 design = "design_1250.json"
 
-# Release 1.2 at the 1.25 GHz grade, 800 ps, on the layout that signoff/esc.toml signs off at the
+# The block at the 1.25 GHz grade, 800 ps, on the layout that signoff/esc.toml signs off at the
 # statement's grade. The hand-off views, their rebuilt copies and the faults of the project's own
 # checks belong to the layout and are judged under esc.
 [vars]
@@ -20,3 +20,8 @@ sdc = ["constraints/grade_1250.sdc", "constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Power at most 1% above release 1.3's 51.02 mW, with the spare flops in place
+[[goal]]
+figure = "power_mw"
+max = 51.53

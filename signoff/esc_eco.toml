@@ -4,7 +4,8 @@ design = "design_eco.json"
 # Release 1.5 at the statement's grade, 941.176 ps: the metal-only change on release 1.4's layout.
 # design_eco.json names the patched copy of the RTL, model and testbench that make eco-src writes,
 # and files.synth is that copy's synthesis. The layout is the patch stage's, on release 1.4's
-# final layout, which signoff/esc.toml signs off from the same tree.
+# final layout. It runs in a checkout of release 1.5's commit, beside the lock as it stood for
+# that release (make release-1.5 builds one), since the sources here carry release 1.6.
 [vars]
 flow = "build/flow"
 layout = "patch_final"
@@ -43,19 +44,19 @@ max = 44.84
 # Hand-off views
 
 [[rebuilt]]
-committed = "views/esc.lef"
+committed = "views/release-1.5/esc.lef"
 built = "build/eco/views/esc.lef"
 
 [[rebuilt]]
-committed = "views/esc_ss.lib"
+committed = "views/release-1.5/esc_ss.lib"
 built = "build/eco/views/esc_ss.lib"
 
 [[rebuilt]]
-committed = "views/esc_tt.lib"
+committed = "views/release-1.5/esc_tt.lib"
 built = "build/eco/views/esc_tt.lib"
 
 [[rebuilt]]
-committed = "views/esc_ff.lib"
+committed = "views/release-1.5/esc_ff.lib"
 built = "build/eco/views/esc_ff.lib"
 
 # Faults for the project's own checks, on release 1.5's patched copy and layout

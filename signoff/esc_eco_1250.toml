@@ -4,7 +4,8 @@ design = "design_eco_1250.json"
 # Release 1.5 at the 1.25 GHz grade, 800 ps: the metal-only change on release 1.4's layout.
 # design_eco_1250.json names the patched copy of the RTL, model and testbench that make eco-src writes,
 # and files.synth is that copy's synthesis. The layout is the patch stage's, on release 1.4's
-# final layout, which signoff/esc_1250.toml signs off from the same tree.
+# final layout. It runs in a checkout of release 1.5's commit, beside the lock as it stood for
+# that release (make release-1.5 builds one), since the sources here carry release 1.6.
 [vars]
 flow = "build/flow"
 layout = "patch_final"

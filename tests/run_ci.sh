@@ -30,8 +30,6 @@ signoff_step() {
 step lock signoff lock
 step function signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step function-1250 signoff run signoff/esc_1250.toml --only design,bench --out build/ci/signoff_function_1250
-# Release 1.5's patched RTL, model and bench, from the patches in eco/
-step function-eco eval 'make eco-src && signoff run signoff/esc_eco.toml --only lock,design,bench,mutants --out build/ci/signoff_function_eco'
 step flow make ci-flow check-layout
 step equivalence make equiv
 step early signoff_step --early build/flow/detail_place/esc.def --out build/ci/signoff_early
