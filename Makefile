@@ -558,22 +558,26 @@ vt-share: $(FINAL_DIR)/esc.odb tests/cases/most_cells_slvt.sed
 	    > $(VT_DIR)/case.rpt; test $$? -eq 1
 	grep -q '^vt share: FAIL$$' $(VT_DIR)/case.rpt
 
-# Spare clusters against the spares manifest: cells by type, tie-low nets, clock and scan of the
-# spare flops, and the reach of each spare type from every functional cell, at most 25 um. The
-# spares that a metal-only release uses (SPARES_USED) leave the count, may leave their tie-low net
-# and drive loads, and count as functional cells. Must fail with one spare gate deleted and with one
-# cluster moved off the die; release 1.4's DEF with three spare_17 cells rewired must pass with
-# their list and fail without it.
+# Spare clusters and spare clock gates against the spares manifest: cells by type, tie-low nets,
+# clock and scan of the spare flops, each gate with its tie pair beside it and exactly its clusters'
+# clk_core spare flops below it, and the reach of each spare type from every functional cell, at
+# most 25 um. The spares that a metal-only release uses (SPARES_USED) leave the count, may leave
+# their tie-low net and drive loads, and count as functional cells, and a used flop's gate must be
+# open. Must fail with one spare XOR2 deleted, one cluster moved off the die, one clk_core spare
+# flop moved onto the net that clocks its gate, and one gate opened by its tie-high with no used
+# flop behind it; the base DEF with three spare_17 cells rewired and their gate opened must pass
+# with their list and fail without it.
 SPARES_DIR ?= build/spares
 SPARES_MANIFEST ?= $(FLOW_DIR)/spares/spares.json
 SPARES_USED ?=
 SPARES_BASE_DEF := $(FLOW_DIR)/final/esc.def
 SPARES_ARGS = --manifest $(SPARES_MANIFEST) --lef $(CELL_LEFS) $(MACRO_LEFS)
 SPARES_FINAL_ARGS = $(SPARES_ARGS) $(if $(SPARES_USED),--used $(SPARES_USED))
+SPARES_CASES := tests/cases/spare_cell_removed.sed tests/cases/spare_cluster_moved.sed tests/cases/spare_flop_ungated.py \
+    tests/cases/spare_gate_opened.sed tests/cases/spares_rewired.py tests/cases/spares_rewired.txt
 
 .PHONY: spares
-spares: $(FINAL_DIR)/esc.odb $(SPARES_USED) $(SPARES_BASE_DEF) tests/check_spares.py tests/cases/spare_cell_removed.sed \
-        tests/cases/spare_cluster_moved.sed tests/cases/spares_rewired.py tests/cases/spares_rewired.txt
+spares: $(FINAL_DIR)/esc.odb $(SPARES_USED) $(SPARES_BASE_DEF) tests/check_spares.py $(SPARES_CASES)
 	mkdir -p $(SPARES_DIR)
 	python3 tests/check_spares.py $(FINAL_DIR)/esc.def $(SPARES_FINAL_ARGS) > $(SPARES_DIR)/spares.rpt; \
 	    status=$$?; cat $(SPARES_DIR)/spares.rpt; test $$status -eq 0
@@ -583,14 +587,27 @@ spares: $(FINAL_DIR)/esc.odb $(SPARES_USED) $(SPARES_BASE_DEF) tests/check_spare
 	sed -f tests/cases/spare_cluster_moved.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_FINAL_ARGS) \
 	    > $(SPARES_DIR)/cluster_moved.rpt; test $$? -eq 1
 	grep -q '^FAIL  reach: cluster spare_05 is .* from the nearest functional cell' $(SPARES_DIR)/cluster_moved.rpt
-	python3 tests/cases/spares_rewired.py $(SPARES_BASE_DEF) | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
-	    --used tests/cases/spares_rewired.txt > $(SPARES_DIR)/rewired.rpt; \
-	    status=$$?; grep '^spare_17 \|^[A-Za-z]*  used: ' $(SPARES_DIR)/rewired.rpt; \
+	python3 tests/cases/spare_flop_ungated.py $(FINAL_DIR)/esc.def $(SPARES_MANIFEST) \
+	    | python3 tests/check_spares.py /dev/stdin $(SPARES_FINAL_ARGS) > $(SPARES_DIR)/flop_ungated.rpt; \
+	    status=$$?; grep '^FAIL  clocks: .* behind no spare clock gate$$' $(SPARES_DIR)/flop_ungated.rpt; \
+	    echo "spares: a spare flop on its gate's clock net, exit $$status (must be 1)"; test $$status -eq 1
+	grep -q '^FAIL  clocks: spare_[0-9]*_flop0 on clk_core is behind no spare clock gate$$' $(SPARES_DIR)/flop_ungated.rpt
+	sed -f tests/cases/spare_gate_opened.sed $(FINAL_DIR)/esc.def | python3 tests/check_spares.py /dev/stdin $(SPARES_FINAL_ARGS) \
+	    > $(SPARES_DIR)/gate_opened.rpt; \
+	    status=$$?; grep '^FAIL  gates: .* tie-high' $(SPARES_DIR)/gate_opened.rpt; \
+	    echo "spares: a spare clock gate opened with no used flop, exit $$status (must be 1)"; test $$status -eq 1
+	grep -q '^FAIL  gates: spare_clock_gate_[0-9]* ENA is driven by its tie-high, with no used flop behind it$$' \
+	    $(SPARES_DIR)/gate_opened.rpt
+	python3 tests/cases/spares_rewired.py $(SPARES_BASE_DEF) $(SPARES_MANIFEST) | python3 tests/check_spares.py /dev/stdin \
+	    $(SPARES_ARGS) --used tests/cases/spares_rewired.txt > $(SPARES_DIR)/rewired.rpt; \
+	    status=$$?; grep '^spare_17 \|^spare_clock_gate_[0-9]* .* high \|^[A-Za-z]*  used: ' $(SPARES_DIR)/rewired.rpt; \
 	    echo "spares: spare_17 rewired, with its used list, exit $$status (must be 0)"; test $$status -eq 0
-	python3 tests/cases/spares_rewired.py $(SPARES_BASE_DEF) | python3 tests/check_spares.py /dev/stdin $(SPARES_ARGS) \
-	    > $(SPARES_DIR)/rewired_unlisted.rpt; \
+	python3 tests/cases/spares_rewired.py $(SPARES_BASE_DEF) $(SPARES_MANIFEST) | python3 tests/check_spares.py /dev/stdin \
+	    $(SPARES_ARGS) > $(SPARES_DIR)/rewired_unlisted.rpt; \
 	    status=$$?; echo "spares: spare_17 rewired, without its used list, exit $$status (must be 1)"; test $$status -eq 1
 	grep -q '^FAIL  ties: spare_17_nand2_0 A is not on spare_17_tie_low$$' $(SPARES_DIR)/rewired_unlisted.rpt
+	grep -q '^FAIL  gates: spare_clock_gate_[0-9]* ENA is driven by its tie-high, with no used flop behind it$$' \
+	    $(SPARES_DIR)/rewired_unlisted.rpt
 
 # Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
 # a pixel, with the spare clusters outlined and the spare clock gates boxed. doc/layout.png is a

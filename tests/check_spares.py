@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell clusters of the final layout against the spares manifest."""
+"""Spare cell clusters and spare clock gates of a layout against the spares manifest."""
 
 import argparse
 import json
@@ -40,6 +40,13 @@ PHYSICAL_CLASS = {"SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL", "PRE", "POST", "
                   "BOTTOMLEFT", "BOTTOMRIGHT", "COVER", "BUMP"}
 BUFFER = re.compile(r"(BUF|HB\d)")
 SCAN_PATH = re.compile(r"(BUF|HB\d|INV)")
+CLOCK_PATH = re.compile(r"(BUF|HB\d|INV|CKINV)")
+INVERTER = re.compile(r"(INV|CKINV)")
+
+GATE_NAME = re.compile(r"spare_clock_gate_\d+$")
+GATE_LIKE = re.compile(r"spare_clock_gate_\d+(_tiehi|_tielo)?$")
+GATE_KEYS = ("name", "group", "regions", "x", "y", "cell", "tie_high", "tie_low", "enable", "clusters")
+CORE_CLOCK = ("u_core_clock_mux.u_mux", "Y")
 
 
 class Unreadable(Exception):
@@ -200,6 +207,7 @@ class Layout:
 
     def connect(self):
         self.driver = {}
+        self.drivers = {}
         self.loads = {}
         for net, members in self.nets.items():
             loads = []
@@ -208,6 +216,7 @@ class Layout:
                 if inst == "PIN":
                     if self.ports.get(pin) == "INPUT":
                         self.driver[net] = (inst, pin)
+                        self.drivers.setdefault(net, []).append((inst, pin))
                     else:
                         loads.append((inst, pin))
                     continue
@@ -222,6 +231,7 @@ class Layout:
                     raise Unreadable(f"{master.name} pin {pin} has no DIRECTION in the LEF")
                 if master.pins[pin][0] == "OUTPUT":
                     self.driver[net] = (inst, pin)
+                    self.drivers.setdefault(net, []).append((inst, pin))
                 else:
                     loads.append((inst, pin))
             self.loads[net] = loads
@@ -275,6 +285,68 @@ def trace_clock(layout, net):
         else:
             stops.append(f"{inst} ({master.name})")
     return found, stops
+
+
+def clock_sinks(layout, net):
+    """Pins below a clock net through buffers and inverters, and the buffers and inverters passed."""
+    sinks, buffers, todo, seen = [], [], [net], set()
+    while todo:
+        net = todo.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in layout.loads.get(net, []):
+            if inst == "PIN" or inst not in layout.components:
+                sinks.append((inst, pin))
+                continue
+            master = layout.master(inst)
+            if master.physical:
+                continue
+            if CLOCK_PATH.match(master.name) and pin == "A" and len(master.outputs()) == 1:
+                buffers.append(inst)
+                todo.append(layout.pin_net.get((inst, master.outputs()[0])))
+            else:
+                sinks.append((inst, pin))
+    return sinks, buffers
+
+
+def clock_source(layout, net):
+    """The pin that drives a clock net through buffers and inverters, the buffers and inverters
+    passed, and the polarity, or None where a net on the way has no driver."""
+    passed, inverted, seen = [], False, set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = layout.driver.get(net)
+        if driver is None or driver[0] == "PIN":
+            return driver, passed, inverted
+        inst, pin = driver
+        master = layout.master(inst)
+        if not (CLOCK_PATH.match(master.name) and "A" in master.pins):
+            return driver, passed, inverted
+        passed.append(inst)
+        inverted ^= bool(INVERTER.match(master.name))
+        net = layout.pin_net.get((inst, "A"))
+    return None, passed, inverted
+
+
+def spare_clock_cells(layout, gates):
+    """Spare clock gates, their ties, the buffers below them and the buffers that feed one gate alone.
+    None of them counts as a functional cell for the reach."""
+    cells = set()
+    for gate in gates:
+        name = gate["name"]
+        cells |= {name, gate["tie_high"], gate["tie_low"]}
+        if name not in layout.components:
+            continue
+        cells.update(clock_sinks(layout, layout.pin_net.get((name, "GCLK")))[1])
+        net = layout.pin_net.get((name, "CLK"))
+        while net is not None and len(layout.loads.get(net, [])) == 1:
+            driver = layout.driver.get(net)
+            if driver is None or driver[0] == "PIN" or not CLOCK_PATH.match(layout.components[driver[0]][0]):
+                break
+            cells.add(driver[0])
+            net = layout.pin_net.get((driver[0], "A"))
+    return cells
 
 
 def scan_enable_nets(layout):
@@ -354,9 +426,12 @@ class Report:
 def read_manifest(path):
     try:
         with open(path) as handle:
-            clusters = json.load(handle)["clusters"]
-        if not isinstance(clusters, list):
-            raise Unreadable(f"{path}: clusters is not a list")
+            manifest = json.load(handle)
+        if "gates" not in manifest:
+            raise Unreadable(f"{path}: no gates list, so the spare clock gates cannot be checked")
+        clusters, gates = manifest["clusters"], manifest["gates"]
+        if not isinstance(clusters, list) or not isinstance(gates, list):
+            raise Unreadable(f"{path}: clusters or gates is not a list")
         for cluster in clusters:
             missing = [key for key in ("name", "region", "domain", "x", "y", "cells") if key not in cluster]
             if missing:
@@ -364,11 +439,18 @@ def read_manifest(path):
             if not isinstance(cluster["cells"], dict):
                 raise Unreadable(f"{path}: cells of {cluster['name']} are not a table")
             float(cluster["x"]), float(cluster["y"])
+        for gate in gates:
+            missing = [key for key in GATE_KEYS if key not in gate]
+            if missing:
+                raise Unreadable(f"{path}: gate {gate.get('name', '?')} has no {missing[0]}")
+            if not isinstance(gate["clusters"], list):
+                raise Unreadable(f"{path}: clusters of {gate['name']} are not a list")
+            float(gate["x"]), float(gate["y"])
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
     except (ValueError, KeyError, TypeError) as error:
         raise Unreadable(f"{path}: {type(error).__name__}: {error}")
-    return clusters
+    return clusters, gates
 
 
 def read_used(path):
@@ -388,7 +470,7 @@ def read_used(path):
     return used
 
 
-def check_manifest(report, clusters):
+def check_manifest(report, clusters, gates):
     problems = []
     names = [cluster["name"] for cluster in clusters]
     for name in sorted({name for name in names if names.count(name) > 1}):
@@ -411,12 +493,43 @@ def check_manifest(report, clusters):
         missing = [role for role in ROLES if role not in roles]
         if missing:
             problems.append(f"{name} lists no {', '.join(missing)}")
+
+    # Gates, each over its own clk_core clusters
+    domain = {cluster["name"]: cluster["domain"] for cluster in clusters}
+    names = [gate["name"] for gate in gates]
+    for name in sorted({name for name in names if names.count(name) > 1}):
+        problems.append(f"gate {name} listed twice")
+    behind = {}
+    for gate in gates:
+        name = gate["name"]
+        if not GATE_NAME.match(name):
+            problems.append(f"gate name {name}")
+        if not gate["cell"].startswith("ICG"):
+            problems.append(f"{name} listed as {gate['cell']}, not a clock gate")
+        if (gate["tie_high"], gate["tie_low"]) != (f"{name}_tiehi", f"{name}_tielo"):
+            problems.append(f"{name} ties {gate['tie_high']} and {gate['tie_low']}")
+        if not gate["clusters"]:
+            problems.append(f"{name} lists no cluster")
+        for cluster in gate["clusters"]:
+            behind.setdefault(cluster, []).append(name)
+            if cluster not in domain:
+                problems.append(f"{name} lists {cluster}, which is no cluster")
+            elif domain[cluster] != "clk_core":
+                problems.append(f"{name} lists {cluster}, a {domain[cluster]} cluster")
+    for cluster in sorted(behind):
+        if len(behind[cluster]) > 1:
+            problems.append(f"{cluster} listed under {' and '.join(behind[cluster])}")
+    for cluster in sorted(name for name, clock in domain.items() if clock == "clk_core" and name not in behind):
+        problems.append(f"clk_core cluster {cluster} is under no gate")
+
     for problem in problems:
         report.fail(f"manifest: {problem}")
-    report.check(clusters and not problems, f"manifest: {len(clusters)} clusters of {len(ROLES)} cells each")
+    report.check(clusters and gates and not problems,
+                 f"manifest: {len(clusters)} clusters of {len(ROLES)} cells each, {len(gates)} gates over "
+                 f"the {sum(1 for clock in domain.values() if clock == 'clk_core')} clk_core clusters")
 
 
-def check_cells(report, layout, clusters):
+def check_cells(report, layout, clusters, gates):
     listed = set()
     problems = 0
     for cluster in clusters:
@@ -439,6 +552,10 @@ def check_cells(report, layout, clusters):
     stray = sorted(name for name in layout.components if SPARE_LIKE.match(name) and name not in listed)
     for name in stray:
         report.fail(f"cells: {name} is on the layout but in no cluster of the manifest")
+    listed = {gate[key] for gate in gates for key in ("name", "tie_high", "tie_low")}
+    for name in sorted(name for name in layout.components if GATE_LIKE.match(name) and name not in listed):
+        report.fail(f"cells: {name} is on the layout but no gate or tie of the manifest")
+        stray.append(name)
     for net, inst, pin in layout.dangling[:10]:
         report.fail(f"nets: net {net} connects {inst} {pin}, which is no component")
     if len(layout.dangling) > 10:
@@ -487,7 +604,8 @@ def check_ties(report, layout, clusters, used):
                                + (", used cells apart" if used else ""))
 
 
-def check_flops(report, layout, clusters, used):
+def check_flops(report, layout, clusters, gates, used):
+    owner = {cluster: gate["name"] for gate in gates for cluster in gate["clusters"]}
     enable = scan_enable_nets(layout)
     problems = 0
     traced = 0
@@ -514,13 +632,18 @@ def check_flops(report, layout, clusters, used):
                 elif not any(mux.startswith(DOMAINS[domain] + ".") for mux in muxes):
                     report.fail(f"clocks: {flop} reaches {domain} past no {DOMAINS[domain]}")
                     problems += 1
-                elif gates and domain == "clk_core":
-                    report.fail(f"clocks: {flop} is behind the clock gate {gates[0]}")
+                elif domain == "clk_core" and not gates:
+                    report.fail(f"clocks: {flop} on clk_core is behind no spare clock gate")
+                    problems += 1
+                elif domain == "clk_core" and list(gates) != [owner.get(cluster["name"])]:
+                    report.fail(f"clocks: {flop} on clk_core is behind {' and '.join(gates)}, "
+                                f"not {owner.get(cluster['name'], 'a gate of the manifest')} alone")
+                    problems += 1
+                elif domain != "clk_core" and gates:
+                    report.fail(f"clocks: {flop} on {domain} is behind the clock gate {gates[0]}")
                     problems += 1
                 else:
                     traced += 1
-                    if gates:
-                        print(f"note  clocks: {flop} on {domain} behind the clock gate {gates[0]}")
 
             if layout.pin_net.get((flop, "SE")) not in enable:
                 report.fail(f"scan: {flop} SE is not on the scan enable tree")
@@ -544,6 +667,7 @@ def check_flops(report, layout, clusters, used):
                     report.fail(f"scan: {flop} is the last flop of the chain to {last[0]}")
                     problems += 1
     report.check(not problems, f"clocks and scan: {traced} spare flops traced to their domain's clock port, "
+                               "clk_core ones through their own spare clock gate and the others through none, "
                                "every one on scan enable and a chain, no flop0 at a chain's end")
 
     for domain in PAIRED_DOMAINS:
@@ -551,7 +675,159 @@ def check_flops(report, layout, clusters, used):
         report.check(count == 1, f"domains: {domain} has {count} cluster{'' if count == 1 else 's'}, exactly 1 expected")
 
 
-def cell_places(layout, used):
+def tie_output(layout, inst):
+    outputs = layout.master(inst).outputs()
+    return (inst, outputs[0]) if len(outputs) == 1 else (inst, "?")
+
+
+def check_gates(report, layout, clusters, gates, used):
+    """Each spare clock gate with its tie pair, its enables, its clock source and the flops below it,
+    with one line a gate."""
+    spare_flops = {f"{cluster['name']}_{role}" for cluster in clusters for role in ("flop0", "flop1")}
+    core_flops = {f"{cluster['name']}_{role}" for cluster in clusters for role in ("flop0", "flop1")
+                  if cluster["domain"] == "clk_core"}
+    scan_enable = scan_enable_nets(layout)
+    problems = {"place": 0, "enable": 0, "clock": 0}
+    reached = {}
+    rows = []
+    opened = 0
+
+    def fail(kind, text):
+        report.fail(f"gates: {text}")
+        problems[kind] += 1
+
+    for gate in gates:
+        name, high, low = gate["name"], gate["tie_high"], gate["tie_low"]
+        expected = {f"{cluster}_{role}" for cluster in gate["clusters"] for role in ("flop0", "flop1")}
+        expected &= set(layout.components)
+        needed = sorted(flop for flop in expected if flop in used)
+        absent = [inst for inst in (name, high, low) if inst not in layout.components]
+        for inst in absent:
+            fail("place", f"{inst} missing from the layout")
+        if absent:
+            rows.append((gate, "-", "-", "-", "-", "-", "-", "-"))
+            continue
+
+        # Cells and their row
+        master = layout.components[name][0]
+        if master != gate["cell"]:
+            fail("place", f"{name} is {master}, not {gate['cell']}")
+        if cell_type(layout.components[high][0]) != "tie-high":
+            fail("place", f"{high} is {layout.components[high][0]}, not a tie-high")
+        if cell_type(layout.components[low][0]) != "tie-low":
+            fail("place", f"{low} is {layout.components[low][0]}, not a tie-low")
+        locations = [layout.components[inst][1] for inst in (name, high, low)]
+        x = y = None
+        if None in locations:
+            fail("place", f"{name} or its ties not placed")
+        else:
+            (x, y, orient), (high_x, high_y, high_orient), (low_x, low_y, low_orient) = locations
+            gate_width, high_width = layout.master(name).size[0], layout.master(high).size[0]
+            if (y, orient) != (high_y, high_orient) or (y, orient) != (low_y, low_orient) \
+                    or abs(high_x - x - gate_width) > 1e-3 or abs(low_x - high_x - high_width) > 1e-3:
+                fail("place", f"{high} and {low} do not stand beside {name} in its row (gate, tie-high, tie-low, "
+                              "west to east)")
+            if abs(x - float(gate["x"])) > 1e-3 or abs(y - float(gate["y"])) > 1e-3:
+                print(f"note  gates: {name} at ({x:.3f}, {y:.3f}), listed at ({float(gate['x']):.3f}, "
+                      f"{float(gate['y']):.3f})")
+
+        # Enables
+        if layout.pin_net.get((name, "SE")) not in scan_enable:
+            fail("enable", f"{name} SE is not on the scan enable tree")
+        enable = layout.pin_net.get((name, "ENA"))
+        drivers = layout.drivers.get(enable, []) if enable else []
+        state = "-"
+        if enable is None:
+            fail("enable", f"{name} ENA is open")
+        elif drivers == [tie_output(layout, low)]:
+            state = "low"
+        elif drivers == [tie_output(layout, high)]:
+            state = "high"
+        else:
+            names = " and ".join(" ".join(driver) for driver in drivers) or "nothing"
+            fail("enable", f"{name} ENA ({enable}) is driven by {names}, not by its tie-low alone")
+        for inst, pin in layout.loads.get(enable, []) if enable else []:
+            if (inst, pin) != (name, "ENA"):
+                fail("enable", f"{name} enable net {enable} also loads {inst} {pin}")
+        if state == "low":
+            idle = tie_output(layout, high)
+            if enable != gate["enable"]:
+                fail("enable", f"{name} ENA is on {enable}, not {gate['enable']}")
+            if needed:
+                fail("enable", f"{name} ENA is on its tie-low, so the used flop {needed[0]} behind it gets no clock")
+        else:
+            idle = tie_output(layout, low)
+            if state == "high":
+                opened += 1
+                if not needed:
+                    fail("enable", f"{name} ENA is driven by its tie-high, with no used flop behind it")
+        out = layout.pin_net.get(idle)
+        if state != "-" and out is not None and layout.loads.get(out):
+            fail("enable", f"{idle[0]} {idle[1]} drives {len(layout.loads[out])} loads on {out}")
+
+        # Clock from the core clock multiplexer
+        clock = layout.pin_net.get((name, "CLK"))
+        source, above, inverted = clock_source(layout, clock)
+        if source != CORE_CLOCK:
+            if source is None:
+                where = "a net with no driver"
+            elif source[0] != "PIN" and layout.components[source[0]][0].startswith("ICG"):
+                where = f"the clock gate {source[0]}"
+            else:
+                where = " ".join(source)
+            fail("clock", f"{name} CLK ({clock or 'open'}) comes from {where}, not {' '.join(CORE_CLOCK)}")
+        elif inverted:
+            fail("clock", f"{name} CLK is the inverted output of {CORE_CLOCK[0]}")
+
+        # Flops below the gate
+        output = layout.pin_net.get((name, "GCLK"))
+        sinks, below = clock_sinks(layout, output) if output else ([], [])
+        flops = set()
+        for inst, pin in sinks:
+            if inst in spare_flops:
+                reached.setdefault(inst, []).append(name)
+            if inst in expected and pin == "CLK":
+                flops.add(inst)
+            elif inst in spare_flops:
+                fail("clock", f"{name} reaches {inst} {pin}, which is in none of its clusters")
+            elif inst != "PIN" and inst in layout.components and re.match(r"(SDF|DFF|DHL|DLL|ASYNC)",
+                                                                          layout.components[inst][0]):
+                fail("clock", f"{name} reaches the functional register {inst}")
+            else:
+                master = layout.components[inst][0] if inst in layout.components else "port"
+                fail("clock", f"{name} reaches {inst} {pin} ({master}), which is no spare flop of its clusters")
+        missing = sorted(expected - flops)
+        if missing:
+            more = f" and {len(missing) - 1} more" if len(missing) > 1 else ""
+            fail("clock", f"{name} reaches {len(flops)} of the {len(expected)} flops of its clusters, "
+                          f"not {missing[0]}{more}")
+        count = str(len(flops)) if flops == expected else f"{len(flops)}/{len(expected)}"
+        rows.append((gate, f"{x:.3f}" if x is not None else "-", f"{y:.3f}" if y is not None else "-", master,
+                     f"{layout.components[high][0]} {layout.components[low][0]}", state, count,
+                     f"{len(above)}/{len(below)}"))
+
+    for flop in sorted(core_flops & set(layout.components)):
+        if len(reached.get(flop, [])) > 1:
+            fail("clock", f"{flop} is below {' and '.join(reached[flop])}")
+
+    print(f"{'gate':20s} {'group':11s} {'x um':>8s} {'y um':>8s} {'cell':18s} {'tie pair':40s} {'ENA':4s} "
+          f"{'clusters':>8s} {'flops':>6s} {'buffers':>8s}")
+    for gate, x, y, master, ties, state, count, buffers in rows:
+        print(f"{gate['name']:20s} {gate['group']:11s} {x:>8s} {y:>8s} {master:18s} {ties:40s} {state:4s} "
+              f"{len(gate['clusters']):8d} {count:>6s} {buffers:>8s}")
+    print("(ENA: tie that drives the enable; buffers: above the gate up to the core clock multiplexer / below it)")
+    print()
+    report.check(gates and not problems["place"],
+                 f"gates: {len(gates)} spare clock gates of their listed cell, each with its tie pair beside it in one row")
+    report.check(not problems["enable"],
+                 f"gates: every ENA on its tie-low, or on its tie-high for a used flop ({opened} open), "
+                 "the other tie unloaded, SE on scan enable")
+    report.check(not problems["clock"],
+                 f"gates: every gate clocked from {' '.join(CORE_CLOCK)} through buffers alone and reaching "
+                 f"exactly the {sum(1 for flop in core_flops if flop in reached)} clk_core spare flops of its clusters")
+
+
+def cell_places(layout, used, spare_clock):
     functional, spares = [], {}
     for inst, (name, location) in layout.components.items():
         master = layout.master(inst)
@@ -561,6 +837,8 @@ def cell_places(layout, used):
         elif SPARE_LIKE.match(inst):
             if location is not None:
                 spares[inst] = layout.centre(inst)
+        elif inst in spare_clock:
+            continue
         elif not master.physical and not PHYSICAL_MASTER.match(name):
             if location is None:
                 raise Unreadable(f"{inst} is not placed")
@@ -702,24 +980,28 @@ def main():
     report = Report()
     try:
         masters = read_lefs(args.lef)
-        clusters = read_manifest(args.manifest)
+        clusters, gates = read_manifest(args.manifest)
         used_list = read_used(args.used) if args.used else []
         used = set(used_list)
         layout = Layout(args.def_file, masters)
-        names, places, spares = cell_places(layout, used)
+        names, places, spares = cell_places(layout, used, spare_clock_cells(layout, gates))
 
         logic = list_clusters(layout, clusters, names, places, spares, used)
         if args.used:
             check_used(report, layout, clusters, used_list)
-        check_manifest(report, clusters)
-        check_cells(report, layout, clusters)
+        check_manifest(report, clusters, gates)
+        check_cells(report, layout, clusters, gates)
         check_ties(report, layout, clusters, used)
-        check_flops(report, layout, clusters, used)
+        check_flops(report, layout, clusters, gates, used)
+        check_gates(report, layout, clusters, gates, used)
         check_reach(report, layout, names, places, spares, logic, args.reach)
 
-        area = sum(layout.master(inst).size[0] * layout.master(inst).size[1] for inst in spares)
-        print(f"spare area: {area:.2f} um2 in {len(spares)} placed cells of {len(clusters)} clusters"
-              + (f", {len(used)} cells used" if args.used else ""))
+        # Gates and their ties count with the spare area
+        placed = list(spares) + [inst for inst, (_, location) in layout.components.items()
+                                 if GATE_LIKE.match(inst) and location is not None]
+        area = sum(layout.master(inst).size[0] * layout.master(inst).size[1] for inst in placed)
+        print(f"spare area: {area:.2f} um2 in {len(placed)} placed cells of {len(clusters)} clusters and "
+              f"{len(gates)} gates with their tie pairs" + (f", {len(used)} cells used" if args.used else ""))
     except Unreadable as error:
         print(f"spares: cannot check: {error}")
         return 2

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Input for the spares check: release 1.4's final DEF with three spares of cluster spare_17 wired as
-a strobe edge detector (flop0, nand2_0, inv), written to standard output. It passes with the used
-list spares_rewired.txt beside this script and fails without it."""
+"""Input for the spares check: the final DEF with three spares of cluster spare_17 wired as a strobe
+edge detector (flop0, nand2_0, inv) and the spare clock gate of its flops opened, written to standard
+output. It passes with the used list spares_rewired.txt beside this script and fails without it."""
 
+import json
 import re
 import sys
 
@@ -38,10 +39,15 @@ def add(text, member, net):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: spares_rewired.py FINAL_DEF > DEF")
+    if len(sys.argv) != 3:
+        sys.exit("usage: spares_rewired.py FINAL_DEF MANIFEST > DEF")
     with open(sys.argv[1]) as handle:
         text = handle.read()
+    with open(sys.argv[2]) as handle:
+        gates = [gate for gate in json.load(handle)["gates"] if CLUSTER in gate["clusters"]]
+    if len(gates) != 1:
+        sys.exit(f"spares rewired: {CLUSTER} is behind {len(gates)} spare clock gates")
+    gate = gates[0]
 
     # The true strobe is the output of the inverter on the register's QN net
     inverted = net_with(text, f"( {REGISTER} QN )")
@@ -62,6 +68,12 @@ def main():
         sys.exit(f"spares rewired: {CLUSTER}_inv A is not on exactly one net")
     text = text.replace(f" ( {CLUSTER}_inv A )", "", 1)
 
+    # The enable net moves from the gate's tie-low to its tie-high
+    start = text.index("\nNETS ")
+    if text.count(f"( {gate['tie_low']} L )", start) != 1:
+        sys.exit(f"spares rewired: {gate['tie_low']} L is not on exactly one net")
+    text = text[:start] + text[start:].replace(f"( {gate['tie_low']} L )", f"( {gate['tie_high']} H )", 1)
+
     count = re.search(r"^NETS (\d+) ;", text, re.M)
     text = text[:count.start(1)] + str(int(count.group(1)) + 1) + text[count.end(1):]
     end = text.index("\nEND NETS")
@@ -70,7 +82,8 @@ def main():
 
     sys.stdout.write(text)
     print(f"spares rewired: {CLUSTER}_flop0 D and {CLUSTER}_nand2_0 A on {strobe}, {CLUSTER}_nand2_0 B on "
-          f"{delayed_n}, {CLUSTER}_inv A on strobe_rise_n", file=sys.stderr)
+          f"{delayed_n}, {CLUSTER}_inv A on strobe_rise_n, {gate['name']} enabled by {gate['tie_high']}",
+          file=sys.stderr)
     return 0
 
 
