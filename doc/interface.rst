@@ -10,12 +10,11 @@ interrupt sit on the south edge with the clocks, resets and scan ports. How
 the block works inside, and how the minimum reset lengths are derived, is in
 the specification (Cherrystone-ESC specification).
 
-Release 1.3 gates the SRAMs' clocks inside the block (specification, Power
-and area recovery). No port, handshake, timing rule, latency or register
-changed with it, so nothing in this document did. Release 1.5, a
-metal-only change, counts ``sf_strobe`` by its rising edge and reads
-revision 0x02 in ``ID``. In the functional mode ``scan_out`` carries nothing
-and is not timed.
+Release 1.6 is a new layout with release 1.5's function. ``sf_strobe``
+counts by its rising edge, as it has since release 1.5, and ``ID`` reads
+0x45534303 (see Identification for what each revision changes). No port,
+handshake, timing rule, latency or other register changed with it. In the
+functional mode ``scan_out`` carries nothing and is not timed.
 
 A cycle *c* of a clock is the period that starts at its rising edge *c*. A
 signal "in cycle *c*" is launched after edge *c* and sampled at edge *c* + 1.
@@ -456,8 +455,8 @@ ignored, except that any write to a counter clears it.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x45534302
-     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x02 in this release.
+     - 0x45534303
+     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x03 in this release.
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -569,13 +568,32 @@ Identification
 --------------
 
 ``ID[31:8]`` identifies the block and never changes. ``ID[7:0]`` is the
-revision of the layout, 0x01 up to and including release 1.4 and 0x02 from
-release 1.5. From release 1.4 on it is set by tie cells that a change of the
-metal layers alone can rewire, so a metal-only release reads a new value.
-Software reads the revision to tell such releases apart. For example, at
-revision 0x01 the strobe source must be set to one-cycle pulses, while from
-0x02 it may hold the level longer. This release reads 0x45534302, revision
-0x02.
+revision of the layout. From release 1.4 on it is set by tie cells that a
+change of the metal layers alone can rewire, so a metal-only release reads a
+new value, and a new base layout, which is a new mask set, takes a new value
+too. Software reads the revision to tell the releases apart. This release
+reads 0x45534303, revision 0x03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - ``ID[7:0]``
+     - Releases
+     - What changes for software
+   * - 0x01
+     - 1.0 to 1.4
+     - Every high cycle of the sampled ``sf_strobe`` counts as a strobe, so
+       the source must send one-cycle pulses.
+   * - 0x02
+     - 1.5
+     - A strobe is a rising edge of the sampled level, so the source may
+       hold the level for several cycles. A metal-only change on release
+       1.4's layout.
+   * - 0x03
+     - 1.6
+     - The same function as 0x02, on a new base layout (a new mask set).
+       Software treats it as 0x02.
 
 Counters
 --------
