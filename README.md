@@ -50,12 +50,12 @@ Release 1.6's figures come from run q01 under `esc` and `esc_1250` and our own c
 | drain rate, words dropped | 1 vector a cycle, 0 | {{FIG drain_rate}}, {{FIG dropped_words}} | 1.000, 0 | bench |
 | spare reach, every type | 25 um | {{FIG spare_reach}} | 24.9 | spares |
 | `ID` on the final netlist | 0x45534303 | {{FIG id_read}} | 0x45534302 | revision |
-| placed cells, cell area | about 50,000 | {{FIG placed_cells}}, {{FIG cell_area}} | 32,914, 6,378.2 um2 | size |
-| SLVT share | 28% | {{FIG slvt_share}} | 9.5% | vt-share |
-| start utilization, die area | 52.0%, 34,300 um2 | {{FIG start_utilization}}, {{FIG die_area}} | 52.003%, 34,283.8 um2 | floorplan, size |
-| static IR drop, worst rail | 2% | {{FIG ir_drop_941}} / {{FIG ir_drop_800}} | 0.55 / 0.65% | ir |
+| placed cells, cell area | about 50,000 | {{FIG placed_cells}}, {{FIG cell_area}} um2 | 32,914, 6,378.2 um2 | size |
+| SLVT share | 28% | {{FIG slvt_share}}% | 9.5% | vt-share |
+| start utilization, die area | 52.0%, 34,300 um2 | {{FIG start_utilization}}%, {{FIG die_area}} um2 | 52.003%, 34,283.8 um2 | floorplan, size |
+| static IR drop, worst rail | 2% | {{FIG ir_drop_941}} / {{FIG ir_drop_800}}% | 0.55 / 0.65% | ir |
 | DRC and LVS, signal layers | clean, M1 to M7 | {{FIG drc_lvs}}, {{FIG routing_layers}} | pass, M2 to M7 | decks, routing |
-| full scan | 16 chains | {{FIG scan_chains}} | 713 or 714 flops each | scan-shift |
+| full scan | 16 chains | {{FIG scan_chains}} flops each | 713 or 714 flops each | scan-shift |
 | mutants, line and branch coverage | 26 of 30, 14 of 20, 90% | {{FIG mutants}}, {{FIG coverage}} | 27 of 30, 19 of 20, 98.75%, 97.75% | mutants, coverage |
 
 ## Open items
@@ -75,7 +75,7 @@ Release 1.6's figures come from run q01 under `esc` and `esc_1250` and our own c
   the enable leaves out the ready flop.
 - The SRAM models take the core period from `+period_ns`, else 10 ns. The RTL bench starts from
   zeros, since a random reset value can fire the wrappers' gate assertion at time 0.
-- The bench runs took {{FIG bench_seconds}} inside the sign-off, against its 40 s guide.
+- The bench runs took {{FIG bench_seconds}} s inside the sign-off, against its 40 s guide.
 - The slot latency depends on the lanes' phases, {{FIG seed_sweep}} over seeds 1 to 12.
 - The `registers` sweeps of a clear or W1C write against its setting event step 1 ns, so both in
   one core cycle is not certain.
