@@ -7,13 +7,199 @@ supply on M9 straps, and routes its signals on M1 to M7. One layout serves
 two core clocks, the statement's 941.176 ps (1.0625 GHz) and 800 ps (1.25
 GHz). This note gives what the chip needs to place it, feed it, time it and
 test it. The ports and registers themselves are in the interface
-specification. The section on release 1.5 gives the metal-only change made
-on release 1.4's layout and what it means for the chip (runs n01 and n02,
-``runs/n01_n02_metal_eco.rst``). The section on release 1.4 gives the figures
-of its layout (run m01, ``runs/m01_m02_spares.rst``). The sections after it keep the
-figures of run l04, the layout of release 1.3 and its sign-off runs at both
-clocks (``runs/l03_hold_at_cause.rst`` and ``runs/l04_l05_release.rst``),
-which release 1.4 moved only by the amounts that its section lists.
+specification. The section on release 1.6 gives the new base layout, its
+spare clusters and clock gates, and how a later metal-only change uses them
+(runs q01 and q02). The sections on releases 1.5 and 1.4 give what they
+changed. The sections after them keep the figures of run l04, the layout of
+release 1.3 and its sign-off runs at both clocks, which later releases moved
+only by the amounts that their sections list.
+
+Release 1.6: a new base with gated spare clocks
+-----------------------------------------------
+
+Release 1.6 is a new base layout, closed at 800 ps and signed off under
+``esc`` and ``esc_1250``, from sources that carry release 1.5's function. It
+takes the place of release 1.4 as the start of later metal-only changes. For
+the chip:
+
+* The function is release 1.5's. ``sf_strobe`` counts once per rising edge of
+  its sampled level, and ``ID`` reads 0x45534303 (revision 0x03), which
+  software treats as 0x02 (interface specification, section Identification).
+* It is a new mask set. Every layer is new, so a chip that holds release
+  1.4's or 1.5's base layers cannot take release 1.6 as a metal re-spin.
+* The outline, the pins and their order and places, and the supply grid are
+  built by the same floorplan, pin and grid scripts from release 1.1's
+  outline, so no port changes. The views are rebuilt from the new layout
+  (``views/``, with release 1.5's in ``views/release-1.5/`` and release 1.4's
+  in ``views/release-1.4/``). The abstract differs from release 1.5's by
+  {{FIG lef_diff}}, and the timing models by at most {{FIG lib_diff}} ps at SS
+  ({{FIG view_check}} in ``make view-check``). No other change of port timing
+  is expected beyond the new layout's own figures.
+* Every clock-tree pin is within 60 ps of slew at SS in both modes
+  ({{FIG tree_pin_slew}} ps at worst), and each SRAM clock leads the core's
+  median register by {{FIG sram_lead_ss}} ps at SS.
+* Power at TT on the workload is {{FIG power_941}} mW at 941.176 ps and
+  {{FIG power_800}} mW at 800 ps (release 1.5: 44.79 and 51.66 mW), and the
+  static drop {{FIG ir_drop_941}}% and {{FIG ir_drop_800}}% on the worst rail.
+* The 16 chains hold {{FIG scan_chains}} flops each. In shift mode ``scan_en``
+  opens the spare clock gates, so the chains reach every spare flop as
+  before.
+
+Spare clusters and gates by place and domain
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spares stage of run q01 placed 74 clusters of the 13 cells that release
+1.4 defined, two flops in each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 36 24
+
+   * - Region
+     - Clusters
+     - Flops clocked by
+     - Spare clock gate group
+   * - west lane strip
+     - 20
+     - ``lclk0`` (``spare_00``), ``lclk1`` (``spare_01``), ``lclk2``
+       (``spare_02``), ``lclk3`` (``spare_03``), gated ``clk_core`` (16 more)
+     - ``west_north``, ``west_south``
+   * - channels between the bank columns
+     - 26
+     - gated ``clk_core``
+     - ``core_north``, ``core_south``
+   * - central row channel
+     - 7
+     - gated ``clk_core``
+     - ``core_north``
+   * - east output strip
+     - 8
+     - gated ``clk_core``
+     - ``east``
+   * - south register-port region
+     - 11
+     - ``cfg_clk`` (``spare_04``), gated ``clk_core`` (10 more)
+     - ``south``
+   * - edge above the banks
+     - 2
+     - gated ``clk_core``
+     - ``core_north``
+
+The 138 ``clk_core`` spare flops of the 69 other clusters hang behind six
+spare clock gates (``ICGx1``), each the root of a buffered subtree of spare
+flops alone. The lane and ``cfg_clk`` pairs stay on their free-running trees.
+Each gate's tie-high and tie-low (``spare_clock_gate_<k>_tiehi`` and
+``_tielo``) stand beside it in the same row, and its functional enable is
+the net ``spare_clock_gate_<k>_enable`` from the tie-low, so every gate is
+closed in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 16 9 9
+
+   * - Gate
+     - Group
+     - Regions
+     - Lower left (um)
+     - Clusters
+     - Flops
+   * - ``spare_clock_gate_0``
+     - ``core_north``
+     - bank channels, central row channel, edge above the banks
+     - 82.620, 162.540
+     - 21
+     - 42
+   * - ``spare_clock_gate_1``
+     - ``core_south``
+     - bank channels
+     - 81.324, 73.710
+     - 14
+     - 28
+   * - ``spare_clock_gate_2``
+     - ``east``
+     - east output strip
+     - 144.882, 115.290
+     - 8
+     - 16
+   * - ``spare_clock_gate_3``
+     - ``south``
+     - south register-port region
+     - 93.420, 14.040
+     - 10
+     - 20
+   * - ``spare_clock_gate_4``
+     - ``west_north``
+     - west lane strip
+     - 17.172, 166.050
+     - 7
+     - 14
+   * - ``spare_clock_gate_5``
+     - ``west_south``
+     - west lane strip
+     - 15.012, 49.680
+     - 9
+     - 18
+
+The spares stage writes every cluster and gate with its place, cells, ties
+and clusters to ``spares.json`` beside its checkpoint, and ``make spares``
+checks them on the final layout: each gate, its tie pair and the flops behind
+it, besides the clusters' cells, ties, clocks, chains and reach. Cluster
+cells are named as in release 1.4 (``spare_<NN>_flop0`` and so on, tie-low
+net ``spare_<NN>_tie_low``), and the revision's pairs are
+``u_reg_file.u_revision.u_bit<n>_high`` and ``_low``.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+Release 1.6's layout is the base of later metal-only releases. Its final DEF
+rebuilds exactly from its commit (md5 {{FIG def_md5_1_6}}), and a change
+starts from it. Release 1.5's change was made by flow scripts that live at
+its commit (``flow/patch.tcl``, ``flow/patch_route.tcl``,
+``flow/patch_splice.py``, ``flow/patch_final.tcl``, ``flow/patch_record.py``
+and ``tests/check_masks.py``), and a later change starts from them.
+
+* Cells. Only the spare cells and the revision ties may be used. A gate input
+  leaves its cluster's tie-low net for the fix's net, and a gate output gets a
+  new net. A spare flop keeps its clock, scan enable and place in its chain.
+  Its data input leaves the tie-low, and its output drives the chain's next
+  scan input besides the fix's load. A synchronizer takes a lane's or
+  ``cfg_clk``'s pair in order, ``_flop0`` first. Spares are rising-edge
+  flops, so a fix that needs a falling-edge register in a lane needs a base
+  change. A new revision swaps the pairs of the bits that change. The
+  ``dont_touch`` of exactly the rewired cells and nets is cleared for the
+  edit and set again after it.
+* Layers. The cells, their places and orientations, the fill and the supply
+  grid stay, and with them every layer up to M1 and V0 of the cells. Only the
+  signal routing (M2 to M7 and vias V1 to V7) may change.
+* Routing. The changed nets are routed with every other net held as special
+  wiring in a scratch copy of the DEF, and their wiring is spliced into the
+  patched DEF. The router otherwise moves neighbouring wires and the clock
+  trunks, which no tree check sees.
+
+A ``clk_core`` spare flop behind a gate needs its gate opened first:
+
+1. Move the gate's enable net (``spare_clock_gate_<k>_enable``) from the
+   tie-low to the tie-high beside it. Both ties are placed, so only M2 to M7
+   and V1 to V7 change.
+2. Rewire the flop as for any spare.
+3. Check the new path's hold at FF. The spares' clock arrives within the core
+   registers' spread and no later than the latest, so the path is an ordinary
+   core path, but it is new.
+4. Check the block's power. The opened gate's whole subtree toggles again,
+   and the change's record reports its share.
+5. Run the sign-off with a ``[frozen]`` comparison against release 1.6's
+   final DEF, keeping the base layers, the pins, the outline and the clock
+   tree. Its M1 comparison counts the VIA12 enclosures of rewired nets, which
+   lie inside the cells' M1 pins, so those nets are listed under its
+   ``except`` with that reason.
+6. Run our own checks on the changed layout: ``make clock-targets`` (the
+   router can move lane clock and lane data wires, and the opened branch must
+   keep every pin within 60 ps), ``make scan-shift``, ``make equiv`` against
+   the changed RTL, ``make xprop-layout``, ``make spares`` with the list of
+   used cells, which requires each used flop's gate to be open, and ``make
+   masks`` against release 1.6's GDS.
+
+A lane or ``cfg_clk`` spare pair, on its free-running tree, needs no gate.
 
 Release 1.5: the strobe by its rising edge, in metal
 ----------------------------------------------------
@@ -30,10 +216,11 @@ places and orientations, the fill, the supply grid, M1 and V0 are release
 * ``ID`` reads 0x45534302 (revision 0x02). Software that must know whether a
   held strobe level is counted once reads it.
 * The ports, their places and order, the outline, the supply grid and the
-  abstract are release 1.4's. ``views/esc.lef`` holds the same lines in
-  another order of pins (the database that writes it is read from the DEF).
-  The timing models differ from release 1.4's by at most 0.39 ps at SS
-  (``views/release-1.4`` keeps release 1.4's).
+  abstract are release 1.4's. Release 1.5's abstract
+  (``views/release-1.5/esc.lef``) holds the same lines in another order of
+  pins (the database that writes it is read from the DEF). Its timing models
+  differ from release 1.4's (``views/release-1.4/``) by at most 0.39 ps at
+  SS.
 * Masks: only M2, M3, M4, M5, M6 and vias V1 to V5 differ from release 1.4
   (``make masks``, by the XOR of each layer's merged geometry). A chip that
   takes release 1.4's base layers can take release 1.5 as a metal re-spin.
@@ -152,8 +339,8 @@ The lead is counted from the median register's arrival, 291.9 ps after the
 pin at SS and 190.2 ps at FF. The worst clock pin slew at SS is 57.3 ps, on a
 lane 0 FIFO pointer flop, in both modes.
 
-Spare clusters by place and domain
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Spare clusters of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -191,41 +378,13 @@ tie-low net is ``spare_<NN>_tie_low``. The revision's pairs are
 ``u_reg_file.u_revision.u_bit<n>_high`` and ``_low``, side by side in the
 south region.
 
-Metal-only changes
-^^^^^^^^^^^^^^^^^^
+Metal-only changes on release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-This layout is the base of later metal-only releases: its final DEF
-rebuilds exactly from its commit (the checksum is in the README), and a
-metal-only change starts from it.
-
-* Cells. Only the spare cells and the revision ties may be used. A gate input
-  leaves its cluster's tie-low net for the fix's net, and a gate output gets a
-  new net. A spare flop keeps its clock, scan enable and place in its chain;
-  its data input leaves the tie-low, and its output drives the chain's next
-  scan input besides the fix's load. A synchronizer takes a lane's or
-  ``cfg_clk``'s pair in order, ``_flop0`` first. Spares are rising-edge
-  flops, so a fix that needs a falling-edge register in a lane needs a base
-  change. A new revision swaps the pairs of the bits that change: the
-  selected tie's net moves to its partner.
-* Layers. The cells, their places and orientations, the fill and the supply
-  grid stay, and with them every layer up to M1 and V0 of the cells. Only the
-  signal routing (M2 to M7 and vias V1 to V7) may change.
-* Routing. The change is routed with every net that it does not touch held
-  as it is: the held nets become special nets with their wires as special
-  wires in a scratch copy of the DEF, the changed nets are routed, and their
-  wiring is spliced into the patched DEF. The router otherwise moves
-  neighbouring wires and the clock trunks, which no tree check sees.
-* Checks. The sign-off with a ``[frozen]`` comparison against this layout's
-  final DEF, keeping the base layers, the pins, the outline and the clock
-  tree. Its M1 comparison counts the VIA12 enclosures of the rewired nets,
-  which lie inside the cells' M1 pins, so those nets are listed under its
-  ``except`` with that reason. The project's own
-  checks: ``make clock-targets`` (the router can move the lane clock and lane
-  data wires that the lane mismatch and spread depend on, and the sign-off
-  compares only the tree's cells, places and sinks), ``make scan-shift``,
-  ``make equiv`` against the changed RTL, ``make xprop-layout``, ``make
-  spares`` with the patch's list of used cells, and ``make masks`` against
-  this layout's GDS. Release 1.5 was made this way (its section above).
+Release 1.4's layout was the base of release 1.5, made by the rules that the
+section on release 1.6 now gives for its own layout. Release 1.4 remains
+rebuildable from its commit (``make release-1.4``), but later changes start
+from release 1.6.
 
 Release 1.3: SRAM clock gates
 -----------------------------
