@@ -19,7 +19,10 @@ at their cause, and the outline kept. Rows M1 to M5 come from the review of the 
 cells and a metal-programmable revision (release 1.4), where they are numbered S1 to S5; row M6
 is the revision field, the one RTL change after the freeze in that release. Rows T1 to T5 come from
 the review of the plan for release 1.5, the first metal-only change on release 1.4's layout (the
-strobe counted by its rising edge and revision 0x02). The last column names the bench run
+strobe counted by its rising edge and revision 0x02). Rows U1 to U5 come from the review of the
+plan for release 1.6, a new base layout with release 1.5's function, the ``clk_core`` spare flops
+behind spare clock gates, every clock-tree pin within 60 ps at SS and the SRAM leads in a window of
+45 to 55 ps. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -443,6 +446,67 @@ the bench runs the column says what covers a row, not that it passed.
      - ``dont_touch`` is cleared on exactly the cells and nets that are rewired and set again
        afterwards.
      - patch stage log; ``make spares`` on the patched layout with the used cells listed
+   * - U1
+     - high
+     - The plan kept the spare clock gates from repair and removal before the tree, as release
+       1.4 keeps its spare gates. The tree builder stops at such a sink, so each gate would drive
+       its region's 16 to 48 spare clock pins (up to 22 fF and several hundred um of wire) with
+       no buffer. An ``ICGx1`` at SS gives 70 ps of output slew at 5.76 fF and 136 ps at 11.5 fF,
+       so the 60 ps slew check fails in nearly every region, and the spread along the bare nets
+       eats the 80 ps skew. The timer must also still see the gated spares clocked in ``func``.
+     - The gates stay free and connected while the tree builder runs, so it builds a buffered
+       subtree below each gate, and each gate drives one buffer. The gate's input then moves to
+       its tap, counting the gate's and the subtree's delay, with no spare later than the latest
+       core register, and only then is the gate ``dont_touch``. The functional constraints hold
+       each gate's enable at 1 by case analysis, since with the tie alone release 1.4's tree read
+       the flops unclocked.
+     - ``make clock-targets`` (slew at every tree pin, skew with the spares) and its bad input;
+       run q01's placed layout (no unclocked register, all 138 ``clk_core`` spare flop clock pins
+       on ``clk_core``); ``make spares`` (each gate, its tie pair and its flops) and its bad
+       inputs; sign-off timing in both modes (runs q01, q02)
+   * - U2
+     - high
+     - A far SRAM gate tap was to be mended with a buffer of its own from the tap, beside the
+       gate. The buffer's input pin (0.54 fF) then carries the whole 130 um wire (about 2.5 kOhm
+       and 19 to 25 fF) and still reads 64 to 66 ps at SS, which both the every-pin check and the
+       constraints' clock-path limit judge. The flow's delay buffer 5 um from the SRAM pin fails
+       in the same way.
+     - A long clock wire is driven from a buffer at its source end, beside the tap's driver, with
+       a repeater half way where the estimated slew at the far end is over 45 ps at SS, and the
+       tap choice counts their delay. The delay buffer beside the gate is gone. The same rule
+       serves the spare gates' taps, lane 0's remote FIFO branch and the scan clock to the core
+       clock multiplexer.
+     - ``make clock-targets`` at SS in both modes, every pin of the SRAM and spare gate branches;
+       its bad input, an SRAM gate's input put back on its far tap's wire (run q01)
+   * - U3
+     - medium
+     - With release 1.5's bench locked at ``tb/esc_tb.sv``, the lock check fails in any checkout
+       of release 1.5's or 1.4's commit, where that path still holds release 1.2.1's bench, so
+       the promise to sign release 1.5 off from its commit after release 1.6 could not be kept
+       from this tree.
+     - Older releases are rebuilt from their commits and checked against their final DEF
+       checksums, and are not signed off from the release 1.6 tree. A sign-off of an older commit
+       runs beside the lock as it stood for that release.
+     - ``make release-1.5`` (626bdb5f...) and ``make release-1.4`` (e6f4a89b...) in run q02
+   * - U4
+     - medium
+     - A lead window of 45 to 60 ps does not fit the 80 ps skew, which counts the SRAM clock
+       pins. With the latest sink 18.6 ps behind the median register (release 1.4), an SRAM may
+       lead by at most 61.4 ps, and a lead measured against a bank's own median register moves
+       the reference.
+     - The lead is measured against the core's median register, as ``make clock-targets`` does,
+       within 45 to 55 ps at SS, and the spare subtrees arrive no later than the latest
+       functional register.
+     - ``make clock-targets``, lead per SRAM and core skew at SS and FF (run q01; 48.9 to 51.3 ps
+       at its tree stage)
+   * - U5
+     - low
+     - Moving the model as signed off leaves its ``ID`` at 0x45534302 while the RTL reads
+       0x45534303. The locked bench compares every ``ID`` read with the model, so the
+       ``registers`` and ``resets`` runs fail.
+     - The RTL's and the model's ``ID`` move to 0x45534303 in one commit (e2ad6c3), and the
+       locked bench is unchanged.
+     - ``+test=registers`` and ``+test=resets``; ``make revision`` at 0x03 with its bad input
 
 The scan ports are not timed in the functional mode from release 1.3 on
 (plan item 5), an exception inside ``clk_core`` that rests on a proof: with
@@ -481,3 +545,13 @@ least +495 ps either way), the register handshake and the minimum reset
 lengths, ``sf_strobe`` at 45% of 800 ps, the scan ports in functional mode, the
 grade's SRAM powers and drop, ingress against capacity (32 against 40 Gb/s),
 and one layout signed off under both configurations.
+
+The review for release 1.6 also checked these and found them sound. The plan's base figures
+held: the final DEF checksums, 67 ps at the SRAM gate inputs, bank 4's 35.7 ps lead, the 0.2 and
+0.4 mW of the spare flops' pins and branches, and the power targets as 1.01 times release 1.3's.
+Gating the spare flops' clock pins alone saves about 0.22 mW at 800 ps and 0.18 mW at 941.176 ps
+against 0.13 and 0.11 mW needed, and the sign-off sees it, since it counts clock-pin activity from
+the gate-level run. The outline and the 52.0% start leave room for a few gates. ``scan_en`` as the
+gates' test enable opens them in ``shift``, and leaving the lane and ``cfg_clk`` spares ungated
+keeps the lane matching. The sign-off's fault patches still apply once release 1.5's change is in
+``rtl/``, and the revision check's bad input derives its value from the revision.

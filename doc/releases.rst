@@ -100,8 +100,8 @@ release run, which also ran ``make release-1.5`` and ``make release-1.4``.
      - {{FIG signoff_941}}
      - {{FIG signoff_800}}
    * - power at TT on the workload
-     - {{FIG power_941}}
-     - {{FIG power_800}}
+     - {{FIG power_941}} mW
+     - {{FIG power_800}} mW
    * - our own checks in run q02
      - {{FIG own_checks}}
      -
