@@ -472,20 +472,23 @@ xprop scan-shift:
 	@echo "$@: tools/checks.mk does not exist, so this check cannot run"; exit 1
 endif
 
-# Clock tree targets on the final layout with its extracted parasitics, at SS and FF, one session
-# per mode: core skew and insertion, each lane's insertion, spread and data-to-clock mismatch over
-# its 18 capture flops with the lane's spare flops beside them, the SRAM clock leads, and the slew
-# at every register and SRAM clock pin, which must be within 60 ps at SS in func and in shift. The
-# script exits 1 on a miss and 2 where a figure cannot be measured, a lane without a spare flop
-# pair among them. It must also fail at SS on three bad inputs that tests/cases derives from the
-# final database: a lane data bit without its delay cells, the core clock buffer with the most
-# registers swapped for a small delay cell (core skew and clock pin slew), and lane 0 without the
-# second flop of its spare pair. The lane cases estimate their parasitics from the placement,
-# because their changed nets are not in the extracted SPEF. CLOCK_DB and CLOCK_SPEF_SS and _FF
-# measure another layout.
+# Clock tree targets on the final layout with its extracted parasitics, at SS, TT and FF, one
+# session per corner and mode: core skew and insertion, each lane's insertion, spread and
+# data-to-clock mismatch over its 18 capture flops with the lane's spare flops beside them, the
+# SRAM clock leads (45 to 55 ps on the median register at SS), the spare clock gates' flops against
+# the latest functional register at SS, and the slew at every pin of every clock tree, walked from
+# the clock ports, which must be within 60 ps at every corner in func and in shift. The script
+# exits 1 on a miss and 2 where a figure cannot be measured, a clock tree pin that no clock reaches
+# or a lane without a spare flop pair among them. Once the layout passes, it must also fail at SS
+# on three bad inputs that tests/cases derives from the final database: a lane data bit without
+# its delay cells, the core clock buffer with the most registers swapped for a small delay cell
+# (core skew and clock pin slew), and lane 0 without the second flop of its spare pair. The lane
+# cases estimate their parasitics from the placement, because their changed nets are not in the
+# extracted SPEF. CLOCK_DB and CLOCK_SPEF_SS, _TT and _FF measure another layout.
 CLOCK_DIR ?= build/clock_targets
 CLOCK_DB ?= $(FINAL_DIR)/esc.odb
 CLOCK_SPEF_SS ?= $(VIEW_DIR)/esc_ss.spef
+CLOCK_SPEF_TT ?= $(VIEW_DIR)/esc_tt.spef
 CLOCK_SPEF_FF ?= $(VIEW_DIR)/esc_ff.spef
 CLOCK_RUN = STAGE_IN=$(CLOCK_DB) $(PNR_RUN)
 
@@ -503,12 +506,17 @@ CORNER=slow MODE=func SPEF=$(2) REPORT=$(CLOCK_DIR)/$(1).rpt STAGE_IN=$(CLOCK_DI
 endef
 
 .PHONY: clock-targets
-clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_FF) $(SDC_FILE) $(SHIFT_SDC_FILE) tests/clock_targets.tcl \
-        tests/cases/lane_bit_undelayed.tcl tests/cases/core_leaf_weak.tcl tests/cases/lane_spare_missing.tcl
+clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_TT) $(CLOCK_SPEF_FF) $(SDC_FILE) $(SHIFT_SDC_FILE) \
+        tests/clock_targets.tcl tests/cases/lane_bit_undelayed.tcl tests/cases/core_leaf_weak.tcl \
+        tests/cases/lane_spare_missing.tcl
 	mkdir -p $(CLOCK_DIR)
 	failed=0; \
-	for corner in slow fast; do \
-	    spef=$(CLOCK_SPEF_SS); test $$corner = slow || spef=$(CLOCK_SPEF_FF); \
+	for corner in slow typical fast; do \
+	    case $$corner in \
+	        slow) spef=$(CLOCK_SPEF_SS) ;; \
+	        typical) spef=$(CLOCK_SPEF_TT) ;; \
+	        fast) spef=$(CLOCK_SPEF_FF) ;; \
+	    esac; \
 	    for mode in func shift; do \
 	        CORNER=$$corner MODE=$$mode SPEF=$$spef REPORT=$(CLOCK_DIR)/$${corner}_$$mode.rpt \
 	            $(CLOCK_RUN) -log $(CLOCK_DIR)/$${corner}_$$mode.log tests/clock_targets.tcl > /dev/null 2>&1; \

@@ -3,7 +3,8 @@
 source flow/settings.tcl
 
 set limits [dict create \
-    core_skew 80.0 core_insertion 350.0 lane_insertion 120.0 lane_spread 15.0 lane_mismatch 60.0 clock_slew 60.0]
+    core_skew 80.0 core_insertion 350.0 lane_insertion 120.0 lane_spread 15.0 lane_mismatch 60.0 clock_slew 60.0 \
+    sram_lead_min 45.0 sram_lead_max 55.0]
 foreach key [dict keys $limits] {
     set name "[string toupper $key]_PS"
     if {[info exists ::env($name)]} {
@@ -14,6 +15,7 @@ foreach key [dict keys $limits] {
 set corner $::env(CORNER)
 switch -- $corner {
     slow {set libraries $::env(LIB_FILES_SS)}
+    typical {set libraries [string map {_SS_ _TT_} $::env(LIB_FILES_SS)]}
     fast {set libraries [string map {_SS_ _FF_} $::env(LIB_FILES_SS)]}
     default {
         puts "clock targets: unknown corner $corner"
@@ -58,7 +60,9 @@ set misses {}
 set lines {}
 
 proc problem {text} {
-    lappend ::problems $text
+    if {$text ni $::problems} {
+        lappend ::problems $text
+    }
 }
 
 proc sta_pin {iterm} {
@@ -75,12 +79,16 @@ proc arrival {pin side transition} {
     return $value
 }
 
-# Worst slew of both transitions at a pin; empty where no clock or signal reaches it
+# Worst slew of both transitions at a pin or port; empty where no clock of the mode reaches it.
+# The timer gives a constant pin a slew too, so the pin's clocks decide.
 proc pin_slew {pin} {
+    if {![llength [get_property $pin clocks]]} {
+        return ""
+    }
     set worst ""
     foreach transition {rise fall} {
         set value [get_property $pin slew_max_$transition]
-        if {$value ne "" && ($worst eq "" || $value > $worst)} {
+        if {$value ne "" && $value > 0.0 && ($worst eq "" || $value > $worst)} {
             set worst $value
         }
     }
@@ -145,8 +153,8 @@ proc finish {table} {
 
 # Clock pin slew
 # Every flop, latch and SRAM clock pin. The limit binds at the slow corner, where the tree is
-# built to meet it, and the fast corner is reported. The clock inputs of the clock gates are
-# inside the tree and reported apart.
+# built to meet it, and the other corners are reported. The clock network check below covers
+# these pins again, with every other pin of the trees.
 set slew_max 0.0
 set slew_pin ""
 set clock_pins [all_registers -clock_pins]
@@ -170,22 +178,186 @@ set slew_verdict "for information"
 if {$corner eq "slow"} {
     set slew_verdict [check "clock pin slew, $mode" $slew_max [dict get $limits clock_slew]]
 }
-set gate_max 0.0
-set gate_pin ""
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set pin [sta_pin [$inst findITerm CLK]]
-    set slew [pin_slew $pin]
-    if {$slew ne "" && $slew > $gate_max} {
-        set gate_max $slew
-        set gate_pin [get_full_name $pin]
-    }
-}
 set slew_rows [list \
     [format "%-34s %9.1f %9.1f  %s" "clock pin slew, $mode (worst)" $slew_max [dict get $limits clock_slew] $slew_verdict] \
-    "    at $slew_pin" \
-    [format "%-34s %9.1f %9s  %s" "clock gate input slew, $mode" $gate_max - "for information"] \
-    "    at $gate_pin"]
+    "    at $slew_pin"]
+
+# Clock network
+# Every pin that a clock of the mode reaches from its port: buffers, inverters and delay cells,
+# the clock multiplexers, the clock gates (the RTL's, the SRAM gates and the spare gates) and the
+# register and SRAM clock pins. The walk follows the netlist, not the timer, so a pin that no
+# clock reaches still counts, and a load of any other kind stops the check. The limit binds at
+# every corner.
+proc gate_kind {inst} {
+    set name [plain_name $inst]
+    if {[string match *sram_clock_gate* $name]} {
+        return "SRAM clock gate"
+    }
+    if {[regexp {^spare_clock_gate_\d+$} $name]} {
+        return "spare clock gate"
+    }
+    return "RTL clock gate"
+}
+
+# Class of a pin that a clock net drives, and the output that carries the clock on (empty for a
+# sink); an empty class where the pin is of no clock tree cell
+proc load_class {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set terminal [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+        if {[string equal -nocase $terminal clk]} {
+            return [list "SRAM clock pin" ""]
+        }
+    } elseif {[string match ICG* $master]} {
+        if {$terminal eq "CLK"} {
+            return [list "[gate_kind $inst] CLK" GCLK]
+        }
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+        return [list "buffer and inverter input" Y]
+    } elseif {[regexp {^HB\d} $master]} {
+        return [list "delay cell input" Y]
+    } elseif {[string match AO22* $master] && [string match *clock_mux* [$inst getName]]} {
+        return [list "clock multiplexer input" Y]
+    } elseif {[regexp {^(S?DFF|SDF|DLL|DHL|DLH)} $master] && $terminal eq "CLK"} {
+        return [list "register clock pin" ""]
+    }
+    return [list "" ""]
+}
+
+set output_classes [dict create \
+    "buffer and inverter input" "buffer and inverter output" \
+    "delay cell input" "delay cell output" \
+    "clock multiplexer input" "clock multiplexer output" \
+    "RTL clock gate CLK" "RTL clock gate GCLK" \
+    "SRAM clock gate CLK" "SRAM clock gate GCLK" \
+    "spare clock gate CLK" "spare clock gate GCLK"]
+set class_order [list "clock port" "clock multiplexer input" "clock multiplexer output" \
+    "buffer and inverter input" "buffer and inverter output" "delay cell input" "delay cell output" \
+    "RTL clock gate CLK" "RTL clock gate GCLK" "SRAM clock gate CLK" "SRAM clock gate GCLK" \
+    "spare clock gate CLK" "spare clock gate GCLK" "register clock pin" "SRAM clock pin"]
+
+set sources [dict get {func {clk_core lclk0 lclk1 lclk2 lclk3 cfg_clk} shift scan_clk} $mode]
+set network {}
+set queue {}
+set source_pins {}
+foreach source $sources {
+    set bterm [$block findBTerm $source]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        problem "clock port $source is missing or unconnected"
+        continue
+    }
+    lappend network [list "clock port" $source [get_ports $source]]
+    lappend queue [list [$bterm getNet] $source]
+    dict set source_pins $source 1
+}
+set visited {}
+set foreign {}
+while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net source
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $visited $name]} continue
+        dict set visited $name 1
+        lassign [load_class $iterm] class output
+        if {$class eq ""} {
+            lappend foreign "[string map {\\ ""} $name] on [$net getName]"
+            continue
+        }
+        lappend network [list $class [string map {\\ ""} $name] [sta_pin $iterm]]
+        dict incr source_pins $source
+        if {$output eq ""} continue
+        set out [[$iterm getInst] findITerm $output]
+        lappend network [list [dict get $output_classes $class] [string map {\\ ""} "[[$iterm getInst] getName]/$output"] [sta_pin $out]]
+        dict incr source_pins $source
+        if {[$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] $source]
+        }
+    }
+}
+if {[llength $foreign]} {
+    problem "clock nets reach [llength $foreign] pins of no clock tree cell: [join [lrange $foreign 0 4] {, }]"
+}
+
+set class_stats {}
+set measured {}
+set unmeasured {}
+foreach entry $network {
+    lassign $entry class name pin
+    set slew [pin_slew $pin]
+    dict lappend class_stats $class $slew
+    if {$slew eq ""} {
+        lappend unmeasured "$name ($class)"
+    } else {
+        lappend measured [list $slew $class $name]
+    }
+}
+if {[llength $unmeasured]} {
+    problem "no clock of $mode reaches [llength $unmeasured] pins of the clock network: [join [lrange $unmeasured 0 4] {, }]"
+}
+set measured [lsort -real -decreasing -index 0 $measured]
+set slew_limit [dict get $limits clock_slew]
+set over 0
+set class_over {}
+foreach entry $measured {
+    lassign $entry slew class name
+    if {$slew > $slew_limit} {
+        incr over
+        dict incr class_over $class
+    }
+}
+lassign [lindex $measured 0] tree_worst tree_class tree_pin
+if {$tree_worst eq ""} {
+    set tree_worst 0.0
+}
+set tree_verdict [expr {$over ? "MISS" : "pass"}]
+set walked {}
+foreach entry $network {
+    dict set walked [lindex $entry 1] 1
+}
+set off_network {}
+foreach pin $clock_pins {
+    if {![dict exists $walked [get_full_name $pin]]} {
+        lappend off_network [get_full_name $pin]
+    }
+}
+if {[llength $off_network]} {
+    problem "[llength $off_network] register clock pins lie off the clock network walked from [join $sources {, }]: [join [lrange $off_network 0 4] {, }]"
+}
+
+lappend slew_rows [format "%-34s %9.1f %9.1f  %s" "clock tree pin slew, $mode (worst)" $tree_worst $slew_limit $tree_verdict]
+lappend slew_rows "    at $tree_pin ($tree_class)"
+set network_rows {}
+lappend network_rows "Clock network in $mode: [llength $network] pins ([join [lmap {source count} $source_pins {format "%s %d" $source $count}] {, }])"
+lappend network_rows [format "  %-28s %7s %8s  %s" class pins "worst" "at"]
+foreach class $class_order {
+    if {![dict exists $class_stats $class]} {
+        lappend network_rows [format "  %-28s %7d %8s" $class 0 -]
+        continue
+    }
+    set worst ""
+    set worst_name ""
+    foreach entry $measured {
+        if {[lindex $entry 1] eq $class} {
+            lassign $entry worst - worst_name
+            break
+        }
+    }
+    set pins [llength [dict get $class_stats $class]]
+    lappend network_rows [format "  %-28s %7d %8s  %s" $class $pins [show $worst] $worst_name]
+    if {[dict exists $class_over $class]} {
+        lappend misses [format "clock tree pin slew, %s, %s: %d of %d pins over %.1f ps, worst %.1f ps at %s" \
+            $mode $class [dict get $class_over $class] $pins $slew_limit $worst $worst_name]
+    }
+}
+lappend network_rows "Worst clock network pins, slew in ps ($over over [format %.1f $slew_limit] ps)"
+foreach entry [lrange $measured 0 9] {
+    lassign $entry slew class name
+    lappend network_rows [format "  %8.1f  %-28s %s" $slew $class $name]
+}
+lappend network_rows ""
 
 # Spare flops
 # They come in pairs named spare_<NN>_flop0 and spare_<NN>_flop1. Their data input is tied low,
@@ -218,6 +390,7 @@ if {$mode eq "shift"} {
     lappend table [format "%-34s %9s %9s  %s" figure measured limit verdict]
     set table [concat $table $slew_rows]
     lappend table ""
+    set table [concat $table $network_rows]
     set worst_si ""
     set worst_name ""
     set timed_d 0
@@ -281,15 +454,25 @@ if {[llength $core_pins] < 1000} {
 set core_skew [expr {$late_max - $late_min}]
 set core_skew_ocv [expr {$late_max - $early_min}]
 
-# SRAM clock pins, each behind its own clock gate: lead on the median register and pin slew
+# SRAM clock pins, each behind its own clock gate: lead on the median register and pin slew.
+# The median counts the spare flops; the latest functional register does not.
 set register_late {}
+set functional_latest ""
+set functional_name ""
 foreach pin $core_pins {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        lappend register_late [arrival $pin max rise]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set late [arrival $pin max rise]
+    lappend register_late $late
+    if {![string match spare_* [plain_name $inst]] && ($functional_latest eq "" || $late > $functional_latest)} {
+        set functional_latest $late
+        set functional_name [get_full_name $pin]
     }
 }
 set register_late [lsort -real $register_late]
 set register_median [lindex $register_late [expr {[llength $register_late] / 2}]]
+set lead_min [dict get $limits sram_lead_min]
+set lead_max [dict get $limits sram_lead_max]
 set sram_rows {}
 foreach pin $core_pins {
     set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -298,7 +481,103 @@ foreach pin $core_pins {
     if {$slew eq ""} {
         set slew 0.0
     }
-    lappend sram_rows [list [plain_name $inst] [arrival $pin max rise] [expr {$register_median - [arrival $pin max rise]}] $slew]
+    set late [arrival $pin max rise]
+    set lead [expr {$register_median - $late}]
+    set verdict "for information"
+    if {$corner eq "slow"} {
+        set verdict pass
+        if {$lead < $lead_min || $lead > $lead_max} {
+            set verdict MISS
+            lappend misses [format "SRAM lead %s %.1f ps, outside %.1f to %.1f ps" [plain_name $inst] $lead $lead_min $lead_max]
+        }
+    }
+    lappend sram_rows [list [plain_name $inst] $late $lead $slew $verdict]
+}
+
+# Spare clock gates
+# Each gate roots a subtree that holds only clk_core spare flops. A spare that a later change uses
+# must meet the core skew and its hold like any register, so at the slow corner none of them may
+# arrive after the latest functional register.
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [load_class $iterm] class output
+        if {$output ne ""} {
+            set next [[[$iterm getInst] findITerm $output] getNet]
+            if {$next ne "NULL"} {
+                set sinks [concat $sinks [tree_sinks $next]]
+            }
+        } elseif {$class ne ""} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_clock_gate_\d+$} [plain_name $inst]]} {
+        lappend spare_gates [list [plain_name $inst] $inst]
+    }
+}
+set gate_rows {}
+set gated_flops 0
+foreach entry [lsort -dictionary -index 0 $spare_gates] {
+    lassign $entry name inst
+    set gate_arrival [arrival [sta_pin [$inst findITerm CLK]] max rise]
+    set gated [[$inst findITerm GCLK] getNet]
+    set arrivals {}
+    set latest_name ""
+    set others {}
+    set unclocked {}
+    if {$gated ne "NULL"} {
+        foreach sink [tree_sinks $gated] {
+            set flop [plain_name [$sink getInst]]
+            if {![regexp {^spare_\d+_flop[01]$} $flop]} {
+                lappend others $flop
+                continue
+            }
+            set late [get_property [sta_pin $sink] arrival_max_rise]
+            if {$late eq "" || abs($late) > 1e6} {
+                lappend unclocked $flop
+                continue
+            }
+            if {![llength $arrivals] || $late > [tcl::mathfunc::max {*}$arrivals]} {
+                set latest_name $flop
+            }
+            lappend arrivals $late
+        }
+    }
+    incr gated_flops [expr {[llength $arrivals] + [llength $unclocked]}]
+    if {[llength $unclocked]} {
+        problem "spare gate $name: [llength $unclocked] spare flops behind it have no clock arrival: [join [lrange $unclocked 0 2] {, }]"
+    }
+    if {[llength $others]} {
+        lappend misses "spare gate $name clocks [llength $others] registers that are no spare flops: [join [lrange $others 0 2] {, }]"
+    }
+    if {![llength $arrivals]} {
+        set verdict "cannot measure"
+        if {![llength $unclocked]} {
+            set verdict MISS
+            lappend misses "spare gate $name clocks no spare flop"
+        }
+        lappend gate_rows [format "  %-20s %5d %8.1f %8s %8s %8s  %s" $name [llength $unclocked] $gate_arrival - - - $verdict]
+        continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set latest [lindex $arrivals end]
+    set verdict "for information"
+    if {$corner eq "slow"} {
+        set verdict pass
+        if {$latest > $functional_latest} {
+            set verdict MISS
+            lappend misses [format "spare gate %s: spare flop %s at %.1f ps, after the latest functional register at %.1f ps" \
+                $name $latest_name $latest $functional_latest]
+        }
+    }
+    lappend gate_rows [format "  %-20s %5d %8.1f %8.1f %8.1f %8.1f  %s" $name [llength $arrivals] $gate_arrival \
+        [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] $latest $verdict]
 }
 
 # Lanes
@@ -483,11 +762,24 @@ lappend table ""
 lappend table "Spare lane flops, in ps: late clock arrival from the lclk pin, slew at the clock pin and"
 lappend table "worst hold slack at D and SI (untimed where no path reaches the pin)"
 lappend table ""
-lappend table [format "SRAM clock pins, in ps: late arrival, lead on the median register (%.1f ps), pin slew" $register_median]
-lappend table [format "  %-26s %8s %8s %8s" SRAM arrival lead slew]
+set table [concat $table $network_rows]
+lappend table [format "SRAM clock pins, in ps: late arrival, lead on the median register (%.1f ps), pin slew;" $register_median]
+lappend table [format "the lead must lie within %.1f to %.1f ps at the slow corner" $lead_min $lead_max]
+lappend table [format "  %-26s %8s %8s %8s  %s" SRAM arrival lead slew verdict]
 foreach row [lsort -index 0 $sram_rows] {
-    lassign $row name late lead slew
-    lappend table [format "  %-26s %8.1f %8.1f %8.1f" $name $late $lead $slew]
+    lassign $row name late lead slew verdict
+    lappend table [format "  %-26s %8.1f %8.1f %8.1f  %s" $name $late $lead $slew $verdict]
+}
+lappend table ""
+if {[llength $gate_rows]} {
+    lappend table "Spare clock gates, in ps: late arrival at the gate's CLK and at the spare flops behind it"
+    lappend table [format "(earliest, median, latest), against the median register (%.1f ps) and the latest functional" $register_median]
+    lappend table [format "register (%.1f ps at %s)" $functional_latest $functional_name]
+    lappend table [format "  %-20s %5s %8s %8s %8s %8s  %s" gate flops CLK earliest median latest verdict]
+    set table [concat $table $gate_rows]
+    lappend table "  spare flops behind a spare gate: $gated_flops of [dict size $spares]"
+} else {
+    lappend table "Spare clock gates: none in this layout"
 }
 lappend table ""
 lappend table "Per bit, in ps: late data and clock delays, and the worst mismatch over both flops, both"
