@@ -480,11 +480,13 @@ endif
 # the clock ports, which must be within 60 ps at every corner in func and in shift. The script
 # exits 1 on a miss and 2 where a figure cannot be measured, a clock tree pin that no clock reaches
 # or a lane without a spare flop pair among them. Once the layout passes, it must also fail at SS
-# on three bad inputs that tests/cases derives from the final database: a lane data bit without
-# its delay cells, the core clock buffer with the most registers swapped for a small delay cell
-# (core skew and clock pin slew), and lane 0 without the second flop of its spare pair. The lane
-# cases estimate their parasitics from the placement, because their changed nets are not in the
-# extracted SPEF. CLOCK_DB and CLOCK_SPEF_SS, _TT and _FF measure another layout.
+# on four bad inputs that tests/cases derives from the final database: a lane data bit without its
+# delay cells, the core clock buffer with the most registers swapped for a small delay cell (core
+# skew and clock pin slew), lane 0 without the second flop of its spare pair, and the SRAM clock
+# gate with the farthest tap hung on the tap net without its source buffer (the worst slew of the
+# clock network then at that gate's input). The lane and SRAM gate cases estimate their parasitics
+# from the placement, because their changed nets are not in the extracted SPEF. CLOCK_DB and
+# CLOCK_SPEF_SS, _TT and _FF measure another layout.
 CLOCK_DIR ?= build/clock_targets
 CLOCK_DB ?= $(FINAL_DIR)/esc.odb
 CLOCK_SPEF_SS ?= $(VIEW_DIR)/esc_ss.spef
@@ -508,7 +510,7 @@ endef
 .PHONY: clock-targets
 clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_TT) $(CLOCK_SPEF_FF) $(SDC_FILE) $(SHIFT_SDC_FILE) \
         tests/clock_targets.tcl tests/cases/lane_bit_undelayed.tcl tests/cases/core_leaf_weak.tcl \
-        tests/cases/lane_spare_missing.tcl
+        tests/cases/lane_spare_missing.tcl tests/cases/sram_gate_on_tap.tcl
 	mkdir -p $(CLOCK_DIR)
 	failed=0; \
 	for corner in slow typical fast; do \
@@ -529,6 +531,7 @@ clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_TT) $(CLOCK_SPEF_FF) $(
 	$(call clock_case,lane_bit_undelayed,,1,missed: lane [0-3] mismatch)
 	$(call clock_case,core_leaf_weak,$(CLOCK_SPEF_SS),1,missed: core skew,missed: clock pin slew)
 	$(call clock_case,lane_spare_missing,,2,cannot measure: lane 0: no spare flop pair)
+	$(call clock_case,sram_gate_on_tap,,1,missed: clock tree pin slew,at .* (SRAM clock gate CLK))
 
 # Sign-off
 # Everything from the checkout to GDS and the views, then the sign-off command on the whole
