@@ -482,11 +482,11 @@ endif
 # or a lane without a spare flop pair among them. Once the layout passes, it must also fail at SS
 # on four bad inputs that tests/cases derives from the final database: a lane data bit without its
 # delay cells, the core clock buffer with the most registers swapped for a small delay cell (core
-# skew and clock pin slew), lane 0 without the second flop of its spare pair, and the SRAM clock
-# gate with the farthest tap hung on the tap net without its source buffer (the worst slew of the
-# clock network then at that gate's input). The lane and SRAM gate cases estimate their parasitics
-# from the placement, because their changed nets are not in the extracted SPEF. CLOCK_DB and
-# CLOCK_SPEF_SS, _TT and _FF measure another layout.
+# skew and clock pin slew), lane 0 without the second flop of its spare pair, and an SRAM clock
+# gate taken off its source buffer and hung straight on the SRAM clock tap farthest from it (the
+# worst slew of the clock network then at that gate's input). The lane and SRAM gate cases
+# estimate their parasitics from the placement, because their changed nets are not in the
+# extracted SPEF. CLOCK_DB and CLOCK_SPEF_SS, _TT and _FF measure another layout.
 CLOCK_DIR ?= build/clock_targets
 CLOCK_DB ?= $(FINAL_DIR)/esc.odb
 CLOCK_SPEF_SS ?= $(VIEW_DIR)/esc_ss.spef
