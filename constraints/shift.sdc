@@ -11,6 +11,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are idle in this mode; the clock multiplexers shut them out anyway.
 set_case_analysis 0 [get_ports {clk_core cfg_clk lclk0 lclk1 lclk2 lclk3}]
+# The test enable opens every spare clock gate in this mode. A timer that judges the gate by its
+# functional enable alone would take the tied-low enable for a stopped clock and leave the spare
+# flops and the chains through them untimed, so the enables are held open here too.
+set spare_gate_enables [get_pins -quiet spare_clock_gate_*/ENA]
+if {[llength $spare_gate_enables]} {
+    set_case_analysis 1 $spare_gate_enables
+}
 
 # Clock
 set scan_period 10000.0
