@@ -130,10 +130,10 @@ input_pct = [45.0, 45.0]
 output_pct = [45.0, 45.0]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "spare_clock_gate_*/ENA" = 1 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
+reason = "the scan chains are stitched after global placement; the RTL ties scan_out low. The spare flops and their clock gates come with the layout too, and are compared with their gates open, as the constraints time them"
 
 # Crossings between the clock domains, and the asynchronous resets
 
