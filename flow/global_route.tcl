@@ -50,7 +50,9 @@ report_congestion $out/congestion.rpt
 # anew. As after the tree, only ends that miss hold on these estimates get cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# The sign-off's extraction counts the vias, and read the scan enable's pins up to 7% slower than
+# this one (0.341 ns against the 0.32 ns limit in release 1.6's first layout), hence the margin.
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
