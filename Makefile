@@ -151,7 +151,17 @@ $(PARASITICS_DIR)/parasitics/SS.spef: $(FLOW_DIR)/detail_route/esc.odb \
 	    test $$status -le 1 || { echo "parasitics: the sign-off run ended with exit $$status"; exit 1; }
 	test -s $@
 
-$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE) $(PARASITICS_DIR)/parasitics/SS.spef,SPEF=$(PARASITICS_DIR)/parasitics/SS.spef SIGNOFF_TIMING=$(PARASITICS_DIR)/timing))
+# SRAM clock leads of the routed layout on its own extraction, which make clock-targets reads too:
+# the clock buffers whose new size or threshold brings a lead within 47 to 53 ps at SS, for the
+# ECO stage to swap (flow/sram_leads.tcl)
+SRAM_LEADS := $(FLOW_DIR)/sram_leads/sram_leads.txt
+
+$(SRAM_LEADS): $(call stamp,flow/sram_leads.tcl) $(FLOW_DIR)/detail_route/esc.odb $(LAYOUT_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	STAGE_IN=$(FLOW_DIR)/detail_route/esc.odb STAGE_DIR=$(@D) \
+	    $(PNR_RUN) -log $(@D)/sram_leads.log flow/sram_leads.tcl > /dev/null 2>&1 || (tail -40 $(@D)/sram_leads.log; exit 1)
+
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/detail_route/esc.odb,,$(SHIFT_SDC_FILE) $(PARASITICS_DIR)/parasitics/SS.spef $(SRAM_LEADS),SPEF=$(PARASITICS_DIR)/parasitics/SS.spef SIGNOFF_TIMING=$(PARASITICS_DIR)/timing SRAM_LEADS=$(SRAM_LEADS)))
 $(eval $(call layout_stage,finish,$(FLOW_DIR)/eco/esc.odb,final))
 
 # Release 1.1

@@ -149,8 +149,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports meet logic with no buffer"
 
+# SRAM clock buffers that the lead step resizes (flow/sram_leads.tcl)
+set lead_swaps {}
+set file [open $::env(SRAM_LEADS)]
+foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] == 2} {
+        lappend lead_swaps $line
+    } elseif {$line ne ""} {
+        error "eco: cannot read '$line' in $::env(SRAM_LEADS)"
+    }
+}
+close $file
+puts "eco: [llength $lead_swaps] SRAM clock buffers to resize for their leads"
+
 # Repair
-# Only a miss on extracted wires or a bare port starts a round, which then reroutes just the nets
+# Only a miss on extracted wires, a bare port or an SRAM lead starts a round, which then reroutes just the nets
 # that it touched. A round can push a neighbouring end under the margin (in release 1.4's first
 # layout a scan input at SS went from +2.0 to -4.5 ps), so the round repeats on its own
 # extraction, up to three times, while a miss remains.
@@ -158,7 +171,8 @@ set rounds 0
 set rerouted 0
 set setup_now $setup_before
 set hold_now $hold_before
-while {$rounds < 3 && ($setup_now < 0 || $hold_now < 0 || ($rounds == 0 && ($limit_misses > 0 || [llength $bare_ports] > 0)))} {
+while {$rounds < 3 && ($setup_now < 0 || $hold_now < 0
+        || ($rounds == 0 && ($limit_misses > 0 || [llength $bare_ports] > 0 || [llength $lead_swaps] > 0)))} {
     incr rounds
 
     # Cells before the changes, to find what moves
@@ -191,6 +205,15 @@ while {$rounds < 3 && ($setup_now < 0 || $hold_now < 0 || ($rounds == 0 && ($lim
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         $buffer setLocation [$pin xMin] [$pin yMin]
         $buffer setPlacementStatus PLACED
+    }
+
+    foreach swap [expr {$rounds == 1 ? $lead_swaps : {}}] {
+        lassign $swap name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no SRAM clock buffer $name"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
     }
 
     # Only the ends under the margin get hold cells.

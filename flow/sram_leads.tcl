@@ -1,0 +1,95 @@
+# SRAM clock leads on the extracted wires of the routed layout
+
+source flow/settings.tcl
+
+read_libraries
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+load_views
+# The hand-off views' extraction, which make clock-targets reads too
+# The timer takes the extraction once it is read back from its SPEF.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/routed.spef
+read_spef $::env(STAGE_DIR)/routed.spef
+
+# The tree stage picks each SRAM's tap on estimated wires, which read the far taps' branches up to
+# 8 ps slower than the extracted ones (release 1.6's first layout: the probe SRAM led by 59.1 ps
+# against 51.3 estimated). Where a lead falls outside 47 to 53 ps at SS, the pin buffer's and
+# the source buffer's sizes and thresholds are tried in turn, and the combination nearest 50 ps
+# is kept; the ECO stage swaps them and routes their nets again. The tap stays.
+set lead_target 50.0
+set lead_low 47.0
+set lead_high 53.0
+set pin_buffers {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}
+set source_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+proc sram_lead {macro} {
+    return [expr {$::median - [get_property [get_pins "[$macro getName]/clk"] arrival_max_rise]}]
+}
+
+set swaps [open $::env(STAGE_DIR)/sram_leads.txt w]
+set report [open $::env(STAGE_DIR)/sram_leads.rpt w]
+puts $report [format "median register %.1f ps at SS; leads kept within %.0f to %.0f ps" $median $lead_low $lead_high]
+puts $report [format "%-26s %8s %-22s %-22s %8s" SRAM before "pin buffer" "source buffer" after]
+foreach buffer [$block getInsts] {
+    if {![regexp {^sram_clock_(\d+)$} [$buffer getName] -> index]} continue
+    set macro ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set macro [$iterm getInst]
+        }
+    }
+    if {$macro eq ""} {
+        error "SRAM leads: [$buffer getName] drives no SRAM clock pin"
+    }
+    set source [$block findInst sram_clock_source_$index]
+    set before [sram_lead $macro]
+    set pin_master [[$buffer getMaster] getName]
+    set source_master [expr {$source eq "NULL" ? "none" : [[$source getMaster] getName]}]
+    set best [list $pin_master $source_master]
+    set best_lead $before
+    if {$before < $lead_low || $before > $lead_high} {
+        set best_error 1e9
+        foreach pin_choice $pin_buffers {
+            $buffer swapMaster [$db findMaster $pin_choice]
+            foreach source_choice [expr {$source eq "NULL" ? "none" : $source_buffers}] {
+                if {$source ne "NULL"} {
+                    $source swapMaster [$db findMaster $source_choice]
+                }
+                set lead [sram_lead $macro]
+                if {abs($lead - $lead_target) < $best_error} {
+                    set best [list $pin_choice $source_choice]
+                    set best_error [expr {abs($lead - $lead_target)}]
+                    set best_lead $lead
+                }
+            }
+        }
+        lassign $best pin_choice source_choice
+        $buffer swapMaster [$db findMaster $pin_choice]
+        if {$pin_choice ne $pin_master} {
+            puts $swaps "[$buffer getName] $pin_choice"
+        }
+        if {$source ne "NULL"} {
+            $source swapMaster [$db findMaster $source_choice]
+            if {$source_choice ne $source_master} {
+                puts $swaps "[$source getName] $source_choice"
+            }
+        }
+    }
+    puts $report [format "%-26s %8.1f %-22s %-22s %8.1f" [plain_name $macro] $before {*}$best $best_lead]
+    puts [format "SRAM leads: %s %.1f ps, then %.1f ps with %s and %s" [plain_name $macro] $before $best_lead {*}$best]
+}
+close $swaps
+close $report
