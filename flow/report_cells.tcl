@@ -14,9 +14,9 @@ proc cell_class {inst} {
         {^(rebuffer|load_slew|split|wire|max_cap|max_length|gain|clone)\d+$} { return "repair buffers" }
         {^(port_buffer_|scan_out_buffer_)} { return "port buffers" }
         {^lane\d_(data_\d+|frame)_delay\d+$} { return "lane delay cells" }
-        {^(clkbuf_|sram_clock_|output_clock_|gate_clock_|ready_clock$|cfg_clock_delay_|scan_clock_|clock_fill_|clock_spare_|lane\d_\w+_clock$)} { return "clock buffers" }
+        {^(clkbuf_|sram_clock_|spare_clock_(source|repeater)_|output_clock_|gate_clock_|ready_clock$|cfg_clock_delay_|scan_clock_|clock_fill_|clock_spare_|lane\d_\w+_(clock|source)$)} { return "clock buffers" }
         {^scan_lockup_} { return "scan conversion" }
-        {^spare_\d+_} { return "spare cells" }
+        {^spare_(\d+|clock_gate_\d+)_|^spare_clock_gate_\d+$} { return "spare cells" }
         {^u_reg_file\.u_revision\.} { return "revision ties" }
     }
     return "synthesized logic"
