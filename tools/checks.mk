@@ -71,8 +71,8 @@ seed-sweep:
 # Revision field of ID on the final netlist: the trace from cfg_rdata to the tie cells of each bit,
 # and a gate-level read of ID through the register port. Bad inputs from the same netlist: bit 0's
 # tie net folded into its constant, which reads the same ID and must fail the trace, and bit 0's
-# pair swapped, which must trace and read with bit 0 inverted (revision 0x00 where 0x01 is
-# expected, 0x03 where 0x02 is). The expected ID is the IDENTIFICATION value of REVISION_RTL, the
+# pair swapped, which must trace and read with bit 0 inverted (revision 0x02 where 0x03 is
+# expected). The expected ID is the IDENTIFICATION value of REVISION_RTL, the
 # register file of the release under check.
 REVISION_DIR = $(VERIF_DIR)/revision
 REVISION_NETLIST ?= $(FINAL_DIR)/esc.v
