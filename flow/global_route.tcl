@@ -50,9 +50,13 @@ report_congestion $out/congestion.rpt
 # anew. As after the tree, only ends that miss hold on these estimates get cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
-# The sign-off's extraction counts the vias, and read the scan enable's pins up to 7% slower than
-# this one (0.341 ns against the 0.32 ns limit in release 1.6's first layout), hence the margin.
+# The scan enable is a constant in both modes, and this timer then reads its pins' slew as if its
+# drivers' inputs were ideal: 113 ps at an SE pin behind a BUFx2 with 29 loads, where the sign-off
+# read 333 ps (release 1.6's first layouts). Its case analysis is lifted while the design rules
+# are repaired, with a margin for the vias that the sign-off's extraction counts.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
