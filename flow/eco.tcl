@@ -163,15 +163,17 @@ close $file
 puts "eco: [llength $lead_swaps] SRAM clock buffers to resize for their leads"
 
 # Repair
-# Only a miss on extracted wires, a bare port or an SRAM lead starts a round, which then reroutes just the nets
-# that it touched. A round can push a neighbouring end under the margin (in release 1.4's first
-# layout a scan input at SS went from +2.0 to -4.5 ps), so the round repeats on its own
-# extraction, up to three times, while a miss remains.
+# Only a miss on extracted wires, a bare port or an SRAM lead starts a round, which then reroutes
+# just the nets that it touched. A round can push a neighbouring end under the margin (in release
+# 1.4's first layout a scan input at SS went from +2.0 to -4.5 ps), so the round repeats on its own
+# extraction, up to three times, while an end stays under the margin there. In release 1.6's second
+# layout one round left this timer's worst hold at +4.9 ps, under the 6.0 ps margin, and the
+# sign-off read one end 0.2 ps short.
 set rounds 0
 set rerouted 0
 set setup_now $setup_before
 set hold_now $hold_before
-while {$rounds < 3 && ($setup_now < 0 || $hold_now < 0
+while {$rounds < 3 && ($setup_now < 0 || $hold_now < ($rounds ? $hold_margin : 0)
         || ($rounds == 0 && ($limit_misses > 0 || [llength $bare_ports] > 0 || [llength $lead_swaps] > 0)))} {
     incr rounds
 
