@@ -2,35 +2,35 @@ name,figure,value
 esc,bench_drain_vectors_per_cycle,1
 esc,bench_dropped_words,0
 esc,bench_slot_latency_cycles,17
-esc,cell_area_um2,6378.15
+esc,cell_area_um2,6392.47
 esc,core_area_um2,33472.5
 esc,die_area_um2,34283.8
 esc,excepted_endpoints,1355
-esc,exceptions,21
-esc,hold_slack_ns,0.0021
+esc,exceptions,23
+esc,hold_slack_ns,0.001978
 esc,max_delays_ns,10.9412
 esc,period_ns,0.941176
-esc,power_mw,44.7877
-esc,setup_slack_ns,0.08087
-esc,synth_cells,27939
-esc,timed_endpoints,49353
-esc,wire_length_um,384146
+esc,power_mw,44.6292
+esc,setup_slack_ns,0.0804
+esc,synth_cells,27914
+esc,timed_endpoints,49365
+esc,wire_length_um,381567
 esc_1250,bench_drain_vectors_per_cycle,1
 esc_1250,bench_dropped_words,0
 esc_1250,bench_slot_latency_cycles,17
-esc_1250,cell_area_um2,6378.15
+esc_1250,cell_area_um2,6392.47
 esc_1250,core_area_um2,33472.5
 esc_1250,die_area_um2,34283.8
 esc_1250,excepted_endpoints,1355
-esc_1250,exceptions,21
-esc_1250,hold_slack_ns,0.0021
+esc_1250,exceptions,23
+esc_1250,hold_slack_ns,0.001978
 esc_1250,max_delays_ns,11.7412
 esc_1250,period_ns,0.8
-esc_1250,power_mw,51.6609
-esc_1250,setup_slack_ns,0.012298
-esc_1250,synth_cells,27939
-esc_1250,timed_endpoints,49353
-esc_1250,wire_length_um,384146
+esc_1250,power_mw,51.4766
+esc_1250,setup_slack_ns,0.007387
+esc_1250,synth_cells,27914
+esc_1250,timed_endpoints,49365
+esc_1250,wire_length_um,381567
 esc_eco,bench_drain_vectors_per_cycle,1
 esc_eco,bench_dropped_words,0
 esc_eco,bench_slot_latency_cycles,17
