@@ -463,7 +463,10 @@ the bench runs the column says what covers a row, not that it passed.
      - ``make clock-targets`` (slew at every tree pin, skew with the spares) and its bad input;
        run q01's placed layout (no unclocked register, all 138 ``clk_core`` spare flop clock pins
        on ``clk_core``); ``make spares`` (each gate, its tie pair and its flops) and its bad
-       inputs; sign-off timing in both modes (runs q01, q02)
+       inputs; sign-off timing in both modes (runs q01, q02). The shift constraints hold the
+       enables at 1 too, since the sign-off's timer otherwise took the gates for stopped there
+       and left ``scan_out[15]`` unconstrained, and the sign-off's equivalence compares with
+       them held at 1 (run q01)
    * - U2
      - high
      - A far SRAM gate tap was to be mended with a buffer of its own from the tap, beside the
@@ -497,8 +500,9 @@ the bench runs the column says what covers a row, not that it passed.
      - The lead is measured against the core's median register, as ``make clock-targets`` does,
        within 45 to 55 ps at SS, and the spare subtrees arrive no later than the latest
        functional register.
-     - ``make clock-targets``, lead per SRAM and core skew at SS and FF (run q01; 48.9 to 51.3 ps
-       at its tree stage)
+     - ``make clock-targets``, lead per SRAM and core skew at SS and FF (run q01: 48.9 to 51.3
+       ps at the tree stage on estimates, up to 59.4 ps after routing, 46.5 to 52.7 ps once the
+       lead step after routing resized four buffers; core skew 69.9 ps)
    * - U5
      - low
      - Moving the model as signed off leaves its ``ID`` at 0x45534302 while the RTL reads
