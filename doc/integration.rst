@@ -32,16 +32,16 @@ the chip:
   outline, so no port changes. The views are rebuilt from the new layout
   (``views/``, with release 1.5's in ``views/release-1.5/`` and release 1.4's
   in ``views/release-1.4/``). The abstract differs from release 1.5's by
-  {{FIG lef_diff}}, and the timing models by at most {{FIG lib_diff}} ps at SS
-  ({{FIG view_check}} in ``make view-check``). No other change of port timing
+  nothing but the order of its lines, and the timing models by at most 24 ps at SS
+  (each within 0.4 ps of the layout's own timing in ``make view-check``). No other change of port timing
   is expected beyond the new layout's own figures.
 * Every clock-tree pin is within 60 ps of slew at SS in both modes
-  ({{FIG tree_pin_slew}} ps at worst), and each SRAM clock leads the core's
-  median register by {{FIG sram_lead_ss}} ps at SS.
-* Power at TT on the workload is {{FIG power_941}} mW at 941.176 ps and
-  {{FIG power_800}} mW at 800 ps (release 1.5: 44.79 and 51.66 mW), and the
-  static drop {{FIG ir_drop_941}}% and {{FIG ir_drop_800}}% on the worst rail.
-* The 16 chains hold {{FIG scan_chains}} flops each. In shift mode ``scan_en``
+  (58.7 ps at worst), and each SRAM clock leads the core's
+  median register by 46.5 to 52.7 ps at SS.
+* Power at TT on the workload is 44.63 mW at 941.176 ps and
+  51.48 mW at 800 ps (release 1.5: 44.79 and 51.66 mW), and the
+  static drop 0.55% and 0.64% on the worst rail.
+* The 16 chains hold 714 flops each. In shift mode ``scan_en``
   opens the spare clock gates, so the chains reach every spare flop as
   before.
 
@@ -152,7 +152,7 @@ Metal-only changes
 ^^^^^^^^^^^^^^^^^^
 
 Release 1.6's layout is the base of later metal-only releases. Its final DEF
-rebuilds exactly from its commit (md5 {{FIG def_md5_1_6}}), and a change
+rebuilds exactly from its commit (md5 258d49a158672a77917ab4bb23419288), and a change
 starts from it. Release 1.5's change was made by flow scripts that live at
 its commit (``flow/patch.tcl``, ``flow/patch_route.tcl``,
 ``flow/patch_splice.py``, ``flow/patch_final.tcl``, ``flow/patch_record.py``
