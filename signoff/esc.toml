@@ -81,16 +81,16 @@ needs = ["build/flow/eco/esc.odb", "build/flow/synth/stages/*"]
 [[fault]]
 name = "clock_lane_bit_undelayed"
 build = "make --eval 'plant: ; CASE_IN=$(FINAL_DIR)/esc.odb CASE_OUT=$(FINAL_DIR)/esc.odb $(PNR_RUN) tests/cases/lane_bit_undelayed.tcl' plant PNR_THREADS=4"
-command = "make -s -o build/flow/final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+command = "make -s -o build/flow/final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_tt.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
 says = "missed: lane"
-needs = ["build/flow/final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_ff.spef"]
+needs = ["build/flow/final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_tt.spef", "build/views/esc_ff.spef"]
 
 [[fault]]
 name = "clock_core_leaf_weak"
 build = "make --eval 'plant: ; CASE_IN=$(FINAL_DIR)/esc.odb CASE_OUT=$(FINAL_DIR)/esc.odb $(PNR_RUN) tests/cases/core_leaf_weak.tcl' plant PNR_THREADS=4"
-command = "make -s -o build/flow/final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
+command = "make -s -o build/flow/final/esc.odb -o build/views/esc_ss.spef -o build/views/esc_tt.spef -o build/views/esc_ff.spef clock-targets SCAN_SHIFT_STAGE=eco EQUIV_STAGE=eco PNR_THREADS=4"
 says = "missed: core skew"
-needs = ["build/flow/final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_ff.spef"]
+needs = ["build/flow/final/esc.odb", "build/views/esc_ss.spef", "build/views/esc_tt.spef", "build/views/esc_ff.spef"]
 
 [[fault]]
 name = "vt_share_most_cells_slvt"
