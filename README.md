@@ -19,14 +19,14 @@ This is release 1.6, a new base layout for later metal-only changes in place of 
 The sources carry release 1.5's function (`sf_strobe` counts once per rising edge of its sampled
 level) and `ID` reads 0x45534303. The `clk_core` spare flops sit behind six spare clock gates
 whose enables are tied low, and the clock trees hold every pin's slew and each SRAM's clock lead
-to the targets below. In a fresh clone of
-{{FIG commit_1_6}}, `make signoff` gave {{FIG signoff_941}} under `esc` and {{FIG signoff_800}}
-under `esc_1250`, with final DEF md5 {{FIG def_md5_1_6}} (run q02). Every release's history is in
-[Cherrystone-ESC releases](doc/releases.rst).
+to the targets below. In a fresh clone of 014bfa1, `make signoff` gave `SIGNOFF PASS` with the
+release bars under `esc` (31 passed: views rebuilt 4 of 4, faults 8 of 8, record 18 of 18) and
+`esc_1250` (29 passed), with final DEF md5 258d49a158672a77917ab4bb23419288 (run q03). The
+history of every release is in [Cherrystone-ESC releases](doc/releases.rst).
 
-The complete RTL places {{FIG placed_cells}} cells against the statement's estimate of 50,000,
-and no logic was added to reach a size. SRAM timing, power and IR drop rest on typical-only views
-and the specification's macro powers, so they are estimates.
+The complete RTL places 32,926 cells against the statement's estimate of 50,000, and no logic
+was added to reach a size. SRAM timing, power and IR drop rest on typical-only views and the
+specification's macro powers, so they are estimates.
 
 ## Targets and results
 
@@ -35,35 +35,37 @@ Release 1.6's figures come from run q01 under `esc` and `esc_1250` and our own c
 
 | target | limit | release 1.6 | release 1.5 | `make` target or sign-off item |
 |---|---|---|---|---|
-| power at TT, workload | 44.68 / 51.53 mW | {{FIG power_941}} / {{FIG power_800}} | 44.79 / 51.66 | power |
-| setup WNS, all corners and modes | 0 ps | {{FIG setup_wns_941}} / {{FIG setup_wns_800}} | +80.9 / +11.1 | slack |
-| hold WNS, all corners and modes | 0 ps | {{FIG hold_wns}} | +2.1 | slack |
-| hold cells | 1,200 | {{FIG hold_cells}} | 413 | cells |
-| slew at every clock-tree pin, SS | 60 ps | {{FIG tree_pin_slew}} | 57.3 (67 at SRAM gate inputs) | clock-targets |
-| SRAM clock lead, SS / FF | 45 to 55 ps at SS | {{FIG sram_lead_ss}} / {{FIG sram_lead_ff}} | 35.7 to 53.9 / 17.6 to 37.6 | clock-targets |
-| core skew with the spares, SS / FF | 80 ps | {{FIG core_skew_ss}} / {{FIG core_skew_ff}} | 72.4 / 52.4 | clock-targets |
-| core insertion delay, SS | 350 ps | {{FIG core_insertion}} | 310.5 | clock-targets |
-| lane insertion, SS / FF | 120 ps | {{FIG lane_insertion}} | 77.3 to 83.4 / 43.3 to 45.6 | clock-targets |
-| lane spread, SS / FF | 15 ps | {{FIG lane_spread}} | 4.0 / 3.2 | clock-targets |
-| lane data-to-clock mismatch, SS / FF | 60 ps | {{FIG lane_mismatch}} | 17.9 / 9.3 | clock-targets |
-| slot latency | 20 cycles | {{FIG slot_latency}} | 17 (18 over seeds 1 to 12) | bench |
-| drain rate, words dropped | 1 vector a cycle, 0 | {{FIG drain_rate}}, {{FIG dropped_words}} | 1.000, 0 | bench |
-| spare reach, every type | 25 um | {{FIG spare_reach}} | 24.9 | spares |
-| `ID` on the final netlist | 0x45534303 | {{FIG id_read}} | 0x45534302 | revision |
-| placed cells, cell area | about 50,000 | {{FIG placed_cells}}, {{FIG cell_area}} um2 | 32,914, 6,378.2 um2 | size |
-| SLVT share | 28% | {{FIG slvt_share}}% | 9.5% | vt-share |
-| start utilization, die area | 52.0%, 34,300 um2 | {{FIG start_utilization}}%, {{FIG die_area}} um2 | 52.003%, 34,283.8 um2 | floorplan, size |
-| static IR drop, worst rail | 2% | {{FIG ir_drop_941}} / {{FIG ir_drop_800}}% | 0.55 / 0.65% | ir |
-| DRC and LVS, signal layers | clean, M1 to M7 | {{FIG drc_lvs}}, {{FIG routing_layers}} | pass, M2 to M7 | decks, routing |
-| full scan | 16 chains | {{FIG scan_chains}} flops each | 713 or 714 flops each | scan-shift |
-| mutants, line and branch coverage | 26 of 30, 14 of 20, 90% | {{FIG mutants}}, {{FIG coverage}} | 27 of 30, 19 of 20, 98.75%, 97.75% | mutants, coverage |
+| power at TT, workload | 44.68 / 51.53 mW | 44.63 / 51.48 | 44.79 / 51.66 | power |
+| setup WNS, all corners and modes | 0 ps | +80.4 / +7.4 | +80.9 / +11.1 | slack |
+| hold WNS, all corners and modes | 0 ps | +2.0 | +2.1 | slack |
+| hold cells | 1,200 | 393 | 413 | cells |
+| slew at every clock-tree pin, SS | 60 ps | 58.7 | 111.7 (57.3 at register pins) | clock-targets |
+| SRAM clock lead, SS / FF | 45 to 55 ps at SS | 46.5 to 52.7 / 33.7 to 36.3 | 35.8 to 53.9 / 17.6 to 37.6 | clock-targets |
+| core skew with the spares, SS / FF | 80 ps | 69.9 / 46.2 | 72.4 / 52.4 | clock-targets |
+| core insertion delay, SS | 350 ps | 308.8 | 310.5 | clock-targets |
+| lane insertion, SS / FF | 120 ps | 73.6 to 83.6 / 41.7 to 45.9 | 77.3 to 83.4 / 43.3 to 45.6 | clock-targets |
+| lane spread, SS / FF | 15 ps | 4.4 / 3.1 | 4.0 / 3.2 | clock-targets |
+| lane data-to-clock mismatch, SS / FF | 60 ps | 18.1 / 9.7 | 17.9 / 9.3 | clock-targets |
+| slot latency | 20 cycles | 17 (18 over seeds 1 to 12) | 17 (18 over seeds 1 to 12) | bench |
+| drain rate, words dropped | 1 vector a cycle, 0 | 1.000, 0 | 1.000, 0 | bench |
+| spare reach, every type | 25 um | 24.89 | 24.9 | spares |
+| `ID` on the final netlist | 0x45534303 | 0x45534303 | 0x45534302 | revision |
+| placed cells, cell area | about 50,000 | 32,926, 6,392.5 um2 | 32,914, 6,378.2 um2 | size |
+| SLVT share | 28% | 10.3% | 9.5% | vt-share |
+| start utilization, die area | 52.0%, 34,300 um2 | 52.023%, 34,283.8 um2 | 52.003%, 34,283.8 um2 | floorplan, size |
+| static IR drop, worst rail | 2% | 0.55 / 0.64% | 0.55 / 0.65% | ir |
+| DRC and LVS, signal layers | clean, M1 to M7 | pass, M2 to M7 | pass, M2 to M7 | decks, routing |
+| full scan | 16 chains | 714 flops each | 713 or 714 flops each | scan-shift |
+| mutants, line and branch coverage | 26 of 30, 14 of 20, 90% | 28 of 30, 19 of 20, 98.75%, 97.75% | 27 of 30, 19 of 20, 98.75%, 97.75% | mutants, coverage |
 
 ## Open items
 
-- Release 1.4's two power rows stay in `signoff/pending` until a release 1.6 sign-off meets
-  44.68 and 51.53 mW.
-- No simulation opens a spare clock gate or drives an unused spare gate. `make spares` checks
-  them by structure, and the shift clocks every spare flop.
+- The sign-off's timing and equivalence judge the spare clock gates open (enables held at 1).
+  Only our own proof compares them closed, and no simulation opens one. `make spares` checks
+  them by structure.
+- Thin margins: power at 800 ps meets its target by 0.05 mW, the worst clock-tree pin reads
+  58.7 ps at SS, and the spare reach is 24.89 um. The buffers that drive the long wires to the
+  spare and SRAM gates take 0.19 mW.
 - The strobe test cannot see the cycle of a reservation or of a `TIMEOUT` write. It checks that
   each outcome changes once and that a held level counts once.
 - The ECO stage's hold margin is the largest gap on the sign-off's 35 worst hold paths a corner.
@@ -73,10 +75,10 @@ Release 1.6's figures come from run q01 under `esc` and `esc_1250` and our own c
   `equiv` check and our own proof cover them.
 - A bank's clock gate is open in 6.4% of the workload's cycles against 5.2% for `ce_in`, since
   the enable leaves out the ready flop.
-- The SRAM models take the core period from `+period_ns`, else 10 ns. The RTL bench starts from
-  zeros, since a random reset value can fire the wrappers' gate assertion at time 0.
-- The bench runs took {{FIG bench_seconds}} s inside the sign-off, against its 40 s guide.
-- The slot latency depends on the lanes' phases, {{FIG seed_sweep}} over seeds 1 to 12.
+- The RTL bench starts from zeros, since a random reset value can fire the SRAM wrappers' gate
+  assertion at time 0.
+- The bench runs took 54 to 64 s inside the sign-off, against its 40 s guide.
+- The slot latency depends on the lanes' phases, 17 or 18 cycles over seeds 1 to 12.
 - The `registers` sweeps of a clear or W1C write against its setting event step 1 ns, so both in
   one core cycle is not certain.
 - At 941.176 ps the lane reset sweep meets four of the sixteen phases (all four at 800 ps), and
@@ -86,7 +88,9 @@ Release 1.6's figures come from run q01 under `esc` and `esc_1250` and our own c
   them by about 1 ps. The ready flop is clocked early (`[[timing.offset]]`).
 - Our equivalence proof is slow to refute a wrong netlist, so its bad input is one changed gate.
 - Synthesis and the older releases need the release commits in the clone (`.ci/run` fetches them).
-- Mutant survivors: {{FIG mutant_survivors}}.
+- Mutant survivors: the three of earlier releases (lane 3's clock multiplexer input inverted,
+  the core reset synchronizer stuck at 1 in the unpacker's write valid, the deskew's last-word
+  flag stuck at 0 in the parser's state).
 - Hold repair after the tree uses the HB delay cells, which the flow otherwise bars.
 - The reader's B-read room check never holds a read back, and is kept as margin.
 
