@@ -19,9 +19,9 @@ commit with an empty build folder. Run names are those of the runs table.
      - Runs
      - Change
    * - 1.6
-     - {{FIG commit_1_6}}
-     - {{FIG def_md5_1_6}}
-     - q01, q02
+     - 014bfa1
+     - 258d49a158672a77917ab4bb23419288
+     - q01 to q03
      - new base layout with release 1.5's function, spare clock gates, every clock-tree pin
        within 60 ps, SRAM leads of 45 to 55 ps, revision 0x03
    * - 1.5
@@ -86,8 +86,11 @@ It is closed at 800 ps and signed off under ``esc`` and ``esc_1250``.
 * The power targets are the ones release 1.4 missed: 44.68 mW at 941.176 ps and 51.53 mW at
   800 ps.
 
-Run q01 is the layout in the working tree and its sign-off with ``--record``. Run q02 is the
-release run, which also ran ``make release-1.5`` and ``make release-1.4``.
+Run q01 is the layout in the working tree and its sign-off with ``--record``. Run q02, the first
+release run, rebuilt the same final DEF and both older releases, but the sign-off's faults under
+``esc`` could not run, since their copies lacked the typical corner's SPEF that ``make
+clock-targets`` now reads. Run q03 is the release run, in a fresh clone of 014bfa1, whose
+faults copy that SPEF too.
 
 .. list-table::
    :header-rows: 1
@@ -96,24 +99,24 @@ release run, which also ran ``make release-1.5`` and ``make release-1.4``.
    * - Result
      - ``esc`` (941.176 ps)
      - ``esc_1250`` (800 ps)
-   * - sign-off in run q02, with the release bars
-     - {{FIG signoff_941}}
-     - {{FIG signoff_800}}
+   * - sign-off in run q03, with the release bars
+     - ``SIGNOFF PASS``, 31 passed (views rebuilt 4 of 4, faults 8 of 8, record 18 of 18)
+     - ``SIGNOFF PASS``, 29 passed (record 18 of 18)
    * - power at TT on the workload
-     - {{FIG power_941}} mW
-     - {{FIG power_800}} mW
-   * - our own checks in run q02
-     - {{FIG own_checks}}
+     - 44.63 mW
+     - 51.48 mW
+   * - our own checks in run q03
+     - all 13 passed, each bad input failing (49 minutes for ``make signoff``)
      -
-   * - ``make release-1.5``, ``make release-1.4`` in run q02
-     - {{FIG release_rebuilds}}
+   * - ``make release-1.5``, ``make release-1.4`` in runs q02 and q03
+     - both final DEFs (e6f4a89b..., 626bdb5f...) and release 1.5's patch record equal the releases', in 15 and 16 minutes
      -
    * - CI (``.ci/run``) in a fresh clone
-     - {{FIG ci_result}}
+     - 8 of 8 steps passed in 20 minutes (fresh clone of 2ef8c9d, empty HOME); later commits change the sign-off record, runs and documents only
      -
 
 Release 1.4's two power rows leave ``signoff/pending`` once a release 1.6 sign-off meets the
-targets ({{FIG pending_power_rows}}). The section on release 1.4 below keeps their text.
+targets (44.63 and 51.48 mW in run q01; the rows left the list with the record of run q01). The section on release 1.4 below keeps their text.
 
 Release 1.5
 -----------
