@@ -358,6 +358,38 @@ taps. A dash means the stage was not reached.
      - 0
      - 0
      - 6,378
+   * - q01
+     - release 1.6: release 1.5's function in the sources, six spare clock gates, far clock
+       taps driven from their source end, SRAM leads set after routing; three layouts, the last
+       signed off with ``--record``
+     - sign-off, PASS
+     - +7.4 (800 ps), +80.4 (941 ps)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 6,392
+   * - q02
+     - release 1.6: ``make signoff`` from a fresh clone of 8075aaa, ``make release-1.5`` and
+       ``make release-1.4``; the same final DEF, both older releases rebuilt, but the faults
+       under ``esc`` could not run (their copies lacked the TT SPEF)
+     - sign-off, FAIL (faults)
+     - +7.4 (800 ps), +80.4 (941 ps)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 6,392
+   * - q03
+     - release 1.6: ``make signoff`` from a fresh clone of 014bfa1, ``make release-1.5`` and
+       ``make release-1.4``
+     - sign-off, PASS
+     - +7.4 (800 ps), +80.4 (941 ps)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 6,392
 
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
@@ -370,4 +402,5 @@ c01_clock_trees.rst, r01_r02_power_grid.rst, s01_first_signoff.rst,
 s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
 s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst,
 g06_bench_at_grade.rst, l01_power_baseline.rst, l02_sram_clock_gates.rst,
-l03_hold_at_cause.rst, l04_l05_release.rst, m01_m02_spares.rst, n01_n02_metal_eco.rst.
+l03_hold_at_cause.rst, l04_l05_release.rst, m01_m02_spares.rst, n01_n02_metal_eco.rst,
+q01_q03_release_1_6.rst.
