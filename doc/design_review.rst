@@ -463,7 +463,7 @@ the bench runs the column says what covers a row, not that it passed.
      - ``make clock-targets`` (slew at every tree pin, skew with the spares) and its bad input;
        run q01's placed layout (no unclocked register, all 138 ``clk_core`` spare flop clock pins
        on ``clk_core``); ``make spares`` (each gate, its tie pair and its flops) and its bad
-       inputs; sign-off timing in both modes (runs q01, q02). The shift constraints hold the
+       inputs; sign-off timing in both modes (runs q01, q03). The shift constraints hold the
        enables at 1 too, since the sign-off's timer otherwise took the gates for stopped there
        and left ``scan_out[15]`` unconstrained, and the sign-off's equivalence compares with
        them held at 1 (run q01)
@@ -490,7 +490,7 @@ the bench runs the column says what covers a row, not that it passed.
      - Older releases are rebuilt from their commits and checked against their final DEF
        checksums, and are not signed off from the release 1.6 tree. A sign-off of an older commit
        runs beside the lock as it stood for that release.
-     - ``make release-1.5`` (626bdb5f...) and ``make release-1.4`` (e6f4a89b...) in run q02
+     - ``make release-1.5`` (626bdb5f...) and ``make release-1.4`` (e6f4a89b...) in runs q02 and q03
    * - U4
      - medium
      - A lead window of 45 to 60 ps does not fit the 80 ps skew, which counts the SRAM clock

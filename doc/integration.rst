@@ -9,7 +9,7 @@ GHz). This note gives what the chip needs to place it, feed it, time it and
 test it. The ports and registers themselves are in the interface
 specification. The section on release 1.6 gives the new base layout, its
 spare clusters and clock gates, and how a later metal-only change uses them
-(runs q01 and q02). The sections on releases 1.5 and 1.4 give what they
+(runs q01 to q03). The sections on releases 1.5 and 1.4 give what they
 changed. The sections after them keep the figures of run l04, the layout of
 release 1.3 and its sign-off runs at both clocks, which later releases moved
 only by the amounts that their sections list.
