@@ -112,7 +112,7 @@ faults copy that SPEF too.
      - both final DEFs (e6f4a89b..., 626bdb5f...) and release 1.5's patch record equal the releases', in 15 and 16 minutes
      -
    * - CI (``.ci/run``) in a fresh clone
-     - 8 of 8 steps passed in 20 minutes (fresh clone of 2ef8c9d, empty HOME); later commits change the sign-off record, runs and documents only
+     - 8 of 8 steps passed in 15 minutes (fresh clone of 879d23f, empty HOME), and in 20 minutes on 2ef8c9d
      -
 
 Release 1.4's two power rows leave ``signoff/pending`` once a release 1.6 sign-off meets the
