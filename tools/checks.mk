@@ -1,6 +1,6 @@
 # Project checks in the simulator, included by the Makefile after FLOW_DIR is set
 
-VERIF_DIR ?= build/verif
+VERIF_DIR ?= $(BUILD_ROOT)/verif
 
 # Folder of the RTL, model and bench that the simulator reads with design.json's file list. It is
 # the checkout, or for a metal-only release the patched copy (build/eco/src).
@@ -15,8 +15,8 @@ SCAN_SHIFT_STAGE ?= detail_place
 xprop:
 	ESC_SOURCES=$(ESC_SOURCES) tools/xprop.sh rtl $(VERIF_DIR)/xprop
 
-xprop-netlist: $(FLOW_DIR)/synth/esc.v
-	tools/xprop.sh netlist $(VERIF_DIR)/xprop_netlist $(FLOW_DIR)/synth/esc.v
+xprop-netlist: $(SYNTH_DIR)/esc.v
+	tools/xprop.sh netlist $(VERIF_DIR)/xprop_netlist $(SYNTH_DIR)/esc.v
 
 xprop-layout: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb
 	tools/xprop.sh netlist $(VERIF_DIR)/xprop_layout $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb

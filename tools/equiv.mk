@@ -11,7 +11,7 @@ endif
 
 # The checker refuses paths through a symbolic link (build/ is one) and inputs in its own
 # folder, so each run works in a real folder and keeps its inputs in in/ below it.
-EQUIV_DIR := $(shell realpath -m build/equiv)
+EQUIV_DIR := $(shell realpath -m $(BUILD_ROOT)/equiv)
 EQUIV_RUN = $(EQUIV_DIR)/$(EQUIV_STAGE)
 EQUIV_CASE = $(EQUIV_DIR)/$(EQUIV_STAGE)_changed_gate
 
@@ -19,7 +19,7 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 1800
 EQUIV_CLOCKS := clk_core lclk0 lclk1 lclk2 lclk3 cfg_clk scan_clk
 EQUIV_LIBS = $(realpath $(LIB_FILES_SS) $(MACRO_LIB_FILES))
-EQUIV_HINTS ?= $(shell realpath -m $(FLOW_DIR)/synth/stages)
+EQUIV_HINTS ?= $(shell realpath -m $(SYNTH_DIR)/stages)
 
 equiv_comma := ,
 equiv_space := $(subst ,, )
