@@ -1,6 +1,14 @@
 # Build of esc: synthesis and layout stages
 
-FLOW_DIR ?= build/flow
+# Outlines
+# One netlist in two layouts: the statement's tall outline (release 1.6's layout, built in build/)
+# and the wide derivative (build/wide/). OUTLINE picks the layout that a goal builds or checks, and
+# flow/outline/$(OUTLINE).tcl gives the flow its figures. Synthesis is shared.
+OUTLINE ?= tall
+export OUTLINE
+BUILD_ROOT := $(if $(filter tall,$(OUTLINE)),build,build/$(OUTLINE))
+FLOW_DIR ?= $(BUILD_ROOT)/flow
+SIGNOFF_PREFIX := $(if $(filter tall,$(OUTLINE)),esc,esc_$(OUTLINE))
 BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(BASE_RTL_FILES)
 
@@ -87,7 +95,7 @@ $(FLOW_DIR)/constraints/func_%.sdc: constraints/grade_%.sdc constraints/func.sdc
 # 612 ps at the engine port, each of which would change the netlist and with it its area (see the
 # design review's row G4); the layout closes the grades instead. The outline is release 1.1's
 # (flow/floorplan.tcl). make synth-check compares the netlist with release 1.4's.
-SYNTH_DIR := $(FLOW_DIR)/synth
+SYNTH_DIR := build/flow/synth
 SYNTH_SDC := $(FLOW_DIR)/constraints/synth_release_1.1.sdc
 SYNTH_NETLIST_MD5 := a9d43a33a5a2db1c7785f25eb8e10903
 
@@ -113,7 +121,8 @@ synth-check: $(SYNTH_DIR)/esc.v
 # Each stage runs flow/<stage>.tcl on the checkpoint of the stage before it and writes esc.odb
 # and esc.def into $(FLOW_DIR)/<folder>/. Arguments: stage, input checkpoint, folder (default:
 # the stage's name), further scripts that the stage sources.
-LAYOUT_COMMON := $(call stamp,flow/settings.tcl constraints/grade_$(LAYOUT_GRADE).sdc constraints/func.sdc tools/tools.mk) $(SDC_FILE) $(SETTINGS)
+LAYOUT_COMMON := $(call stamp,flow/settings.tcl flow/outline/$(OUTLINE).tcl constraints/grade_$(LAYOUT_GRADE).sdc \
+    constraints/func.sdc tools/tools.mk) $(SDC_FILE) $(SETTINGS)
 
 define layout_stage
 $(FLOW_DIR)/$(or $(3),$(1))/esc.odb: $(call stamp,flow/$(1).tcl $(4)) $(2) $(LAYOUT_COMMON)
@@ -146,7 +155,7 @@ PARASITICS_DIR := $(FLOW_DIR)/parasitics
 
 $(PARASITICS_DIR)/parasitics/SS.spef: $(FLOW_DIR)/detail_route/esc.odb \
         $(call stamp,constraints/grade_$(LAYOUT_GRADE).sdc constraints/func.sdc constraints/shift.sdc)
-	signoff run signoff/esc_$(LAYOUT_GRADE).toml --only slack -D flow=$(FLOW_DIR) -D layout=detail_route --out $(PARASITICS_DIR) \
+	signoff run signoff/$(SIGNOFF_PREFIX)_$(LAYOUT_GRADE).toml --only slack -D flow=$(FLOW_DIR) -D layout=detail_route --out $(PARASITICS_DIR) \
 	    > $(FLOW_DIR)/parasitics.log 2>&1; status=$$?; tail -3 $(FLOW_DIR)/parasitics.log; \
 	    test $$status -le 1 || { echo "parasitics: the sign-off run ended with exit $$status"; exit 1; }
 	test -s $@
@@ -281,6 +290,37 @@ release-1.5: tests/cases/moved_component_1_4.sed
 	    && echo "release 1.5: the rebuilt patch record equals eco/strobe_rise.txt" \
 	    || { echo "release 1.5: the rebuilt patch record differs from eco/strobe_rise.txt"; exit 1; }
 
+# Release 1.6's stages
+# The tall outline must rebuild release 1.6's layout exactly. make stage-table builds release 1.6's
+# commit by its own Makefile in build/releases/1.6 and writes the DEF checksum of each of its
+# stages to tests/stages_release_1_6.md5 (committed with this generator). make stage-compare holds
+# the tall build's stages to that table, through STAGE_THROUGH (default every stage); CI compares
+# through scan stitching. The comparison must fail on a floorplan DEF with one component moved.
+RELEASE_1_6 := 014bfa1bd327e80898382ef5e3565687ec95fa1e
+RELEASE_1_6_DIR := build/releases/1.6
+RELEASE_1_6_DEF_MD5 := 258d49a158672a77917ab4bb23419288
+LAYOUT_STAGES := floorplan pins scan_swap power_grid global_place spares scan_stitch detail_place cts repair \
+    global_route detail_route eco final
+STAGE_TABLE := tests/stages_release_1_6.md5
+STAGE_THROUGH ?= final
+
+.PHONY: stage-table stage-compare
+stage-table:
+	$(call release_build,$(RELEASE_1_6),$(RELEASE_1_6_DIR),final)
+	$(call release_def_check,1.6,$(RELEASE_1_6_DIR)/src/build/flow/final/esc.def,$(RELEASE_1_6_DEF_MD5))
+	python3 tests/stage_table.py write --flow $(RELEASE_1_6_DIR)/src/build/flow --stages $(LAYOUT_STAGES) \
+	    --source "release 1.6's commit $(RELEASE_1_6) (make stage-table)" > $(STAGE_TABLE).part
+	mv $(STAGE_TABLE).part $(STAGE_TABLE)
+
+stage-compare: $(FLOW_DIR)/$(STAGE_THROUGH)/esc.odb $(STAGE_TABLE) tests/cases/bank_0_moved.sed
+	python3 tests/stage_table.py check --flow $(FLOW_DIR) --table $(STAGE_TABLE) --through $(STAGE_THROUGH)
+	mkdir -p $(FLOW_DIR)/stage_compare
+	sed -f tests/cases/bank_0_moved.sed $(FLOW_DIR)/floorplan/esc.def > $(FLOW_DIR)/stage_compare/moved.def
+	python3 tests/stage_table.py check --flow $(FLOW_DIR) --table $(STAGE_TABLE) --through floorplan \
+	    --def floorplan $(FLOW_DIR)/stage_compare/moved.def > $(FLOW_DIR)/stage_compare/case.txt; \
+	    status=$$?; cat $(FLOW_DIR)/stage_compare/case.txt; \
+	    echo "stage compare: a floorplan with one component moved, exit $$status (must be 1)"; test $$status -eq 1
+
 .PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
 place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
@@ -372,7 +412,7 @@ check-layout: $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.od
 # Early sign-off of the placed layout: constraints in both modes, and taps
 .PHONY: signoff-early
 signoff-early: $(FLOW_DIR)/detail_place/esc.odb
-	signoff run signoff/esc.toml --early $(FLOW_DIR)/detail_place/esc.def --out build/signoff_early
+	signoff run signoff/$(SIGNOFF_PREFIX).toml --early $(FLOW_DIR)/detail_place/esc.def --out $(BUILD_ROOT)/signoff_early
 
 # Hand-off views
 # Liberty and SPEF come one corner a session. The timing models are written from the functional
@@ -380,7 +420,7 @@ signoff-early: $(FLOW_DIR)/detail_place/esc.odb
 # counted into every arc of the model. The layout tool heads the LEF and Liberty with a line that
 # names its own build. We put our own line in its place, so that the committed copies in views/
 # change only when the layout does.
-VIEW_DIR ?= build/views
+VIEW_DIR ?= $(BUILD_ROOT)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func func_1250 shift
 VIEW_FILES := $(VIEW_DIR)/esc.gds $(VIEW_DIR)/esc.v $(VIEW_DIR)/esc.lef \
@@ -497,7 +537,7 @@ endif
 # worst slew of the clock network then at that gate's input). The lane and SRAM gate cases
 # estimate their parasitics from the placement, because their changed nets are not in the
 # extracted SPEF. CLOCK_DB and CLOCK_SPEF_SS, _TT and _FF measure another layout.
-CLOCK_DIR ?= build/clock_targets
+CLOCK_DIR ?= $(BUILD_ROOT)/clock_targets
 CLOCK_DB ?= $(FINAL_DIR)/esc.odb
 CLOCK_SPEF_SS ?= $(VIEW_DIR)/esc_ss.spef
 CLOCK_SPEF_TT ?= $(VIEW_DIR)/esc_tt.spef
@@ -544,19 +584,28 @@ clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_TT) $(CLOCK_SPEF_FF) $(
 	$(call clock_case,sram_gate_on_tap,,1,missed: clock tree pin slew,at .* (SRAM clock gate CLK))
 
 # Sign-off
-# Everything from the checkout to GDS and the views, then the sign-off command on the whole
-# block with the release bars, under each grade's configuration in turn, then the project's own
-# checks on the routed netlist before filler and on the final layout (the equivalence proof on the
-# final netlist, which the functional constraints cite for the scan ports). Every step runs even when
-# one before it fails, and the target fails if any did.
+# Both layouts from the checkout to GDS and the views, each signed off with the release bars under
+# its two grades' configurations in turn (esc and esc_1250 for the tall layout, esc_wide and
+# esc_wide_1250 for the wide one), then the project's own checks on its routed netlist before filler
+# and on its final layout (the equivalence proof on the final netlist, which the functional
+# constraints cite for the scan ports). The checks of the RTL and the bench run once, with the tall
+# layout, whose stages are also held to release 1.6's; the wide final DEF is held to its recorded
+# checksum. Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
-SIGNOFF_CONFIGS := signoff/esc.toml signoff/esc_1250.toml
-PROJECT_CHECKS := xprop bench-cases seed-sweep xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check \
-    spares revision revision-pairs
+SIGNOFF_CONFIGS = signoff/$(SIGNOFF_PREFIX).toml signoff/$(SIGNOFF_PREFIX)_1250.toml
+SOURCE_CHECKS := xprop bench-cases seed-sweep
+LAYOUT_CHECKS := xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check spares revision revision-pairs
+PROJECT_CHECKS = $(if $(filter tall,$(OUTLINE)),$(SOURCE_CHECKS) $(LAYOUT_CHECKS) stage-compare,$(LAYOUT_CHECKS) final-compare)
 
-.PHONY: signoff
-signoff: $(FINAL_DIR)/esc.gds views
+.PHONY: signoff signoff-layout
+signoff:
+	status=0; \
+	$(MAKE) signoff-layout OUTLINE=tall || status=1; \
+	$(MAKE) signoff-layout OUTLINE=wide || status=1; \
+	exit $$status
+
+signoff-layout: $(FINAL_DIR)/esc.gds views
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run $$config $(SIGNOFF_ARGS) || status=1; \
@@ -569,7 +618,7 @@ signoff: $(FINAL_DIR)/esc.gds views
 
 # SLVT share of the final layout's logic cells, at most 28%. The same script must fail on the
 # final DEF with every LVT cell swapped for its SLVT twin.
-VT_DIR ?= build/vt_share
+VT_DIR ?= $(BUILD_ROOT)/vt_share
 
 .PHONY: vt-share
 vt-share: $(FINAL_DIR)/esc.odb tests/cases/most_cells_slvt.sed
@@ -588,7 +637,7 @@ vt-share: $(FINAL_DIR)/esc.odb tests/cases/most_cells_slvt.sed
 # flop moved onto the net that clocks its gate, and one gate opened by its tie-high with no used
 # flop behind it; the base DEF with three spare_17 cells rewired and their gate opened must pass
 # with their list and fail without it.
-SPARES_DIR ?= build/spares
+SPARES_DIR ?= $(BUILD_ROOT)/spares
 SPARES_MANIFEST ?= $(FLOW_DIR)/spares/spares.json
 SPARES_USED ?=
 SPARES_BASE_DEF := $(FLOW_DIR)/final/esc.def
@@ -654,7 +703,7 @@ cells: $(FINAL_DIR)/esc.odb $(call stamp,flow/report_cells.tcl)
 # sign-off runs under both configurations (make signoff first)
 .PHONY: power-groups
 power-groups: $(FINAL_DIR)/esc.odb flow/power_groups.py
-	for config in esc esc_1250; do \
+	for config in $(SIGNOFF_PREFIX) $(SIGNOFF_PREFIX)_1250; do \
 	    python3 flow/power_groups.py build/signoff/$$config --def $(FINAL_DIR)/esc.def || exit 1; \
 	done
 
@@ -670,8 +719,8 @@ ci:
 
 # Flow against sign-off: worst setup and hold of the final layout on our own extraction, one
 # corner a session, beside the sign-off's figures for the same layout (SIGNOFF_REPORT).
-TIMING_DIR := build/timing_compare
-SIGNOFF_REPORT ?= build/signoff/esc_1250/report.json
+TIMING_DIR := $(BUILD_ROOT)/timing_compare
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_PREFIX)_1250/report.json
 
 .PHONY: timing-compare
 timing-compare: $(TIMING_DIR)/SS.csv $(TIMING_DIR)/FF.csv flow/timing_compare.py

@@ -32,19 +32,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The outline is release 1.1's, as numbers. Sized from the netlist at 52%, it would step up a row
-# at about 6 um2 more cells, and the die would then miss its area goal. The netlist may grow as
-# long as the starting utilization stays 52.0% to one decimal, about 27 um2 of room.
-set site_width 0.054
-set margin 1.08
-set core_width 149.364
-set core_height 224.1
+# The tall outline is release 1.1's, as numbers. Sized from the netlist at 52%, it would step up a
+# row at about 6 um2 more cells, and the die would then miss its area goal. The netlist may grow as
+# long as the starting utilization stays 52.0% to one decimal, about 27 um2 of room. The wide
+# outline turns it onto the row grid.
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set starting [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2 (flops at scan area), macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um = %.1f um2 at %.3f%% utilization, aspect %.3f" \
+puts [format "floorplan: %s core %.3f x %.3f um = %.1f um2 at %.3f%% utilization, aspect %.3f" $::env(OUTLINE) \
     $core_width $core_height [expr {$core_width * $core_height}] $starting [expr {$core_height / $core_width}]]
 puts [format "floorplan: die %.3f x %.3f um = %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 if {[format %.1f $starting] ne "52.0"} {
@@ -65,9 +62,9 @@ if {abs($core_x1 - $core_x0 - $core_width) > 1e-3 || abs($core_y1 - $core_y0 - $
 
 # Banks
 # Each pair faces its pins across a shared channel: the western bank is mirrored (MY), so that its
-# pins, on the left edge of the macro, come to its eastern side. Pair p sits in row p / 2 (0 south)
-# and column p % 2 (0 west). Positions snap to 2.16 um in y, where the row grid meets the M4 tracks
-# of the macro pins, and to the site grid in x.
+# pins, on the left edge of the macro, come to its eastern side. Pair p sits in row p / columns
+# (0 south) and column p % columns (0 west). Positions snap to 2.16 um in y, where the row grid
+# meets the M4 tracks of the macro pins, and to the site grid in x.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -79,54 +76,94 @@ foreach inst [$block getInsts] {
 if {[llength $banks] != 8} {
     error "expected 8 bank SRAMs, found [llength $banks]"
 }
+set banks [lsort -integer -index 0 $banks]
 
 set bank_master [$db findMaster fakeram_256x128]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
-set block_height [expr {2 * $bank_height + $bank_row_gap}]
-# The two columns of pairs stand a channel apart, which holds the reader's control at the middle
-# of the banks. The west and east strips share the rest of the width in the ratio of the plan.
-set column_gap $bank_channel
-set strips [expr {$core_x1 - $core_x0 - 2 * $pair_width - $column_gap}]
-set west_strip [expr {$strips * $west_strip / ($west_strip + $east_strip)}]
-set east_strip [expr {$strips - $west_strip}]
-if {$west_strip < 16.0 || $east_strip < 10.0 || $core_y1 - $core_y0 < $south_band + $block_height} {
-    error "the bank block ($pair_width um pairs, $block_height um high) leaves no room for the strips"
-}
-set block_x0 [expr {$core_x0 + $west_strip}]
-puts [format "floorplan: west strip %.2f um, bank block %.2f um, east strip %.2f um" \
-    $west_strip [expr {2 * $pair_width + $column_gap}] $east_strip]
-set block_y0 [expr {$core_y0 + $south_band}]
+set block_height [expr {$pair_rows * $bank_height + ($pair_rows - 1) * $bank_row_gap}]
 
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
 
+# The west and east strips share the width beside the block in the outline's ratio. With a channel
+# between pair columns (tall), the columns stand that far apart. Where the backs of neighbouring
+# pairs meet (wide), each macro is placed from the previous one's edge, rounded up to the next
+# site, since a bank is 309.6 sites wide and rounding each to the nearest site overlaps them by
+# 0.034 um.
+if {$column_gap > 0} {
+    set block_width [expr {$pair_columns * $pair_width + ($pair_columns - 1) * $column_gap}]
+    set strips [expr {$core_x1 - $core_x0 - $pair_columns * $pair_width - ($pair_columns - 1) * $column_gap}]
+} else {
+    set offsets {}
+    set x 0.0
+    foreach entry $banks {
+        if {[lindex $entry 0] / 2 >= $pair_columns} {
+            error "floorplan: pairs that meet back to back stand in one row"
+        }
+        lappend offsets $x
+        set gap [expr {[lindex $entry 0] % 2 ? 0.0 : $bank_channel}]
+        set x [expr {ceil(($x + $bank_width + $gap) / $site_width - 1e-6) * $site_width}]
+    }
+    set block_width [expr {[lindex $offsets end] + $bank_width}]
+    set strips [expr {$core_x1 - $core_x0 - $block_width}]
+}
+set west_strip [expr {$strips * [lindex $strip_shares 0] / ([lindex $strip_shares 0] + [lindex $strip_shares 1])}]
+set east_strip [expr {$strips - $west_strip}]
+if {$west_strip < $fence_width || $east_strip < 10.0 || $core_y1 - $core_y0 < $south_band + $block_height} {
+    error "the bank block ($block_width x $block_height um) leaves no room for the strips"
+}
+set block_x0 [expr {$core_x0 + $west_strip}]
+puts [format "floorplan: west strip %.2f um, bank block %.2f um, east strip %.2f um" $west_strip $block_width $east_strip]
+set block_y0 [expr {$core_y0 + $south_band}]
+
+set bank_places {}
 foreach entry $banks {
     lassign $entry index inst
     set pair [expr {$index / 2}]
-    set column [expr {$pair % 2}]
-    set row [expr {$pair / 2}]
-    set x [expr {$block_x0 + $column * ($pair_width + $column_gap)}]
-    set orient MY
-    if {$index % 2} {
-        set x [expr {$x + $bank_width + $bank_channel}]
-        set orient R0
+    set column [expr {$pair % $pair_columns}]
+    set row [expr {$pair / $pair_columns}]
+    if {$column_gap > 0} {
+        set x [expr {$block_x0 + $column * ($pair_width + $column_gap)}]
+        if {$index % 2} {
+            set x [expr {$x + $bank_width + $bank_channel}]
+        }
+    } else {
+        set x [expr {$block_x0 + [lindex $offsets $index]}]
     }
+    set orient [expr {$index % 2 ? "R0" : "MY"}]
     set y [expr {$block_y0 + $row * ($bank_height + $bank_row_gap)}]
     set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
     set y [snap $y 2.16]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    lappend bank_places [list $x $y]
     puts [format "floorplan: bank %d at (%.3f, %.3f) %s" $index $x $y $orient]
 }
 
-# Probe SRAM at the east end of the south band, flush with the core edges, pins facing west
+# Probe SRAM
+# Tall: at the east end of the south band, flush with the core edges, pins facing west. Wide: in the
+# north band beside the middle of the bank row, flush with the core's north edge, pins facing the
+# middle, where the reader's probe registers sit.
+set row_middle [expr {([lindex $bank_places 0 0] + [lindex $bank_places end 0] + $bank_width) / 2.0}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
     set probe_width [microns [[$inst getMaster] getWidth]]
-    set x [expr {$core_x0 + [snap [expr {$core_x1 - $probe_width - $core_x0}] $site_width]}]
-    set y [expr {ceil($core_y0 / 2.16) * 2.16}]
+    set probe_height [microns [[$inst getMaster] getHeight]]
+    switch -- $probe_place {
+        south_east {
+            set x [expr {$core_x0 + [snap [expr {$core_x1 - $probe_width - $core_x0}] $site_width]}]
+            set y [expr {ceil($core_y0 / 2.16) * 2.16}]
+        }
+        north_middle {
+            set x [expr {$core_x0 + [snap [expr {$row_middle + $probe_gap - $core_x0}] $site_width]}]
+            set y [expr {floor(($core_y1 - $probe_height) / 2.16) * 2.16}]
+        }
+        default {
+            error "floorplan: no probe SRAM place $probe_place"
+        }
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     puts [format "floorplan: probe SRAM at (%.3f, %.3f) R0" $x $y]
 }
@@ -140,8 +177,6 @@ foreach inst [$block getInsts] {
 # Lane receivers
 # Each lane_rx is fenced beside its pin group, so that its capture flops sit within a few um of
 # the pins. The fence is a guide for the placer: other cells may use its free room.
-set fence_width 16.0
-set fence_height 26.0
 foreach lane {0 1 2 3} {
     set center [lane_center_y $lane]
     set region [odb::dbRegion_create $block lane_rx_$lane]

@@ -24,7 +24,6 @@ proc on_track {layer value} {
 }
 
 # West edge: one group of ten pins for each lane, lane 0 to the north, lclk in the middle
-set lane_pitch 1.152
 foreach lane {0 1 2 3} {
     set names [list lane${lane}_frame]
     foreach bit {7 6 5 4} {
@@ -43,7 +42,7 @@ foreach lane {0 1 2 3} {
 
 # East edge: the 570 engine pins in line order from the north, each line's 32 data bits and two
 # probe bits together, with vec_valid and vec_ready at the middle of the edge. Neighbouring pins
-# alternate between M4 and M6, 0.288 um apart (0.576 um on each layer).
+# alternate between the outline's two layers (M4 and M6), each pin on its own layer's track.
 set names {}
 foreach line {0 1 2 3 4 5 6 7} {
     for {set bit 0} {$bit < 32} {incr bit} {
@@ -68,12 +67,11 @@ if {[llength $names] != 570} {
     error "east edge: [llength $names] names, 570 expected"
 }
 
-set east_pitch 0.288
 set middle [expr {[lsearch $names vec_valid] + 0.5}]
 set center_y [expr {$die_y1 / 2.0}]
 set index 0
 foreach name $names {
-    set layer [expr {$index % 2 ? "M6" : "M4"}]
+    set layer [lindex $east_layers [expr {$index % 2}]]
     set y [expr {$center_y + ($middle - $index) * $east_pitch}]
     place_pin -pin_name $name -layer $layer -location [list $die_x1 [on_track $layer $y]] -force_to_die_boundary
     incr index
@@ -90,9 +88,9 @@ proc place_south {names x step} {
 }
 
 set middle_x [expr {$die_x1 / 2.0}]
-set wide 0.96
-set narrow 0.576
-set clock_space 2.4
+set wide $south_pitch_wide
+set narrow $south_pitch_narrow
+set clock_space $south_clock_space
 
 place_south clk_core $middle_x 0
 place_south cfg_clk [expr {$middle_x - $clock_space}] 0

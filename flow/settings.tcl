@@ -32,13 +32,11 @@ proc scan_twin {master_name} {
     return ""
 }
 
-# Floorplan figures, in microns
-set south_band 30.0
-set west_strip 34.0
-set east_strip 18.0
-set bank_channel 14.0
-set bank_row_gap 16.0
-set macro_halo 1.0
+# Outline figures, in microns: flow/outline/tall.tcl (the statement's) or wide.tcl
+if {![info exists ::env(OUTLINE)] || ![file exists flow/outline/$::env(OUTLINE).tcl]} {
+    error "settings: OUTLINE must name a file of flow/outline/"
+}
+source flow/outline/$::env(OUTLINE).tcl
 
 # Instance name without the escapes that the netlist puts before brackets
 proc plain_name {inst} {
@@ -62,7 +60,7 @@ proc core_box {} {
 # Centre of lane group i on the west edge; lane 0 is the northern one
 proc lane_center_y {lane} {
     lassign [core_box] x0 y0 x1 y1
-    set bottom [expr {$y0 + $::south_band}]
+    set bottom [expr {$y0 + $::lane_span_bottom}]
     return [expr {$y1 - ($lane + 0.5) * ($y1 - $bottom) / 4.0}]
 }
 

@@ -160,7 +160,7 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 exec python3 flow/spares.py --cells $out/cells.txt --sites $out/sites.txt --seeds $out/seeds.txt \
     --macros $out/macros.txt --out $out/clusters.txt --reach $spare_reach --minimum $spare_minimum \
     --spacing $spare_spacing --core $core_x0 $core_y0 $core_x1 $core_y1 \
-    --west-strip $west_strip --south-band $south_band --east-strip $east_strip >@ stdout
+    --west-strip $spare_west_strip --south-band $spare_south_band --east-strip $spare_east_strip >@ stdout
 
 # Spare clock gates
 # The clk_core spare flops hang, by region, behind spare clock gates, so that their clock pins and
@@ -176,13 +176,17 @@ set spare_gate_master ICGx1_ASAP7_75t_L
 set spare_tie_masters {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
-proc spare_group {region y} {
+set core_middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+proc spare_group {region x y} {
     switch -- $region {
         "west lane strip" { return [expr {$y < $::core_middle ? "west_south" : "west_north"}] }
         "south register-port region" { return south }
         "east output strip" { return east }
-        default { return [expr {$y < $::core_middle ? "core_south" : "core_north"}] }
     }
+    if {$::spare_split eq "x"} {
+        return [expr {$x < $::core_middle_x ? "core_west" : "core_east"}]
+    }
+    return [expr {$y < $::core_middle ? "core_south" : "core_north"}]
 }
 
 set cluster_lines {}
@@ -197,7 +201,7 @@ set group_members {}
 foreach line $cluster_lines {
     lassign [split $line "\t"] name x y center_x center_y domain region
     if {$domain ne "clk_core"} continue
-    dict lappend group_members [spare_group $region $center_y] [list $name $center_x $center_y $region]
+    dict lappend group_members [spare_group $region $center_x $center_y] [list $name $center_x $center_y $region]
 }
 
 # Places beside each other in one row, nearest a point: {x y orient} in database units, or empty
@@ -257,7 +261,7 @@ foreach line $cluster_lines {
     }
     set clock_net [[$mux findITerm Y] getNet]
     if {$domain eq "clk_core"} {
-        set clock_net [dict get $group_gate [spare_group $region $center_y]]
+        set clock_net [dict get $group_gate [spare_group $region $center_x $center_y]]
     }
     set tie_low [odb::dbNet_create $block ${name}_tie_low]
     set cells {}
