@@ -270,10 +270,11 @@ cd $(2)/src && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(shell git rev-p
     $(MAKE) $(3) > ../build.log 2>&1 || (tail -30 ../build.log; exit 1)
 endef
 
-# Final DEF against its checksum: release, DEF, checksum
+# Final DEF against its checksum: release, DEF, checksum, and the bad input's sed (release 1.4's
+# by default)
 define release_def_check
 @echo "$(3)  $(2)" | md5sum -c - || { echo "release $(1): the rebuilt final DEF differs from the release's"; exit 1; }
-@sed -f tests/cases/moved_component_1_4.sed $(2) | md5sum | grep -qv '^$(3) ' \
+@sed -f $(or $(4),tests/cases/moved_component_1_4.sed) $(2) | md5sum | grep -qv '^$(3) ' \
     && echo "release $(1): a DEF with one component moved does not match (as it must not)"
 endef
 
@@ -290,40 +291,48 @@ release-1.5: tests/cases/moved_component_1_4.sed
 	    && echo "release 1.5: the rebuilt patch record equals eco/strobe_rise.txt" \
 	    || { echo "release 1.5: the rebuilt patch record differs from eco/strobe_rise.txt"; exit 1; }
 
-# Release 1.6's stages
+# Stage checksums
 # The tall outline must rebuild release 1.6's layout exactly. make stage-table builds release 1.6's
 # commit by its own Makefile in build/releases/1.6 and writes the DEF checksum of each of its
-# stages to tests/stages_release_1_6.md5 (committed with this generator). make stage-compare holds
-# the tall build's stages to that table, through STAGE_THROUGH (default every stage); CI compares
-# through scan stitching. The comparison must fail on a floorplan DEF with one component moved.
+# stages to tests/stages_release_1_6.md5 (committed with this generator). The wide layout's table,
+# tests/stages_wide.md5, is written by make stage-record OUTLINE=wide from the wide build that
+# release 1.7 was signed off on. make stage-compare holds the outline's build to its table, through
+# STAGE_THROUGH (default every stage); CI compares the tall stages through scan stitching. The
+# comparison must fail on a floorplan DEF with bank 0 moved by one site.
 RELEASE_1_6 := 014bfa1bd327e80898382ef5e3565687ec95fa1e
 RELEASE_1_6_DIR := build/releases/1.6
 RELEASE_1_6_DEF_MD5 := 258d49a158672a77917ab4bb23419288
 LAYOUT_STAGES := floorplan pins scan_swap power_grid global_place spares scan_stitch detail_place cts repair \
     global_route detail_route eco final
-STAGE_TABLE := tests/stages_release_1_6.md5
+STAGE_TABLE := tests/stages_$(if $(filter tall,$(OUTLINE)),release_1_6,$(OUTLINE)).md5
+STAGE_CASE := tests/cases/bank_0_moved$(if $(filter tall,$(OUTLINE)),,_$(OUTLINE)).sed
 STAGE_THROUGH ?= final
 
-.PHONY: stage-table stage-compare
-stage-table:
+.PHONY: stage-table stage-record stage-compare
+stage-table: tests/cases/moved_component_1_6.sed
 	$(call release_build,$(RELEASE_1_6),$(RELEASE_1_6_DIR),final)
-	$(call release_def_check,1.6,$(RELEASE_1_6_DIR)/src/build/flow/final/esc.def,$(RELEASE_1_6_DEF_MD5))
+	$(call release_def_check,1.6,$(RELEASE_1_6_DIR)/src/build/flow/final/esc.def,$(RELEASE_1_6_DEF_MD5),tests/cases/moved_component_1_6.sed)
 	python3 tests/stage_table.py write --flow $(RELEASE_1_6_DIR)/src/build/flow --stages $(LAYOUT_STAGES) \
 	    --source "release 1.6's commit $(RELEASE_1_6) (make stage-table)" > $(STAGE_TABLE).part
 	mv $(STAGE_TABLE).part $(STAGE_TABLE)
 
-stage-compare: $(FLOW_DIR)/$(STAGE_THROUGH)/esc.odb $(STAGE_TABLE) tests/cases/bank_0_moved.sed
+stage-record: $(FINAL_DIR)/esc.odb
+	python3 tests/stage_table.py write --flow $(FLOW_DIR) --stages $(LAYOUT_STAGES) \
+	    --source "the $(OUTLINE) layout's build (make stage-record OUTLINE=$(OUTLINE))" > $(STAGE_TABLE).part
+	mv $(STAGE_TABLE).part $(STAGE_TABLE)
+
+stage-compare: $(FLOW_DIR)/$(STAGE_THROUGH)/esc.odb $(STAGE_TABLE) $(STAGE_CASE)
 	python3 tests/stage_table.py check --flow $(FLOW_DIR) --table $(STAGE_TABLE) --through $(STAGE_THROUGH)
 	mkdir -p $(FLOW_DIR)/stage_compare
-	sed -f tests/cases/bank_0_moved.sed $(FLOW_DIR)/floorplan/esc.def > $(FLOW_DIR)/stage_compare/moved.def
+	sed -f $(STAGE_CASE) $(FLOW_DIR)/floorplan/esc.def > $(FLOW_DIR)/stage_compare/moved.def
 	python3 tests/stage_table.py check --flow $(FLOW_DIR) --table $(STAGE_TABLE) --through floorplan \
 	    --def floorplan $(FLOW_DIR)/stage_compare/moved.def > $(FLOW_DIR)/stage_compare/case.txt; \
 	    status=$$?; cat $(FLOW_DIR)/stage_compare/case.txt; \
-	    echo "stage compare: a floorplan with one component moved, exit $$status (must be 1)"; test $$status -eq 1
+	    echo "stage compare: a floorplan with bank 0 moved, exit $$status (must be 1)"; test $$status -eq 1
 
 .PHONY: floorplan place cts repair route parasitics eco final gds
 floorplan: $(FLOW_DIR)/floorplan/esc.odb
-place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png
+place: $(FLOW_DIR)/place_report/summary.rpt $(FLOW_DIR)/place_report/esc.png $(FLOW_DIR)/place_report/data_paths.rpt
 cts: $(FLOW_DIR)/cts/esc.odb
 repair: $(FLOW_DIR)/repair/esc.odb
 route: $(FLOW_DIR)/detail_route/esc.odb
@@ -359,6 +368,18 @@ $(FLOW_DIR)/place_report/summary.rpt: $(call stamp,flow/report_place.tcl) $(FLOW
 	STAGE_IN=$(FLOW_DIR)/detail_place/esc.odb STAGE_DIR=$(@D) \
 	    $(PNR_RUN) -log $(@D)/report.log flow/report_place.tcl > /dev/null 2>&1 \
 	    || (tail -40 $(@D)/report.log; exit 1)
+	cat $@
+
+# Length and setup slack of the wide data paths of the placed layout, by class: the write bus from
+# the unpacker to the write buffers, the reader's address and control to the banks, the bank reads
+# into the staging, the tone vectors from the staging to the vector register, the probe word and the
+# engine port outputs
+$(FLOW_DIR)/place_report/data_paths.rpt: $(call stamp,flow/report_paths.tcl) $(FLOW_DIR)/detail_place/esc.odb $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	STAGE_IN=$(FLOW_DIR)/detail_place/esc.odb REPORT=$@.part \
+	    $(PNR_RUN) -log $(@D)/data_paths.log flow/report_paths.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(@D)/data_paths.log; exit 1)
+	mv $@.part $@
 	cat $@
 
 # The picture is drawn by OpenROAD from the DEF, since the router draws none.
@@ -474,13 +495,15 @@ $(VIEW_DIR)/esc_%.lib: $(FINAL_DIR)/esc.odb $(VIEW_DIR)/work/func_model.sdc $(ca
 	sed -i -e '1i /* Generated by make views from the final layout of esc: timing model at $(call upper,$*) */' \
 	    -e '1{/generated-by/d}' $@
 
-# Committed copies in views/, which the sign-off compares with the views it finds built: release
-# 1.6's in views/, the earlier releases' in views/release-1.4/ and views/release-1.5/.
+# Committed copies, which the sign-off compares with the views it finds built: the tall layout's
+# in views/, the wide one's in views/wide/, the earlier releases' in views/release-1.4/ and
+# views/release-1.5/.
 VIEW_COMMITTED := esc.lef $(foreach corner,$(VIEW_CORNERS),esc_$(corner).lib)
+VIEW_COMMIT_DIR := views$(if $(filter tall,$(OUTLINE)),,/$(OUTLINE))
 
 .PHONY: views-commit
 views-commit: $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
-	mkdir -p views && cp $^ views/
+	mkdir -p $(VIEW_COMMIT_DIR) && cp $^ $(VIEW_COMMIT_DIR)/
 
 # Timing models against the final layout's own port timing, at SS and FF. Each corner is timed
 # in a session of its own with the SPEF of its model. The same comparison must fail when the FF
@@ -596,7 +619,7 @@ SIGNOFF_ARGS ?= --release
 SIGNOFF_CONFIGS = signoff/$(SIGNOFF_PREFIX).toml signoff/$(SIGNOFF_PREFIX)_1250.toml
 SOURCE_CHECKS := xprop bench-cases seed-sweep
 LAYOUT_CHECKS := xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check spares revision revision-pairs
-PROJECT_CHECKS = $(if $(filter tall,$(OUTLINE)),$(SOURCE_CHECKS) $(LAYOUT_CHECKS) stage-compare,$(LAYOUT_CHECKS) final-compare)
+PROJECT_CHECKS = $(if $(filter tall,$(OUTLINE)),$(SOURCE_CHECKS)) $(LAYOUT_CHECKS) stage-compare
 
 .PHONY: signoff signoff-layout
 signoff:

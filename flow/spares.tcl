@@ -72,13 +72,20 @@ proc span_free {x0 y0 x1 y1} {
 }
 
 # Legal places: every fourth row, every 40 sites
+# The tall outline counts row segments in the order of their y (release 1.6's rule), which skips
+# whole strips where the macros cut a row into six segments, as the wide bank row does; the wide
+# outline counts rows by their y.
 set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [lindex [$row getOrigin] 1]}]]
 set row_height [[lindex $rows 0 0] getSite]
 set row_height [$row_height getHeight]
 set site_file [open $out/sites.txt w]
 set row_index 0
+set first_y [lindex $rows 0 1]
 foreach entry $rows {
     set row [lindex $entry 0]
+    if {$spare_rows eq "levels"} {
+        set row_index [expr {([lindex $entry 1] - $first_y) / $row_height}]
+    }
     if {$row_index % 4 == 1} {
         set box [$row getBBox]
         set site_width [[$row getSite] getWidth]

@@ -31,6 +31,8 @@ step lock signoff lock
 step function signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step function-1250 signoff run signoff/esc_1250.toml --only design,bench --out build/ci/signoff_function_1250
 step flow make ci-flow check-layout
+step stages make stage-compare STAGE_THROUGH=scan_stitch
+step wide-flow make OUTLINE=wide ci-flow check-layout
 step equivalence make equiv
 step early signoff_step --early build/flow/detail_place/esc.def --out build/ci/signoff_early
 step reset-x make xprop

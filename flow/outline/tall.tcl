@@ -47,3 +47,5 @@ set spare_west_strip 34.0
 set spare_south_band 30.0
 set spare_east_strip 18.0
 set spare_split y
+# Cluster places on every fourth row segment in the order of y, as release 1.6 counted
+set spare_rows segments

@@ -54,3 +54,5 @@ set spare_west_strip 20.15
 set spare_south_band 30.0
 set spare_east_strip 14.1
 set spare_split x
+# Cluster places on every fourth row by y, since the bank row cuts each row into six segments
+set spare_rows levels
