@@ -1,4 +1,4 @@
-include = ["signoff/esc.limits.toml", "signoff/block.toml"]
+include = ["signoff/esc.limits.toml", "signoff/block.toml", "signoff/bumps_tall.toml"]
 design = "design.json"
 
 # The block at the statement's grade, 941.176 ps. The layout is the one closed at 800 ps, which

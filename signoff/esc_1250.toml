@@ -1,4 +1,4 @@
-include = ["signoff/esc_1250.limits.toml", "signoff/block.toml"]
+include = ["signoff/esc_1250.limits.toml", "signoff/block.toml", "signoff/bumps_tall.toml"]
 design = "design_1250.json"
 
 # The block at the 1.25 GHz grade, 800 ps, on the layout that signoff/esc.toml signs off at the

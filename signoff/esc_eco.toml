@@ -1,4 +1,4 @@
-include = ["signoff/esc_eco.limits.toml", "signoff/block.toml"]
+include = ["signoff/esc_eco.limits.toml", "signoff/block.toml", "signoff/bumps_tall.toml"]
 design = "design_eco.json"
 
 # Release 1.5 at the statement's grade, 941.176 ps: the metal-only change on release 1.4's layout.

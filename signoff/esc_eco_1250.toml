@@ -1,4 +1,4 @@
-include = ["signoff/esc_eco_1250.limits.toml", "signoff/block.toml"]
+include = ["signoff/esc_eco_1250.limits.toml", "signoff/block.toml", "signoff/bumps_tall.toml"]
 design = "design_eco_1250.json"
 
 # Release 1.5 at the 1.25 GHz grade, 800 ps: the metal-only change on release 1.4's layout.
