@@ -1,6 +1,6 @@
 # Error-sample collector: the part of the sign-off configuration that every layout and grade
 # shares. Each configuration includes this one beside its limits and the supply bumps of its
-# layout (signoff/bumps_tall.toml).
+# layout (signoff/bumps_tall.toml or signoff/bumps_wide.toml).
 
 [[macro]]
 name = "fakeram_256x128"
