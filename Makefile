@@ -618,7 +618,8 @@ SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CONFIGS = signoff/$(SIGNOFF_PREFIX).toml signoff/$(SIGNOFF_PREFIX)_1250.toml
 SOURCE_CHECKS := xprop bench-cases seed-sweep
-LAYOUT_CHECKS := xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check spares revision revision-pairs
+LAYOUT_CHECKS := xprop-layout scan-shift equiv clock-targets vt-share check-layout view-check spares revision revision-pairs \
+    bump-check
 PROJECT_CHECKS = $(if $(filter tall,$(OUTLINE)),$(SOURCE_CHECKS)) $(LAYOUT_CHECKS) stage-compare
 
 .PHONY: signoff signoff-layout

@@ -12,8 +12,10 @@ the specification (Cherrystone-ESC specification).
 
 Release 1.6 is a new layout with release 1.5's function. ``sf_strobe``
 counts by its rising edge, as it has since release 1.5, and ``ID`` reads
-0x45534303 (see Identification for what each revision changes). No port,
-handshake, timing rule, latency or other register changed with it. In the
+0x45534303 (see Identification for what each revision changes). Release 1.7
+adds the same netlist in a wide outline for a second chip, with the same
+ports on the same edges. No port, handshake, timing rule, latency or other
+register changed with either. In the
 functional mode ``scan_out`` carries nothing and is not timed.
 
 A cycle *c* of a clock is the period that starts at its rising edge *c*. A
@@ -456,7 +458,7 @@ ignored, except that any write to a counter clears it.
      - ``ID``
      - RO
      - 0x45534303
-     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x03 in this release.
+     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x03 in this release (both layouts).
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -568,11 +570,18 @@ Identification
 --------------
 
 ``ID[31:8]`` identifies the block and never changes. ``ID[7:0]`` is the
-revision of the layout. From release 1.4 on it is set by tie cells that a
-change of the metal layers alone can rewire, so a metal-only release reads a
-new value, and a new base layout, which is a new mask set, takes a new value
-too. Software reads the revision to tell the releases apart. This release
-reads 0x45534303, revision 0x03.
+revision of the block's function as software sees it. From release 1.4 on it
+is set by tie cells that a change of the metal layers alone can rewire, so a
+metal-only release reads a new value. Release 1.6 took a new value for its new
+base layout. Release 1.7 adds a second layout of the same netlist in a wide
+outline, and both layouts read 0x45534303, revision 0x03, since software
+sees the same block in both. The chip tells the two layouts apart by its own
+identification.
+
+A later change takes the next free value in the table below, whichever layout
+it is made on. A metal-only change on the tall layout and another on the wide
+one therefore read two different values, and no value names two different
+fixes. A fix made on both layouts in the same way takes one value.
 
 .. list-table::
    :header-rows: 1
@@ -591,9 +600,14 @@ reads 0x45534303, revision 0x03.
        hold the level for several cycles. A metal-only change on release
        1.4's layout.
    * - 0x03
-     - 1.6
-     - The same function as 0x02, on a new base layout (a new mask set).
-       Software treats it as 0x02.
+     - 1.6 and 1.7
+     - The same function as 0x02, on a new base layout (a new mask set) in
+       the statement's outline (release 1.6) and in the wide outline
+       (release 1.7). Software treats it as 0x02.
+   * - 0x04 on
+     - later
+     - The next free value goes to the next change of function on either
+       layout.
 
 Counters
 --------
