@@ -406,18 +406,23 @@ endef
 $(foreach grade,$(GRADES),$(eval $(call ci_check,func_$(grade),$(FLOW_DIR)/constraints/func_$(grade).sdc)))
 $(eval $(call ci_check,shift,constraints/shift.sdc))
 
-# Floorplan and scan targets of the placed layout. Each check is also run on a bad input and
-# must fail there: a layout with one bank not mirrored, the layout with chain 0 cut at its scan
-# input, and constraints that name a pin that does not exist.
+# Floorplan and scan targets of the placed layout, held to the figures of flow/outline/$(OUTLINE).tcl.
+# Each check is also run on a bad input of its outline and must fail there. Tall: a layout with one
+# bank not mirrored, and the layout with chain 0 cut at its scan input. Wide: the layout with the
+# probe SRAM flush with the east core edge in the south band, facing the lowest engine pins, and
+# with bank 4 one site west, over bank 3's back. Both: constraints that name a pin that does not
+# exist.
 # CI reads the placed layout; the sign-off reads the final one, whose chains are in the clock
 # tree's order.
-LAYOUT_CHECK = python3 tests/check_layout.py --lef $(CELL_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl
+LAYOUT_CHECK = python3 tests/check_layout.py --outline flow/outline/$(OUTLINE).tcl --lef $(CELL_LEFS) $(MACRO_LEFS) \
+    --settings flow/settings.tcl
 LAYOUT_STAGE ?= detail_place
 
 .PHONY: check-layout
 check-layout: $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.odb
 	$(LAYOUT_CHECK) --def $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.def --floorplan $(FLOW_DIR)/floorplan/esc.def \
 	    > $(FLOW_DIR)/check_layout.rpt; status=$$?; cat $(FLOW_DIR)/check_layout.rpt; test $$status -eq 0
+ifeq ($(OUTLINE),tall)
 	$(LAYOUT_CHECK) --def tests/cases/bank_not_mirrored.def --floorplan tests/cases/bank_not_mirrored.def \
 	    > $(FLOW_DIR)/check_layout_case.rpt; test $$? -eq 1
 	grep -q 'FAIL  macros: pair 0 orientations R0 and R0' $(FLOW_DIR)/check_layout_case.rpt
@@ -425,6 +430,19 @@ check-layout: $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.od
 	    | $(LAYOUT_CHECK) --def /dev/stdin --floorplan $(FLOW_DIR)/floorplan/esc.def > $(FLOW_DIR)/check_layout_chain_case.rpt; \
 	    test $$? -eq 1
 	grep -q 'FAIL  chains: chain 0, 0 flops' $(FLOW_DIR)/check_layout_chain_case.rpt
+else ifeq ($(OUTLINE),wide)
+	sed -f tests/cases/probe_against_east_pins.sed $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.def \
+	    | $(LAYOUT_CHECK) --def /dev/stdin --floorplan $(FLOW_DIR)/floorplan/esc.def > $(FLOW_DIR)/check_layout_probe_case.rpt; \
+	    test $$? -eq 1
+	grep -q 'FAIL  pins: no engine pin faces a macro .*face u_probe_table.u_ram' $(FLOW_DIR)/check_layout_probe_case.rpt
+	sed -f tests/cases/bank_4_one_site_west.sed $(FLOW_DIR)/$(LAYOUT_STAGE)/esc.def \
+	    | $(LAYOUT_CHECK) --def /dev/stdin --floorplan $(FLOW_DIR)/floorplan/esc.def > $(FLOW_DIR)/check_layout_overlap_case.rpt; \
+	    test $$? -eq 1
+	grep -q 'FAIL  macros: no two of the 9 macros overlap .*g_bank\[3\].u_sram.u_ram and g_bank\[4\].u_sram.u_ram by 0.034 x' \
+	    $(FLOW_DIR)/check_layout_overlap_case.rpt
+else
+	@echo "check-layout: no bad inputs for the outline $(OUTLINE)"; exit 1
+endif
 	rm -rf $(FLOW_DIR)/ci_checks/case && mkdir -p $(FLOW_DIR)/ci_checks/case
 	SDC_FILE=tests/cases/unmatched_name.sdc STAGE_IN=$(FLOW_DIR)/scan_stitch/esc.odb STAGE_DIR=$(FLOW_DIR)/ci_checks/case \
 	    $(PNR_RUN) -log $(FLOW_DIR)/ci_checks/case.log flow/ci_checks.tcl > /dev/null 2>&1; test $$? -ne 0

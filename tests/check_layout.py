@@ -8,8 +8,6 @@ import sys
 
 UTILIZATION = 0.52
 ASPECT = 1.5
-MACRO_HALO_UM = 1.0
-BANK_CHANNEL_UM = 14.0
 CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 SLVT_SHARE = 0.28
@@ -17,6 +15,38 @@ EDGE_UM = 1.0
 
 # DEF orientations: MY is FN
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MYR90", "FW": "MXR90"}
+
+
+class Outline:
+    """The outline's figures, from a file of plain `set name value` and `set name {a b}` lines."""
+
+    def __init__(self, path):
+        self.path = path
+        self.name = re.sub(r"\.tcl$", "", path.rsplit("/", 1)[-1])
+        self.figures = {}
+        for number, line in enumerate(open(path), 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.fullmatch(r"set (\w+) (?:\{([^{}]*)\}|([^\s{};#]+))", line)
+            if not match:
+                raise ValueError(f"{path}:{number}: not a plain set line: {line}")
+            name, words, word = match.groups()
+            if name in self.figures:
+                raise ValueError(f"{path}:{number}: {name} set twice")
+            self.figures[name] = [value(w) for w in words.split()] if words is not None else value(word)
+
+    def __getitem__(self, name):
+        if name not in self.figures:
+            raise ValueError(f"{self.path}: no {name}")
+        return self.figures[name]
+
+
+def value(word):
+    try:
+        return float(word)
+    except ValueError:
+        return word
 
 
 class Def:
@@ -111,7 +141,7 @@ def core_box(layout):
             max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + 0.27)
 
 
-def check_floorplan(report, floorplan, sizes):
+def check_floorplan(report, floorplan, sizes, outline):
     core = core_box(floorplan)
     report.check(core is not None, "floorplan: rows present")
     if core is None:
@@ -130,13 +160,43 @@ def check_floorplan(report, floorplan, sizes):
         area += sizes[key][0] * sizes[key][1]
     report.check(not missing, f"floorplan: every master has a LEF size ({len(missing)} missing: {sorted(missing)[:3]})")
     utilization = area / (width * height)
-    report.check(abs(utilization - UTILIZATION) < 0.005,
-                 f"floorplan: starting utilization {100 * utilization:.2f}% (flops at scan area), target {100 * UTILIZATION:.0f}%")
-    report.check(abs(height / width - ASPECT) < 0.01,
-                 f"floorplan: core {width:.2f} x {height:.2f} um, aspect {height / width:.3f}, target {ASPECT} taller than wide")
+    report.check(f"{100 * utilization:.1f}" == f"{100 * UTILIZATION:.1f}",
+                 f"floorplan: starting utilization {100 * utilization:.2f}% (flops at scan area), target {100 * UTILIZATION:.1f}%")
+
+    # Aspect
+    # The outline's own core figures tell which side is the long one.
+    tall = outline["core_height"] > outline["core_width"]
+    aspect = height / width if tall else width / height
+    shape = "taller than wide" if tall else "wider than tall"
+    report.check(abs(aspect - ASPECT) < 0.01,
+                 f"floorplan: core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, target {ASPECT} {shape} "
+                 f"({outline.name} outline)")
+    report.check(abs(width - outline["core_width"]) < 0.001 and abs(height - outline["core_height"]) < 0.001,
+                 f"floorplan: core is the {outline.name} outline's {outline['core_width']:.3f} x {outline['core_height']:.3f} um")
 
 
-def check_macros(report, layout, sizes):
+def macro_boxes(layout, sizes):
+    boxes = {}
+    for name, (master, x, y, orient) in layout.components.items():
+        if master not in sizes or not master.startswith("fakeram") or x is None:
+            continue
+        w, h = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        boxes[name] = (x, y, x + w, y + h)
+    return boxes
+
+
+def east_reach(outline, sizes):
+    """The east strip, the outline's east share of the core width beside the bank block, less the halo."""
+    columns = int(outline["pair_columns"])
+    pair_width = 2 * sizes["fakeram_256x128"][0] + outline["bank_channel"]
+    room = outline["core_width"] - columns * pair_width - (columns - 1) * outline["column_gap"]
+    west_share, east_share = outline["strip_shares"]
+    return room * east_share / (west_share + east_share) - outline["macro_halo"]
+
+
+def check_macros(report, layout, sizes, outline):
     banks = {}
     for name, (master, x, y, orient) in layout.components.items():
         if master == "fakeram_256x128":
@@ -147,40 +207,108 @@ def check_macros(report, layout, sizes):
     report.check(sorted(banks) == list(range(8)), f"macros: banks {sorted(banks)}, 8 expected")
     if sorted(banks) != list(range(8)):
         return
-    width = sizes["fakeram_256x128"][0]
+    width, height = sizes["fakeram_256x128"]
+    site = outline["site_width"]
     for pair in range(4):
         left, right = banks[2 * pair], banks[2 * pair + 1]
         report.check(left[2] == "MY" and right[2] == "R0",
                      f"macros: pair {pair} orientations {left[2]} and {right[2]}, MY on the west and R0 on the east")
         channel = right[0] - (left[0] + width)
-        report.check(abs(channel - BANK_CHANNEL_UM) < 0.06 and abs(left[1] - right[1]) < 0.01,
+        report.check(abs(channel - outline["bank_channel"]) < 0.06 and abs(left[1] - right[1]) < 0.01,
                      f"macros: pair {pair} faces its pins across a {channel:.2f} um channel")
+
+    # Pair arrangement
+    # Pair p stands in row p / columns from the south and column p % columns from the west.
+    columns, rows = int(outline["pair_columns"]), int(outline["pair_rows"])
+    if columns * rows != 4:
+        raise ValueError(f"{outline.path}: {rows} x {columns} pairs do not hold 8 banks")
+    arranged = True
+    for first in range(4):
+        for second in range(4):
+            row_a, column_a = divmod(first, columns)
+            row_b, column_b = divmod(second, columns)
+            west_a, west_b = banks[2 * first], banks[2 * second]
+            if row_a == row_b and abs(west_a[1] - west_b[1]) >= 0.01:
+                arranged = False
+            if row_a < row_b and west_a[1] >= west_b[1]:
+                arranged = False
+            if row_a == row_b and column_a < column_b and west_a[0] >= west_b[0]:
+                arranged = False
+    report.check(arranged, f"macros: pairs in {rows} by {columns}, rows from the south and columns from the west")
+    column_gap = outline["column_gap"]
+    for pair in range(4):
+        if pair % columns == columns - 1:
+            continue
+        gap = banks[2 * pair + 2][0] - (banks[2 * pair + 1][0] + width)
+        if column_gap > 0:
+            report.check(abs(gap - column_gap) < 0.06,
+                         f"macros: pairs {pair} and {pair + 1} stand {gap:.2f} um apart, {column_gap:.1f} um expected")
+        else:
+            report.check(-0.0005 < gap < site - 0.0005,
+                         f"macros: pairs {pair} and {pair + 1} meet back to back, {gap:.3f} um apart, less than a site")
+
+    # Overlap and site grid
+    boxes = macro_boxes(layout, sizes)
+    names = sorted(boxes)
+    overlaps = []
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            overlap_x = min(a[2], b[2]) - max(a[0], b[0])
+            overlap_y = min(a[3], b[3]) - max(a[1], b[1])
+            if overlap_x > 0.0005 and overlap_y > 0.0005:
+                overlaps.append(f"{first} and {second} by {overlap_x:.3f} x {overlap_y:.3f} um")
+    report.check(not overlaps, f"macros: no two of the {len(boxes)} macros overlap ({len(overlaps)} do: {overlaps[:3]})")
+    core = core_box(layout)
+    if core is None:
+        raise ValueError("no rows in the layout")
+    off_grid = [name for name, box in boxes.items()
+                if abs((box[0] - core[0]) / site - round((box[0] - core[0]) / site)) > 1e-6]
+    report.check(not off_grid, f"macros: every macro on the {site} um site grid from the core's west edge "
+                               f"({len(off_grid)} off: {off_grid[:3]})")
+
+    # Probe SRAM
     probes = [c for c in layout.components.values() if c[0] == "fakeram7_128x64"]
     report.check(len(probes) == 1, "macros: one probe SRAM")
-    core = core_box(layout)
-    if probes and core:
-        master, x, y, orient = probes[0]
-        w, h = sizes[master]
-        report.check(x + w > core[2] - 1.0 and y < core[1] + 30.0,
+    if not probes:
+        return
+    master, x, y, orient = probes[0]
+    w, h = sizes[master]
+    orient = ORIENT.get(orient, orient)
+    place = outline["probe_place"]
+    if place == "south_east":
+        report.check(x + w > core[2] - EDGE_UM and y < core[1] + outline["south_band"],
                      f"macros: probe SRAM at ({x:.2f}, {y:.2f}) at the east end of the south band")
+    elif place == "north_middle":
+        # The pin edge is the west one in R0 and MX, the east one in MY and R180.
+        row_top = max(bank[1] for bank in banks.values()) + height
+        middle = (min(bank[0] for bank in banks.values()) + max(bank[0] for bank in banks.values()) + width) / 2
+        if orient in ("R0", "MX"):
+            distance = x - middle
+        elif orient in ("MY", "R180"):
+            distance = middle - (x + w)
+        else:
+            distance = -1.0
+        in_band = y >= row_top - 0.0005 and y + h <= core[3] + 0.0005
+        report.check(in_band and 0 <= distance <= outline["probe_gap"] + site,
+                     f"macros: probe SRAM at ({x:.2f}, {y:.2f}) {orient} in the north band, its pin edge "
+                     f"{distance:.2f} um from the middle of the bank row and facing it")
+    else:
+        raise ValueError(f"{outline.path}: no rule for probe_place {place}")
 
 
-def check_halos(report, layout, sizes):
+def check_halos(report, layout, sizes, outline):
+    halo = outline["macro_halo"]
     close = 0
-    for name, (master, x, y, orient) in layout.components.items():
-        if master not in sizes or not master.startswith("fakeram") or x is None:
-            continue
-        w, h = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            w, h = h, w
+    for x0, y0, x1, y1 in macro_boxes(layout, sizes).values():
         for rx0, ry, rx1 in layout.rows:
-            if rx0 < x + w + MACRO_HALO_UM - 0.01 and x - MACRO_HALO_UM + 0.01 < rx1 and \
-               ry < y + h + MACRO_HALO_UM - 0.01 and y - MACRO_HALO_UM + 0.01 < ry + 0.27:
+            if rx0 < x1 + halo - 0.01 and x0 - halo + 0.01 < rx1 and \
+               ry < y1 + halo - 0.01 and y0 - halo + 0.01 < ry + 0.27:
                 close += 1
-    report.check(close == 0, f"halos: {close} rows within {MACRO_HALO_UM} um of a macro")
+    report.check(close == 0, f"halos: {close} rows within {halo} um of a macro")
 
 
-def check_pins(report, layout):
+def check_pins(report, layout, sizes, outline):
     x0, y0, x1, y1 = layout.die
     wrong = []
     east = []
@@ -212,8 +340,38 @@ def check_pins(report, layout):
     report.check(len(east) == 570, f"pins: {len(east)} engine pins on the east edge, 570 expected")
     east.sort(reverse=True)
     layers = [layer for _, _, layer in east]
-    report.check(all(a != b for a, b in zip(layers, layers[1:])) and set(layers) == {"M4", "M6"},
-                 "pins: engine pins alternate between M4 and M6")
+    wanted = outline["east_layers"]
+    if not isinstance(wanted, list) or len(wanted) != 2:
+        raise ValueError(f"{outline.path}: east_layers names two layers")
+    alternate = all(a != b for a, b in zip(layers, layers[1:]))
+    report.check(alternate and set(layers) == set(wanted) and layers[0] == wanted[0],
+                 f"pins: engine pins alternate between {' and '.join(wanted)}")
+
+    # Pitch
+    # Each pin sits on its own layer's track, so single steps stray from the pitch by up to a track.
+    pitch = outline["east_pitch"]
+    heights = [y for y, _, _ in east]
+    mean = (heights[0] - heights[-1]) / (len(heights) - 1) if len(heights) > 1 else 0.0
+    steps = [a - b for a, b in zip(heights, heights[1:])]
+    report.check(abs(mean - pitch) < 0.001 and all(0.5 * pitch < step < 1.5 * pitch for step in steps),
+                 f"pins: engine pins at a mean pitch of {mean:.4f} um, {pitch} um expected, no step half a pitch off")
+
+    # Macros against the east pins
+    # A macro faces an east pin where it spans the pin's y and reaches more than its halo into the east strip.
+    core = core_box(layout)
+    if core is None:
+        raise ValueError("no rows in the layout")
+    reach = east_reach(outline, sizes)
+    boxes = macro_boxes(layout, sizes)
+    facing = {}
+    for y, name, _ in east:
+        for macro, (_, bottom, right, top) in boxes.items():
+            if bottom <= y <= top and core[2] - right < reach:
+                facing.setdefault(macro, []).append(name)
+    found = ", ".join(f"{len(names)} face {macro}, {names[0]} the northmost" for macro, names in sorted(facing.items()))
+    report.check(not facing,
+                 f"pins: no engine pin faces a macro within {reach:.2f} um of the east core edge ({found or 'none'})")
+
     names = [name for _, name, _ in east]
     if "vec_valid" in names and "vec_ready" in names:
         middle = (names.index("vec_valid") + names.index("vec_ready")) / 2
@@ -324,6 +482,7 @@ def check_layers(report, layout, settings):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--outline", required=True, help="the outline's figures, flow/outline/<name>.tcl")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -332,17 +491,18 @@ def main():
 
     report = Report()
     try:
+        outline = Outline(args.outline)
         sizes = read_lef_sizes(args.lef)
         floorplan = Def(args.floorplan)
         layout = Def(args.placed)
-        check_floorplan(report, floorplan, sizes)
-        check_macros(report, layout, sizes)
-        check_halos(report, layout, sizes)
-        check_pins(report, layout)
+        check_floorplan(report, floorplan, sizes, outline)
+        check_macros(report, layout, sizes, outline)
+        check_halos(report, layout, sizes, outline)
+        check_pins(report, layout, sizes, outline)
         check_chains(report, layout)
         check_threshold(report, layout)
         check_layers(report, layout, args.settings)
-    except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
+    except (OSError, ValueError, KeyError, IndexError, AttributeError, TypeError, ZeroDivisionError) as error:
         print(f"FAIL  the check could not run: {type(error).__name__}: {error}")
         return 2
     print(f"{report.failures} failed")
