@@ -365,9 +365,15 @@ proc spare_arrivals {gate} {
 
 set spare_report [open $::env(STAGE_DIR)/spare_clocks.rpt w]
 puts $spare_report [format "%-20s %5s %-26s %-22s %7s %7s %9s %9s %9s" gate flops tap source wire slew earliest median latest]
+# The gates are listed first, since hanging a gate may remove the buffer that drove its input.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_clock_gate_\d+$} [$inst getName]]} {
+        lappend spare_gates $inst
+    }
+}
 set spare_index 0
-foreach gate [$block getInsts] {
-    if {![regexp {^spare_clock_gate_\d+$} [$gate getName]]} continue
+foreach gate $spare_gates {
     set gated [[$gate findITerm GCLK] getNet]
     if {[llength [input_iterms $gated]] != 1 || ![regexp {^BUF} [[[[lindex [input_iterms $gated] 0] getInst] getMaster] getName]]} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$gated getName]] \
@@ -387,8 +393,12 @@ foreach gate [$block getInsts] {
         odb::dbNet_destroy $leaf
     }
     lassign [scan_location $gate] gate_x gate_y
-    # The gate's own delay (about 25 ps) counts in the subtree's, measured from its input.
-    set ranked [far_candidates $gate_x $gate_y 200.0 $subtree_median $register_median]
+    # The spares' median aims at the core median, or lower where the subtree's own spread would
+    # otherwise take its latest flop past the latest core register (the wide layout's core tree
+    # leaves only 5.6 ps between the two). The gate's own delay (about 25 ps) counts in the
+    # subtree's, measured from its input.
+    set spare_target [expr {min($register_median, $register_latest - 2.0 - ($subtree_latest - $subtree_median))}]
+    set ranked [far_candidates $gate_x $gate_y 200.0 $subtree_median $spare_target]
     set best ""
     set best_error 1e9
     foreach candidate [lrange $ranked 0 7] {
@@ -396,7 +406,7 @@ foreach gate [$block getInsts] {
         set added [hang_far $gate_clock $tap $source spare_clock $spare_index]
         set arrivals [spare_arrivals $gate]
         set slew [pin_slew_max $gate_clock]
-        set error [expr {abs([lindex $arrivals [expr {[llength $arrivals] / 2}]] - $register_median)}]
+        set error [expr {abs([lindex $arrivals [expr {[llength $arrivals] / 2}]] - $spare_target)}]
         if {[lindex $arrivals end] > $register_latest - 2.0} {
             set error [expr {$error + 100.0 + [lindex $arrivals end] - $register_latest}]
         }

@@ -193,9 +193,14 @@ while {$rounds < 3 && ($setup_now < 0 || $hold_now < ($rounds ? $hold_margin : 0
         set outer [$bterm getNet]
         set inner [odb::dbNet_create $block port_net_$name]
         set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+        # The spare clock gates are dont_touch, and scan_en reaches their test enables.
         foreach iterm [$outer getITerms] {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $inner
+            $inst setDoNotTouch $kept
         }
         if {[$bterm getIoType] eq "INPUT"} {
             [$buffer findITerm A] connect $outer
