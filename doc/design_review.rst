@@ -22,7 +22,8 @@ the review of the plan for release 1.5, the first metal-only change on release 1
 strobe counted by its rising edge and revision 0x02). Rows U1 to U5 come from the review of the
 plan for release 1.6, a new base layout with release 1.5's function, the ``clk_core`` spare flops
 behind spare clock gates, every clock-tree pin within 60 ps at SS and the SRAM leads in a window of
-45 to 55 ps. The last column names the bench run
+45 to 55 ps. Rows W1 to W5 come from the review of the plan for release 1.7, the same netlist in a
+second, wide outline beside release 1.6's layout. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -511,6 +512,77 @@ the bench runs the column says what covers a row, not that it passed.
      - The RTL's and the model's ``ID`` move to 0x45534303 in one commit (e2ad6c3), and the
        locked bench is unchanged.
      - ``+test=registers`` and ``+test=resets``; ``make revision`` at 0x03 with its bad input
+   * - W1
+     - high
+     - The static drop is judged from supply bumps at fixed points on the tall layout's M9 straps
+       (135 a rail, x 10.5 to 148.2 um, y 12 to 225 um), which ``esc`` and ``esc_1250`` include.
+       On the wide die (226.3 x 151.5 um) 45 a rail fall off the die and none stands over the
+       east 77 um, which holds pair 3, half of pair 2 and the output strip, so the distance to a
+       rail's nearest bump about doubles. The drop is sensitive to the feed: release 1.0's grid
+       read 3.45% with the M8 and M9 straps 21.6 um apart and 1.37% at 5.4 um under the same
+       bumps.
+     - The wide configurations take their own bump map: the 40 um checkerboard from (20, 20) um
+       over the wide core, each point on an M9 strap of its rail, written by
+       ``flow/bump_map.py`` from the wide layout. The tall list moved unchanged into a file of
+       its own.
+     - sign-off ``ir`` under ``esc_wide`` and ``esc_wide_1250``; ``make bump-check`` on both
+       layouts, and its bad input, a VDD point moved onto the VSS strap beside it
+   * - W2
+     - medium
+     - Four pairs take 189.8 um of the 224.1 um core, leaving 34.3 um for both strips, so release
+       1.6's 14 um channel between the pair columns no longer fits, and the middle of the row is
+       the seam between banks 3 and 4, the place that cost 149 ps on the reader's address path
+       in release 1.1. Banks placed one by one on the 0.054 um site grid (16.72 um is 309.6
+       sites) overlap by 0.034 um where two backs meet.
+     - No channel between the middle pairs. The reader's address and control sit in the north
+       band beside the middle of the row, on the banks' address, enable and clock pin side. Each
+       macro is placed from the previous one's edge, rounded up to the next site. The first
+       routed wide layout (run w02) showed that backs 0.020 um apart break M4's 0.072 um spacing
+       between wide shapes (the banks' M1 to M4 obstructions), so backs stand at least 0.072 um
+       apart: 0.074 um, a pair every 880 sites. The strips' widths are derived from the rest,
+       with the 16 um lane fences in the west strip.
+     - placed timing at 800 ps on the reader's address path (``make place``, runs w01 and w03);
+       ``make check-layout`` (macro overlap, site grid and back spacing) and its bad input, bank 4
+       two sites west; the router's spacing check on the routed layout
+   * - W3
+     - medium
+     - At about 0.25 um the 570 east pins span 142.5 um about the edge's middle and reach down
+       to y 4.6 um, past the probe SRAM that the floorplan puts flush with the east core edge in
+       the south band (y 2.2 to 23.8 um). 81 pins would face a macro that blocks M1 to M4 at the
+       edge, and their output flops would sit at least 18 um from them, in the path class that
+       kept the least setup slack at 800 ps.
+     - The probe SRAM leaves the south-east corner for the north band, 8 um east of the middle
+       of the row with its pins facing the reader's probe registers there. No east pin faces a
+       macro, and the layout check fails if one does.
+     - ``make check-layout`` and its bad input, the probe SRAM flush with the east edge in the
+       south band (77 pins face it); setup at 800 ps on the ``vec_`` outputs (runs w01, w02)
+   * - W4
+     - medium
+     - Comparing only the tall floorplan's DEF with release 1.6's misses a shift in the pin,
+       power grid, spare or clock scripts, which shows only in the final DEF after routing,
+       extraction and the ECO stage, and never in CI. The spare stage took the spare regions'
+       bounds as the nominal strips (34 and 18 um) while the floorplan derives the strips'
+       widths (26.47 and 14.01 um) under the same names, so one "strip" figure in an outline file
+       would move the tall spare regions and regroup its spare clock gates while its floorplan
+       DEF stays the same.
+     - ``make stage-table`` builds release 1.6's commit and records its DEF checksum at every
+       stage, and ``make stage-compare`` holds each tall stage to it, in CI through scan
+       stitching and in the release run through the final DEF. The outline files keep the spare
+       regions' bounds (``spare_west_strip`` and the like) apart from the strip shares that the
+       floorplan derives its widths from.
+     - ``make stage-compare`` (14 stages, final 258d49a1...) and its bad input, bank 0 one site
+       east in the floorplan; CI step ``stages``
+   * - W5
+     - low
+     - The interface said that a new base layout, a new mask set, takes a new revision so that
+       software can tell releases apart, but the wide layout reads 0x03 like release 1.6, and a
+       later metal-only change on each layout would take 0x04 for two different fixes.
+     - The revision names the block's function as software sees it. Both layouts read 0x03 since
+       they are one netlist, the chip tells them apart by its own identification, and a later
+       change on either layout takes the next free value in the revision table. The interface's
+       rule and table say so.
+     - ``make revision`` at 0x03 on both final netlists; the interface specification, section
+       Identification
 
 The scan ports are not timed in the functional mode from release 1.3 on
 (plan item 5), an exception inside ``clk_core`` that rests on a proof: with

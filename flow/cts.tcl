@@ -390,6 +390,8 @@ foreach gate $spare_gates {
         if {$driver ne ""} {
             odb::dbInst_destroy $driver
         }
+        # The leaf may be a tap that a later gate would try.
+        set taps [lsearch -all -inline -not -exact -index 0 $taps $leaf]
         odb::dbNet_destroy $leaf
     }
     lassign [scan_location $gate] gate_x gate_y

@@ -92,7 +92,8 @@ proc snap {value grid} {
 # between pair columns (tall), the columns stand that far apart. Where the backs of neighbouring
 # pairs meet (wide), each macro is placed from the previous one's edge, rounded up to the next
 # site, since a bank is 309.6 sites wide and rounding each to the nearest site overlaps them by
-# 0.034 um.
+# 0.034 um. Backs stand at least back_spacing apart: their M4 obstructions are wide shapes, and
+# the router reads 0.020 um between two of them as a spacing violation.
 if {$column_gap > 0} {
     set block_width [expr {$pair_columns * $pair_width + ($pair_columns - 1) * $column_gap}]
     set strips [expr {$core_x1 - $core_x0 - $pair_columns * $pair_width - ($pair_columns - 1) * $column_gap}]
@@ -104,7 +105,7 @@ if {$column_gap > 0} {
             error "floorplan: pairs that meet back to back stand in one row"
         }
         lappend offsets $x
-        set gap [expr {[lindex $entry 0] % 2 ? 0.0 : $bank_channel}]
+        set gap [expr {[lindex $entry 0] % 2 ? $back_spacing : $bank_channel}]
         set x [expr {ceil(($x + $bank_width + $gap) / $site_width - 1e-6) * $site_width}]
     }
     set block_width [expr {[lindex $offsets end] + $bank_width}]

@@ -31,9 +31,8 @@ foreach {role master_name} $cluster_cells {
     incr cluster_width [[$db findMaster $master_name] getWidth]
 }
 
-# The cover reach leaves 6 um of the 25 um for the cell's place in its cluster (up to 3.2 um
-# from the centre) and for what later stages move or add.
-set spare_reach 19.0
+# The cover reach (spare_reach, from the outline) leaves the rest of the 25 um for the cell's place
+# in its cluster (up to 3.2 um from the centre) and for what later stages move or add.
 set spare_spacing 8.0
 # 59 clusters of 1.71 um2 make the plan's least spare area, 100 um2.
 set spare_minimum 60

@@ -10,7 +10,7 @@ flow = "build/wide/flow"
 layout = "final"
 
 [files]
-synth = "$flow/synth/esc.v"
+synth = "build/flow/synth/esc.v"
 def = "$flow/$layout/esc.def"
 gds = "$flow/$layout/esc.gds"
 

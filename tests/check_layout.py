@@ -244,8 +244,10 @@ def check_macros(report, layout, sizes, outline):
             report.check(abs(gap - column_gap) < 0.06,
                          f"macros: pairs {pair} and {pair + 1} stand {gap:.2f} um apart, {column_gap:.1f} um expected")
         else:
-            report.check(-0.0005 < gap < site - 0.0005,
-                         f"macros: pairs {pair} and {pair + 1} meet back to back, {gap:.3f} um apart, less than a site")
+            spacing = outline["back_spacing"]
+            report.check(spacing - 0.0005 < gap < spacing + site - 0.0005,
+                         f"macros: pairs {pair} and {pair + 1} meet back to back, {gap:.3f} um apart, "
+                         f"at least {spacing:.3f} um and less than a site more")
 
     # Overlap and site grid
     boxes = macro_boxes(layout, sizes)

@@ -15,6 +15,8 @@ set pair_rows 1
 set bank_channel 14.0
 set column_gap 0.0
 set bank_row_gap 0.0
+# M4's spacing between wide shapes
+set back_spacing 0.072
 set macro_halo 1.0
 
 # Bands and strips
@@ -47,12 +49,16 @@ set south_pitch_wide 0.96
 set south_pitch_narrow 0.576
 set south_clock_space 2.4
 
+# Cover reach: 7 um of the 25 um left for the place in the cluster and for later cells, since
+# a clock leaf buffer above bank 0 stood 25.8 um from the nearest spare at a reach of 19 um
+set spare_reach 18.0
+
 # Spare regions
 # The derived strips and the south band; the spare clock gates of the bank row split it at the
 # middle of the row
-set spare_west_strip 20.15
+set spare_west_strip 20.06
 set spare_south_band 30.0
-set spare_east_strip 14.1
+set spare_east_strip 14.04
 set spare_split x
 # Cluster places on every fourth row by y, since the bank row cuts each row into six segments
 set spare_rows levels
