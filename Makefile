@@ -751,8 +751,9 @@ spares: $(FINAL_DIR)/esc.odb $(SPARES_USED) $(SPARES_BASE_DEF) tests/check_spare
 	    $(SPARES_DIR)/rewired_unlisted.rpt
 
 # Picture of the final layout for the README, drawn by OpenROAD from the final DEF at 0.25 um
-# a pixel, with the spare clusters outlined and the spare clock gates boxed. doc/layout.png is a
-# committed copy of release 1.6's.
+# a pixel, with the spare clusters outlined and the spare clock gates boxed, and for the wide
+# layout the bank row and the strips outlined too. doc/layout.png is a committed copy of release
+# 1.6's, doc/layout_wide.png of release 1.7's wide layout.
 .PHONY: picture
 picture: $(FINAL_DIR)/esc.png
 
@@ -760,6 +761,7 @@ $(FINAL_DIR)/esc.png: $(call stamp,flow/picture.tcl) $(FINAL_DIR)/esc.odb
 	python3 -c 'import json, sys; print("\n".join(gate["name"] for gate in json.load(open(sys.argv[1]))["gates"]))' \
 	    $(SPARES_MANIFEST) > $(FINAL_DIR)/spare_gates.txt
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(FINAL_DIR)/esc.def PICTURE=$@ PICTURE_RESOLUTION=0.25 PICTURE_MARKS=$(FINAL_DIR)/spare_gates.txt \
+	    PICTURE_REGIONS=$(if $(filter tall,$(OUTLINE)),,1) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
 

@@ -84,6 +84,39 @@ if {[info exists ::env(PICTURE_MARKS)] && $::env(PICTURE_MARKS) ne ""} {
     close $file
 }
 
+# Bank row and strips, outlined on M9 with a broad line: the west strip, the banks' bounding box and
+# the east strip
+if {[info exists ::env(PICTURE_REGIONS)] && $::env(PICTURE_REGIONS) ne ""} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set line [expr {round(1.6 * $units)}]
+    set layer [[ord::get_db_tech] findLayer M9]
+    set row_x0 ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        set box [$inst getBBox]
+        if {$row_x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] row_x0 row_y0 row_x1 row_y1
+        }
+        set row_x0 [expr {min($row_x0, [$box xMin])}]
+        set row_y0 [expr {min($row_y0, [$box yMin])}]
+        set row_x1 [expr {max($row_x1, [$box xMax])}]
+        set row_y1 [expr {max($row_y1, [$box yMax])}]
+    }
+    set core [$block getCoreArea]
+    set regions [odb::dbNet_create $block region_marks]
+    $regions setSpecial
+    set wire [odb::dbSWire_create $regions ROUTED]
+    foreach box [list [list [$core xMin] [$core yMin] $row_x0 [$core yMax]] \
+            [list $row_x0 $row_y0 $row_x1 $row_y1] \
+            [list $row_x1 [$core yMin] [$core xMax] [$core yMax]]] {
+        lassign $box x0 y0 x1 y1
+        odb::dbSBox_create $wire $layer $x0 $y0 $x1 [expr {$y0 + $line}] STRIPE
+        odb::dbSBox_create $wire $layer $x0 [expr {$y1 - $line}] $x1 $y1 STRIPE
+        odb::dbSBox_create $wire $layer $x0 $y0 [expr {$x0 + $line}] $y1 STRIPE
+        odb::dbSBox_create $wire $layer [expr {$x1 - $line}] $y0 $x1 $y1 STRIPE
+    }
+}
+
 set resolution 0.1
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)

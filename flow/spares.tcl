@@ -136,6 +136,71 @@ foreach bterm [$block getBTerms] {
         puts $cell_file [format "%.3f %.3f" $x $y]
     }
 }
+
+# Repair buffers a long net along its way, which can cross a band where no cell stood at
+# placement: in the wide layout the lane reset's way from the south band to lane 3's reset
+# synchronizer took a buffer 26.4 um from the nearest spare. Where the outline asks for it, both
+# L-shaped ways from each net's driver to each load more than 20 um away are covered too.
+# Points over a macro or its halo, where no cell can stand, are left out.
+set halo_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend halo_boxes [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+        [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+proc cover_line {file x0 y0 x1 y1} {
+    set steps [expr {int(abs($x1 - $x0) + abs($y1 - $y0))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set fraction [expr {$steps ? double($step) / $steps : 0.0}]
+        set x [expr {$x0 + $fraction * ($x1 - $x0)}]
+        set y [expr {$y0 + $fraction * ($y1 - $y0)}]
+        set free 1
+        foreach box $::halo_boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            puts $file [format "%.3f %.3f" $x $y]
+        }
+    }
+}
+proc cover_way {file x0 y0 x1 y1} {
+    cover_line $file $x0 $y0 $x1 $y0
+    cover_line $file $x1 $y0 $x1 $y1
+    cover_line $file $x0 $y0 $x0 $y1
+    cover_line $file $x0 $y1 $x1 $y1
+}
+if {$spare_cover_ways} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] > 64} continue
+        set driver ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set driver [list [expr {min(max([microns [expr {([$box xMin] + [$box xMax]) / 2}]], $core_x0), $core_x1)}] \
+                    [expr {min(max([microns [expr {([$box yMin] + [$box yMax]) / 2}]], $core_y0), $core_y1)}]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [scan_location [$iterm getInst]]
+            }
+        }
+        if {$driver eq ""} continue
+        lassign $driver x0 y0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [scan_location [$iterm getInst]] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) > 20.0} {
+                cover_way $cell_file $x0 $y0 $x1 $y1
+            }
+        }
+    }
+}
 set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_pin_x [microns [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]]
 for {set x 6.0} {$x <= $scan_pin_x} {set x [expr {$x + 1.0}]} {

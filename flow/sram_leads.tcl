@@ -21,6 +21,7 @@ set lead_target 50.0
 set lead_low 47.0
 set lead_high 53.0
 set pin_buffers {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}
+set more_pin_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
 set source_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 set block [ord::get_db_block]
@@ -73,6 +74,24 @@ foreach buffer [$block getInsts] {
                     set best [list $pin_choice $source_choice]
                     set best_error [expr {abs($lead - $lead_target)}]
                     set best_lead $lead
+                }
+            }
+        }
+        # Where no choice comes within a ps of the window, the pin buffer may also take a stronger or
+        # weaker size (the first routed wide layouts left bank 1 at 45.0 ps with the fastest pair).
+        if {$best_lead < $lead_low - 1.0 || $best_lead > $lead_high + 1.0} {
+            foreach pin_choice $more_pin_buffers {
+                $buffer swapMaster [$db findMaster $pin_choice]
+                foreach source_choice [expr {$source eq "NULL" ? "none" : $source_buffers}] {
+                    if {$source ne "NULL"} {
+                        $source swapMaster [$db findMaster $source_choice]
+                    }
+                    set lead [sram_lead $macro]
+                    if {abs($lead - $lead_target) < $best_error} {
+                        set best [list $pin_choice $source_choice]
+                        set best_error [expr {abs($lead - $lead_target)}]
+                        set best_lead $lead
+                    }
                 }
             }
         }

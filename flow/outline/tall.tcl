@@ -43,6 +43,9 @@ set south_clock_space 2.4
 # Cover reach: 6 um of the 25 um left for the place in the cluster and for later cells
 set spare_reach 19.0
 
+# Spare cover of the long nets' ways: none, as release 1.6
+set spare_cover_ways 0
+
 # Spare regions
 # The regions that the spare stage names its clusters by take the plan's nominal strips, not the
 # derived widths above. Spare clock gates split the core and the west strip at the core's middle.

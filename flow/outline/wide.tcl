@@ -53,6 +53,9 @@ set south_clock_space 2.4
 # a clock leaf buffer above bank 0 stood 25.8 um from the nearest spare at a reach of 19 um
 set spare_reach 18.0
 
+# Spare cover of the long nets' ways, which cross the empty south-west band
+set spare_cover_ways 1
+
 # Spare regions
 # The derived strips and the south band; the spare clock gates of the bank row split it at the
 # middle of the row
