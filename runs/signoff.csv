@@ -63,3 +63,35 @@ esc_eco_1250,setup_slack_ns,0.011102
 esc_eco_1250,synth_cells,27980
 esc_eco_1250,timed_endpoints,49355
 esc_eco_1250,wire_length_um,384223
+esc_wide,bench_drain_vectors_per_cycle,1
+esc_wide,bench_dropped_words,0
+esc_wide,bench_slot_latency_cycles,17
+esc_wide,cell_area_um2,6418.7
+esc_wide,core_area_um2,33460.4
+esc_wide,die_area_um2,34271.6
+esc_wide,excepted_endpoints,1355
+esc_wide,exceptions,23
+esc_wide,hold_slack_ns,0.004342
+esc_wide,max_delays_ns,10.9412
+esc_wide,period_ns,0.941176
+esc_wide,power_mw,44.5349
+esc_wide,setup_slack_ns,0.080275
+esc_wide,synth_cells,27914
+esc_wide,timed_endpoints,49413
+esc_wide,wire_length_um,421471
+esc_wide_1250,bench_drain_vectors_per_cycle,1
+esc_wide_1250,bench_dropped_words,0
+esc_wide_1250,bench_slot_latency_cycles,17
+esc_wide_1250,cell_area_um2,6418.7
+esc_wide_1250,core_area_um2,33460.4
+esc_wide_1250,die_area_um2,34271.6
+esc_wide_1250,excepted_endpoints,1355
+esc_wide_1250,exceptions,23
+esc_wide_1250,hold_slack_ns,0.004342
+esc_wide_1250,max_delays_ns,11.7412
+esc_wide_1250,period_ns,0.8
+esc_wide_1250,power_mw,51.3507
+esc_wide_1250,setup_slack_ns,0.003826
+esc_wide_1250,synth_cells,27914
+esc_wide_1250,timed_endpoints,49413
+esc_wide_1250,wire_length_um,421471
