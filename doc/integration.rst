@@ -5,14 +5,191 @@ The block is one hard macro, ``esc``, of 151.5 x 226.3 um (core 149.4 x
 224.1 um). It holds nine SRAM macros, has signal pins on three edges and its
 supply on M9 straps, and routes its signals on M1 to M7. One layout serves
 two core clocks, the statement's 941.176 ps (1.0625 GHz) and 800 ps (1.25
-GHz). This note gives what the chip needs to place it, feed it, time it and
-test it. The ports and registers themselves are in the interface
-specification. The section on release 1.6 gives the new base layout, its
+GHz). Release 1.7 adds a second layout of the same netlist, 226.3 x 151.5 um,
+for a slot that is wider than tall (next section). This note gives what the
+chip needs to place it, feed it, time it and test it. The ports and registers
+themselves are in the interface specification. The section on release 1.6
+gives the new base layout, its
 spare clusters and clock gates, and how a later metal-only change uses them
 (runs q01 to q03). The sections on releases 1.5 and 1.4 give what they
 changed. The sections after them keep the figures of run l04, the layout of
 release 1.3 and its sign-off runs at both clocks, which later releases moved
 only by the amounts that their sections list.
+
+Release 1.7: the wide layout
+----------------------------
+
+Release 1.7 adds a derivative, the same netlist laid out a second time in a wide outline for a
+second chip floorplan, and keeps release 1.6's layout (the tall one) exactly as it was. Both are
+closed at 800 ps and signed off at both grades, the tall one under ``esc`` and ``esc_1250``, the
+wide one under ``esc_wide`` and ``esc_wide_1250``. Function, ports, registers and port timing
+rules are the same, and both read ``ID`` 0x45534303 (revision 0x03). The chip tells the two
+layouts apart by its own identification. A later change on either layout takes the next free
+revision (interface specification, section Identification). The wide layout's views are in
+``views/wide/`` (``make views OUTLINE=wide`` builds all of them in ``build/wide/views/``). The
+figures below come from run w04, the layout that the release run rebuilt.
+
+.. figure:: layout_wide.png
+
+   The wide layout's final layout (run w04, ``make picture OUTLINE=wide``): lanes on the west
+   edge, the engine port on the east, the bank row with its two strips outlined, spare clusters
+   outlined and the six spare clock gates boxed.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The die is 226.26 x 151.47 um (34,271.6 um2) with the core 1.08 um inside it, 224.1 x 149.31 um.
+The eight banks stand in one row of four facing pairs from x 21.1 to 211.1 um and y 30.24 to
+114.24 um, with the probe SRAM in the north band at (124.1, 127.4) um. Every interface keeps its
+edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Edge
+     - Layers
+     - Pins
+   * - west
+     - M4
+     - four lane groups of ten at 1.152 um, lane 0 north, each centred on its quarter of the
+       edge: ``lclk0`` to ``lclk3`` at y 131.72, 94.38, 57.08 and 19.74 um, ``lane0_frame`` at
+       the top (137.48 um) and ``lane3_data[0]`` at the bottom (15.13 um)
+   * - east
+     - M4 and M6, alternating
+     - the 570 engine port pins in release 1.6's order at 0.25 um (0.5 um on each layer), y
+       146.84 um (``vec_data[0]``) down to 4.62 um (``vec_data[511]``), with ``vec_valid`` (M4,
+       75.85 um) and ``vec_ready`` (M6, 75.60 um) at the middle. Each pin stands on its own
+       layer's nearest track, and no macro faces them.
+   * - south
+     - M5
+     - 125 pins in release 1.6's order and pitches from x 89.15 to 182.84 um, ``clk_core`` at
+       the middle (113.15 um) between ``cfg_clk`` (110.75 um) and ``scan_clk`` (115.55 um)
+   * - north
+     - none
+     - no signal pins
+
+The supply mesh is release 1.6's (M8 and M9 straps 1.6 um wide at 5.4 um), with the block's
+supply pins on M9. The sign-off takes the wide layout's own bump map,
+``signoff/bumps_wide.toml`` (12 bumps a rail, the 40 um checkerboard from (20, 20) um), since
+release 1.6's fixed points do not fit the wide die. A chip that bumps the block differently
+should check the drop with its own map.
+
+Lane clocks at SS and FF
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane's insertion from its ``lclk`` pin, the spread over its 18 capture flops and the worst
+data-to-clock mismatch of its bits, on the final layout's extracted parasitics (``make
+clock-targets OUTLINE=wide``, run w04), against 120, 15 and 60 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Lane
+     - Insertion SS
+     - Insertion FF
+     - Spread SS
+     - Spread FF
+     - Mismatch SS
+     - Mismatch FF
+   * - 0
+     - 82.7
+     - 44.9
+     - 3.1
+     - 1.7
+     - -18.8
+     - -9.6
+   * - 1
+     - 82.0
+     - 45.4
+     - 3.7
+     - 2.6
+     - -16.0
+     - -9.0
+   * - 2
+     - 79.3
+     - 43.9
+     - 3.5
+     - 2.8
+     - 15.8
+     - -8.5
+   * - 3
+     - 71.6
+     - 40.6
+     - 2.2
+     - 2.6
+     - 17.7
+     - 7.1
+
+The core tree's insertion is 307.6 ps at SS and 198.6 ps at FF, its skew with the spares 61.1
+and 45.8 ps. Every clock-tree pin is within 58.2 ps of slew at SS in both modes, and the SRAM
+clocks lead the core's median register by 47.6 to 53.3 ps at SS (34.1 to 37.5 ps at FF).
+
+Spare clusters and gates
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spares stage placed 86 clusters of release 1.4's 13 cells (148.8 um2 with the gates and their
+ties), within 21.5 um of every functional cell of the final layout. Its cover reach is 18 um in
+the wide outline, and it also covers the straight ways of every net to its loads more than 20 um
+away, since repair puts buffers along them in bands where no cell stood at placement. The lane and
+``cfg_clk`` pairs are ``spare_00`` to ``spare_04`` as in release 1.6. The 162 ``clk_core`` spare
+flops hang behind six spare clock gates, closed by their tie-low enables as in release 1.6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 36 16 12
+
+   * - Gate
+     - Group
+     - Clusters
+     - Lower left (um)
+     - Flops
+   * - ``spare_clock_gate_0``
+     - ``core_east``
+     - channels and north band east of x 113.1 um
+     - 142.506, 99.090
+     - 44
+   * - ``spare_clock_gate_1``
+     - ``core_west``
+     - channels and north band west of x 113.1 um
+     - 88.452, 97.470
+     - 34
+   * - ``spare_clock_gate_2``
+     - ``east``
+     - east strip
+     - 218.754, 90.450
+     - 16
+   * - ``spare_clock_gate_3``
+     - ``south``
+     - south band
+     - 133.920, 14.850
+     - 48
+   * - ``spare_clock_gate_4``
+     - ``west_north``
+     - west strip, north half
+     - 9.396, 106.380
+     - 10
+   * - ``spare_clock_gate_5``
+     - ``west_south``
+     - west strip, south half
+     - 8.532, 39.150
+     - 10
+
+At SS the spares arrive at 278.6 to 304.0 ps, against the core registers' latest of 307.6 ps.
+The spares manifest (``build/wide/flow/spares/spares.json``) lists every cluster and gate with
+its place and cells, and ``make spares OUTLINE=wide`` checks them.
+
+Metal-only changes on the wide layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal-only change on the wide layout follows release 1.6's procedure below, with the wide
+layout in every place of the tall one: it starts from the wide final DEF of release 1.7 (md5
+e0d6219f041e5bca44d2d5d04aff92c2), which ``make OUTLINE=wide final`` rebuilds, the
+``[frozen]`` comparison is against that DEF, the change is signed off under configurations of
+its own with the limits of ``esc_wide`` and ``esc_wide_1250``, and our own checks run with
+``OUTLINE=wide``. It takes the next free revision value, and the tall layout keeps 0x03 unless
+the same fix is made there too, under the same value.
 
 Release 1.6: a new base with gated spare clocks
 -----------------------------------------------
