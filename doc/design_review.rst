@@ -525,8 +525,9 @@ the bench runs the column says what covers a row, not that it passed.
        over the wide core, each point on an M9 strap of its rail, written by
        ``flow/bump_map.py`` from the wide layout. The tall list moved unchanged into a file of
        its own.
-     - sign-off ``ir`` under ``esc_wide`` and ``esc_wide_1250``; ``make bump-check`` on both
-       layouts, and its bad input, a VDD point moved onto the VSS strap beside it
+     - sign-off ``ir`` under ``esc_wide`` and ``esc_wide_1250`` (run w04: 0.68% and 0.79% on the
+       worst rail); ``make bump-check`` on both layouts, and its bad input, a VDD point moved onto
+       the VSS strap beside it
    * - W2
      - medium
      - Four pairs take 189.8 um of the 224.1 um core, leaving 34.3 um for both strips, so release
@@ -541,7 +542,8 @@ the bench runs the column says what covers a row, not that it passed.
        between wide shapes (the banks' M1 to M4 obstructions), so backs stand at least 0.072 um
        apart: 0.074 um, a pair every 880 sites. The strips' widths are derived from the rest,
        with the 16 um lane fences in the west strip.
-     - placed timing at 800 ps on the reader's address path (``make place``, runs w01 and w03);
+     - placed timing at 800 ps on the reader's address path (``make place``: +88.9 ps in run w01,
+       +129.4 ps in run w04);
        ``make check-layout`` (macro overlap, site grid and back spacing) and its bad input, bank 4
        two sites west; the router's spacing check on the routed layout
    * - W3
@@ -555,7 +557,8 @@ the bench runs the column says what covers a row, not that it passed.
        of the row with its pins facing the reader's probe registers there. No east pin faces a
        macro, and the layout check fails if one does.
      - ``make check-layout`` and its bad input, the probe SRAM flush with the east edge in the
-       south band (77 pins face it); setup at 800 ps on the ``vec_`` outputs (runs w01, w02)
+       south band (77 pins face it); setup at 800 ps on the ``vec_`` outputs (+21.5 ps placed in
+       run w01, +50.4 ps at sign-off in run w04)
    * - W4
      - medium
      - Comparing only the tall floorplan's DEF with release 1.6's misses a shift in the pin,

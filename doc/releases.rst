@@ -3,7 +3,7 @@ Cherrystone-ESC releases
 ========================
 
 A release is one final layout, built by make from its commit and known by the md5 checksum of its
-final DEF. From release 1.2 on, a new base layout is closed at 800 ps and signed off under ``esc``
+final DEF, or from release 1.7 on a pair of layouts of one netlist, one for each outline. From release 1.2 on, a new base layout is closed at 800 ps and signed off under ``esc``
 (941.176 ps) and ``esc_1250`` (800 ps). A change on a released layout is signed off under
 configurations of its own, with the same limits and a frozen comparison against the layout that
 it started from. Each release has a release run, ``make signoff`` in a fresh clone of the release
@@ -18,6 +18,12 @@ commit with an empty build folder. Run names are those of the runs table.
      - Final DEF md5
      - Runs
      - Change
+   * - 1.7
+     - ddd0def
+     - tall 258d49a158672a77917ab4bb23419288, wide e0d6219f041e5bca44d2d5d04aff92c2
+     - w01 to w05
+     - the same netlist in a second, wide outline (``esc_wide``, ``esc_wide_1250``) beside release
+       1.6's tall layout, which is rebuilt exactly
    * - 1.6
      - 014bfa1
      - 258d49a158672a77917ab4bb23419288
@@ -67,6 +73,64 @@ a DEF with one component moved. ``make release-1.1`` builds releases 1.0 and 1.1
 ``make release-1.4`` one release each, and ``make release-1.5`` release 1.5 with release 1.4's DEF
 checked on the way. None of them is part of ``make signoff``. A clone needs the release commits in
 its history.
+
+Release 1.7
+-----------
+
+Release 1.7 adds a derivative for a second chip floorplan: the same synthesized netlist (md5
+a9d43a33...) laid out in a wide outline, 1.5:1 wider than tall, with every interface on the same
+edge, closed at 800 ps and signed off under ``esc_wide`` (941.176 ps) and ``esc_wide_1250`` (800
+ps). Release 1.6's tall layout stays exactly as it was and is signed off again under ``esc`` and
+``esc_1250``. Function, registers and ``ID`` (0x45534303) do not change, and the lock keeps
+release 1.5's bench.
+
+* The figures that the floorplan, pin, lane fence and spare scripts take from the outline are in
+  ``flow/outline/tall.tcl`` and ``flow/outline/wide.tcl``. ``make stage-table`` records release
+  1.6's DEF checksum at every stage from its commit, and ``make stage-compare`` holds the tall
+  build to it (CI through scan stitching, the release run through the final DEF).
+* The wide floorplan has the eight banks in one row of four facing pairs, the reader's address and
+  control in the north band above the middle seam, the probe SRAM beside it, and the 570 engine
+  pins at 0.25 um on the 151.5 um east edge.
+* The wide configurations take their own supply bump map (``signoff/bumps_wide.toml``, from
+  ``flow/bump_map.py``), and the tall list moved unchanged into ``signoff/bumps_tall.toml``.
+* Both layouts read revision 0x03. A later change on either takes the next free value.
+
+Runs w01 to w04 made the wide layout in the working tree, and run w04 was signed off with
+``--record``. Run w05 is the release run, ``make signoff`` in a fresh clone of ddd0def with an empty
+build folder, which builds and signs off both layouts, with ``make release-1.5`` and ``make
+release-1.4`` in the same clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Result in run w05
+     - ``esc``
+     - ``esc_1250``
+     - ``esc_wide``
+     - ``esc_wide_1250``
+   * - sign-off with the release bars
+     - ``SIGNOFF PASS``, 31 passed (views 4 of 4, faults 8 of 8, record 18 of 18)
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 31 passed (views 4 of 4, faults 8 of 8, record 18 of 18)
+     - ``SIGNOFF PASS``, 29 passed
+   * - power at TT on the workload (goal)
+     - 44.63 mW (44.68)
+     - 51.48 mW (51.53)
+     - 44.54 mW (45.52)
+     - 51.35 mW (52.51)
+   * - final DEF
+     - 258d49a1..., all 14 stages equal to release 1.6's
+     -
+     - e0d6219f..., all 14 stages equal to run w04's
+     -
+
+Our own checks passed on both layouts with each bad input failing, and the whole ``make
+signoff`` took 105 minutes. ``make release-1.5`` and ``make release-1.4`` in the same clone
+rebuilt both older releases (626bdb5f... with release 1.5's patch record, e6f4a89b...) in 18
+minutes. CI (``.ci/run``, with the new steps ``stages`` and ``wide-flow``) passed 10 of 10 steps
+in 32 minutes in a fresh clone of d173288 with an empty HOME; the commits after it to ddd0def add
+the wide views, stage table, sign-off record and documents.
 
 Release 1.6
 -----------

@@ -390,6 +390,54 @@ taps. A dash means the stage was not reached.
      - 0
      - 0
      - 6,392
+   * - w01
+     - release 1.7: the wide outline, one row of four pairs, reader's control above the middle
+       seam, probe SRAM in the north band, east pins at 0.25 um
+     - global route
+     - +7.6 (800 ps)
+     - 0
+     - +0.6
+     - 1
+     - -
+     - 6,178
+   * - w02
+     - wide: spare places counted by row, spare gates listed first, spare subtree target, port
+       buffers on ``dont_touch`` loads
+     - routed, own checks
+     - -
+     - -
+     - -
+     - 0
+     - 3
+     - 6,418
+   * - w03
+     - wide: bank backs 0.074 um apart, spare reach 18 um, tap list without destroyed leaves
+     - sign-off, FAIL (record); own checks, FAIL (SRAM lead 44.8 ps, spare reach 26.4 um)
+     - +1.7 (800 ps)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 6,421
+   * - w04
+     - wide: spare cover of long nets' ways, wider SRAM lead step; signed off with ``--record``
+     - sign-off, PASS
+     - +3.8 (800 ps), +80.3 (941 ps)
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 6,419
+   * - w05
+     - release 1.7: ``make signoff`` from a fresh clone of ddd0def (both layouts, all four
+       configurations), ``make release-1.5`` and ``make release-1.4``
+     - sign-off, PASS (all four)
+     - +3.8 (800 ps), +80.3 (941 ps) wide; +7.4, +80.4 tall
+     - 0
+     - +4.3 wide, +2.0 tall
+     - 0
+     - 0
+     - 6,419 wide, 6,392 tall
 
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
@@ -403,4 +451,4 @@ s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
 s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst,
 g06_bench_at_grade.rst, l01_power_baseline.rst, l02_sram_clock_gates.rst,
 l03_hold_at_cause.rst, l04_l05_release.rst, m01_m02_spares.rst, n01_n02_metal_eco.rst,
-q01_q03_release_1_6.rst.
+q01_q03_release_1_6.rst, w01_w05_release_1_7.rst.

@@ -58,7 +58,10 @@ bank 0's enable with 261 ps to spare. The probe word's 136 um are from the probe
 reader's per-slot probe registers, which the placer keeps near the output strip where the probe
 bits leave. At global route run w01 read +7.63 ps of setup and +0.59 ps of hold with one gcell
 edge over capacity (release 1.6: +7.94 and +0.24 ps, four edges), and 506.7 mm of wire against
-462.4 mm.
+462.4 mm. Run w04's global route left four gcell edges one track over, all in the south band (x
+147 to 169 um, y 19 to 28 um, tightest area 94%), and none at the east edge, where the 570
+engine pins stand 0.5 um apart on each of M4 and M6. The router reached every pin there with no
+violation.
 
 Layouts
 -------
@@ -208,3 +211,49 @@ Run w04, ``make clock-targets OUTLINE=wide`` at SS in ``func``::
 Run w04, ``make spares OUTLINE=wide``::
 
     pass  reach: 31563 functional cells, worst 21.52 um, limit 25 um
+
+Release run
+-----------
+
+Run w05, ``make signoff`` in a fresh clone of ddd0def beside the lock with an empty build folder,
+built both layouts from the one synthesized netlist and signed them off, and ``make release-1.5``
+and ``make release-1.4`` ran in the same clone beside it::
+
+    SIGNOFF PASS esc: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS esc_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    stages: PASS                      (tall, 14 stages against release 1.6's, final 258d49a1...)
+    SIGNOFF PASS esc_wide: 31 passed; not applicable: frozen, antenna, levels
+    PASS  rebuilt      4 of 4 items passed
+    PASS  faults       8 of 8 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS esc_wide_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=51.351 period_ns=0.8 setup_slack_ns=0.003826 hold_slack_ns=0.004342 ...
+    stages: PASS                      (wide, 14 stages against run w04's, final e0d6219f...)
+
+    build/releases/1.5/src/build/flow/final/esc.def: OK
+    build/releases/1.5/src/build/flow/patch_final/esc.def: OK
+    release 1.5: the rebuilt patch record equals eco/strobe_rise.txt
+    build/releases/1.4/src/build/flow/final/esc.def: OK
+
+Every own check passed on both layouts, each with its bad inputs failing: the four-state, bench
+case and seed sweep checks once, and on each layout the four-state layout run, scan shift,
+equivalence of the final netlist, clock targets, SLVT share, layout check, timing model check,
+spares, revision trace and read, bump map and stage comparison. ``make signoff`` took 105 minutes,
+the two older releases 18 minutes beside it.
+
+What failed or went unchecked
+-----------------------------
+
+* The wide layout's setup slack at 800 ps is +3.8 ps, on ``vec_ready`` into the ready flop (the
+  tall layout's +7.4 ps). The tree stage hangs the ready flop on an early clock buffer of its own
+  in both layouts by the same rule, and no attempt was made to widen the margin.
+* The SRAM lead step's stronger and weaker pin buffers were not needed on the release layout, so
+  that path of the step has not run on a layout.
+* The wide spare cover takes 86 clusters (148.8 um2, 0.44% of the core) against the tall layout's
+  74; the ways of long nets pull some clusters into bands that hold few cells.
+* The tall flow keeps two rules that only its outline needs, the spare places counted by row
+  segment and the spare regions' nominal strips, so that it rebuilds release 1.6 exactly.
+* The sign-off's timing and equivalence judge the spare gates open on both layouts, as in release
+  1.6; only our own proof compares them closed.
+* The wide picture in the integration notes is drawn from run w04's final DEF in the working
+  tree, which run w05 rebuilt with the same checksum.

@@ -23,7 +23,9 @@ than tall, with every interface on the same edge. The wide layout has the eight 
 the reader's control above its middle and the probe SRAM beside it, and is signed off under
 `esc_wide` and `esc_wide_1250`. Its picture and pin map are in the
 [integration notes](doc/integration.rst). Function, registers and `ID` (0x45534303) are release
-1.6's in both. The release run of both layouts is in the release history. The history of every release is in
+1.6's in both. In a fresh clone of ddd0def, `make signoff` gave `SIGNOFF PASS` with the release bars under
+`esc`, `esc_1250`, `esc_wide` and `esc_wide_1250`, rebuilt both final DEFs (tall 258d49a1..., wide
+e0d6219f...) and passed every own check on both (run w05). The history of every release is in
 [Cherrystone-ESC releases](doc/releases.rst).
 
 The complete RTL places about 32,900 cells against the statement's estimate of 50,000, and no
@@ -33,7 +35,8 @@ specification's macro powers, so they are estimates.
 ## Targets and results
 
 The tall layout's figures come from run q01 under `esc` and `esc_1250` and our own checks (the
-release run w05 rebuilt the same layout), the wide layout's from run w04 under `esc_wide` and
+release run w05 rebuilt the same layout and read the same sign-off figures), the wide layout's
+from run w04 (rebuilt in run w05) under `esc_wide` and
 `esc_wide_1250` and our own checks. Pairs are 941.176 / 800 ps, or SS / FF. The wide layout's
 power target is 2% over the tall one's, since its write bus and tone vectors are longer.
 
