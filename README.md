@@ -63,7 +63,7 @@ power target is 2% over the tall one's, since its write bus and tone vectors are
 | static IR drop, worst rail | 2% | 0.55 / 0.64% | 0.68 / 0.79% | ir |
 | DRC and LVS, signal layers | clean, M1 to M7 | pass, M2 to M7 | pass, M2 to M7 | decks, routing |
 | full scan | 16 chains | 714 flops each | 715 or 716 flops each | scan-shift |
-| mutants, line and branch coverage | 26 of 30, 14 of 20, 90% | 28 of 30, 19 of 20, 98.75%, 97.75% | the same RTL and bench | mutants, coverage |
+| mutants, line and branch coverage | 26 of 30, 14 of 20, 90% | 28 of 30, 19 of 20, 98.75%, 97.75% | 28 of 30, 19 of 20, 98.75%, 97.75% | mutants, coverage |
 
 ## Open items
 
