@@ -129,8 +129,8 @@ Our own checks passed on both layouts with each bad input failing, and the whole
 signoff`` took 105 minutes. ``make release-1.5`` and ``make release-1.4`` in the same clone
 rebuilt both older releases (626bdb5f... with release 1.5's patch record, e6f4a89b...) in 18
 minutes. CI (``.ci/run``, with the new steps ``stages`` and ``wide-flow``) passed 10 of 10 steps
-in 32 minutes in a fresh clone of d173288 with an empty HOME; the commits after it to ddd0def add
-the wide views, stage table, sign-off record and documents.
+in 32 minutes in a fresh clone of d173288 with an empty HOME, and 10 of 10 in 22 minutes on
+b0aab5b, which adds the wide views, stage table, sign-off record and documents.
 
 Release 1.6
 -----------
