@@ -197,7 +197,9 @@ Ports
      - chain outputs, defined in shift mode only; in functional mode each
        shows the last flop of its chain, which may be unknown after reset
 
-In functional mode ``test_mode`` and ``scan_en`` are 0.
+In functional mode ``test_mode`` and ``scan_en`` are 0. Outside its resets, a
+lane clock may stop between reports, and ``cfg_clk`` while no request is in
+progress.
 
 
 Lanes
@@ -416,9 +418,9 @@ normally.
 Interrupt and strobe
 --------------------
 
-``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit, brought to
-``cfg_clk`` through a two-flop synchronizer, so it follows the core within
-three ``cfg_clk`` cycles. After a write to ``IRQ_STATUS`` or ``IRQ_ENABLE``,
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. It is brought to ``cfg_clk`` through a two-flop synchronizer,
+so it follows the core within three ``cfg_clk`` cycles. After a write to ``IRQ_STATUS`` or ``IRQ_ENABLE``,
 ``irq`` shows the new value no later than two ``cfg_clk`` cycles after that
 write's ``cfg_ack`` rises.
 
@@ -469,7 +471,9 @@ ignored, except that any write to a counter clears it.
      - ``LINE_MASK``
      - RW
      - 0x0000FFFF
-     - [15:0] lines expected in every slot
+     - [15:0] lines expected in every slot. A slot that a write makes
+       complete still waits while a report into it is open, and that
+       report's good end completes its line.
    * - 0x000C
      - ``BAND_START``
      - RW
@@ -517,13 +521,16 @@ ignored, except that any write to a counter clears it.
      - RO
      - 0x00000000
      - [1:0] slot *s* in use (reserved, complete or being read). [3:2] slot
-       *s* complete. [4] base set. [5] a slot is being read.
+       *s* complete. [4] base set. [5] a slot is being read, from the
+       reader's take to the slot's release. While a report is open,
+       ``STATUS`` and ``BASE`` show the reservation and base that it made.
    * - 0x0034
      - ``BASE``
      - RO
      - 0x00000000
      - [15:0] window base count; keeps its last value while the base is
-       unset
+       unset. If an open report that set the base fails, ``BASE`` keeps that
+       count.
    * - 0x0040 + 4\ *k*
      - counter *k*
      - RO, write clears
@@ -554,8 +561,9 @@ ignored, except that any write to a counter clears it.
        holding[63:32].
 
 A write to ``DECIMATION``, ``TONE_COUNT`` or ``PROBE_LENGTH`` with a value
-outside its range leaves the register unchanged. A ``LINE_WIDTH`` field below
-3 is stored as written, and that line's reports then always fail the width
+outside its range leaves the register unchanged. Bits above the field are
+ignored, and the field is checked against its range. A ``LINE_WIDTH`` field
+below 3 is stored as written, and that line's reports then always fail the width
 check. ``SWAP[17]`` is 0 after reset, so table A (SRAM words 0 to 63) is
 active and table B (words 64 to 127) is pending. The probe SRAM is not
 cleared by any reset. Its contents are unknown after power-up until software
@@ -660,7 +668,8 @@ Counters
      - 0x0060
      - length error
      - report of the wrong length, one that ends within its header, or one
-       closed by ``rst_lane_n``
+       closed by ``rst_lane_n``. A report that ends at word 0 or 1 is counted
+       here, and its header is not judged.
    * - 9
      - 0x0064
      - alignment error
@@ -795,6 +804,8 @@ or resource, with the outcome in each.
    * - write to ``TIMEOUT`` while slots are in flight
      - The new value is compared at each strobe with every slot's and
        position's strobe count, which keeps counting while ``TIMEOUT`` is 0.
+       A slot or position whose strobe count is at or above ``TIMEOUT`` at a
+       strobe times out.
    * - ``sf_strobe`` rise meeting a write to ``TIMEOUT``
      - A strobe is compared with ``TIMEOUT`` once, in one cycle. A write that
        lands in that cycle applies from the next strobe, so the strobe sees

@@ -77,7 +77,7 @@ The plan leaves these open, and the model fixes them as follows.
   before any slot reserved after the resync (older one first), and their release does not move the base.
 * A report that needs a slot while both slots hold complete slots from before a resync is dropped.
 * The timeout must be exactly 2 for a silent, masked-in line to lose nothing (see the timeout cases
-  below). With the reset value 4, a silent line makes the tracker drop reports of the counts that arrive
+  below). With ``TIMEOUT`` 3 or more, a silent line makes the tracker drop reports of the counts that arrive
   while the oldest slot waits for its timeout, until software clears the line's ``LINE_MASK`` bit.
 * In the full 16-bit space the base falls behind the sender by about (1 - 1/timeout) of a position per
   superframe while no report passes at all (all lines down). After about 2^15 superframes of silence new
