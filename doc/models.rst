@@ -267,7 +267,7 @@ testbench case:
    * - ``timeout_three_silent_line``
      - timeout 3 (``timeout_3``)
      - Line 0 is silent. Count 0 waits for its timeout at strobe 3, so the report for count 2 (strobe 2) is
-       dropped as early. The reset value 4 loses more counts the same way.
+       dropped as early. A larger ``TIMEOUT`` loses more counts the same way.
    * - ``valid_held_in_stall``
      - ``vec_valid`` gated with the output register (``valid_gated``)
      - Ready falls, the held vector is presented again with valid high two cycles after ready fell (design
