@@ -97,7 +97,12 @@ module esc #(
     wire lane_side_rst_n;
     wire [3:0] lane_rst_n_sync;
 
-    cell_reset_sync u_core_reset_sync (
+    // Every core flop resets synchronously, and the reset also gates SRAM enables and addresses,
+    // so the core takes its assertion at a clock edge as well. An assertion between edges could
+    // move those pins inside the macros' setup and hold window.
+    cell_reset_sync #(
+        .CLOCKED_ASSERT (1)
+    ) u_core_reset_sync (
         .clk       (core_clk),
         .rst_n     (rst_core_n),
         .rst_n_out (core_rst_n_sync)
