@@ -60,7 +60,7 @@ reason = "the read data is loaded before the done level rises and is taken on th
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_lane_n", "rst_cfg_n"]
-reason = "asynchronous resets, released through cell_reset_sync in each domain; rst_lane_n enters the running core through a two-flop cell_sync on both edges"
+reason = "asynchronous resets, released through cell_reset_sync in each domain; rst_core_n is asserted in the core at a clk_core edge as well, through its synchronizer's second flop, so that no SRAM pin moves between edges; rst_lane_n enters the running core through a two-flop cell_sync on both edges"
 
 # Structure
 
