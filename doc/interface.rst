@@ -249,7 +249,8 @@ Rules
 * **Idle.** When ``vec_valid`` is low, ``vec_data``, ``vec_probe`` and
   ``vec_tag`` have no meaning.
 * **Reset.** ``vec_valid`` is low from at most two ``clk_core`` edges after
-  ``rst_core_n`` is asserted until the first slot completed after the reset
+  ``rst_core_n`` is asserted (three if it falls within the first edge's setup
+  window) until the first slot completed after the reset
   is delivered. ``vec_ready`` is ignored while the core is in reset.
 
 Fields
