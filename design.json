@@ -45,7 +45,7 @@
       "+test=workload",
       "+test=errors",
       "+test=stalls",
-      "+test=slots",
+      "+test=slots,partial_group",
       "+test=timeout,strobe",
       "+test=window",
       "+test=probe",
