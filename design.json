@@ -43,7 +43,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=errors",
+      "+test=errors,skew_swing",
       "+test=stalls",
       "+test=slots,partial_group",
       "+test=timeout,strobe",

@@ -155,6 +155,8 @@ package esc_model_pkg;
     int        cut_bytes;
     int        idle_lane;       // one false idle byte on this lane at idle_byte
     int        idle_byte;
+    int        overrun_lane;    // frame stays high on this lane for overrun_bytes past the report's end
+    int        overrun_bytes;
     bit        reset_cut;       // a reset ended this report at the pins
     int        reset_words;     // words that got in before that reset
     int        keep_words;      // report cut to this many words at the sender, 0 for all
@@ -165,6 +167,7 @@ package esc_model_pkg;
     // sender view
     int        gap;             // idle bytes before the report, at least
     bit        long_gap;        // every lane idle long enough to align on this report
+    int        realign;         // 1 or 0 where the test places the gap itself, -1 to judge it from the gap
     real       start_time;
     real       end_time;        // last edge of the last byte, latest lane
     real       idle_from;       // last frame-high byte before the gap, latest lane
@@ -191,6 +194,8 @@ package esc_model_pkg;
       cut_bytes = 0;
       idle_lane = -1;
       idle_byte = 0;
+      overrun_lane = -1;
+      overrun_bytes = 0;
       reset_cut = 0;
       reset_words = 0;
       keep_words = 0;
@@ -199,6 +204,7 @@ package esc_model_pkg;
       not_before = 0.0;
       gap = 2;
       long_gap = 0;
+      realign = -1;
       start_time = 0.0;
       end_time = 0.0;
       idle_from = 0.0;
@@ -510,7 +516,8 @@ package esc_model_pkg;
         seen_words = r.idle_byte;
         truncated = 1;
       end
-      if (truncated) begin
+      // Frame bytes left on one lane after the others ended leave the report itself whole
+      if (truncated || (r.overrun_lane >= 0 && r.overrun_bytes > 0)) begin
         aligned = 0;
         count_event(CNT_ALIGN);
       end
