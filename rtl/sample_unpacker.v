@@ -1,9 +1,9 @@
 // The unpacker turns payload words into bank writes of four tones, each {Q16, I16}.
 // A group of four tones at width w is exactly w payload bytes, so the word that brings
-// a group's last byte completes it, and no word completes two groups. The last five
-// words stay in a window register, and the next cycle picks the group out by its end
-// byte and spreads its eight components over 16-bit fields; a last group that ends
-// beyond the payload is completed with zero words.
+// a group's last byte completes it. The last five words stay in a window register, and
+// the next cycle picks the group out by its end byte and spreads its eight components
+// over 16-bit fields. A last group that ends beyond the payload takes the zero words
+// that it lacks into the window together with the last word.
 module sample_unpacker (
     input  wire         clk,
     input  wire         rst,
@@ -47,13 +47,14 @@ module sample_unpacker (
 
     // Word intake
     //
-    // remaining counts the bytes of the current group still to come; the word
-    // completes the group when it brings them all.
+    // end_byte is the position of the current group's last byte, counted in bytes from
+    // the start of the next word. A word completes the group when the position falls
+    // within it (0 to 3), and the last word completes it in any case.
 
     reg        receiving;
-    reg        flushing;
+    reg        padding;
     reg        groups_done;
-    reg [4:0]  remaining;
+    reg [4:0]  end_byte;
     reg [5:0]  group;
     reg [8:0]  tone_count;
     reg [3:0]  last_mask;
@@ -67,36 +68,47 @@ module sample_unpacker (
     wire       real_word;
     wire       word_in;
     wire [4:0] width_now;
-    wire [4:0] remaining_now;
+    wire [4:0] first_end_byte;
+    wire [4:0] end_byte_now;
+    wire [4:0] end_byte_next;
     wire [5:0] group_now;
     wire [8:0] tone_count_now;
     wire [8:0] tones_through;
     wire       done_now;
+    wire [1:0] pad_words;
     wire       complete;
     wire       final_group;
     wire [3:0] last_mask_now;
     wire [3:0] end_hot;
     wire [12:0] width_hot;
 
-    assign start = payload_valid & ~receiving & ~flushing;
+    assign start = payload_valid & ~receiving & ~padding;
 
     // An abort does not reach a report whose last word has arrived: its end may
     // already be on the way to the tracker.
-    assign abort_now = report_abort & ~flushing & ~(payload_valid & payload_last);
+    assign abort_now = report_abort & ~padding & ~(payload_valid & payload_last);
     assign close = payload_last & ~payload_valid;
-    assign real_word = payload_valid & ~flushing & ~abort_now;
-    assign word_in = real_word | flushing;
+    assign real_word = payload_valid & ~padding & ~abort_now;
+    assign word_in = real_word | padding;
 
     assign width_now = start ? payload_width : report_width;
-    assign remaining_now = start ? payload_width : remaining;
+    assign first_end_byte = payload_width - 5'd1;
+    assign end_byte_now = start ? first_end_byte : end_byte;
     assign group_now = start ? 6'd0 : group;
     assign done_now = start ? 1'b0 : groups_done;
     assign tone_count_now = start ? payload_tone_count : tone_count;
     assign tones_through = {1'b0, group_now, 2'b00} + 9'd4;
     assign last_mask_now = start ? tone_mask(payload_tone_count[1:0]) : last_mask;
 
-    // The group's last byte in the word is byte remaining_now - 1
-    assign end_hot = {remaining_now[1:0] == 2'd0, remaining_now[1:0] == 2'd3, remaining_now[1:0] == 2'd2, remaining_now[1:0] == 2'd1};
+    // Zero words after the incoming one that bring the last group's end into the window.
+    // This selects the shift of all 152 window bits, so it is decoded from flops without
+    // going through start.
+    assign pad_words = ~(payload_last | padding) ? 2'd0
+                     : (receiving | padding) ? end_byte[3:2]
+                     : first_end_byte[3:2];
+
+    // Byte of the group's end within its word, with or without padding
+    assign end_hot = {end_byte_now[1:0] == 2'd3, end_byte_now[1:0] == 2'd2, end_byte_now[1:0] == 2'd1, end_byte_now[1:0] == 2'd0};
 
     genvar width_index;
     generate
@@ -105,28 +117,31 @@ module sample_unpacker (
         end
     endgenerate
 
-    assign complete = word_in & ~done_now & (remaining_now <= 5'd4);
+    assign complete = word_in & ~done_now & ((end_byte_now < 5'd4) | payload_last | padding);
     assign final_group = complete & ((tones_through >= tone_count_now) | (group_now == 6'd63));
 
+    // When the last word also completes the group before the last one, the last group
+    // is written from a padding cycle right after it, because only one write leaves per
+    // cycle. This happens at widths 5, 6, 7, 9 and 11 only.
     always @(posedge clk) begin
         if (rst) begin
             receiving <= 1'b0;
-            flushing <= 1'b0;
-        end else if (flushing) begin
-            if (final_group) begin
-                flushing <= 1'b0;
-            end
+            padding <= 1'b0;
+        end else if (padding) begin
+            padding <= 1'b0;
         end else if (abort_now || close) begin
             receiving <= 1'b0;
         end else if (real_word) begin
             receiving <= ~payload_last;
-            flushing <= payload_last & ~final_group & ~done_now;
+            padding <= payload_last & ~final_group & ~done_now;
         end
     end
 
+    assign end_byte_next = complete ? (end_byte_now + width_now - 5'd4) : (end_byte_now - 5'd4);
+
     always @(posedge clk) begin
         if (word_in) begin
-            remaining <= complete ? (remaining_now + width_now - 5'd4) : (remaining_now - 5'd4);
+            end_byte <= end_byte_next;
             group <= complete ? (group_now + 6'd1) : group_now;
             groups_done <= done_now | final_group;
         end
@@ -145,11 +160,21 @@ module sample_unpacker (
     // Window of the last five words, newest at the top. The oldest word's low byte
     // is never selected, so it is not kept.
     wire [159:8] window;
-    wire [31:0] word_data;
-    wire [159:8] window_next;
+    wire [31:0]  word_data;
+    wire [255:8] stream;
+    reg  [159:8] window_next;
 
-    assign word_data = real_word ? payload_data : 32'd0;
-    assign window_next = {word_data, window[159:40]};
+    assign word_data = padding ? 32'd0 : payload_data;
+    assign stream = {96'd0, word_data, window[159:40]};
+
+    always @(*) begin
+        case (pad_words)
+            2'd1: window_next = stream[191:40];
+            2'd2: window_next = stream[223:72];
+            2'd3: window_next = stream[255:104];
+            default: window_next = stream[159:8];
+        endcase
+    end
 
     genvar slice;
     generate
@@ -292,7 +317,7 @@ module sample_unpacker (
             localparam [0:0] SLOT = slot;
 
             assign busy[slot] = (payload_valid & (payload_slot == SLOT))
-                              | ((receiving | flushing) & (report_slot == SLOT))
+                              | ((receiving | padding) & (report_slot == SLOT))
                               | (select_valid & (select_slot == SLOT));
 
             assign writing[slot] = wr_valid & (wr_addr[7] == SLOT);
