@@ -238,6 +238,7 @@ module reg_file (
 
     // Small control fields
     reg active_table;
+    reg arm_written;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -259,15 +260,19 @@ module reg_file (
         end
     end
 
-    // A SWAP write with bit 16 set arms the swap, and wins over a swap_done in the same cycle.
+    // A SWAP write with bit 16 set arms the swap. swap_done comes a cycle after the hand-over that
+    // took the arm, so an arm written in that hand-over's cycle, or in the cycle of swap_done, is
+    // a new one and stays set.
     always @(posedge clk) begin
         if (rst) begin
             cfg_swap_arm <= 1'b0;
             active_table <= 1'b0;
+            arm_written <= 1'b0;
         end else begin
+            arm_written <= write & select_swap & reg_wdata[16];
             if (write & select_swap & reg_wdata[16]) begin
                 cfg_swap_arm <= 1'b1;
-            end else if (swap_done) begin
+            end else if (swap_done & ~arm_written) begin
                 cfg_swap_arm <= 1'b0;
             end
             if (swap_done) begin
