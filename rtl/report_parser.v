@@ -2,8 +2,8 @@
 // the CRC-32 over header and payload at 32 bits per cycle and counts the payload words.
 // Header word 1 goes to the slot tracker as it arrives, and payload words wait one stage,
 // so that the tracker's answer (two cycles after hdr_valid) decides whether they go to the
-// unpacker. The end of an accepted report is judged against the expected length once that
-// answer is registered.
+// unpacker. The end of an accepted report is judged in the cycle of its CRC word, or once the
+// expected length is known if that is later, and reaches the tracker registered in the next cycle.
 module report_parser (
     input  wire        clk,
     input  wire        rst,
@@ -111,7 +111,6 @@ module report_parser (
     reg  [1:0]  in_state;
     reg  [31:0] crc;
     reg  [9:0]  rx_count;
-    reg  [1:0]  since_header;
     reg  [4:0]  header_width;
     reg  [5:0]  one_word_tones;
     reg  [5:0]  two_word_tones;
@@ -187,17 +186,6 @@ module report_parser (
             header_width <= word_data[4:0];
             one_word_tones <= tones_in_words(word_data[4:0], 1);
             two_word_tones <= tones_in_words(word_data[4:0], 2);
-        end
-    end
-
-    // Age of the newest header in cycles, saturating at 3
-    always @(posedge clk) begin
-        if (rst) begin
-            since_header <= 2'd3;
-        end else if (header_second) begin
-            since_header <= 2'd1;
-        end else if (since_header != 2'd3) begin
-            since_header <= since_header + 2'd1;
         end
     end
 
@@ -398,41 +386,61 @@ module report_parser (
 
     // End of report
     //
-    // The end is judged once the report's answer and expected length are registered,
-    // four cycles after header word 1; an earlier end waits in end_wait.
+    // The end is judged in the cycle of the CRC word if the expected length is known by then,
+    // which it is from four cycles after header word 1, and an earlier end waits in end_pending.
+    // The tracker takes the end in the next cycle from the registers below, so its timeouts and
+    // resyncs meet the end there. An abort that the tracker decides in the judging cycle still
+    // lets the end out, and the tracker drops it.
 
+    reg       length_known;
     reg       end_pending;
-    reg [1:0] end_wait;
     reg       end_crc_good;
     reg       end_cut;
     reg [9:0] end_count;
     reg       end_armed;
 
+    wire      crc_match;
+    wire      count_match;
+    wire      judge_crc_good;
+    wire      judge_cut;
     wire      end_judge;
     wire      end_fire;
     wire      length_good;
 
-    assign end_judge = end_pending & (end_wait == 2'd0);
+    // Both counts are compared before the select, to keep the deskew's word flags off the
+    // compare path.
+    assign crc_match = crc_word & (word_data == ~crc);
+    assign count_match = report_end ? (rx_count == expected) : (end_count == expected);
+    assign judge_crc_good = report_end ? crc_match : end_crc_good;
+    assign judge_cut = report_end ? report_cut : end_cut;
+    assign end_judge = (report_end | end_pending) & length_known;
     assign end_fire = end_judge & end_armed & ~report_abort;
-    assign length_good = ~end_cut & (end_count == expected);
+    assign length_good = ~judge_cut & count_match;
+
+    // Expected length known from the cycle after answer_late to the next header
+    always @(posedge clk) begin
+        if (rst) begin
+            length_known <= 1'b0;
+        end else if (header_second) begin
+            length_known <= 1'b0;
+        end else if (answer_late) begin
+            length_known <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             end_pending <= 1'b0;
-            end_wait <= 2'd0;
-        end else if (report_end) begin
-            end_pending <= 1'b1;
-            end_wait <= 2'd3 - since_header;
         end else if (end_judge) begin
             end_pending <= 1'b0;
-        end else if (end_pending) begin
-            end_wait <= end_wait - 2'd1;
+        end else if (report_end) begin
+            end_pending <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
         if (report_end) begin
-            end_crc_good <= crc_word & (word_data == ~crc);
+            end_crc_good <= crc_match;
             end_cut <= report_cut;
             end_count <= rx_count;
         end
@@ -456,8 +464,8 @@ module report_parser (
             end_length_error <= 1'b0;
         end else begin
             end_valid <= end_fire;
-            end_ok <= end_fire & end_crc_good & length_good;
-            end_crc_error <= end_fire & ~end_cut & ~end_crc_good;
+            end_ok <= end_fire & judge_crc_good & length_good;
+            end_crc_error <= end_fire & ~judge_cut & ~judge_crc_good;
             end_length_error <= end_fire & ~length_good;
         end
     end

@@ -523,7 +523,9 @@ module slot_tracker (
         end
     end
 
-    // Abort and counter events
+    // Abort and counter events. An end can still arrive for a report that a timeout or resync
+    // aborted in the cycle before, since the parser judged it without seeing the abort. It counts
+    // nothing, because the abort came first.
     always @(posedge clk) begin
         if (rst) begin
             report_abort <= 1'b0;
@@ -537,8 +539,8 @@ module slot_tracker (
             drop_event[4] <= decide & pass_stale & early;
             drop_event[5] <= decide & pass_late & duplicate;
             drop_event[6] <= (decide & pass_early & late) | abort_close;
-            drop_event[7] <= end_valid & end_crc_error & ~end_length_error;
-            drop_event[8] <= (end_valid & end_length_error) | end_short;
+            drop_event[7] <= end_take & end_crc_error & ~end_length_error;
+            drop_event[8] <= (end_take & end_length_error) | end_short;
             drop_event[9] <= align_error;
             drop_event[10] <= decide & compare_reserved_bad;
             drop_event[11] <= |slot_close;
