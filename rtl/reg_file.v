@@ -45,15 +45,16 @@ module reg_file (
 
     localparam [31:0] IDENTIFICATION = 32'h4553_4303;
     localparam integer COUNTERS = 14;
+    localparam integer TIMEOUTS = 11;
     localparam integer SKIPPED = 12;
 
-    // drop_event bits 14 and 15 carry no counter, and the byte offset in the address is ignored
+    // drop_event bit 15 carries no event, and the byte offset in the address is ignored
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [1:0] spare_events;
+    wire       spare_event;
     wire [1:0] byte_offset;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign spare_events = drop_event[15:14];
+    assign spare_event = drop_event[15];
     assign byte_offset = reg_addr[1:0];
 
     // Revision field of the identification, from tie cells that a metal change can swap
@@ -282,7 +283,8 @@ module reg_file (
     end
 
     // Drop and error counters, 16-bit saturating, where a clearing write wins over an increment.
-    // The skip counter adds every position of one skip in a single event.
+    // The skip counter adds every position of one skip in a single event, and the timeout counter
+    // adds both timeouts of one strobe (drop_event bit 14) in one step.
 
     wire [16*COUNTERS-1:0] counter_value;
     wire [COUNTERS-1:0]    counter_saturating;
@@ -296,7 +298,9 @@ module reg_file (
             wire        clear;
             wire        counter_clock;
 
-            assign step = (k == SKIPPED) ? skip_positions : 16'd1;
+            assign step = (k == SKIPPED) ? skip_positions
+                        : (k == TIMEOUTS) ? {14'd0, drop_event[14], ~drop_event[14]}
+                        : 16'd1;
             assign sum = {1'b0, value} + {1'b0, step};
 
             assign clear = write & select_counter & (counter_index == k);

@@ -73,8 +73,7 @@ module slot_tracker (
     reg         base_set;
     reg  [15:0] base;
     reg  [7:0]  position_timer;
-    reg         position_check;
-    reg  [1:0]  timeout_check;
+    reg         strobe_check;
     reg         report_open;
     reg         open_slot;
     reg  [15:0] open_line;
@@ -271,7 +270,7 @@ module slot_tracker (
     wire        unblocked;
     wire        apply_resync;
     wire        apply_release;
-    wire        apply_position;
+    wire        apply_strobe;
     wire        position_expired;
     wire        end_take;
     wire        commit;
@@ -287,7 +286,7 @@ module slot_tracker (
     assign unblocked = ~hdr_valid & ~compare_valid;
     assign apply_resync = resync_pending & unblocked;
     assign apply_release = release_pending & unblocked;
-    assign apply_position = position_check & unblocked;
+    assign apply_strobe = strobe_check & unblocked;
     assign position_expired = (cfg_timeout != 8'd0) & (position_timer >= cfg_timeout);
 
     assign end_take = end_valid & report_open;
@@ -297,12 +296,13 @@ module slot_tracker (
 
     // A skip by timeout during a tentative skip takes one of its positions; a commit in the same
     // cycle moves the base over all of them, so the timeout adds nothing then.
-    assign advance = apply_position & base_set & base_empty & position_expired & ~apply_resync & ~commit_skip;
+    assign advance = apply_strobe & base_set & base_empty & position_expired & ~apply_resync & ~commit_skip;
     assign skip_absorbed = advance & tentative_skip & (skip_amount == 16'd1);
 
-    assign close_due = unblocked & ~apply_resync ? timeout_check & slot_occupied & ~slot_complete & ~slot_orphan & slot_expired : 2'b00;
-    assign slot_close[0] = close_due[0];
-    assign slot_close[1] = close_due[1] & ~close_due[0];
+    // Both slots that a strobe expires close in the same cycle, so a resync, a register read or a
+    // counter clear sees either both timeouts or neither.
+    assign close_due = apply_strobe & ~apply_resync ? slot_occupied & ~slot_complete & ~slot_orphan & slot_expired : 2'b00;
+    assign slot_close = close_due;
     assign abort_close = report_open & ~end_valid & |(slot_close & open_here);
     assign abort_resync = apply_resync & report_open & ~end_valid;
     assign release_orphan = drain_slot ? slot_orphan[1] : slot_orphan[0];
@@ -353,24 +353,14 @@ module slot_tracker (
         end
     end
 
-    // The position check waits for a strobe, so a base left empty by an undone reservation is
-    // skipped at the next strobe and not at once.
+    // The position skip and the slot timeouts of a strobe are checked together, once, in the first
+    // cycle after its rise that no header holds. A base left empty by an undone reservation is
+    // therefore skipped at the next strobe and not at once.
     always @(posedge clk) begin
         if (rst) begin
-            position_check <= 1'b0;
+            strobe_check <= 1'b0;
         end else begin
-            position_check <= strobe_rise | (position_check & ~apply_position);
-        end
-    end
-
-    // Slot timeouts are also compared once per strobe. Two slots that expire together close in
-    // consecutive cycles, so that each gives its own counter pulse.
-    always @(posedge clk) begin
-        if (rst) begin
-            timeout_check <= 2'b00;
-        end else begin
-            timeout_check[0] <= strobe_rise | (timeout_check[0] & ~unblocked);
-            timeout_check[1] <= strobe_rise | (timeout_check[1] & ~(unblocked & ~slot_close[0]));
+            strobe_check <= strobe_rise | (strobe_check & ~unblocked);
         end
     end
 
@@ -525,7 +515,8 @@ module slot_tracker (
 
     // Abort and counter events. An end can still arrive for a report that a timeout or resync
     // aborted in the cycle before, since the parser judged it without seeing the abort. It counts
-    // nothing, because the abort came first.
+    // nothing, because the abort came first. Bit 14 adds the second timeout of a strobe to
+    // counter 11.
     always @(posedge clk) begin
         if (rst) begin
             report_abort <= 1'b0;
@@ -546,7 +537,7 @@ module slot_tracker (
             drop_event[11] <= |slot_close;
             drop_event[12] <= commit_skip | advance;
             drop_event[13] <= apply_release;
-            drop_event[14] <= 1'b0;
+            drop_event[14] <= &slot_close;
             drop_event[15] <= 1'b0;
         end
     end
