@@ -505,8 +505,9 @@ ignored, except that any write to a counter clears it.
      - RW
      - 0x00000000
      - [15:0] switch count. [16] arm: writing 1 arms, writing 0 leaves the
-       arm as it is; reads 1 until the swap happens. [17] RO, active table
-       (0 A, 1 B).
+       arm as it is; reads 1 until the swap happens, or until a later swap if
+       it was written in the cycle of the swap. [17] RO, active table (0 A,
+       1 B).
    * - 0x0024
      - ``LINE_WIDTH_LO``
      - RW
@@ -660,7 +661,7 @@ Counters
      - 0x0058
      - late
      - report for a slot closed by a timeout or complete without its line,
-       and an open report aborted by a timeout
+       and an open report aborted by a timeout before the cycle of its end
    * - 7
      - 0x005C
      - CRC error
@@ -682,7 +683,8 @@ Counters
    * - 11
      - 0x006C
      - slot timeout
-     - slot completed by timeout
+     - slot completed by timeout. Two slots that time out at one strobe
+       count together, 2 in one step.
    * - 12
      - 0x0070
      - position skipped
@@ -697,7 +699,9 @@ Counters
 A dropped report counts under one reason only, the first in this order:
 header reserved bits, masked line, width, band or decimation, stale, early,
 late, duplicate. At the report's end a length error takes precedence over a
-CRC error. Counters stop at 0xFFFF.
+CRC error. A report that a timeout aborts counts as late and is not checked
+at its end, and one that a resync aborts is not counted at all. Counters stop
+at 0xFFFF.
 
 Interrupt status
 ----------------
@@ -775,8 +779,17 @@ or resource, with the outcome in each.
    * - end of a report judged in the cycle its slot times out
      - The end is taken first. A good report completes its line, the
        timeout is still counted, and the slot goes to the reader with that
-       line present. The report is not counted as late, but the slot is
-       closed as by any timeout, so a later report for its count is late.
+       line present. A report that fails its CRC or length check counts
+       that error alone. Neither is counted as late, but the slot is closed
+       as by any timeout, so a later report for its count is late. A timeout
+       in an earlier cycle aborts the report, which counts as late alone.
+       The specification's Same-cycle order gives the cycle in which the end
+       is judged.
+   * - end of a report judged in the cycle of a resync
+     - The end is taken first, so a CRC or length error counts. The resync
+       then frees the report's slot, unless that slot was complete before
+       this cycle, and a good report's line is not added to it. A resync in
+       an earlier cycle aborts the report without counting it.
    * - resync while slots are reserved
      - Incomplete slots are freed and their samples never delivered.
        Complete slots drain oldest first, and their release leaves the base
@@ -787,6 +800,11 @@ or resource, with the outcome in each.
      - The arm applies to every slot offered to the reader after the write,
        slots already reserved included. A slot already offered, or being
        read, keeps its table.
+   * - ``SWAP`` write in the cycle in which a slot is handed to the reader
+     - The slot takes the arm and switch count as they were before the
+       write. An arm that the write sets stays set, whether or not the slot
+       took the previous one, until a later slot at or after the new switch
+       count takes it. The same holds for a write in the next cycle.
    * - swap switch count equal to a slot's count
      - That slot is the first with the new table. If that count is skipped,
        the first delivered slot after it takes the new table.
@@ -808,10 +826,18 @@ or resource, with the outcome in each.
        A slot or position whose strobe count is at or above ``TIMEOUT`` at a
        strobe times out.
    * - ``sf_strobe`` rise meeting a write to ``TIMEOUT``
-     - A strobe is compared with ``TIMEOUT`` once, in one cycle. A write that
-       lands in that cycle applies from the next strobe, so the strobe sees
-       the old value. The rest of a held level is not compared with the new
-       one.
+     - A strobe is compared with ``TIMEOUT`` once, in one cycle, for both
+       slots and the skip. A write that lands in that cycle applies from the
+       next strobe, so the strobe sees the old value. The rest of a held
+       level is not compared with the new one.
+   * - resync, ``STATUS`` read or clear of counter 11 meeting the timeouts of
+       one strobe
+     - Both slots that a strobe expires time out in the same cycle. A resync
+       that takes effect in that cycle goes first, so neither slot times out
+       and neither is delivered. A resync in a later cycle finds both
+       complete, and both drain, oldest first. A ``STATUS`` read shows both
+       slots timed out or neither. Counter 11 adds both in one step, so a
+       clearing write loses both counts or neither.
    * - write to ``PROBE_LENGTH`` while slots are in flight
      - The length is used when each slot is offered to the reader, like the
        swap.
