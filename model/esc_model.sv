@@ -20,7 +20,7 @@ package esc_model_pkg;
   localparam bit [15:0] ADDR_IRQ_ENABLE    = 16'h0084;
   localparam bit [15:0] ADDR_PROBE         = 16'h1000;
 
-  localparam bit [31:0] ID_VALUE = 32'h4553_4303;
+  localparam bit [31:0] ID_VALUE = 32'h4553_4304;
 
   // Counter indices
   localparam int CNT_MASKED    = 0;

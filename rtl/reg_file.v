@@ -43,7 +43,7 @@ module reg_file (
     input  wire [63:0] probe_cfg_rdata
 );
 
-    localparam [31:0] IDENTIFICATION = 32'h4553_4303;
+    localparam [31:0] IDENTIFICATION = 32'h4553_4304;
     localparam integer COUNTERS = 14;
     localparam integer TIMEOUTS = 11;
     localparam integer SKIPPED = 12;
