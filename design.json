@@ -46,12 +46,12 @@
       "+test=errors,skew_swing",
       "+test=stalls",
       "+test=slots,partial_group",
-      "+test=timeout,strobe",
-      "+test=window",
-      "+test=probe",
+      "+test=timeout,strobe,end_timeout",
+      "+test=window,strobe_resync",
+      "+test=probe,swap_handover",
       "+test=registers",
       "+test=resets,lane_reset_header",
-      "+test=reset_min +seed=1",
+      "+test=reset_min,reset_fetch +seed=1",
       "+test=lanes",
       "+test=random +seed=1"
     ]
