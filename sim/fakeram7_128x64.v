@@ -65,4 +65,43 @@ module fakeram7_128x64 (
         end
     end
 
+    // Pins change only at core clock edges, which reach the macro through its gate: every change of
+    // ce_in, we_in and clk, of addr_in while ce_in is high and of wd_in during a write must fall a
+    // whole number of half periods after the last rising clock edge. A change between edges comes
+    // from an asynchronous reset through logic, and can corrupt the rows that a real macro holds.
+    real last_rise = -1.0;
+
+    always @(posedge clk) begin
+        last_rise = $realtime;
+    end
+
+    function off_edge;
+        input unused;
+        real since;
+        real halves;
+        begin
+            since = $realtime - last_rise;
+            halves = $floor(since / (period / 2.0) + 0.5) * (period / 2.0);
+            off_edge = (last_rise >= 0.0) && (since - halves > 0.002 || halves - since > 0.002);
+        end
+    endfunction
+
+    always @(ce_in or we_in or clk) begin
+        if (off_edge(1'b0)) begin
+            $error("%m: ce_in, we_in or clk changed at %0.3f ns, between core clock edges", $realtime);
+        end
+    end
+
+    always @(addr_in) begin
+        if (ce_in === 1'b1 && off_edge(1'b0)) begin
+            $error("%m: addr_in changed at %0.3f ns while ce_in was high, between core clock edges", $realtime);
+        end
+    end
+
+    always @(wd_in) begin
+        if (ce_in === 1'b1 && we_in === 1'b1 && off_edge(1'b0)) begin
+            $error("%m: wd_in changed at %0.3f ns during a write, between core clock edges", $realtime);
+        end
+    end
+
 endmodule
