@@ -32,10 +32,10 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The tall outline is release 1.1's, as numbers. Sized from the netlist at 52%, it would step up a
-# row at about 6 um2 more cells, and the die would then miss its area goal. The netlist may grow as
-# long as the starting utilization stays 52.0% to one decimal, about 27 um2 of room. The wide
-# outline turns it onto the row grid.
+# The tall outline is release 1.1's, as numbers, and the wide one turns it onto the row grid. The
+# chip's floorplan holds the outline, and one more row would put the die over its area goal, so a
+# netlist that grows keeps the outline. Its starting utilization must stay 52% to the whole
+# percent that the statement gives, under 52.5%.
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set starting [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -44,8 +44,8 @@ puts [format "floorplan: cells %.1f um2 (flops at scan area), macros %.1f um2" $
 puts [format "floorplan: %s core %.3f x %.3f um = %.1f um2 at %.3f%% utilization, aspect %.3f" $::env(OUTLINE) \
     $core_width $core_height [expr {$core_width * $core_height}] $starting [expr {$core_height / $core_width}]]
 puts [format "floorplan: die %.3f x %.3f um = %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
-if {[format %.1f $starting] ne "52.0"} {
-    error [format "floorplan: starting utilization %.3f%% is not 52.0%%; the outline would have to move" $starting]
+if {[format %.0f $starting] ne "52"} {
+    error [format "floorplan: starting utilization %.3f%% is not 52%%; the outline would have to move" $starting]
 }
 
 initialize_floorplan -site asap7sc7p5t \
