@@ -94,20 +94,31 @@ def main():
             distance[~open_sites] = numpy.inf
             take(int(numpy.argmin(distance)))
 
-        while uncovered.any():
-            left = points[uncovered]
-            weight = counts[uncovered]
+        def best_site(left, weight, allowed):
             best = -1
             best_gain = 0
             for start in range(0, len(sites), 128):
                 block = site_xy[start:start + 128]
                 near = (numpy.abs(block[:, None, :] - left[None, :, :]).sum(axis=2) <= reach)
                 gain = near.astype(numpy.int64) @ weight
-                gain[~open_sites[start:start + 128]] = 0
+                gain[~allowed[start:start + 128]] = 0
                 index = int(numpy.argmax(gain))
                 if gain[index] > best_gain:
                     best = start + index
                     best_gain = gain[index]
+            return best
+
+        # A pocket whose only places lie within the spacing of a cluster that does not reach it (pins
+        # under the probe SRAM in the tall outline) takes a place closer to that cluster, since the
+        # reach binds and the spacing only spreads the clusters.
+        while uncovered.any():
+            left = points[uncovered]
+            weight = counts[uncovered]
+            best = best_site(left, weight, open_sites)
+            if best < 0:
+                unused = numpy.ones(len(sites), dtype=bool)
+                unused[chosen] = False
+                best = best_site(left, weight, unused)
             if best < 0:
                 sys.exit(f"spares: {int(weight.sum())} cells out of reach of every legal place, such as {left[:4].tolist()}")
             take(best)
