@@ -53,7 +53,7 @@ list_files "$out/case" > "$out/case.f"
 poppy sim -f "$out/clean.f" --top esc_tb --timescale 1ns/1ps --seed 1 --threads 4 $plusargs \
     +period_ns="$period" > "$out/clean.log" 2>&1
 code=$?
-tail -1 "$out/clean.log" | grep -q '^BENCH PASS$' \
+[ $code -eq 0 ] && tail -1 "$out/clean.log" | grep -q '^BENCH PASS$' \
     || fail "clean RTL, $plusargs at $period ns: exit $code, last line: $(tail -1 "$out/clean.log")"
 echo "clean RTL, $plusargs at $period ns: BENCH PASS"
 
@@ -61,8 +61,12 @@ echo "clean RTL, $plusargs at $period ns: BENCH PASS"
 poppy sim -f "$out/case.f" --top esc_tb --timescale 1ns/1ps --seed 1 --threads 4 $plusargs \
     +period_ns="$period" > "$out/case.log" 2>&1
 code=$?
-grep -q '^BENCH FAIL' "$out/case.log" || fail "$(basename "$patch"), $plusargs at $period ns: exit $code, no BENCH FAIL"
+# The SRAM models report a pin that moves between clock edges with $error, which the bench's own
+# verdict does not count and poppy turns into exit 1.
+grep -q '^BENCH FAIL' "$out/case.log" || [ $code -ne 0 ] \
+    || fail "$(basename "$patch"), $plusargs at $period ns: exit $code, no BENCH FAIL"
+grep -q '^BENCH FAIL' "$out/case.log" || code_note=" (BENCH PASS, exit $code)"
 first=$(grep -m1 -F "$message" "$out/case.log") \
-    || fail "$(basename "$patch"), $plusargs at $period ns: BENCH FAIL without '$message'"
-echo "$(basename "$patch"), $plusargs at $period ns: BENCH FAIL, first: $first"
+    || fail "$(basename "$patch"), $plusargs at $period ns: failed without '$message'"
+echo "$(basename "$patch"), $plusargs at $period ns: failed${code_note:-}, first: $first"
 echo "bench-case: PASS"

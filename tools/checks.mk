@@ -34,7 +34,10 @@ scan-shift: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.
 # Bench runs against bad inputs, at both grades' core periods: the lane reset sweep must fail on
 # the parser without the fix of design review row E1, the timeout sweep on a tracker that aborts
 # a report in the cycle that takes its end, and the stalls run on SRAM clock gates whose enable
-# waits for the ready flop (row P2)
+# waits for the ready flop (row P2). Each test of a release 1.8 repair must fail on the fault it
+# was written for: the unpacker's zero-word flush, an arm cleared by the swap before it, an end
+# counted after its report's abort, a strobe's two timeouts a cycle apart and the core reset
+# asserted between clock edges.
 BENCH_CASE_PERIODS := 0.94118 0.8
 
 .PHONY: bench-cases
@@ -47,6 +50,16 @@ bench-cases:
 	        'did not reach all three outcomes' $(VERIF_DIR)/bench_case/timeout_$$period || status=1; \
 	    tools/bench_case.sh tests/cases/sram_gate_waits_for_ready.patch +test=stalls $$period \
 	        'met no clock edge within one period' $(VERIF_DIR)/bench_case/sram_gate_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/unpacker_flush.patch +test=slots,partial_group $$period \
+	        'partial group: TONE_COUNT' $(VERIF_DIR)/bench_case/unpacker_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/swap_arm_cleared.patch +test=probe,swap_handover $$period \
+	        'swap_handover: SWAP reads' $(VERIF_DIR)/bench_case/swap_arm_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/end_counted_after_abort.patch +test=timeout,strobe,end_timeout $$period \
+	        'counted 2 times' $(VERIF_DIR)/bench_case/end_count_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/strobe_timeouts_apart.patch +test=window,strobe_resync $$period \
+	        'strobe_resync: CONTROL = 3 (resync)' $(VERIF_DIR)/bench_case/strobe_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/reset_asserted_between_edges.patch '+test=reset_min,reset_fetch +seed=1' $$period \
+	        'between core clock edges' $(VERIF_DIR)/bench_case/reset_$$period || status=1; \
 	done; \
 	exit $$status
 
