@@ -139,7 +139,9 @@ module esc #(
     wire [3:0]  lane_valid;
     wire [31:0] lane_byte;
     wire [3:0]  lane_frame;
+    wire [3:0]  lane_same;
     wire [3:0]  lane_pop;
+    wire [3:0]  lane_drop;
     wire        lane_fifo_rst;
 
     assign lane_data_pin[0] = lane0_data;
@@ -168,7 +170,9 @@ module esc #(
                 .out_valid  (lane_valid[lane]),
                 .out_byte   (lane_byte[8*lane +: 8]),
                 .out_frame  (lane_frame[lane]),
-                .out_pop    (lane_pop[lane])
+                .out_same   (lane_same[lane]),
+                .out_pop    (lane_pop[lane]),
+                .out_drop   (lane_drop[lane])
             );
         end
     endgenerate
@@ -187,7 +191,9 @@ module esc #(
         .lane_valid  (lane_valid),
         .lane_byte   (lane_byte),
         .lane_frame  (lane_frame),
+        .lane_same   (lane_same),
         .lane_pop    (lane_pop),
+        .lane_drop   (lane_drop),
         .word_valid  (word_valid),
         .word_data   (word_data),
         .word_first  (word_first),

@@ -1,9 +1,9 @@
 // Lane deskew: aligns the four lane byte streams into 32-bit report words
 //
-// After a reset or an alignment error every byte is discarded until all four lanes show at least
-// eight consecutive idle bytes at once. Each lane then drops idle bytes on its own and stops at its
-// first frame byte; when all four lanes hold one, the bytes are taken together as word 0 and one word
-// per cycle follows while all lanes have data. A word is held until the next set of bytes shows
+// After a reset or an alignment error every byte is discarded until all four lanes have shown at
+// least eight consecutive idle bytes at once. Each lane then drops idle bytes on its own and stops at
+// its first frame byte; when all four lanes hold one, the bytes are taken together as word 0 and one
+// word per cycle follows while all lanes have data. A word is held until the next set of bytes shows
 // whether the report goes on, so the CRC word leaves with word_last at the first idle byte on any lane.
 module lane_deskew (
     input  wire        clk,
@@ -11,7 +11,9 @@ module lane_deskew (
     input  wire [3:0]  lane_valid,
     input  wire [31:0] lane_byte,
     input  wire [3:0]  lane_frame,
+    input  wire [3:0]  lane_same,
     output wire [3:0]  lane_pop,
+    output wire [3:0]  lane_drop,
     output wire        word_valid,
     output wire [31:0] word_data,
     output wire        word_first,
@@ -24,7 +26,9 @@ module lane_deskew (
     localparam [1:0] STATE_RUN     = 2'd2;
 
     // Longest wait, in core cycles, for the other lanes once one lane holds the first byte of a
-    // report: 4 ns of skew is about 4.3 cycles, and the pointer synchronizers add up to two.
+    // report. A good report waits at most 6 cycles at 800 ps (4 ns of skew and 1 ns from the pair
+    // grouping and the synchronizer). A lane that holds for the whole limit can fill its FIFO at
+    // 941 ps, so the limit is kept just above that wait.
     localparam [3:0] SEEK_WAIT_LIMIT = 4'd8;
 
     reg [1:0]  state_q;
@@ -54,6 +58,9 @@ module lane_deskew (
     assign leftover = |(head_data & ~lane_ended_q);
 
     // Idle run length per lane
+    // The count runs in every state, so that idle bytes seen before an alignment error still
+    // count towards the eight that end the discard state. An idle head byte is always dropped in
+    // the cycle it shows, together with the next byte when that is idle too.
 
     reg [3:0] idle_run_q [0:3];
     wire      all_idle_runs;
@@ -64,25 +71,27 @@ module lane_deskew (
 
     always @(posedge clk) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            if (rst || state_q != STATE_DISCARD) begin
-                idle_run_q[lane] <= 4'd0;
-            end else if (head_data[lane]) begin
+            if (rst || head_data[lane]) begin
                 idle_run_q[lane] <= 4'd0;
             end else if (head_idle[lane] && !idle_run_q[lane][3]) begin
-                idle_run_q[lane] <= idle_run_q[lane] + 4'd1;
+                idle_run_q[lane] <= idle_run_q[lane] + {2'b00, lane_same[lane], ~lane_same[lane]};
             end
         end
     end
 
     // Control
 
+    reg  run_end_q;
     wire seek_error;
     wire seek_start;
     wire run_end;
     wire run_word;
 
     assign seek_error = (state_q == STATE_SEEK) && (leftover || (seek_wait_q == SEEK_WAIT_LIMIT));
-    assign seek_start = (state_q == STATE_SEEK) && !seek_error && all_holding;
+    // A report starts no sooner than the second cycle after the one before ended. The end drops
+    // whole idle pairs, so without this a two-byte gap could pass in one cycle, and the bank
+    // writes of two reports rely on the six cycles that the gap then takes.
+    assign seek_start = (state_q == STATE_SEEK) && !seek_error && all_holding && !run_end_q;
     assign run_end = (state_q == STATE_RUN) && any_idle;
     assign run_word = (state_q == STATE_RUN) && !any_idle && all_data;
 
@@ -133,6 +142,14 @@ module lane_deskew (
     end
 
     always @(posedge clk) begin
+        if (rst) begin
+            run_end_q <= 1'b0;
+        end else begin
+            run_end_q <= run_end;
+        end
+    end
+
+    always @(posedge clk) begin
         if (rst || state_q != STATE_SEEK || !any_holding) begin
             seek_wait_q <= 4'd0;
         end else begin
@@ -140,22 +157,38 @@ module lane_deskew (
         end
     end
 
-    // Pops
+    // Pops and drops
+    // Outside a report a lane drops its head byte together with the next byte when that has the
+    // same frame bit, so that the lead an early lane built up while it waited is gone by the end
+    // of the gap. In the cycle that leaves the discard state a lane may already show the first
+    // byte of the next report, so only idle bytes are dropped then.
 
     reg [3:0] pop;
+    reg [3:0] drop;
 
-    // In the cycle that leaves the discard state a lane may already show the first byte of the
-    // next report, so only idle bytes are taken then.
     always @(*) begin
         case (state_q)
-            STATE_DISCARD: pop = all_idle_runs ? head_idle : lane_valid;
-            STATE_SEEK:    pop = seek_start ? lane_valid : head_idle;
-            STATE_RUN:     pop = run_word ? lane_valid : head_idle;
-            default:       pop = 4'b0000;
+            STATE_DISCARD: begin
+                pop = 4'b0000;
+                drop = all_idle_runs ? head_idle : lane_valid;
+            end
+            STATE_SEEK: begin
+                pop = seek_start ? lane_valid : 4'b0000;
+                drop = head_idle;
+            end
+            STATE_RUN: begin
+                pop = run_word ? lane_valid : 4'b0000;
+                drop = head_idle;
+            end
+            default: begin
+                pop = 4'b0000;
+                drop = 4'b0000;
+            end
         endcase
     end
 
     assign lane_pop = pop;
+    assign lane_drop = drop;
 
     // Held word
 

@@ -2,8 +2,9 @@
 //
 // Each lane clock edge brings one byte and its frame bit. The rising-edge and falling-edge bytes are
 // caught by one flop bank each at the pins and written together, as an 18-bit pair, into an 8-entry
-// FIFO on the next rising edge. The core side reads the pair through Gray pointers and hands it on
-// one byte at a time from a head register, rising-edge byte first, at most one byte per core cycle.
+// FIFO on the next rising edge. The core side moves each pair through Gray pointers into a two-byte
+// head register, rising-edge byte first. The deskew takes one byte a cycle from it, or drops both
+// bytes at once when they have the same frame bit, so that a backlog of idle bytes clears quickly.
 module lane_rx (
     input  wire       lane_clk,
     input  wire       lane_rst,
@@ -15,7 +16,9 @@ module lane_rx (
     output wire       out_valid,
     output wire [7:0] out_byte,
     output wire       out_frame,
-    input  wire       out_pop
+    output wire       out_same,
+    input  wire       out_pop,
+    input  wire       out_drop
 );
 
     localparam DEPTH = 8;
@@ -100,16 +103,12 @@ module lane_rx (
         end
     endgenerate
 
-    // Read pointer and byte select
+    // Read pointer
 
-    reg        read_half_q;
-    wire [3:0] write_gray_sync;
-    wire [3:0] read_bin_next;
+    wire [3:0]  write_gray_sync;
+    wire [3:0]  read_bin_next;
     wire [17:0] head_pair;
-    wire [8:0] next_byte;
-    wire       fifo_empty;
-    wire       head_load;
-    wire       byte_take;
+    wire        fifo_empty;
 
     cell_sync #(
         .WIDTH       (4),
@@ -123,47 +122,58 @@ module lane_rx (
 
     assign fifo_empty = (read_gray_q == write_gray_sync);
     assign head_pair = entry_data[18*read_bin_q[2:0] +: 18];
-    assign next_byte = read_half_q ? head_pair[17:9] : head_pair[8:0];
     assign read_bin_next = read_bin_q + 4'd1;
 
-    reg       head_valid_q;
-    reg [8:0] head_byte_q;
+    // Head pair, older byte in the low half
+    // Only these flops take FIFO data. The pop and drop decisions look at them, never at a FIFO
+    // entry, so the entries cross into the core through one qualified path.
 
-    assign head_load = ~head_valid_q | out_pop;
-    assign byte_take = head_load & ~fifo_empty;
+    reg  [1:0]  head_fill_q;
+    reg  [17:0] head_byte_q;
+    wire        head_same;
+    wire        drop_both;
+    wire        pop;
+    wire        pair_load;
+
+    // A drop takes the second byte too when it has the head byte's frame bit
+    assign head_same = head_fill_q[1] & (head_byte_q[17] == head_byte_q[8]);
+    assign drop_both = out_drop & head_same;
+
+    // The next pair is loaded once both bytes of the one before have gone
+    assign pop = out_pop & head_fill_q[0];
+    assign pair_load = ~fifo_empty & (~head_fill_q[0] | ((pop | out_drop) & ~head_fill_q[1]) | drop_both);
 
     always @(posedge clk) begin
         if (rst) begin
             read_bin_q <= 4'd0;
             read_gray_q <= 4'd0;
-            read_half_q <= 1'b0;
-        end else if (byte_take) begin
-            read_half_q <= ~read_half_q;
-            if (read_half_q) begin
-                read_bin_q <= read_bin_next;
-                read_gray_q <= read_bin_next ^ {1'b0, read_bin_next[3:1]};
-            end
+        end else if (pair_load) begin
+            read_bin_q <= read_bin_next;
+            read_gray_q <= read_bin_next ^ {1'b0, read_bin_next[3:1]};
         end
     end
-
-    // Head register
 
     always @(posedge clk) begin
         if (rst) begin
-            head_valid_q <= 1'b0;
-        end else if (head_load) begin
-            head_valid_q <= ~fifo_empty;
+            head_fill_q <= 2'b00;
+        end else if (pair_load) begin
+            head_fill_q <= 2'b11;
+        end else if (pop || out_drop) begin
+            head_fill_q <= {1'b0, head_fill_q[1] & ~drop_both};
         end
     end
 
     always @(posedge clk) begin
-        if (byte_take) begin
-            head_byte_q <= next_byte;
+        if (pair_load) begin
+            head_byte_q <= head_pair;
+        end else if (pop || out_drop) begin
+            head_byte_q[8:0] <= head_byte_q[17:9];
         end
     end
 
-    assign out_valid = head_valid_q;
+    assign out_valid = head_fill_q[0];
     assign out_byte = head_byte_q[7:0];
     assign out_frame = head_byte_q[8];
+    assign out_same = head_same;
 
 endmodule
