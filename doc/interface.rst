@@ -221,8 +221,12 @@ the report format, are in the specification.
 While ``rst_lane_n`` or ``rst_core_n`` is asserted, lane bytes are ignored.
 After either reset ends, and after an alignment error, the block discards
 bytes until all four lanes have shown at least eight consecutive idle bytes
-at the same time. The first report it takes is the first that starts after
-that, which in practice is the first report after the next 16-byte gap.
+at the same time. Idle bytes that a lane showed before an alignment error
+count, and those before a reset do not. The first report it takes is the
+first that starts after that, which in practice is the first report after the
+next 16-byte gap. The specification, section Deskew, gives the gaps at the
+pins after which the block surely takes a report and those after which it
+never does.
 
 
 Engine port
@@ -675,7 +679,9 @@ Counters
    * - 9
      - 0x0064
      - alignment error
-     - report end with frame-high bytes left on another lane
+     - lanes out of step: a lane still in a report after the report ended
+       on another lane, or a lane without a report's first byte 8 core
+       cycles after another lane showed its own
    * - 10
      - 0x0068
      - header reserved bits
