@@ -35,7 +35,7 @@ scan-shift: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.
 # the parser without the fix of design review row E1, the timeout sweep on a tracker that aborts
 # a report in the cycle that takes its end, and the stalls run on SRAM clock gates whose enable
 # waits for the ready flop (row P2). Each test of a release 1.8 repair must fail on the fault it
-# was written for: the unpacker's zero-word flush, an arm cleared by the swap before it, an end
+# was written for: lane receivers that drop one idle byte a cycle, the unpacker's zero-word flush, an arm cleared by the swap before it, an end
 # counted after its report's abort, a strobe's two timeouts a cycle apart and the core reset
 # asserted between clock edges.
 BENCH_CASE_PERIODS := 0.94118 0.8
@@ -50,6 +50,8 @@ bench-cases:
 	        'did not reach all three outcomes' $(VERIF_DIR)/bench_case/timeout_$$period || status=1; \
 	    tools/bench_case.sh tests/cases/sram_gate_waits_for_ready.patch +test=stalls $$period \
 	        'met no clock edge within one period' $(VERIF_DIR)/bench_case/sram_gate_$$period || status=1; \
+	    tools/bench_case.sh tests/cases/lane_backlog.patch +test=errors,skew_swing $$period \
+	        'skew swing, TONE_COUNT' $(VERIF_DIR)/bench_case/lane_backlog_$$period || status=1; \
 	    tools/bench_case.sh tests/cases/unpacker_flush.patch +test=slots,partial_group $$period \
 	        'partial group: TONE_COUNT' $(VERIF_DIR)/bench_case/unpacker_$$period || status=1; \
 	    tools/bench_case.sh tests/cases/swap_arm_cleared.patch +test=probe,swap_handover $$period \
