@@ -35,9 +35,9 @@ scan-shift: $(FLOW_DIR)/$(SCAN_SHIFT_STAGE)/esc.odb $(FLOW_DIR)/scan_stitch/esc.
 # the parser without the fix of design review row E1, the timeout sweep on a tracker that aborts
 # a report in the cycle that takes its end, and the stalls run on SRAM clock gates whose enable
 # waits for the ready flop (row P2). Each test of a release 1.8 repair must fail on the fault it
-# was written for: lane receivers that drop one idle byte a cycle, the unpacker's zero-word flush, an arm cleared by the swap before it, an end
-# counted after its report's abort, a strobe's two timeouts a cycle apart and the core reset
-# asserted between clock edges.
+# was written for: lane receivers that take one idle byte a cycle, the unpacker's zero-word
+# flush, an arm cleared by the swap before it, an end counted after its report's abort, a
+# strobe's two timeouts a cycle apart and the core reset asserted between clock edges.
 BENCH_CASE_PERIODS := 0.94118 0.8
 
 .PHONY: bench-cases
