@@ -69,7 +69,7 @@ esac
 # One run per seed
 for seed in $seeds; do
     log=$out/seed_$seed.log
-    poppy sim -f "$out/files.f" --top xprop_tb --seed "$seed" --threads 4 > "$log" 2>&1
+    poppy sim -f "$out/files.f" --top xprop_tb --seed "$seed" --threads 4 +period_ns=0.941176 > "$log" 2>&1
     code=$?
     if [ $code -eq 0 ] && grep -q '^xprop: PASS' "$log"; then
         echo "seed $seed: $(grep '^xprop: PASS' "$log")"
@@ -89,7 +89,7 @@ if [ "$mode" = rtl ]; then
     patch -s -p1 -d "$out/case" < "$root/tests/cases/reader_emit_no_reset.patch" \
         || fail "the seeded fault no longer applies to the RTL"
     list_rtl "$out/case" > "$out/case/files.f"
-    poppy sim -f "$out/case/files.f" --top xprop_tb --seed 1 --threads 4 > "$out/case/run.log" 2>&1
+    poppy sim -f "$out/case/files.f" --top xprop_tb --seed 1 --threads 4 +period_ns=0.941176 > "$out/case/run.log" 2>&1
     code=$?
     if [ $code -ne 0 ] && grep -q '^xprop: FAIL' "$out/case/run.log" \
             && grep -q '^xprop: vec_valid is x' "$out/case/run.log"; then
