@@ -29,7 +29,7 @@ for file in "$root/sim/fakeram_256x128.v" "$root/sim/fakeram7_128x64.v" "$netlis
     echo "$file"
 done >> "$out/files.f"
 
-poppy sim -f "$out/files.f" --top revision_tb --seed 1 --threads 4 +expect="$expected" > "$out/run.log" 2>&1
+poppy sim -f "$out/files.f" --top revision_tb --seed 1 --threads 4 +expect="$expected" +period_ns=0.941176 > "$out/run.log" 2>&1
 code=$?
 line=$(grep -m1 '^revision_tb: ID ' "$out/run.log")
 if [ $code -eq 0 ] && grep -q '^revision_tb: PASS' "$out/run.log"; then
