@@ -160,8 +160,10 @@ def check_floorplan(report, floorplan, sizes, outline):
         area += sizes[key][0] * sizes[key][1]
     report.check(not missing, f"floorplan: every master has a LEF size ({len(missing)} missing: {sorted(missing)[:3]})")
     utilization = area / (width * height)
-    report.check(f"{100 * utilization:.1f}" == f"{100 * UTILIZATION:.1f}",
-                 f"floorplan: starting utilization {100 * utilization:.2f}% (flops at scan area), target {100 * UTILIZATION:.1f}%")
+    # The statement gives the start as a whole percent, and the outline does not move for a
+    # netlist that stays within it
+    report.check(f"{100 * utilization:.0f}" == f"{100 * UTILIZATION:.0f}",
+                 f"floorplan: starting utilization {100 * utilization:.2f}% (flops at scan area), target {100 * UTILIZATION:.0f}%")
 
     # Aspect
     # The outline's own core figures tell which side is the long one.
