@@ -261,14 +261,14 @@ proc unhang_far {sink added} {
 
 # Candidate taps and source buffers, by an estimate of the arrival that they give: the tap's own,
 # the source buffer's and the repeater's delay, and 0.2 ps a micron of wire
-proc far_candidates {x y reach offset target} {
+proc far_candidates {x y reach offset target {direct 1}} {
     set ranked {}
     foreach tap $::taps {
         lassign $tap net arrival tap_x tap_y
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         if {$distance > $reach} continue
         set options $::far_sources
-        if {$distance <= $::near_tap} {
+        if {$direct && $distance <= $::near_tap} {
             set options [concat none 0.0 $options]
         }
         foreach {source delay} $options {
@@ -307,13 +307,19 @@ foreach entry $sram_gates {
     set pin_buffer [add_driver [lindex $sram_buffers 0] sram_clock_$index [[$gate findITerm GCLK] getNet] [list $pin] $x $pin_y CLOCK]
     set gate_clock [$gate findITerm CLK]
 
-    set ranked [far_candidates $gate_x $pin_y 200.0 $sram_path_delay $sram_target]
+    # Every SRAM gate takes a source buffer, even from a near tap, so that the lead step after
+    # routing has its size to tune besides the pin buffer's. Bank 6 of the wide layout, hung
+    # straight on a tap 17 um away, led by 56.5 ps once routed, and only a pin buffer too weak for
+    # the slew limit would have brought it into the window.
+    set ranked [far_candidates $gate_x $pin_y 200.0 $sram_path_delay $sram_target 0]
     if {![llength $ranked]} {
         error "SRAM clocks: no tree net within 200 um of [plain_name $macro]"
     }
+    # The rough estimate only ranks the taps, and the timer judges the forty best. Ten left four
+    # SRAMs of the wide layout 6 to 8 ps short of the lead with this release's netlist.
     set best ""
     set best_error 1e9
-    foreach candidate [lrange $ranked 0 9] {
+    foreach candidate [lrange $ranked 0 39] {
         lassign $candidate tap source
         set added [hang_far $gate_clock $tap $source sram_clock $index]
         set slew [pin_slew_max $gate_clock]
