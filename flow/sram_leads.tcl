@@ -40,6 +40,19 @@ proc sram_lead {macro} {
     return [expr {$::median - [get_property [get_pins "[$macro getName]/clk"] arrival_max_rise]}]
 }
 
+# A choice must keep the pin buffer's output and the SRAM clock pin under the clock slew limit of
+# 60 ps: a weak pin buffer brings the lead in but slows the edge (73.5 ps at a BUFx4 in the first
+# wide layout of this netlist). The cells as built stay unless a choice comes nearer the target.
+set slew_limit 59.0
+proc choice_slew {buffer macro} {
+    set worst 0.0
+    foreach pin [list "[$buffer getName]/Y" "[$macro getName]/clk"] {
+        set pin [get_pins $pin]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
 set swaps [open $::env(STAGE_DIR)/sram_leads.txt w]
 set report [open $::env(STAGE_DIR)/sram_leads.rpt w]
 puts $report [format "median register %.1f ps at SS; leads kept within %.0f to %.0f ps" $median $lead_low $lead_high]
@@ -62,7 +75,7 @@ foreach buffer [$block getInsts] {
     set best [list $pin_master $source_master]
     set best_lead $before
     if {$before < $lead_low || $before > $lead_high} {
-        set best_error 1e9
+        set best_error [expr {[choice_slew $buffer $macro] <= $slew_limit ? abs($before - $lead_target) : 1e9}]
         foreach pin_choice $pin_buffers {
             $buffer swapMaster [$db findMaster $pin_choice]
             foreach source_choice [expr {$source eq "NULL" ? "none" : $source_buffers}] {
@@ -70,7 +83,7 @@ foreach buffer [$block getInsts] {
                     $source swapMaster [$db findMaster $source_choice]
                 }
                 set lead [sram_lead $macro]
-                if {abs($lead - $lead_target) < $best_error} {
+                if {abs($lead - $lead_target) < $best_error && [choice_slew $buffer $macro] <= $slew_limit} {
                     set best [list $pin_choice $source_choice]
                     set best_error [expr {abs($lead - $lead_target)}]
                     set best_lead $lead
@@ -87,7 +100,7 @@ foreach buffer [$block getInsts] {
                         $source swapMaster [$db findMaster $source_choice]
                     }
                     set lead [sram_lead $macro]
-                    if {abs($lead - $lead_target) < $best_error} {
+                    if {abs($lead - $lead_target) < $best_error && [choice_slew $buffer $macro] <= $slew_limit} {
                         set best [list $pin_choice $source_choice]
                         set best_error [expr {abs($lead - $lead_target)}]
                         set best_lead $lead
