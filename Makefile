@@ -292,19 +292,20 @@ release-1.5: tests/cases/moved_component_1_4.sed
 	    || { echo "release 1.5: the rebuilt patch record differs from eco/strobe_rise.txt"; exit 1; }
 
 # Stage checksums
-# The tall outline must rebuild release 1.6's layout exactly. make stage-table builds release 1.6's
-# commit by its own Makefile in build/releases/1.6 and writes the DEF checksum of each of its
-# stages to tests/stages_release_1_6.md5 (committed with this generator). The wide layout's table,
-# tests/stages_wide.md5, is written by make stage-record OUTLINE=wide from the wide build that
-# release 1.7 was signed off on. make stage-compare holds the outline's build to its table, through
+# Each layout is held to the DEF checksum of each of its stages: tests/stages_tall.md5 and
+# tests/stages_wide.md5, written by make stage-record OUTLINE=tall|wide from the build that the
+# release was signed off on. make stage-compare holds the outline's build to its table, through
 # STAGE_THROUGH (default every stage); CI compares the tall stages through scan stitching. The
-# comparison must fail on a floorplan DEF with bank 0 moved by one site.
+# comparison must fail on a floorplan DEF with bank 0 moved by one site. make stage-table builds
+# release 1.6's commit by its own Makefile in build/releases/1.6 and writes its stages to
+# tests/stages_release_1_6.md5, the table that the tall layout of releases 1.6 and 1.7 was held to.
 RELEASE_1_6 := 014bfa1bd327e80898382ef5e3565687ec95fa1e
 RELEASE_1_6_DIR := build/releases/1.6
 RELEASE_1_6_DEF_MD5 := 258d49a158672a77917ab4bb23419288
+RELEASE_1_6_TABLE := tests/stages_release_1_6.md5
 LAYOUT_STAGES := floorplan pins scan_swap power_grid global_place spares scan_stitch detail_place cts repair \
     global_route detail_route eco final
-STAGE_TABLE := tests/stages_$(if $(filter tall,$(OUTLINE)),release_1_6,$(OUTLINE)).md5
+STAGE_TABLE := tests/stages_$(OUTLINE).md5
 STAGE_CASE := tests/cases/bank_0_moved$(if $(filter tall,$(OUTLINE)),,_$(OUTLINE)).sed
 STAGE_THROUGH ?= final
 
@@ -313,8 +314,8 @@ stage-table: tests/cases/moved_component_1_6.sed
 	$(call release_build,$(RELEASE_1_6),$(RELEASE_1_6_DIR),final)
 	$(call release_def_check,1.6,$(RELEASE_1_6_DIR)/src/build/flow/final/esc.def,$(RELEASE_1_6_DEF_MD5),tests/cases/moved_component_1_6.sed)
 	python3 tests/stage_table.py write --flow $(RELEASE_1_6_DIR)/src/build/flow --stages $(LAYOUT_STAGES) \
-	    --source "release 1.6's commit $(RELEASE_1_6) (make stage-table)" > $(STAGE_TABLE).part
-	mv $(STAGE_TABLE).part $(STAGE_TABLE)
+	    --source "release 1.6's commit $(RELEASE_1_6) (make stage-table)" > $(RELEASE_1_6_TABLE).part
+	mv $(RELEASE_1_6_TABLE).part $(RELEASE_1_6_TABLE)
 
 stage-record: $(FINAL_DIR)/esc.odb
 	python3 tests/stage_table.py write --flow $(FLOW_DIR) --stages $(LAYOUT_STAGES) \
@@ -630,8 +631,8 @@ clock-targets: $(CLOCK_DB) $(CLOCK_SPEF_SS) $(CLOCK_SPEF_TT) $(CLOCK_SPEF_FF) $(
 # esc_wide_1250 for the wide one), then the project's own checks on its routed netlist before filler
 # and on its final layout (the equivalence proof on the final netlist, which the functional
 # constraints cite for the scan ports). The checks of the RTL and the bench run once, with the tall
-# layout, whose stages are also held to release 1.6's; the wide final DEF is held to its recorded
-# checksum. Every step runs even when one before it fails, and the target fails if any did.
+# layout. Each layout's stages are held to its recorded checksums. Every step runs even when one
+# before it fails, and the target fails if any did.
 SIGNOFF_STAGE := eco
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CONFIGS = signoff/$(SIGNOFF_PREFIX).toml signoff/$(SIGNOFF_PREFIX)_1250.toml

@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 """Checksums of the layout stages' DEFs: write a table from a build folder, or hold a build folder's
-stages to a table. The table records release 1.6's tall layout stage by stage, so that a change of
-the pin, power grid, spare or clock scripts shows at the stage that it moves, not only in the final
-DEF."""
+stages to a table. A table records a released layout stage by stage, so that a change of the pin,
+power grid, spare or clock scripts shows at the stage that it moves, not only in the final DEF."""
 
 import argparse
 import hashlib
@@ -77,7 +76,7 @@ def main():
             if found == expected:
                 print(f"pass  {stage}: {found}")
             else:
-                print(f"FAIL  {stage}: {found}, release 1.6 has {expected}")
+                print(f"FAIL  {stage}: {found}, the table has {expected}")
                 failed += 1
         if stage == args.through:
             break
