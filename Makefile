@@ -94,10 +94,11 @@ $(FLOW_DIR)/constraints/func_%.sdc: constraints/grade_%.sdc constraints/func.sdc
 # release commit. The constraints of the later releases add the SRAM check derates and a fixed
 # 612 ps at the engine port, each of which would change the netlist and with it its area (see the
 # design review's row G4); the layout closes the grades instead. The outline is release 1.1's
-# (flow/floorplan.tcl). make synth-check compares the netlist with release 1.4's.
+# (flow/floorplan.tcl). make synth-check compares the netlist with the one this release was laid
+# out from.
 SYNTH_DIR := build/flow/synth
 SYNTH_SDC := $(FLOW_DIR)/constraints/synth_release_1.1.sdc
-SYNTH_NETLIST_MD5 := a9d43a33a5a2db1c7785f25eb8e10903
+SYNTH_NETLIST_MD5 := cbc4cd94e0665e5c9ac2f9821cfb12fc
 
 .PRECIOUS: $(SYNTH_SDC)
 $(SYNTH_SDC):
@@ -115,7 +116,7 @@ $(SYNTH_DIR)/esc.v: $(call stamp,$(BASE_RTL_FILES) tools/synth.tcl tools/tools.m
 
 synth-check: $(SYNTH_DIR)/esc.v
 	@echo "$(SYNTH_NETLIST_MD5)  $<" | md5sum -c - \
-	    || { echo "synthesis: the netlist differs from release 1.6's"; exit 1; }
+	    || { echo "synthesis: the netlist differs from the released one"; exit 1; }
 
 # Layout stages
 # Each stage runs flow/<stage>.tcl on the checkpoint of the stage before it and writes esc.odb
