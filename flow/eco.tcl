@@ -149,7 +149,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports meet logic with no buffer"
 
-# SRAM clock buffers that the lead step resizes (flow/sram_leads.tcl)
+# SRAM clock buffers and clock gates that the lead step resizes (flow/sram_leads.tcl)
 set lead_swaps {}
 set file [open $::env(SRAM_LEADS)]
 foreach line [split [string trim [read $file]] "\n"] {
@@ -160,7 +160,7 @@ foreach line [split [string trim [read $file]] "\n"] {
     }
 }
 close $file
-puts "eco: [llength $lead_swaps] SRAM clock buffers to resize for their leads"
+puts "eco: [llength $lead_swaps] clock cells to resize for SRAM leads and clock gate slew"
 
 # Repair
 # Only a miss on extracted wires, a bare port or an SRAM lead starts a round, which then reroutes
@@ -218,7 +218,7 @@ while {$rounds < 3 && ($setup_now < 0 || $hold_now < ($rounds ? $hold_margin : 0
         lassign $swap name master
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-            error "eco: no SRAM clock buffer $name"
+            error "eco: no clock cell $name"
         }
         $inst swapMaster [[ord::get_db] findMaster $master]
     }

@@ -123,5 +123,41 @@ foreach buffer [$block getInsts] {
     puts $report [format "%-26s %8.1f %-22s %-22s %8.1f" [plain_name $macro] $before {*}$best $best_lead]
     puts [format "SRAM leads: %s %.1f ps, then %.1f ps with %s and %s" [plain_name $macro] $before $best_lead {*}$best]
 }
+
+# Clock gate outputs
+# An RTL clock gate (ICGx1) that feeds its subtree's root buffer across a few microns can pass the
+# 60 ps slew limit once routed (68.2 ps at a bank 4 write-buffer entry gate of the wide layout of
+# this netlist). Where a gate's output reads over 55 ps here, the first of the stronger gates below
+# that brings it under is taken, and the ECO stage swaps it like the SRAM clock buffers. The spare
+# clock gates stay as they are.
+set gate_slew_limit 55.0
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+proc gate_slew {gate} {
+    set pin [get_pins "[$gate getName]/GCLK"]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+foreach gate [$block getInsts] {
+    set master [[$gate getMaster] getName]
+    if {![string match ICG* $master] || [$gate isDoNotTouch] || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+    set before [gate_slew $gate]
+    if {$before <= $gate_slew_limit} continue
+    set chosen ""
+    foreach size $gate_sizes {
+        $gate swapMaster [$db findMaster $size]
+        if {[gate_slew $gate] <= $gate_slew_limit} {
+            set chosen $size
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        $gate swapMaster [$db findMaster $master]
+        puts $report [format "%-26s %8.1f %-22s no size brings it under %.0f ps" [plain_name $gate] $before $master $gate_slew_limit]
+        continue
+    }
+    puts $swaps "[$gate getName] $chosen"
+    puts $report [format "%-26s %8.1f %-22s %-22s %8.1f" [plain_name $gate] $before $master $chosen [gate_slew $gate]]
+    puts [format "SRAM leads: clock gate %s output %.1f ps, then %.1f ps as %s" [plain_name $gate] $before [gate_slew $gate] $chosen]
+}
+
 close $swaps
 close $report
