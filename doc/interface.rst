@@ -10,13 +10,11 @@ interrupt sit on the south edge with the clocks, resets and scan ports. How
 the block works inside, and how the minimum reset lengths are derived, is in
 the specification (Cherrystone-ESC specification).
 
-Release 1.6 is a new layout with release 1.5's function. ``sf_strobe``
-counts by its rising edge, as it has since release 1.5, and ``ID`` reads
-0x45534303 (see Identification for what each revision changes). Release 1.7
-adds the same netlist in a wide outline for a second chip, with the same
-ports on the same edges. No port, handshake, timing rule, latency or other
-register changed with either. In the
-functional mode ``scan_out`` carries nothing and is not timed.
+Release 1.8 makes six repairs in both layouts, the tall one and the wide
+one of release 1.7, and ``ID`` reads 0x45534304 (see Identification for what
+each revision changes). The ports, their edges and their timing rules stay,
+except that ``rst_core_n`` reaches ``vec_valid`` one edge later (see Engine
+port). In the functional mode ``scan_out`` carries nothing and is not timed.
 
 A cycle *c* of a clock is the period that starts at its rising edge *c*. A
 signal "in cycle *c*" is launched after edge *c* and sampled at edge *c* + 1.
@@ -465,7 +463,7 @@ ignored, except that any write to a counter clears it.
      - ``ID``
      - RO
      - 0x45534303
-     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x03 in this release (both layouts).
+     - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x04 in this release (both layouts).
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -586,11 +584,9 @@ Identification
 ``ID[31:8]`` identifies the block and never changes. ``ID[7:0]`` is the
 revision of the block's function as software sees it. From release 1.4 on it
 is set by tie cells that a change of the metal layers alone can rewire, so a
-metal-only release reads a new value. Release 1.6 took a new value for its new
-base layout. Release 1.7 adds a second layout of the same netlist in a wide
-outline, and both layouts read 0x45534303, revision 0x03, since software
-sees the same block in both. The chip tells the two layouts apart by its own
-identification.
+metal-only release reads a new value. Both layouts of a release read the same
+value, since software sees the same block in both. The chip tells the two
+layouts apart by its own identification.
 
 A later change takes the next free value in the table below, whichever layout
 it is made on. A metal-only change on the tall layout and another on the wide
@@ -618,7 +614,15 @@ fixes. A fix made on both layouts in the same way takes one value.
      - The same function as 0x02, on a new base layout (a new mask set) in
        the statement's outline (release 1.6) and in the wide outline
        (release 1.7). Software treats it as 0x02.
-   * - 0x04 on
+   * - 0x04
+     - 1.8
+     - Six repairs on both layouts. Every report is taken whatever the skew
+       of the report before it, and slot latency stays within 20 cycles
+       when the last tone group is partial. A ``SWAP`` arm written in the
+       cycle of the swap before it stays set. A report's end and its slot's
+       timeout count once. Both timeouts of one strobe take effect in one
+       cycle. The probe SRAM keeps its words through a core reset.
+   * - 0x05 on
      - later
      - The next free value goes to the next change of function on either
        layout.
