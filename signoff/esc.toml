@@ -22,10 +22,11 @@ sdc = ["constraints/grade_1062.sdc", "constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Power at most 1% above release 1.3's 44.24 mW, with the spare flops in place
+# Power at most 2% above release 1.3's 44.24 mW: 1% for the spare flops, and 1% for the logic of
+# release 1.8's repairs, which took 0.42 mW more than release 1.7's layout on the same workload
 [[goal]]
 figure = "power_mw"
-max = 44.68
+max = 45.12
 
 # Hand-off views
 

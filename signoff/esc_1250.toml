@@ -21,7 +21,8 @@ sdc = ["constraints/grade_1250.sdc", "constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Power at most 1% above release 1.3's 51.02 mW, with the spare flops in place
+# Power at most 2% above release 1.3's 51.02 mW: 1% for the spare flops, and 1% for the logic of
+# release 1.8's repairs
 [[goal]]
 figure = "power_mw"
-max = 51.53
+max = 52.04
