@@ -23,7 +23,9 @@ strobe counted by its rising edge and revision 0x02). Rows U1 to U5 come from th
 plan for release 1.6, a new base layout with release 1.5's function, the ``clk_core`` spare flops
 behind spare clock gates, every clock-tree pin within 60 ps at SS and the SRAM leads in a window of
 45 to 55 ps. Rows W1 to W5 come from the review of the plan for release 1.7, the same netlist in a
-second, wide outline beside release 1.6's layout. The last column names the bench run
+second, wide outline beside release 1.6's layout. Rows X1 to X6 are faults of release 1.7's RTL
+that bench cases showed after that release, each repaired in release 1.8 with a bench test that
+fails on release 1.7. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -586,6 +588,61 @@ the bench runs the column says what covers a row, not that it passed.
        rule and table say so.
      - ``make revision`` at 0x03 on both final netlists; the interface specification, section
        Identification
+   * - X1
+     - high
+     - Lane skew that changes between reports: an early lane's lead stays in its FIFO after the
+       report, since the core took at most one byte per lane per cycle, idle bytes included. A
+       lane that led one report and lags the next falls behind by both, the others wait, and
+       within a few reports a FIFO fills, alignment errors cut reports, the discard state misses
+       windows of eight common idle bytes, and latency passes 20 cycles (lanes 2.5 to 3 ns apart
+       with the set behind flipping each report).
+     - The receivers load whole pairs into a two-byte head register and the deskew drops idle
+       bytes two a cycle outside a report; a report never starts in the cycle after the one
+       before ended. Deskew derives every budget for a skew that changes between reports and
+       says what counts as an alignment error.
+     - ``+test=errors,skew_swing``; ``make bench-cases`` with release 1.7's receivers and deskew
+   * - X2
+     - high
+     - A last tone group that ends beyond the payload was completed by a flush of one zero word a
+       cycle, so the slot's hand-over waited up to three cycles more and the latency reached 20.1
+       cycles at 941.176 ps (20.5 at 800 ps) with 9 tones at widths 13 to 16.
+     - The unpacker takes the last word and the missing zero words in one step; where the last
+       word completes two groups, the last write follows one cycle later.
+     - ``+test=slots,partial_group``; ``make bench-cases`` with release 1.7's unpacker
+   * - X3
+     - medium
+     - A ``SWAP`` arm written in the hand-over's cycle was cleared by the registered swap done
+       of the swap that had used the previous arm, so ``SWAP[16]`` read 0 and later slots kept
+       the old table.
+     - The register file lets the swap clear only an arm not written in that cycle.
+     - ``+test=probe,swap_handover``; ``make bench-cases`` with the arm cleared
+   * - X4
+     - medium
+     - The parser judged a report's end a cycle before the tracker saw it, so a timeout or resync
+       in that cycle aborted the report and the end still counted: one report under two
+       counters, and a good report lost.
+     - The parser judges the end in the CRC word's cycle and registers it, and the tracker counts
+       an end's error only for an open report.
+     - ``+test=timeout,strobe,end_timeout``; ``make bench-cases`` with the end counted after its
+       abort
+   * - X5
+     - medium
+     - The tracker closed a strobe's second expired slot a cycle after the first, so a resync,
+       a ``STATUS`` read or a counter clear in between saw half a strobe, and a resync lost the
+       second slot.
+     - Both timeouts of a strobe take effect in one cycle, and counter 11 counts both in one
+       step. Same-cycle order says what a resync, read or clear that meets them sees.
+     - ``+test=window,strobe_resync``; ``make bench-cases`` with the timeouts a cycle apart
+   * - X6
+     - high
+     - The core reset's asynchronous assertion reached the enables, addresses and write data of
+       all nine SRAMs through combinational terms, so a reset that fell during the reader's
+       probe fetch could move pins inside the macros' window and corrupt probe words that must
+       survive it.
+     - The core's reset synchronizer clears only its first flop from the pin, so the core reset
+       asserts at a ``clk_core`` edge. Resets states the crossing and its reason.
+     - ``+test=reset_min,reset_fetch`` with the SRAM models' check of pin changes between clock
+       edges; ``make bench-cases`` with the synchronizer cleared from the pin
 
 The scan ports are not timed in the functional mode from release 1.3 on
 (plan item 5), an exception inside ``clk_core`` that rests on a proof: with
