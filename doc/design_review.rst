@@ -25,7 +25,8 @@ behind spare clock gates, every clock-tree pin within 60 ps at SS and the SRAM l
 45 to 55 ps. Rows W1 to W5 come from the review of the plan for release 1.7, the same netlist in a
 second, wide outline beside release 1.6's layout. Rows X1 to X6 are faults of release 1.7's RTL
 that bench cases showed after that release, each repaired in release 1.8 with a bench test that
-fails on release 1.7. The last column names the bench run
+fails on release 1.7. Rows X7 and X8 come from the review of those repairs, which found the RTL
+sound in every case it traced or simulated. The last column names the bench run
 (by its plusargs) or the Murphi model check that covers the case. The model
 checks pass in the last run of the model script (see Protocol models). For
 the bench runs the column says what covers a row, not that it passed.
@@ -643,6 +644,22 @@ the bench runs the column says what covers a row, not that it passed.
        asserts at a ``clk_core`` edge. Resets states the crossing and its reason.
      - ``+test=reset_min,reset_fetch`` with the SRAM models' check of pin changes between clock
        edges; ``make bench-cases`` with the synchronizer cleared from the pin
+   * - X7
+     - low
+     - Latency named two cases that add a cycle and missed a third: a report of four words
+       (width 4, 4 tones) has its end judged only when its length is known, four cycles after
+       header word 1, so the slot completes in cycle 4 and ``vec_valid`` rises in cycle 10.
+     - Latency lists the three cases and shows that at most two add up (19.2 cycles at worst).
+     - none that measures a four-word report's latency alone; ``+test=workload`` and the seed
+       sweep (17 and 18 cycles)
+   * - X8
+     - low
+     - Resets said that the core reset synchronizer's second flop, the only one that samples the
+       asynchronous assertion, has a whole timed cycle to settle. Its output reaches the probe
+       SRAM's enable and write enable through ``cfg_access``, so it has only that path's slack.
+     - Resets states the slack as the settling time and the risk, a probe word that software
+       writes as the reset falls. No third flop was added.
+     - not simulated; listed in the README's open items
 
 The scan ports are not timed in the functional mode from release 1.3 on
 (plan item 5), an exception inside ``clk_core`` that rests on a proof: with

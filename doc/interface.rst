@@ -462,7 +462,7 @@ ignored, except that any write to a counter clears it.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x45534303
+     - 0x45534304
      - [31:8] 0x455343 ("ESC"). [7:0] revision, 0x04 in this release (both layouts).
    * - 0x0004
      - ``CONTROL``
