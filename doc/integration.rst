@@ -5,16 +5,68 @@ The block is one hard macro, ``esc``, of 151.5 x 226.3 um (core 149.4 x
 224.1 um). It holds nine SRAM macros, has signal pins on three edges and its
 supply on M9 straps, and routes its signals on M1 to M7. One layout serves
 two core clocks, the statement's 941.176 ps (1.0625 GHz) and 800 ps (1.25
-GHz). Release 1.7 adds a second layout of the same netlist, 226.3 x 151.5 um,
-for a slot that is wider than tall (next section). This note gives what the
-chip needs to place it, feed it, time it and test it. The ports and registers
-themselves are in the interface specification. The section on release 1.6
-gives the new base layout, its
-spare clusters and clock gates, and how a later metal-only change uses them
-(runs q01 to q03). The sections on releases 1.5 and 1.4 give what they
+GHz). Release 1.7 added a second layout of the same netlist, 226.3 x 151.5 um,
+for a slot that is wider than tall, and release 1.8 lays both out again from
+a repaired netlist (next section). This note gives what the chip needs to
+place it, feed it, time it and test it. The ports and registers themselves
+are in the interface specification. The section on release 1.6 gives the
+base layout's spare clusters and clock gates, and how a later metal-only
+change uses them (runs q01 to q03). The sections on releases 1.5 and 1.4 give what they
 changed. The sections after them keep the figures of run l04, the layout of
 release 1.3 and its sign-off runs at both clocks, which later releases moved
 only by the amounts that their sections list.
+
+Release 1.8: six repairs in both layouts
+----------------------------------------
+
+Release 1.8 repairs six faults of the RTL (interface specification, section
+Identification) and lays out the new netlist in both outlines with the same
+floorplan, pin, grid, clock and spare scripts. For the chip:
+
+* Both layouts are new mask sets. Every layer is new, so a chip that holds
+  release 1.6's or 1.7's base layers cannot take release 1.8 as a metal
+  re-spin. The outlines, the pins with their order and places, and the supply
+  grids do not change, and the abstracts (``views/esc.lef``,
+  ``views/wide/esc.lef``) equal release 1.7's.
+* ``ID`` reads 0x45534304 on both layouts.
+* ``vec_valid`` falls one ``clk_core`` edge later after ``rst_core_n`` is
+  asserted (see Resets), and the slot latency stays within its 20 cycles (see Engine
+  port). No other port timing rule changes.
+* The timing models are rebuilt from the new layouts (``views/``,
+  ``views/wide/``), and ``make view-check`` holds each within 0.4 ps of its
+  layout's own timing at SS and FF.
+* Release 1.8's layouts are the bases of later metal-only changes. The
+  procedures of the sections on releases 1.6 and 1.7 apply with release 1.8's
+  final DEFs in place of theirs: tall 74120796a1c86ed5ea45e193197dbafb and
+  wide c6aa5010e05709e70b87bea4a30e1a34, which ``make
+  final`` and ``make final OUTLINE=wide`` rebuild. A change on one layout
+  takes the next free revision, 0x05.
+
+The clock figures that the chip's tree balances against, from run x07 (our
+own ``make clock-targets`` on each layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, SS / FF (ps)
+     - tall
+     - wide
+   * - core insertion
+     - 294.7 / 193.3
+     - 298.3 / 190.1
+   * - core skew with the spares
+     - 62.4 / 48.9
+     - 71.9 / 53.1
+   * - lane insertion
+     - 77.4 to 82.3 / 42.4 to 45.4
+     - 78.7 to 83.9 / 43.6 to 46.0
+   * - SRAM clock lead on the median register
+     - 47.1 to 53.1 / 34.2 to 40.1
+     - 48.4 to 50.3 / 33.3 to 42.3
+   * - worst clock-tree pin slew
+     - 57.3 / 43.7
+     - 57.9 / 40.5
 
 Release 1.7: the wide layout
 ----------------------------
@@ -961,11 +1013,12 @@ the block may still present vectors in *t* and *t* + 1 and presents none from
 *t* + 2 until two cycles after ``vec_ready`` is high again. The engine must
 therefore drop ready while it still has room for two vectors. While ready
 stays high a slot drains at one vector per cycle, and the first vector leaves
-17 or 18 core cycles after the last report word at the pins (limit 20),
-depending on where that word falls against the core edge. The bench's
-workload run measured one vector per cycle and 17 cycles in run l04 at each
-grade. Over twelve seeds on release 1.2 it gave 18 at seven of them at 800 ps
-and at one at 941.176 ps (run g06).
+17 to 19 core cycles after the last report word at the pins (limit 20),
+depending on where that word falls against the core edge, on whether the
+report's last word completes two tone groups and on the lanes' skew in the
+report before (specification, section Latency). In run x01 the bench
+measured 17 cycles in the workload run at each grade, and at most 18.10
+cycles with skews that change between reports.
 
 The port is timed against the clock at the block's flops (the core tree's
 mean arrival, 269.2 ps after the pin at SS in l04), not against the pin. The
@@ -1049,8 +1102,12 @@ Resets
 ------
 
 The three resets are active low, asserted asynchronously and released through
-reset synchronizers inside the block. They may be asserted and released in
-any order. Each must stay low for its minimum length with the clocks that the
+reset synchronizers inside the block, and may be asserted and released in any
+order. Inside the block the core reset also takes effect at a ``clk_core``
+edge, so that no SRAM pin moves between edges and the probe tables survive
+it. ``vec_valid`` is therefore low from the second ``clk_core`` edge after
+``rst_core_n`` falls (the third when it falls within the first edge's setup
+window). Each must stay low for its minimum length with the clocks that the
 length counts running, because the flops behind the synchronizers have
 synchronous resets. The lengths are derived in the specification (section
 Resets).

@@ -18,6 +18,11 @@ commit with an empty build folder. Run names are those of the runs table.
      - Final DEF md5
      - Runs
      - Change
+   * - 1.8
+     - 6f1434c
+     - tall 74120796a1c86ed5ea45e193197dbafb, wide c6aa5010e05709e70b87bea4a30e1a34
+     - x01 to x07
+     - six repairs of the RTL, both layouts laid out again, revision 0x04
    * - 1.7
      - ddd0def
      - tall 258d49a158672a77917ab4bb23419288, wide e0d6219f041e5bca44d2d5d04aff92c2
@@ -73,6 +78,70 @@ a DEF with one component moved. ``make release-1.1`` builds releases 1.0 and 1.1
 ``make release-1.4`` one release each, and ``make release-1.5`` release 1.5 with release 1.4's DEF
 checked on the way. None of them is part of ``make signoff``. A clone needs the release commits in
 its history.
+
+Release 1.8
+-----------
+
+Release 1.8 repairs six faults of release 1.7's RTL and lays the new netlist (md5 cbc4cd94...)
+out again in both outlines, with the same floorplan, pin, grid, clock and spare scripts. Both
+layouts are new mask sets with release 1.7's ports, outlines and supply grids, and ``ID`` reads
+0x45534304 on both.
+
+* The lane receivers drop idle bytes two a cycle outside a report, so that no lane FIFO backlog
+  outlives the gap and every report may have its own skew within 4 ns.
+* The unpacker completes a partial last tone group in one step, without a zero-word flush.
+* A ``SWAP`` arm written in the cycle of the swap before it stays set.
+* The parser judges a report's end in the cycle of its CRC word, and the tracker counts an end's
+  error only for an open report, so an end and its slot's timeout count once.
+* Both timeouts of one strobe take effect in one cycle.
+* The core reset's assertion reaches the core at a ``clk_core`` edge, so that no SRAM pin moves
+  between edges.
+* Each repair has a test in the bench and a bad input that brings its fault back in ``make
+  bench-cases``.
+* The starting utilization is 52.14% (tall) and 52.16% (wide), held to the statement's whole
+  percent, and the tall power goals are 45.12 and 52.04 mW, 2% over release 1.3's.
+* Each layout's stages are held to a table of its own (``tests/stages_tall.md5``,
+  ``tests/stages_wide.md5``).
+
+Release 1.8 is commit 6f1434c, whose build inputs are those of fe86a36. Runs x01 to x06 built and
+checked the repairs and the layouts in the working tree. Run x07 is
+``make signoff`` with ``--record`` in a fresh clone of fe86a36 with an empty build folder,
+which built and signed off both layouts and wrote the figures that ``record`` compares with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Result in run x07
+     - ``esc``
+     - ``esc_1250``
+     - ``esc_wide``
+     - ``esc_wide_1250``
+   * - sign-off with ``--record``
+     - ``SIGNOFF PASS``, 30 passed (views 4 of 4, faults 8 of 8)
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 30 passed (views 4 of 4, faults 8 of 8)
+     - ``SIGNOFF PASS``, 28 passed
+   * - power at TT on the workload (goal)
+     - 45.05 mW (45.12)
+     - 51.92 mW (52.04)
+     - 44.64 mW (45.52)
+     - 51.44 mW (52.51)
+   * - setup / hold (ps)
+     - +80.7 / +1.0
+     - +22.2 / +1.0
+     - +86.1 / +2.1
+     - +10.5 / +2.1
+   * - final DEF
+     - 74120796..., all 14 stages equal to the table
+     -
+     - c6aa5010..., all 14 stages equal to the table
+     -
+
+Our own checks passed on both layouts with each bad input failing, the six new bench cases
+included. ``record`` was not compared in run x07, which wrote the figures, and no run with the
+release bars followed on the release commit, whose build inputs are fe86a36's. CI (``.ci/run``)
+passed 10 of 10 steps in 27 minutes in a fresh clone of 6e5cb84 with an empty HOME.
 
 Release 1.7
 -----------

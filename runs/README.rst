@@ -438,6 +438,72 @@ taps. A dash means the stage was not reached.
      - 0
      - 0
      - 6,419 wide, 6,392 tall
+   * - x01
+     - release 1.8: the six repairs and their bench tests, in the simulator at both core
+       periods, with the bench cases and the sign-off's bench
+     - bench, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x02
+     - the repaired netlist in both outlines; start held to the whole percent; spare pocket
+       under the tall probe SRAM
+     - routed, own checks FAIL (wide SRAM leads 40.6 ps, clock pin 73.5 ps)
+     - +11.1 tall, +21.1 wide (800 ps)
+     - 0
+     - +4.7 tall, +3.0 wide
+     - 0
+     - 0
+     - -
+   * - x03
+     - forty SRAM taps judged; no lead size over 59 ps of slew
+     - routed, own checks FAIL (wide bank 6 lead 56.5 ps)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - x04
+     - a source buffer on every SRAM gate
+     - routed, own checks FAIL (wide gate output 68.2 ps)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - x05
+     - stronger clock gate where its output passes 55 ps; ``esc`` with ``--record``
+     - sign-off ``esc`` FAIL (power 45.047 mW against 44.68); own checks PASS on both
+     - +80.7 (941 ps) tall
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 6,463.0 tall, 6,474.7 wide
+   * - x06
+     - power of release 1.7's rebuilt tall layout; spare slack given to power
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x07
+     - release 1.8: ``make signoff`` with ``--record`` from a fresh clone (both layouts, all four
+       configurations)
+     - sign-off, PASS (all four)
+     - +22.2 (800 ps), +80.7 (941 ps) tall; +10.5, +86.1 wide
+     - 0
+     - +1.0 tall, +2.1 wide
+     - 0
+     - 0
+     - 6,463.0 tall, 6,474.7 wide
 
 From c01 on, WNS and hold are sign-off figures on extracted parasitics where
 the stage is sign-off (from g01 on at 800 ps unless a row gives both clocks), and the worst over SS, TT and FF and both modes; c02's
@@ -451,4 +517,4 @@ s02_port_buffers.rst, s03_clean_signoff.rst, c02_scan_order.rst,
 s05_s06_release.rst, e01_lane_reset_count.rst, g01_speed_grade.rst,
 g06_bench_at_grade.rst, l01_power_baseline.rst, l02_sram_clock_gates.rst,
 l03_hold_at_cause.rst, l04_l05_release.rst, m01_m02_spares.rst, n01_n02_metal_eco.rst,
-q01_q03_release_1_6.rst, w01_w05_release_1_7.rst.
+q01_q03_release_1_6.rst, w01_w05_release_1_7.rst, x01_x07_release_1_8.rst.
