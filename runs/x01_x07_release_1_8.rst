@@ -175,8 +175,10 @@ What failed or went unchecked
 
 * ``esc`` in run x05 failed its power goal before the goals changed.
 * The fresh-clone run records the figures that ``record`` compares with, so its ``record`` items
-  are not compared (``--record`` and ``--release`` cannot run together). No run with the release
-  bars followed on the commit that holds the records.
+  are not compared (``--record`` and ``--release`` cannot run together). Afterwards ``esc`` alone
+  ran with the release bars on the working tree's tall layout (the same final DEF) at 05c8c2d:
+  ``SIGNOFF PASS``, 31 passed, ``record`` 18 of 18. ``esc_1250``, ``esc_wide`` and
+  ``esc_wide_1250`` were not run with the release bars on the committed record.
 * The lane unit runs that derived the deskew's figures (FIFO entries, seek wait, eight idle
   bytes) used throwaway benches that are not kept; the specification states the derivations,
   and ``skew_swing`` covers the outcomes.
