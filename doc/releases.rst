@@ -141,7 +141,7 @@ which built and signed off both layouts and wrote the figures that ``record`` co
 Our own checks passed on both layouts with each bad input failing, the six new bench cases
 included. ``record`` was not compared in run x07, which wrote the figures. On 05c8c2d, the
 sign-off of ``esc`` with the release bars on the working tree's tall layout (the same final DEF)
-gave ``SIGNOFF PASS``, 31 passed, with ``record`` 18 of 18 (run x08); the other three
+gave ``SIGNOFF PASS``, 31 passed, with ``record`` 18 of 18; the other three
 configurations were not run with the release bars. CI (``.ci/run``) passed 10 of 10 steps in a
 fresh clone of 05c8c2d with an empty HOME in 26 minutes (27 minutes on 6e5cb84).
 
