@@ -527,7 +527,9 @@ ignored, except that any write to a counter clears it.
      - [1:0] slot *s* in use (reserved, complete or being read). [3:2] slot
        *s* complete. [4] base set. [5] a slot is being read, from the
        reader's take to the slot's release. While a report is open,
-       ``STATUS`` and ``BASE`` show the reservation and base that it made.
+       ``STATUS`` shows the slot that it reserved, and ``BASE`` the base
+       that it set as the first report of a window. A skip that it makes
+       shows in ``BASE`` once its good end commits it.
    * - 0x0034
      - ``BASE``
      - RO
